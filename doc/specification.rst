@@ -1,0 +1,438 @@
+Fornacite-CE specification
+==========================
+
+Fornacite-CE is the STS channel estimator of the secure-ranging chip. It takes the 499.2 MS/s ADC stream as four complex 4-bit samples per clk_smp cycle, correlates the frame's single 2,048-pulse STS segment against the secure element's polarities in real time, stores the segment, and then refines the channel impulse response (CIR) in up to three passes. Each refinement pass lowers the weights of clipped samples that lie behind sidelobe artifacts of the strongest path. The block is one flat level, ``fornacite_ce``, on IHP SG13G2 with ten SRAM macros. Its ports, registers and result record are given in the interface note.
+
+Function
+--------
+
+Samples and weights
+~~~~~~~~~~~~~~~~~~~
+
+A segment holds samples s(n) = I(n) + jQ(n), n = 0 to N-1, with N = 16,384 for a full segment. A pulse is eight samples, so pulse p holds samples 8p to 8p+7 and there are 2,048 pulses. The polarity of pulse p is b(p) (0 positive, 1 negative) and its sign is σ(p) = +1 or -1.
+
+A sample is clipped, c(n) = 1, when I(n) or Q(n) is -8 or 7. Neighbours outside the segment (n = -1 and n = N) count as unclipped. The front end gives every sample a 2-bit weight w(n):
+
+.. list-table::
+   :header-rows: 1
+
+   * - c(n)
+     - c(n-1) or c(n+1)
+     - w(n)
+   * - 0
+     - 0
+     - 3
+   * - 0
+     - 1
+     - 2
+   * - 1
+     - 0
+     - 1
+   * - 1
+     - 1
+     - 0
+
+A weight selects a shift: m(3) = 4, m(2) = 2, m(1) = 1 and m(0) = 0.
+
+Each pass has eight reductions r(0) to r(7), one per sample position (n mod 8), each 0 to 3. They are 0 for the first pass. The effective weight of a sample is w'(n) = max(w(n) - r(n mod 8), 0) when c(n) = 1, and w(n) when c(n) = 0.
+
+Correlation
+~~~~~~~~~~~
+
+``WINDOW_TAPS`` (K, a multiple of 8 from 24 to 48) taps are computed, starting at lag W = ``CONFIG.WIN_START`` (0 to 255). Tap k (0 to K-1) is
+
+   A_I(k) = Σ σ(p) · m(w'(n)) · I(n),   A_Q(k) likewise with Q(n),
+
+summed over the pulses p = 0 to 2,047 for which n = W + 8p + k lies inside the segment (n ≤ N-1). The accumulators are 18-bit signed and cannot overflow, because |A| ≤ 2,048 × 4 × 8 = 65,536. Both correlators compute exactly this sum, so pass 0 and a refinement pass with all reductions at 0 give equal taps.
+
+A tap is stored as t = (A + 2) >>> 2, an arithmetic shift, which rounds halves up. The result always fits 16 bits (|t| ≤ 16,384), so no saturation is needed. Stored words carry tI in bits 31:16 and tQ in bits 15:0.
+
+Energy, threshold and flags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The weighted energy of a pass is
+
+   E = Σ over all n of m(w'(n))² · (I(n)² + Q(n)²),
+
+a 26-bit unsigned value (at most 16,384 × 16 × 128 = 2^25). The threshold is T = (E × THR_SCALE) >> 12, where THR_SCALE is ``THRESHOLD.THR_SCALE``. A noise-only tap has an expected stored power of about E / 128, so THR_SCALE = 32 puts the threshold at that floor and the reset value 0x0100 at eight times it.
+
+The outlier detector reads the stored taps of the pass, and computes P(k) = tI(k)² + tQ(k)² (at most 2^29). Every pass, pass 0 included, works on the stored 16-bit taps.
+
+- The strongest tap k* is the lowest k with the largest P(k).
+- Tap k is over the threshold when P(k) > T. FIRST is the lowest such k.
+- Tap k is a hit when it is over the threshold and |k - k*| > 1.
+- A hit that has not been a hit in an earlier pass of the frame is new. The frame keeps the set of taps that have been hits.
+- Each new hit at tap k raises r((W + k) mod 8) by one, saturating at 3. Several new hits at one position add up before the saturation.
+
+Passes
+~~~~~~
+
+Pass 0 is the first-pass CIR that the real-time correlator writes during the segment, with the front end's weights and E computed on the store write path. The sequencer then runs the detector on it.
+
+- If the pass has no new hit, the frame ends with CONVERGED.
+- Otherwise, if the number of refinement passes run equals ``CONFIG.PASS_LIMIT``, the frame ends with LIMIT.
+- Otherwise a refinement pass is run with the raised reductions, and the detector runs on its taps.
+
+The frame's CIR is the stored taps of its last pass. The record gives k*, FIRST, P(k*) and T of that pass, and PASSES is the number of refinement passes run (0 to 3). PASS_LIMIT = 0 gives the first-pass CIR alone.
+
+Rates and budgets
+-----------------
+
+A pulse arrives every two clk_smp cycles, and a full segment lasts 4,096 clk_smp cycles (32.8 us). The refinement correlator takes one pulse per clk_est cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Design
+   * - Refinement pass with threshold scan
+     - 2,200 clk_est cycles
+     - 2,048 reads, 6 pipeline and flush, K scan, 8 for the detector and decision: 2,094 at K = 32, 2,110 at K = 48
+   * - First-pass CIR written, counted from the cycle that carries the last sample
+     - K + 16 clk_smp cycles
+     - 2 front end, 2 alignment flush, 1 accumulate, 2 rounding and write, then one write per tap: K + 7
+   * - Sample FIFO drain
+     - 62.4 M pulses/s in
+     - one pulse per clk_est cycle out (120 M/s)
+   * - Polarity supply
+     - 128 words per segment
+     - 16-word FIFO, word j needed at pulse 16j
+   * - Slack of a macro read into its capture flop
+     - positive at the slow corner
+     - 6.4 ns (512x64) and 5.3 ns (256x48, 256x32) access in an 8.0 ns period, flop placed at the pins
+
+The read side of the refinement correlator can run at one pulse per cycle only because each tap uses one sample position. After alignment (below), tap k always reads position k mod 8, so each broadcast sample feeds K/8 taps and no tap needs a multiplexer.
+
+Units and pipeline
+------------------
+
+Window alignment
+~~~~~~~~~~~~~~~~
+
+Both correlators first align the pulse stream to the window. The aligned pulse q holds samples W + 8q to W + 8q + 7, taken from stored pulses W div 8 + q and W div 8 + q + 1 with a rotation of W mod 8. Samples past the segment end enter with weight 0. Tap k then sums position k mod 8 of aligned pulse q with the sign of pulse q - k div 8, for every q with q - k div 8 ≥ 0. The aligner keeps the polarities of the last K/8 pulses for this. A full segment gives ceil((16,384 - W) / 8) aligned pulses.
+
+Unit table
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - controllers A and B
+     - ``fce_occ``
+     - clk_smp, clk_est
+     - root multiplexers and capture gate of each fast domain
+   * - pclk test mux
+     - ``fce_clock_mux``
+     - pclk
+     - scan_clk at the APB root in both test modes
+   * - reset synchronizers
+     - ``fce_reset_sync``
+     - each
+     - one per domain and per shared state
+   * - segment control
+     - ``fce_segment_control``
+     - clk_smp
+     - segment decision, word count, short segments, frame handshake, configuration copy, overrun events
+   * - polarity reader
+     - ``fce_polarity_reader``
+     - clk_smp
+     - pops polarity words at pulses 16j, checks the first-word mark, discards the words of ended or unused segments
+   * - front end
+     - ``fce_front_end``
+     - clk_smp
+     - clip flags, weights, packing into pulse words
+   * - aligner
+     - ``fce_aligner``
+     - both
+     - window alignment and polarity history
+   * - correlators
+     - ``fce_correlator``
+     - clk_smp (real-time), clk_est (refinement)
+     - K complex 18-bit accumulators with a rotate path for read-out
+   * - first-pass writer
+     - ``fce_first_pass``
+     - clk_smp
+     - real-time datapath, rounding, CIR store A write, first-pass done toggle
+   * - polarity FIFO
+     - ``fce_async_fifo``
+     - clk_est to clk_smp
+     - 16 words of 17 bits (polarities and first-word mark)
+   * - sample FIFO
+     - ``fce_async_fifo``
+     - clk_smp to clk_est
+     - 8 pulse entries of 85 bits
+   * - STS port
+     - ``fce_sts_port``
+     - clk_est
+     - word count per segment, first-word mark, ``sts_ready``
+   * - store writer
+     - ``fce_store_writer``
+     - clk_est
+     - segment and side store writes, pass-0 energy
+   * - read pipeline
+     - ``fce_read_pipeline``
+     - clk_est
+     - address, macro access, capture register, bank select with weight reduction
+   * - energy unit
+     - ``fce_energy``
+     - clk_est
+     - E of a pass from eight samples per cycle
+   * - weight reduction
+     - ``fce_weight_reduction``
+     - clk_est
+     - effective weights from the reductions
+   * - outlier detector
+     - ``fce_outlier_detector``
+     - clk_est
+     - T, P(k), k*, FIRST, hits, reductions
+   * - sequencer
+     - ``fce_sequencer``
+     - clk_est
+     - frame and pass control, time-out, CIR store B write, record
+   * - result port
+     - ``fce_result_port``
+     - clk_est
+     - record words, ``res_valid``, ``res_irq``
+   * - APB registers
+     - ``fce_apb_regs``
+     - pclk
+     - registers, CIR window, slot grants, overrun count
+
+The real-time path is front end, aligner (input every other cycle), correlator. After the last aligned pulse the correlator is rotated K times, and each tap leaving position 0 is rounded and written to CIR store A at address 64 × slot + k. The first-pass done toggle then crosses to clk_est.
+
+The refinement read pipeline has five stages: address register, macro access, bank capture register (in the memory wrapper beside the macro pins), bank select with weight reduction into the broadcast register, and alignment. The accumulate follows in the next cycle. It reads pulses 0 to 2,047 in order, and the energy unit sees every pulse once. At the end of the reads the taps are rotated through the rounding into the outlier detector, and rotated once more into CIR store B if the pass is the last.
+
+Sample FIFO entries
+~~~~~~~~~~~~~~~~~~~
+
+An entry carries the eight samples of a pulse (64 bits, sample i in bits 8i+7 to 8i with I in the high nibble), their eight front-end weights (16 bits, weight i in bits 2i+1 to 2i), the polarity of the pulse, a first mark, a last mark and two status bits (SHORT, UNDERRUN). A segment that completes ends on pulse 2,047 with the last mark. A segment that fails ends on an extra entry that carries only the last mark and its status.
+
+Memories
+--------
+
+All macros are behind wrappers that tie the BIST inputs off, tie ``A_DLY`` and ``B_DLY`` to 1, and hold the read capture register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Organisation
+     - Clocks
+   * - ``u_seg_ram0..3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - pulse p in bank p div 512 at address p mod 512
+     - clk_est
+   * - ``u_side_ram0..3``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - pulse p in bank p div 512 at address (p mod 512) div 2, half p mod 2 (bits 16:0 or 40:24), weights in the low 16 bits and polarity above them
+     - clk_est
+   * - ``u_cir_ram_a``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - four slots of 64 taps, written by the real-time correlator
+     - write clk_smp, read clk_est
+   * - ``u_cir_ram_b``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - four slots of 64 taps, the frame's final CIR
+     - write clk_est, read pclk
+
+A CIR slot is read only after its writer has finished it, and the two ports never address the same slot at once.
+
+- CIR store A: the writer and the reader each keep a slot counter, advanced on each first-pass done toggle. Both counters and the toggle are reset by either fast reset.
+- CIR store B: a four-phase handshake between the sequencer and the APB side (interface note, Where requests meet). The sequencer raises its request with the slot number held, the APB side sets the slot's busy mark once no read of it is in progress and acknowledges, the sequencer writes the K taps and drops its request, and the APB side clears the mark, updates LAST_SLOT and drops its acknowledge. The sequencer presents the record only after that. If the APB side is reset before the release is acknowledged, the sequencer waits for the reset to end and repeats the whole exchange, writing all taps again from tap 0.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Root
+   * - clk_smp
+     - ``clk_smp`` (west)
+     - 8.0128 ns
+     - controller A, ``u_occ_smp``
+   * - clk_est
+     - ``clk_est`` (north)
+     - 8.3333 ns
+     - controller B, ``u_occ_est``
+   * - pclk
+     - ``pclk`` (east)
+     - 20.8333 ns
+     - ``u_pclk_mux``
+   * - scan_clk
+     - ``scan_clk`` (north)
+     - 40 ns
+     - both controllers and ``u_pclk_mux``
+
+The constraints create clocks on these four ports only. The controllers' outputs carry their master clocks, so no generated clock is needed. The three functional clocks are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Domain clocks
+   * - func
+     - 0
+     - 0
+     - clk_smp, clk_est and pclk at their roots
+   * - shift
+     - 1
+     - 1
+     - scan_clk at all three roots. clk_smp and clk_est clock only the controllers' own flops.
+   * - capture
+     - 1
+     - 0
+     - two clk_smp pulses at the clk_smp root when ``scan_cap_smp`` is 1, two clk_est pulses at the clk_est root when ``scan_cap_est`` is 1, scan_clk pulses at the pclk root
+
+A controller has a root multiplexer (``u_root_mux``, the functional clock or the test clock by ``scan_mode``), a mode multiplexer (``u_mode_mux``, the capture clock or scan_clk by ``scan_en``) and a capture gate (``u_capture_gate``, a latch-based gate on the functional clock). Its own two synchronizer flops and a 2-bit pulse counter run on the functional clock. When ``scan_en`` falls, its low level passes the synchronizer, the gate opens for exactly two functional cycles if the domain's ``scan_cap_*`` is 1, and it then stays closed until ``scan_en`` rises and falls again. The mode multiplexer switches only while both its inputs are low, because the tester holds scan_clk low around a change of ``scan_en`` and the gate is closed then. The controller flops are not scanned, because they must keep counting while the chains shift.
+
+A pattern captures one domain, so paths between domains are never captured in capture mode. The constraints keep the functional bounds on them there, with that reason written beside them. In capture mode the APB domain runs on scan_clk, so the ``apb_*`` budgets are written against scan_clk there.
+
+Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+   * - clk_smp
+     - clk_est
+     - sample FIFO pointers
+     - Gray code, two-flop synchronizer
+   * - clk_est
+     - clk_smp
+     - polarity FIFO pointers
+     - Gray code, two-flop synchronizer
+   * - clk_smp
+     - clk_est
+     - first-pass done toggle
+     - two-flop synchronizer
+   * - clk_est
+     - clk_smp
+     - frame done toggle
+     - two-flop synchronizer
+   * - clk_smp
+     - clk_est
+     - configuration copy (WIN_START, PASS_LIMIT, THR_SCALE)
+     - held from the start word until the frame ends, read when the first entry arrives
+   * - pclk
+     - clk_smp
+     - EN, CONFIG, THRESHOLD
+     - EN through a synchronizer; CONFIG and THRESHOLD can change only while EN is 0, read at a start word
+   * - clk_smp
+     - pclk
+     - frame busy level, overrun toggle
+     - two-flop synchronizer
+   * - clk_est
+     - pclk
+     - CIR store B request
+     - two-flop synchronizer, slot number held with it
+   * - pclk
+     - clk_est
+     - CIR store B acknowledge, IRQ_EN, interrupt clear toggle
+     - two-flop synchronizer
+   * - each reset
+     - other domains
+     - shared-state resets
+     - reset synchronizer in the receiving domain
+
+Gray-coded pointers and every other crossing are constrained with ``set_max_delay -ignore_clock_latency`` of at most 8.0 ns and a false hold path.
+
+Resets
+------
+
+Each domain has its own asynchronous reset, released through a two-flop synchronizer (``fce_reset_sync``). In scan mode the synchronizers are bypassed and the tester drives the reset ports.
+
+All state shared between two domains is reset by either domain's reset, synchronized into each side, so that a reset of one domain alone never leaves the two ends out of step. This covers both FIFOs, the word count of the STS port, the discard count of the polarity reader, the done and request toggles, the CIR store A slot counters, the CIR store B handshake and the interrupt clear toggle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Effect on the frame in flight
+   * - ``rst_smp_n``
+     - clk_smp domain; state shared with clk_est and pclk
+     - The segment ends. The sequencer sees the shared reset and, unless it has started the CIR store B request, ends the frame with ABORTED.
+   * - ``rst_est_n``
+     - clk_est domain; state shared with clk_smp and pclk
+     - The frame is dropped with no record. The clk_smp side sees its shared reset and ends the segment.
+   * - ``presetn``
+     - pclk domain; state shared with clk_smp and clk_est
+     - Registers return to their reset values. The frame completes. A CIR store B exchange that was cut is repeated.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+A reset acts at once on the flops that it clears, in every domain, because each reset synchronizer and each shared-state flop is cleared asynchronously. What needs time is the event that the other domains see. The sequencer sees a shared reset through a two-flop synchronizer, and the APB side sees the CIR store B request drop through one. The slowest such path is a reset observed in pclk: one pclk cycle for the sampling uncertainty of an asynchronous edge and two for the synchronizer stages, 3 pclk cycles (62.5 ns) in all. We specify 8 pclk cycles (167 ns), which leaves 2.7 times that, so that a reset taken from a slower system counter still clears every domain in one pulse. Every clock must be running during the reset.
+
+Floorplan
+---------
+
+The die is about 1.5:1, wide east-west. Its core is set by 52% starting utilization: the cell area after the scan swap plus the macros (1.076 mm²), over the core less the keep-out. At the planned size this gives about 2,140 x 1,425 um. Macro pins are all on Metal2 at the bottom edge, and the macros block Metal1 to Metal4. Metal5 runs horizontally and TopMetal1 carries only the grid, so no signal can cross a macro north to south, and every macro faces its logic.
+
+- The segment banks form the north and south rows, their pins toward the refinement correlator in the centre. The bank capture registers sit in a channel along each row, and the bank select and broadcast register sit in the centre.
+- The side stores stand in back-to-back pairs at the west and east ends. The upper one (mirrored) faces up into the north capture channel, which it shares with the nearest segment bank, and the lower one faces down into the core.
+- CIR store A sits between the clk_smp logic and the centre, and CIR store B between the centre and the APB logic.
+- Facing macro edges are at least 80 um apart, and a capture channel shared by two rows at least 140 um. The halo is 40 um where no pins face.
+- The keep-out for the chip's process monitor is 150 x 150 um, centred on the south edge, a placement and Metal1 to Metal3 routing blockage with a 20 um halo.
+- Pins: the sample port and clk_smp on the west edge, the STS port, clk_est and the test port on the north edge, results, APB and pclk on the east edge.
+
+The clk_est tree spans the die, so controller B sits at the centroid of its sinks and its pin reaches it by a trunk. scan_clk enters at the west end of the north edge and controller A sits at the north-east corner of the clk_smp logic, so that the clk_smp insertion in shift mode stays within 3.0 ns.
+
+Power grid
+----------
+
+Metal1 rails join TopMetal1 straps through via stacks. Metal5 straps are laid only over the macros, where they cross the macros' Metal4 supply pins. Metal5 in the standard-cell area stays free for signals. The chip's TopMetal2 straps cross our TopMetal1 straps, and those crossings are the feed points for the IR analysis (integration notes). The limit is 3% static drop per rail.
+
+Scan and clock gating
+---------------------
+
+Flops are swapped to sg13g2_sdfrbpq_1 before the grid is built and stitched by location after global placement, into eight chains. No chain crosses a clock domain or ends on a synchronizer's first stage. The controllers' flops are left out, as explained above. Clock gates are sg13g2_slgcp_1 behind ``fce_clock_gate``, with SCE on ``scan_en``. They gate both correlators' accumulators, the FIFO storage and the configuration registers.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells (synthesized, K = 32)
+     - Flops
+   * - Real-time correlator
+     - 6,000
+     - 1,150
+   * - Refinement correlator
+     - 6,000
+     - 1,150
+   * - Outlier detector, energy, weight reduction
+     - 3,350
+     - 280
+   * - Read pipeline, capture registers
+     - 1,100
+     - 550
+   * - FIFOs, store writer
+     - 2,200
+     - 970
+   * - Front end
+     - 600
+     - 180
+   * - Sequencer, result port, APB, crossings, controllers
+     - 2,300
+     - 590
+
+These are the plan's estimates, 21,550 cells and 4,870 flops. Scan, the clock trees, about 2,000 hold cells and repair buffers bring them to about 28,000 as placed at K = 32, and each 8 taps adds about 3,000. Cells are counted at the first synthesis and after the first placement, and K is then set to come nearest 31,000 placed cells. The counts are kept in the run records.
