@@ -1,0 +1,46 @@
+# Fornacite-CE build and checks. Every result under build/ is rebuilt from the committed files.
+
+SHELL := /bin/bash
+THREADS ?= 8
+SIGNOFF := signoff run signoff/fornacite_ce.toml
+
+.PHONY: all test cases model-test unit check bench mutants early signoff clean
+
+all: placed
+
+# MODEL AND CASES
+cases:
+	python3 model/make_cases.py
+
+model-test:
+	python3 -m pytest -q model
+
+# UNIT BENCHES
+unit:
+	bash tb/unit/run.sh
+	bash tb/unit/run_sample.sh
+
+# SIGN-OFF GROUPS
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+early: placed
+	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
+
+signoff:
+	$(SIGNOFF) --out build/signoff/full
+
+# OWN CHECKS
+check: model-test unit check-bench-sizes check-first-pass
+
+# CI ENTRY
+test: model-test bench mutants placed check-floorplan early
+
+clean:
+	rm -rf build/*
+
+-include flow/flow.mk
+-include tb/check.mk

@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers with no part in it, who had only the requirements and the plan. Each finding below was shown with a failing case, and the specification now carries its fix. A second reading of the plan added findings 14 to 17. The last column names the test or run that covers the finding, and says so where none has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The store held 16,384 samples counted from WIN_START, so WIN_START = 120 left only 16,264 samples before ``smp_eos``. Every frame was short, or the first-pass CIR landed 68 cycles after the last sample against a budget of 48.
+     - high
+     - The store holds the segment as delivered. Tap k sums only the pulses whose sample W + 8p + k lies inside the segment, W runs from 0 to 255, and latency and the clk_smp run-on count from ``smp_eos``.
+     - bench run ``window`` (W = 0 and 255), other runs at mid W; own builds at K = 24 and 48 (``make check-bench-sizes``); first-pass latency bench (``make check-first-pass``)
+   * - 2
+     - ``rst_smp_n`` at pulse 1,000 flushed polarity words 63 to 78 while the secure element went on from word 79, so every later segment was 49 words off with no error. A dropped or short segment did the same.
+     - high
+     - Words are counted per segment and word 0 is marked. The sample side consumes 128 words for every segment, discarding those of ended, dropped and ignored segments. Either fast reset clears the count and the FIFO, and the secure element restarts at word 0 of the next segment. A missing or misplaced word 0 is an underrun.
+     - bench runs ``reset_smp``, ``reset_est`` and ``errors``, each followed by frames checked against the model
+   * - 3
+     - ``rst_est_n`` alone after three frames cleared the receiver's toggle and slot count but not the writer's, giving a phantom first-pass done and then every frame refined from an old CIR. ``presetn`` alone raised a phantom interrupt.
+     - high
+     - All state shared between two domains is reset by either domain's reset, synchronized into each side.
+     - bench runs ``reset_smp``, ``reset_est``, ``reset_apb`` and ``reset_all``
+   * - 4
+     - Pass 0 squared the 16-bit stored taps, and the refinement passes the 18-bit accumulators, against one threshold. A sidelobe at 3T read as 0.19T in pass 0 and was missed.
+     - medium
+     - The detector always works on stored 16-bit taps.
+     - model test (refinement pass with no reduction equals pass 0); bench case ``noclip_hits`` in run ``passes``
+   * - 5
+     - The CIR store B busy mark was one-way. pclk could see it up to 62.5 ns after the writes began, so an APB read in that window collided with a write.
+     - medium
+     - Four-phase handshake: the slot is written only after the APB side has marked it busy with no read of it in progress, and the record follows only after the release is acknowledged.
+     - bench run ``apb`` (reads of the slot in each pclk phase around the busy and release edges)
+   * - 6
+     - ``res_irq`` came from a pclk register but was timed with the clk_est port budget, leaving 0.117 ns.
+     - medium
+     - ``res_irq`` is a clk_est register, and its enable and clear cross from pclk.
+     - sign-off timing in func mode (output delay and setup on ``res_irq``), not yet run on a routed design
+   * - 7
+     - Clearing and setting EN during a segment, with new WIN_START and THR_SCALE, reloaded the configuration in both domains mid-frame.
+     - medium
+     - Configuration writes need EN at 0 and BUSY at 0, and the frame uses the copy taken at its start word.
+     - bench run ``apb`` (configuration writes during a frame give PSLVERR and the frame matches the model)
+   * - 8
+     - A planned 0.3 ns lead of the SRAM clocks plus the register spread gave 0.65 ns of skew against 0.6 ns. Without the lead, DIN hold at slow needs about 1.0 ns, more than one delay cell.
+     - medium
+     - No planned lead, skew measured over every sink including the macro clock pins, about two delay cells per driven macro input.
+     - not yet run: the skew and insertion script and sign-off hold come with the clock tree
+   * - 9
+     - Side stores facing one 40 um channel brought 158 to 226 nets and 290 cells into about 128 usable tracks, and ten SRAMs with 40 um channels failed global route.
+     - medium
+     - Side stores in back-to-back pairs, the upper one facing a 140 um north capture channel, at least 80 um between facing macro edges.
+     - floorplan at global route with its congestion map (run records)
+   * - 10
+     - scan_clk from the north gap to controller A in the west band added up to about 3.2 ns of clk_smp insertion in shift mode.
+     - medium-low
+     - scan_clk enters at the west end of the north edge, controller A sits at the north-east corner of the clk_smp logic, trunks on wide upper metal, insertion measured in every mode at the tree stage.
+     - not yet run: the skew and insertion script in shift mode comes with the clock tree
+   * - 11
+     - The core sized at 52% on the netlist before scan read 54.5% once the flops became scan flops.
+     - low
+     - Starting utilization counts the cell area after the scan swap.
+     - floorplan target script in CI (``make check-floorplan``)
+   * - 12
+     - In capture mode the APB registers run on scan_clk, so ``apb_*`` budgets against pclk timed the wrong edges.
+     - low
+     - The capture constraints write the ``apb_*`` budgets against scan_clk.
+     - sign-off timing in capture mode, not yet run on a routed design
+   * - 13
+     - The locked cell ceiling is twice the planned size, so a netlist of 93,000 cells would pass the size check.
+     - medium-low
+     - None: 31,000 placed cells is an estimate, not a limit. The placed count is held near it by WINDOW_TAPS and reported in the run records.
+     - cell counts at synthesis and placement in the run records
+   * - 14
+     - A reset of one fast domain left the secure element in mid-segment while the block restarted its word count, so every later segment was offset by the words already delivered, with the first-word mark in place and no underrun.
+     - high
+     - Either fast-domain reset clears the word count and the polarity FIFO, and the integration requires the secure element to restart at word 0 of the next segment with it.
+     - bench runs ``reset_smp`` and ``reset_est`` (the bench's secure element restarts as required); integration notes
+   * - 15
+     - Polarity words queued for a dropped segment, or all 128 words of a segment that arrived while EN was 0, were used by the next segment.
+     - high
+     - The sample side consumes 128 words for every segment that the sample port delivers, and discards those of dropped, ignored and ended segments.
+     - bench run ``errors`` (overrun followed by a checked frame) and run ``apb`` (a segment while EN is 0, then a checked frame)
+   * - 16
+     - ``presetn`` during the CIR store B handshake cleared the request on both ends while the sequencer waited for an acknowledge, or split a CIR between two slots.
+     - high
+     - If the APB side is reset before the release is acknowledged, the sequencer waits for the reset to end, requests a slot again and rewrites every tap from tap 0.
+     - bench run ``reset_apb``
+   * - 17
+     - Clearing EN just before a segment start let clk_smp start the segment while clk_est, seeing EN at 0, refused it, or took a WIN_START written after the start.
+     - medium
+     - Only clk_smp tests EN and copies the configuration at the start word. clk_est starts on the first FIFO entry and takes its configuration from that held copy.
+     - bench run ``apb`` (EN cleared around a segment start)

@@ -1,0 +1,229 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+file mkdir $build_dir $report_dir
+
+proc fail {message} {
+  puts "FAIL: $message"
+  exit 1
+}
+
+proc read_views {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+}
+
+proc read_timing_views {} {
+  define_corners slow fast
+  read_liberty -corner slow $::slow_cell_lib
+  read_liberty -corner fast $::fast_cell_lib
+  foreach lib $::slow_macro_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_macro_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc load_stage {name} {
+  read_views
+  read_timing_views
+  read_db [file join $::build_dir $name.odb]
+}
+
+proc save_stage {name} {
+  write_db [file join $::build_dir $name.odb]
+}
+
+# Flops that the scan swap turns into scan flops
+proc scan_candidates {block} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_dfrbpq_* $master]} {
+      continue
+    }
+    set excluded 0
+    foreach pattern $::scan_excluded {
+      if {[string match $pattern [$inst getName]]} {
+        set excluded 1
+      }
+    }
+    if {!$excluded} {
+      lappend candidates $inst
+    }
+  }
+  return $candidates
+}
+
+# SUPPLY CONNECTIONS
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    fail "$open supply pins are not connected"
+  }
+}
+
+# SDC CHECKS
+# Reading the SDC must not leave a name that matches nothing, and every endpoint must be constrained.
+proc read_constraints {sdc} {
+  set log [file join $::report_dir sdc_read.log]
+  sta::redirect_file_begin $log
+  set status [catch {read_sdc $sdc} message]
+  sta::redirect_file_end
+  set handle [open $log r]
+  set text [read $handle]
+  close $handle
+  puts -nonewline $text
+  if {$status} {
+    fail "reading $sdc: $message"
+  }
+  if {[regexp -line {^\[?(WARNING|ERROR).*(not found|no valid|matches nothing)} $text line]} {
+    fail "$sdc: $line"
+  }
+}
+
+proc check_constraints {} {
+  set log [file join $::report_dir check_setup.rpt]
+  sta::redirect_file_begin $log
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+  sta::redirect_file_end
+  set handle [open $log r]
+  set text [string trim [read $handle]]
+  close $handle
+  if {$text ne ""} {
+    puts $text
+    fail "check_setup reports problems, see $log"
+  }
+}
+
+# MACRO LEGALITY
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set errors 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+      puts "macro $name is not placed"
+      incr errors
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macro $name lies outside the core"
+      incr errors
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      puts "macro $name is off the manufacturing grid"
+      incr errors
+    }
+    foreach other $macros {
+      if {$other eq $inst} {
+        continue
+      }
+      set obox [$other getBBox]
+      if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+        puts "macro $name overlaps [$other getName]"
+        incr errors
+      }
+    }
+  }
+  if {[llength $macros] == 0} {
+    fail "no macros found"
+  }
+  if {$errors > 0} {
+    fail "$errors macro placement errors"
+  }
+}
+
+# TIMING REPORTS
+proc report_timing_summary {stage} {
+  set clocks {}
+  foreach clock [all_clocks] {
+    lappend clocks [get_name $clock]
+  }
+  set file [file join $::report_dir ${stage}_timing.rpt]
+  sta::redirect_file_begin $file
+  foreach clock $clocks {
+    puts "==== $clock"
+    report_checks -path_delay max -corner slow -path_group $clock -group_path_count 3 -fields {slew cap fanout} -digits 3
+  }
+  puts "==== asynchronous and crossing bounds"
+  report_checks -path_delay max -corner slow -path_group [list {path delay}] -group_path_count 5 -digits 3
+  report_checks -path_delay max -corner slow -path_group asynchronous -group_path_count 3 -digits 3
+  report_tns -digits 3
+  report_wns -digits 3
+  sta::redirect_file_end
+
+  set summary [file join $::report_dir ${stage}_slack.rpt]
+  set handle [open $summary w]
+  foreach group [concat $clocks {{path delay} asynchronous}] {
+    set paths [find_timing_paths -path_delay max -corner slow -path_group [list $group] -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      continue
+    }
+    set worst [get_property [lindex $paths 0] slack]
+    set tns 0.0
+    set failing 0
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$slack < 0} {
+        set tns [expr {$tns + $slack}]
+        incr failing
+      }
+    }
+    puts $handle [format "%-12s wns %8.3f  tns %9.3f  failing endpoints %d of %d" $group $worst $tns $failing [llength $paths]]
+  }
+  close $handle
+  puts [exec cat $summary]
+}
+
+# CELL COUNT
+proc report_cell_count {stage} {
+  set cells 0
+  set area 0.0
+  set counts {}
+  set dbu [[ord::get_db_block] getDefUnits]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    regexp {^sg13g2_([a-z]+)} [$master getName] -> kind
+    dict incr counts $kind
+  }
+  set handle [open [file join $::report_dir ${stage}_cells.rpt] w]
+  puts $handle [format "cells %d area %.0f um2" $cells $area]
+  foreach kind [lsort [dict keys $counts]] {
+    puts $handle [format "  %-10s %6d" $kind [dict get $counts $kind]]
+  }
+  close $handle
+  puts [format "%s: %d cells, %.0f um2 without macros" $stage $cells $area]
+}

@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] common.tcl]
+load_stage 5_place
+
+read_constraints $func_sdc
+check_constraints
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# PORT BUFFERS AND ELECTRICAL REPAIR
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
+detailed_placement
+estimate_parasitics -placement
+
+# SETUP REPAIR
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name [file join $report_dir repair_placement.rpt]
+check_macros
+
+# SUPPLIES
+connect_supplies
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file [file join $report_dir grid_$net.rpt]} message]} {
+    fail "power grid $net: $message"
+  }
+}
+
+estimate_parasitics -placement
+report_timing_summary repair
+report_design_area
+report_cell_count repair
+save_stage 6_repair
