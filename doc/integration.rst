@@ -6,7 +6,7 @@ Fornacite-CE is a hard block of one level, ``fornacite_ce``, with its own clock 
 Clocks
 ------
 
-- clk_smp (124.8 MHz) comes from the RF synthesizer divided by 4 and enters on the west edge. It must keep running for at least ``WINDOW_TAPS`` + 24 cycles after the sample word that ends a segment, because the first-pass CIR is written into CIR store A in that time. The design needs ``WINDOW_TAPS`` + 7 cycles, and the rest is margin. If clk_smp stops earlier, the frame ends after 256 clk_est cycles with the TIMEOUT flag.
+- clk_smp (124.8 MHz) comes from the RF synthesizer divided by 4 and enters on the west edge. It must keep running for at least ``WINDOW_TAPS`` + 24 cycles after the sample word that ends a segment, because the first-pass CIR is written into CIR store A in that time. The design needs ``WINDOW_TAPS`` + 6 cycles, and the rest is margin. If clk_smp stops earlier but after the last pulse has reached clk_est, the frame ends 256 clk_est cycles later with the TIMEOUT flag. If it stops before that, the frame stays in flight until a reset.
 - clk_est (120 MHz, system PLL) enters on the north edge and must run whenever results are expected.
 - pclk (48 MHz) enters on the east edge.
 - scan_clk (25 MHz) enters at the west end of the north edge and is used only in the test modes.
@@ -75,4 +75,4 @@ Controller A (``u_occ_smp``) drives the clk_smp root, and controller B (``u_occ_
      - 0
      - two functional-clock pulses when the capture enable is 1, else none
 
-The tester must hold scan_clk low while ``scan_en`` changes, and must change ``scan_cap_smp`` and ``scan_cap_est`` only while ``scan_en`` is high. After ``scan_en`` falls, the controller passes two full pulses of its functional clock three to four functional cycles later and then stays closed until ``scan_en`` has risen and fallen again. A pattern captures one domain. The APB domain captures on a scan_clk pulse with ``scan_en`` low. The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, and ``scan_out`` is 0 while ``scan_en`` is low.
+The tester must hold scan_clk low while ``scan_en`` changes, and must change ``scan_cap_smp`` and ``scan_cap_est`` only while ``scan_en`` is high. After ``scan_en`` falls, the controller passes two full pulses of its functional clock, the second and third rising edges after the first edge that samples ``scan_en`` low, and then stays closed until ``scan_en`` has risen and fallen again. A pattern captures one domain. The APB domain captures on a scan_clk pulse with ``scan_en`` low. The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, and ``scan_out`` is 0 while ``scan_en`` is low.

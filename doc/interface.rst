@@ -205,7 +205,7 @@ At the start word the block decides, once, what to do with the segment:
 
 A frame stays in flight from its start word until its last result word has been taken on the result port, or until it is ended by a reset. So holding ``res_ready`` low keeps the frame in flight, and later segments are dropped as overruns. The last result word is taken at least 8,000 clk_est cycles after the start word with three refinement passes, so segments that come back to back at the sample rate (every 4,096 words) are accepted every other time at most.
 
-``clk_smp`` must keep running for ``WINDOW_TAPS`` + 24 cycles after the word that ends a segment, because the first-pass CIR is written in those cycles (see the integration notes).
+``clk_smp`` must keep running for ``WINDOW_TAPS`` + 24 cycles after the word that ends a segment, because the first-pass CIR is written in those cycles (see the integration notes). If clk_smp stops after the last pulse has been stored in clk_est but before the first-pass CIR is complete, the frame ends 256 clk_est cycles after that pulse was stored, with TIMEOUT. If it stops earlier still, the frame stays in flight until a reset.
 
 STS polarity port
 -----------------
@@ -392,5 +392,9 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
      - The frame in flight is dropped with no record. ``sts_ready`` and ``res_valid`` are low during the reset, and a record that was being sent is lost. The polarity FIFO and word count are cleared. FRAME restarts at 0.
    * - ``presetn``
      - The registers return to their reset values, so EN is 0 and no new segment is accepted. The frame in flight completes. If its CIR was being written to CIR store B and the release was not yet acknowledged, the whole CIR is written again once the reset has ended. LAST_SLOT.VALID is 0 until the next CIR completes.
+
+The sample port sees start words from the third clk_smp edge after the release of ``rst_smp_n`` or ``rst_est_n``. After ``rst_smp_n``, EN as seen in clk_smp stays 0 up to the fourth edge, so a segment that starts on the third or fourth edge is ignored and its polarity words are discarded. A start word on the first or second edge is not seen at all, and the secure element must supply no words for it.
+
+After ``rst_smp_n`` alone, a frame that goes on to complete (its CIR store B write had started) is held by clk_est alone. A segment that starts while it is held is dropped there and counted in OVERRUN, and STATUS.BUSY stays 1 until its record has been taken.
 
 After a reset of any one domain, the next accepted segment is processed exactly as after a reset of all three.

@@ -91,7 +91,7 @@ A pulse arrives every two clk_smp cycles, and a full segment lasts 4,096 clk_smp
      - 2,048 reads, 6 pipeline and flush, K scan, 8 for the detector and decision: 2,094 at K = 32, 2,110 at K = 48
    * - First-pass CIR written, counted from the cycle that carries the last sample
      - K + 16 clk_smp cycles
-     - 2 front end, 2 alignment flush, 1 accumulate, 2 rounding and write, then one write per tap: K + 7
+     - front end, alignment flush, accumulate, rounding and the writes take K + 6 (38 cycles at K = 32 in the first-pass latency bench)
    * - Sample FIFO drain
      - 62.4 M pulses/s in
      - one pulse per clk_est cycle out (120 M/s)
