@@ -48,7 +48,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -88,6 +88,7 @@
       "+test=reset_est",
       "+test=reset_apb",
       "+test=reset_all +seed=7",
+      "+test=reset_all +seed=11",
       "+test=first_access",
       "+test=errors",
       "+test=apb"

@@ -1,4 +1,4 @@
-# SIGN-OFF BENCH AT THE WINDOW LIMITS
+# SIGN-OFF BENCH AT OTHER WINDOW SIZES
 TB_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TB_MODELS := $(TB_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(TB_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
@@ -10,24 +10,28 @@ TB_MODELS := $(TB_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 TB_SOURCES := $(sort $(wildcard rtl/*.sv)) tb/fornacite_ce_tb.sv $(TB_MODELS)
 TB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 +define+FUNCTIONAL
 
-# one word per run, plusargs joined by commas; Verilator's own lines start with a dash
-TB_RUNS := test=workload test=passes test=window test=reset_smp test=reset_est test=reset_apb \
-  test=reset_all,seed=7 test=reset_all,seed=11 test=first_access test=errors test=apb
+# the runs of design.json, one word each with the plusargs joined by commas
+TB_RUNS := $(shell python3 -c 'import json; print(" ".join(p.lstrip("+").replace(" +", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+TB_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 .PHONY: check-bench-sizes check-first-pass
 
-check-bench-sizes: check-bench-k24 check-bench-k48
+# WINDOW_TAPS 24 is the default build, which the sign-off bench covers
+check-bench-sizes: check-bench-k32 check-bench-k48
 
+# Verilator adds its own lines, which start with a dash
 check-bench-k%:
+	@test -n "$(TB_RUNS)" || { echo "no bench runs read from design.json"; exit 1; }
 	mkdir -p build/tb/bench_k$*
 	$(TB_VERILATOR) +define+FCE_WINDOW_TAPS=$* --top-module fornacite_ce_tb -Mdir build/tb/bench_k$* \
 	  $(TB_SOURCES) > build/tb/bench_k$*/build.log 2>&1 || { tail -20 build/tb/bench_k$*/build.log; exit 1; }
 	@failed=0; \
 	for run in $(TB_RUNS); do \
 	  log=build/tb/bench_k$*/$$run.log; \
-	  build/tb/bench_k$*/Vfornacite_ce_tb $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=8.0128 > $$log 2>&1 || true; \
+	  build/tb/bench_k$*/Vfornacite_ce_tb $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(TB_PERIOD) > $$log 2>&1 || true; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  echo "WINDOW_TAPS $* $$run: $$last"; \
+	  grep '^FIGURE' $$log | sed "s/^/WINDOW_TAPS $* $$run: /" || true; \
 	  if [ "$$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log; then failed=1; fi; \
 	done; \
 	exit $$failed
@@ -35,5 +39,5 @@ check-bench-k%:
 # FIRST-PASS LATENCY
 check-first-pass:
 	tb/run_first_pass_latency.sh
-	tb/run_first_pass_latency.sh 24
+	tb/run_first_pass_latency.sh 32
 	tb/run_first_pass_latency.sh 48
