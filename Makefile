@@ -37,10 +37,11 @@ signoff:
 check: model-test unit check-bench-sizes check-first-pass
 
 # CI ENTRY
-test: model-test bench mutants placed check-floorplan early
+test: model-test unit bench mutants check-bench-sizes check-first-pass placed check-floorplan early
 
 clean:
 	rm -rf build/*
 
 -include flow/flow.mk
 -include tb/check.mk
+-include tb/gate.mk

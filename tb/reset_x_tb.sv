@@ -81,7 +81,6 @@ module reset_x_tb;
   );
 
   // CLOCKS
-  // Odd start offsets, so that no two clocks share an edge at the reset release.
   initial begin
     #1.3;
     forever #(SMP_PERIOD / 2) clk_smp = ~clk_smp;
