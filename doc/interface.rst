@@ -212,7 +212,7 @@ STS polarity port
 
 A transfer takes place on each clk_est edge with ``sts_valid`` and ``sts_ready`` both high. Word j (0 to 127) of a segment carries the polarities of pulses 16j to 16j+15, pulse 16j+i in bit i. A bit of 0 is a positive pulse and 1 a negative one, whose eight samples are negated.
 
-The block consumes exactly 128 words for every segment that the sample port delivers, whether it is accepted, dropped or ignored. Words are kept in a 16-word FIFO, so the secure element can run up to 16 words ahead. Word j of an accepted segment must have been transferred at least 16 clk_est cycles before the sample word that starts pulse 16j reaches the block. A word that is late, or a word 0 that is not the first of its segment, ends the segment as a polarity underrun (UNDERRUN flag, no CIR). The words of an ignored, dropped or ended segment are discarded as they arrive, until 128 words of that segment have been taken.
+The block consumes exactly 128 words for every segment that the sample port delivers, whether it is accepted, dropped or ignored. Words are kept in a 16-word FIFO, so the secure element can run up to 16 words ahead. Word j of an accepted segment must have been transferred at least 16 clk_est cycles before the sample word that starts pulse 16j reaches the block. A word that is late, or a word 0 that is not the first of its segment, ends the segment as a polarity underrun (UNDERRUN flag, no CIR). The words of an ignored, dropped or ended segment are discarded as they arrive, until 128 words of that segment have been taken. The block keeps count of at most seven segments whose words are still owed. If the secure element falls further behind than that, the alignment is lost until the next fast-domain reset.
 
 The block counts words per segment and marks word 0 of each. Either fast-domain reset (``rst_smp_n`` or ``rst_est_n``) clears the count and the FIFO, and the secure element must then restart at word 0 of the next segment to start. ``sts_ready`` is low while either of these resets is asserted and for the synchronizer release that follows it, and while the FIFO is full.
 

@@ -36,3 +36,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "fce_outlier_detector"
+text = ["count > 3'd3"]
+reason = "at 24 taps a sample position has three taps, so one pass raises a reduction by three at most"
+
+[[coverage.exclude]]
+module = "fce_sequencer"
+text = ["default: state_next = IDLE"]
+reason = "no input leads to an unused state code"
