@@ -1,0 +1,44 @@
+Runs
+====
+
+One row per run that reached a stage and decided something. Timing is at the slow corner (slow_1p08V_125C) with 5% derates and the specification's uncertainty, clocks ideal before the tree. Cells exclude the ten macros. Hold, overflow and DRC are given once the stage that measures them has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Taps
+     - Stage
+     - WNS clk_smp / clk_est (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Cells
+     - Record
+   * - p32
+     - d76b3d6
+     - 32
+     - placement repair
+     - +0.678 / +0.113
+     - 0
+     - not run
+     - not run
+     - not run
+     - 679,770
+     - 44,874 (38,300 synthesized)
+     - window_taps.rst
+   * - p24
+     - d76b3d6, WINDOW_TAPS=24
+     - 24
+     - placement repair
+     - +1.428 / +0.061
+     - 0
+     - not run
+     - not run
+     - not run
+     - 602,992
+     - 39,418 (33,323 synthesized)
+     - window_taps.rst
