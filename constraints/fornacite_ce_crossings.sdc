@@ -46,6 +46,11 @@ set_false_path -hold -from [get_cells {u_apb_regs.win_start* u_apb_regs.pass_lim
 set_max_delay -ignore_clock_latency 8.0 -to [get_pins {u_apb_regs.u_busy_sync.stage1*/D u_apb_regs.u_overrun_sync.stage1*/D}]
 set_false_path -hold -to [get_pins {u_apb_regs.u_busy_sync.stage1*/D u_apb_regs.u_overrun_sync.stage1*/D}]
 
+# STATUS, clk_est to pclk
+# Frame held level and the toggle of segments dropped on the estimator side.
+set_max_delay -ignore_clock_latency 8.0 -to [get_pins {u_apb_regs.u_held_sync.stage1*/D u_apb_regs.u_drop_sync.stage1*/D}]
+set_false_path -hold -to [get_pins {u_apb_regs.u_held_sync.stage1*/D u_apb_regs.u_drop_sync.stage1*/D}]
+
 # CIR STORE B HANDSHAKE, clk_est and pclk
 # Request into pclk, acknowledge back into clk_est.
 set_max_delay -ignore_clock_latency 8.0 -to [get_pins {u_apb_regs.u_request_sync.stage1*/D u_sequencer.u_grant_sync.stage1*/D}]

@@ -58,6 +58,114 @@ proc scan_candidates {block} {
   return $candidates
 }
 
+# CLOCK DOMAINS
+# A clock net belongs to the domain whose root cell drives it, through clock gates, buffers and inverters.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_domain {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    foreach {domain root} $::scan_roots {
+      if {[string match "$root.*" [$inst getName]]} {
+        return $domain
+      }
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    if {[dict exists $inputs CLK]} {
+      set net [dict get $inputs CLK]
+    } elseif {[dict size $inputs] == 1} {
+      set net [lindex $inputs 1]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The output of a domain's root multiplexer, the one whose output leaves its controller.
+proc domain_root {domain} {
+  set root ""
+  foreach {name cell} $::scan_roots {
+    if {$name eq $domain} {
+      set root $cell
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "$root.*" [$inst getName]] || ![string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set inside 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match "$root.*" [[$iterm getInst] getName]]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      return [$inst findITerm X]
+    }
+  }
+  fail "no root multiplexer found under $root"
+}
+
+# Clock pins of the registers and macros below a domain root, without the clock gates on the way.
+proc domain_sinks {domain} {
+  set start [[domain_root $domain] getNet]
+  set sinks {}
+  set pending [list $start]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set outputs {}
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend outputs [$other getNet]
+        }
+      }
+      if {[$master isBlock]} {
+        lappend sinks $iterm
+      } elseif {[string match sg13g2_*lgcp* [$master getName]]} {
+        lappend pending {*}$outputs
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      } elseif {[llength $outputs] == 1} {
+        lappend pending [lindex $outputs 0]
+      }
+    }
+  }
+  return $sinks
+}
+
 # SUPPLY CONNECTIONS
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -176,28 +284,34 @@ proc report_timing_summary {stage} {
   puts "==== asynchronous and crossing bounds"
   report_checks -path_delay max -corner slow -path_group [list {path delay}] -group_path_count 5 -digits 3
   report_checks -path_delay max -corner slow -path_group asynchronous -group_path_count 3 -digits 3
+  foreach corner {slow fast} {
+    puts "==== hold, $corner corner"
+    report_checks -path_delay min -corner $corner -group_path_count 3 -digits 3
+  }
   report_tns -digits 3
   report_wns -digits 3
   sta::redirect_file_end
 
   set summary [file join $::report_dir ${stage}_slack.rpt]
   set handle [open $summary w]
-  foreach group [concat $clocks {{path delay} asynchronous}] {
-    set paths [find_timing_paths -path_delay max -corner slow -path_group [list $group] -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
-    if {[llength $paths] == 0} {
-      continue
-    }
-    set worst [get_property [lindex $paths 0] slack]
-    set tns 0.0
-    set failing 0
-    foreach path $paths {
-      set slack [get_property $path slack]
-      if {$slack < 0} {
-        set tns [expr {$tns + $slack}]
-        incr failing
+  foreach {check delay corner} {setup max slow hold min slow hold min fast} {
+    foreach group [concat $clocks {{path delay} asynchronous}] {
+      set paths [find_timing_paths -path_delay $delay -corner $corner -path_group [list $group] -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+      if {[llength $paths] == 0} {
+        continue
       }
+      set worst [get_property [lindex $paths 0] slack]
+      set tns 0.0
+      set failing 0
+      foreach path $paths {
+        set slack [get_property $path slack]
+        if {$slack < 0} {
+          set tns [expr {$tns + $slack}]
+          incr failing
+        }
+      }
+      puts $handle [format "%-12s %-5s %-4s wns %8.3f  tns %9.3f  failing endpoints %d of %d" $group $check $corner $worst $tns $failing [llength $paths]]
     }
-    puts $handle [format "%-12s wns %8.3f  tns %9.3f  failing endpoints %d of %d" $group $worst $tns $failing [llength $paths]]
   }
   close $handle
   puts [exec cat $summary]

@@ -266,4 +266,4 @@ foreach inst $swapped {
 set core_um2 [expr {($x1 - $x0) * ($y1 - $y0)}]
 puts [format "start utilization %.2f%% (cells after the scan swap and macros over the core less the keep-out)" [expr {100.0 * $start_area / ($core_um2 - $keepout_area)}]]
 
-save_stage 2_floorplan
+save_stage 2_1_floorplan

@@ -1,16 +1,28 @@
-# PHYSICAL FLOW THROUGH PLACEMENT REPAIR
+# PHYSICAL FLOW
 THREADS ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 FLOW_DIR := build/flow
 SYNTH_DIR := build/synth
+VIEWS_DIR := build/views
+REPORT_DIR := $(FLOW_DIR)/reports
 export THREADS
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 FLOW_SDC := $(wildcard constraints/*.sdc)
 FLOW_RTL := $(wildcard rtl/*.sv)
 FLOW_NETLIST := $(SYNTH_DIR)/fornacite_ce.v
-PLACED_ODB := $(FLOW_DIR)/6_repair.odb
+PLACED_ODB := $(FLOW_DIR)/3_4_repair.odb
+FINAL_ODB := $(FLOW_DIR)/6_final.odb
+FINAL_GDS := $(FLOW_DIR)/6_final.gds
+
+# The netlist follows WINDOW_TAPS in the environment, so its value is kept in a file that changes with it.
+SYNTH_PARAMETERS := $(SYNTH_DIR)/parameters.txt
+$(shell mkdir -p $(SYNTH_DIR); echo "WINDOW_TAPS=$(WINDOW_TAPS)" | cmp -s - $(SYNTH_PARAMETERS) || echo "WINDOW_TAPS=$(WINDOW_TAPS)" > $(SYNTH_PARAMETERS))
+
+# Kit paths for the KLayout steps, read from the flow settings.
+flow_setting = $(shell echo 'source flow/settings.tcl; puts [concat $(foreach name,$(1),$$$(name))]' | tclsh)
 
 # Each stage logs to FLOW_DIR/logs, adds its run time to runtime.txt and shows the end of its log on failure.
 define flow_stage
@@ -21,37 +33,151 @@ define flow_stage
 	if [ $$status -ne 0 ]; then tail -40 $(FLOW_DIR)/logs/$(1).log; exit $$status; fi
 endef
 
-.PHONY: synth floorplan scan pdn place repair placed check-floorplan
+.PHONY: synth floorplan scan pdn place ties chains repair placed cts shift grt fill route final gds views
+.PHONY: clocks pictures check-floorplan
 
 synth: $(FLOW_NETLIST)
-floorplan: $(FLOW_DIR)/2_floorplan.odb
-scan: $(FLOW_DIR)/3_scan.odb
-pdn: $(FLOW_DIR)/4_pdn.odb
-place: $(FLOW_DIR)/5_place.odb
-repair: $(FLOW_DIR)/6_repair.odb
+floorplan: $(FLOW_DIR)/2_1_floorplan.odb
+scan: $(FLOW_DIR)/2_2_scan.odb
+pdn: $(FLOW_DIR)/2_3_pdn.odb
+place: $(FLOW_DIR)/3_1_place.odb
+ties: $(FLOW_DIR)/3_2_ties.odb
+chains: $(FLOW_DIR)/3_3_chains.odb
+repair: $(FLOW_DIR)/3_4_repair.odb
 placed: $(PLACED_ODB)
+cts: $(FLOW_DIR)/4_1_cts.odb
+shift: $(FLOW_DIR)/4_2_shift.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
+fill: $(FLOW_DIR)/5_2_fill.odb
+route: $(FLOW_DIR)/5_3_route.odb
+final: $(FINAL_ODB)
+gds: $(FINAL_GDS)
 
-$(FLOW_NETLIST): flow/synth.tcl flow/settings.tcl $(FLOW_RTL)
+# SYNTHESIS
+$(FLOW_NETLIST): flow/synth.tcl flow/settings.tcl $(FLOW_RTL) $(SYNTH_PARAMETERS)
 	@mkdir -p $(SYNTH_DIR) $(FLOW_DIR)/logs
 	@start=$$(date +%s); \
 	$(YOSYS) -c flow/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1; status=$$?; \
 	echo "synth $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(FLOW_DIR)/logs/runtime.txt; \
 	if [ $$status -ne 0 ]; then tail -40 $(SYNTH_DIR)/synth.log; exit $$status; fi
 
-$(FLOW_DIR)/2_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST)
+# FLOORPLAN, SCAN SWAP AND GRID
+$(FLOW_DIR)/2_1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST)
 	$(call flow_stage,floorplan)
 
-$(FLOW_DIR)/3_scan.odb: flow/scan.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_floorplan.odb
+$(FLOW_DIR)/2_2_scan.odb: flow/scan.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_1_floorplan.odb
 	$(call flow_stage,scan)
 
-$(FLOW_DIR)/4_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_scan.odb
+$(FLOW_DIR)/2_3_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_2_scan.odb
 	$(call flow_stage,pdn)
 
-$(FLOW_DIR)/5_place.odb: flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_pdn.odb
+# PLACEMENT
+$(FLOW_DIR)/3_1_place.odb: flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/2_3_pdn.odb
 	$(call flow_stage,place)
 
-$(FLOW_DIR)/6_repair.odb: flow/repair.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_place.odb
+$(FLOW_DIR)/3_2_ties.odb: flow/ties.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_1_place.odb
+	$(call flow_stage,ties)
+
+$(FLOW_DIR)/3_3_chains.odb: flow/chains.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_2_ties.odb
+	$(call flow_stage,chains)
+
+$(FLOW_DIR)/3_4_repair.odb: flow/repair.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/3_3_chains.odb
 	$(call flow_stage,repair)
 
+# CLOCK TREES
+$(FLOW_DIR)/4_1_cts.odb: flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/3_4_repair.odb
+	$(call flow_stage,cts)
+
+$(FLOW_DIR)/4_2_shift.odb: flow/shift_hold.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_1_cts.odb
+	$(call flow_stage,shift_hold)
+
+# ROUTING
+# The congestion picture is drawn without a display.
+$(FLOW_DIR)/5_1_grt.odb: export QT_QPA_PLATFORM := offscreen
+$(FLOW_DIR)/5_1_grt.odb: flow/grt.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_2_shift.odb
+	$(call flow_stage,grt)
+
+$(FLOW_DIR)/5_2_fill.odb: flow/fill.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_1_grt.odb
+	$(call flow_stage,fill)
+
+$(FLOW_DIR)/5_3_route.odb: flow/route.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_2_fill.odb
+	$(call flow_stage,route)
+
+# FINAL DATABASE, NETLIST AND GDS
+$(FINAL_ODB): flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_3_route.odb
+	$(call flow_stage,final)
+
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/fornacite_ce_final.v: $(FINAL_ODB)
+
+$(FINAL_GDS): flow/stream.py $(FINAL_ODB)
+	@start=$$(date +%s); \
+	$(KLAYOUT) -zz \
+	  -rd def_file=$(FLOW_DIR)/6_final.def \
+	  -rd top=fornacite_ce \
+	  -rd tech=$(call flow_setting,klayout_tech) \
+	  -rd layer_map=$(call flow_setting,layer_map) \
+	  -rd lefs="$(call flow_setting,tech_lef cell_lef macro_lefs)" \
+	  -rd gds_files="$(call flow_setting,cell_gds macro_gds)" \
+	  -rd out=$@ \
+	  -r flow/stream.py > $(FLOW_DIR)/logs/stream.log 2>&1; status=$$?; \
+	echo "stream $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(FLOW_DIR)/logs/runtime.txt; \
+	if [ $$status -ne 0 ]; then tail -40 $(FLOW_DIR)/logs/stream.log; rm -f $@; exit $$status; fi
+
+# CLOCK REPORTS
+# Skew and insertion per fast domain and mode, at the tree stage and on the final database.
+clocks: $(REPORT_DIR)/clocks_cts.rpt $(REPORT_DIR)/clocks_final.rpt
+
+$(REPORT_DIR)/clocks_cts.rpt: scripts/clock_report.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_1_cts.odb
+	CHECK_DB=$(FLOW_DIR)/4_1_cts.odb CHECK_REPORT=$@.part $(OPENROAD) -exit -no_init scripts/clock_report.tcl
+	mv $@.part $@
+
+$(REPORT_DIR)/clocks_final.rpt: scripts/clock_report.tcl $(FLOW_COMMON) $(FINAL_ODB)
+	CHECK_DB=$(FINAL_ODB) CHECK_REPORT=$@.part $(OPENROAD) -exit -no_init scripts/clock_report.tcl
+	mv $@.part $@
+
+# LAYOUT PICTURES
+pictures: $(REPORT_DIR)/layout_placed.png $(REPORT_DIR)/layout_final.png
+
+PICTURE_ARGS = -rd lefs="$(call flow_setting,tech_lef cell_lef macro_lefs)" -rd macro_masters="$(call flow_setting,macro_masters)"
+
+$(REPORT_DIR)/layout_placed.png: scripts/layout_picture.py $(PLACED_ODB)
+	$(KLAYOUT) -zz $(PICTURE_ARGS) -rd def_file=$(FLOW_DIR)/3_4_repair.def -rd out=$@ -r scripts/layout_picture.py
+
+$(REPORT_DIR)/layout_final.png: scripts/layout_picture.py $(FINAL_ODB)
+	$(KLAYOUT) -zz $(PICTURE_ARGS) -rd def_file=$(FLOW_DIR)/6_final.def -rd out=$@ -r scripts/layout_picture.py
+
+# HAND-OFF VIEWS
+# Each corner and each mode is written in a session of its own, since a session with several corners mixes
+# their clock-to-output times in the timing model.
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift capture
+views: $(VIEWS_DIR)/fornacite_ce.gds $(VIEWS_DIR)/fornacite_ce.lef $(VIEWS_DIR)/fornacite_ce.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fornacite_ce_$(corner).lib $(VIEWS_DIR)/fornacite_ce_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/fornacite_ce_$(mode).sdc)
+
+$(VIEWS_DIR)/fornacite_ce.gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/fornacite_ce.v: $(FINAL_ODB)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/fornacite_ce_final.v $@
+
+$(VIEWS_DIR)/fornacite_ce.lef: flow/views.tcl $(FLOW_COMMON) $(FINAL_ODB)
+	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
+	VIEW=abstract $(OPENROAD) -exit -no_init flow/views.tcl > $(FLOW_DIR)/logs/views_abstract.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/views_abstract.log; exit 1)
+
+$(VIEWS_DIR)/fornacite_ce_%.lib: flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FINAL_ODB)
+	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
+	VIEW=$* $(OPENROAD) -exit -no_init flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1)
+
+$(VIEWS_DIR)/fornacite_ce_%.spef: $(VIEWS_DIR)/fornacite_ce_%.lib
+	@test -f $@
+
+$(VIEWS_DIR)/fornacite_ce_%.sdc: flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FINAL_ODB)
+	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
+	VIEW=$* $(OPENROAD) -exit -no_init flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1)
+
+# CHECKS
 check-floorplan: $(PLACED_ODB)
 	CHECK_DB=$(PLACED_ODB) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-load_stage 3_scan
+load_stage 2_2_scan
 
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -20,4 +20,4 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-save_stage 4_pdn
+save_stage 2_3_pdn

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-load_stage 4_pdn
+load_stage 2_3_pdn
 
 read_constraints $func_sdc
 check_constraints
@@ -13,4 +13,4 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 estimate_parasitics -placement
 report_timing_summary place
 report_cell_count place
-save_stage 5_place
+save_stage 3_1_place

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-load_stage 5_place
+load_stage 3_3_chains
 
 read_constraints $func_sdc
 check_constraints
@@ -33,4 +33,5 @@ estimate_parasitics -placement
 report_timing_summary repair
 report_design_area
 report_cell_count repair
-save_stage 6_repair
+save_stage 3_4_repair
+write_def [file join $build_dir 3_4_repair.def]

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-load_stage 2_floorplan
+load_stage 2_1_floorplan
 set block [ord::get_db_block]
 
 # FLOP SWAP
@@ -42,4 +42,4 @@ foreach inst [$block getInsts] {
 }
 puts "flops left unscanned: $plain"
 
-save_stage 3_scan
+save_stage 2_2_scan

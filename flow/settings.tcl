@@ -5,8 +5,9 @@ set build_dir [file join $project_root build flow]
 set synth_dir [file join $project_root build synth]
 set report_dir [file join $build_dir reports]
 
-set window_taps 32
-if {[info exists ::env(WINDOW_TAPS)]} {
+# The RTL's default window applies unless WINDOW_TAPS is set in the environment.
+set window_taps ""
+if {[info exists ::env(WINDOW_TAPS)] && $::env(WINDOW_TAPS) ne ""} {
   set window_taps $::env(WINDOW_TAPS)
 }
 
@@ -24,8 +25,15 @@ set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set slow_corner slow_1p08V_125C
 set fast_corner fast_1p32V_m40C
+set typical_corner typ_1p20V_25C
 set slow_cell_lib $platform_dir/lib/sg13g2_stdcell_$slow_corner.lib
 set fast_cell_lib $platform_dir/lib/sg13g2_stdcell_$fast_corner.lib
+set typical_cell_lib $platform_dir/lib/sg13g2_stdcell_$typical_corner.lib
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set layer_map $platform_dir/sg13g2.map
+set klayout_tech $platform_dir/sg13g2.lyt
+set klayout_layers $platform_dir/sg13g2.lyp
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 
 set seg_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set side_master RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -35,12 +43,16 @@ set macro_masters [list $seg_master $side_master $cir_master]
 # SRAM views come from the kit's own folder. The flow platform's copies of the single-port Liberty give DOUT a
 # max_capacitance of 6.4e-14 pF, a unit slip for 0.064, which stops repair_design.
 set macro_lefs {}
+set macro_gds {}
 set slow_macro_libs {}
 set fast_macro_libs {}
+set typical_macro_libs {}
 foreach master $macro_masters {
   lappend macro_lefs $sram_dir/lef/$master.lef
+  lappend macro_gds $sram_dir/gds/$master.gds
   lappend slow_macro_libs $sram_dir/lib/${master}_$slow_corner.lib
   lappend fast_macro_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib   ;# the kit's SRAM fast corner is at -55 C
+  lappend typical_macro_libs $sram_dir/lib/${master}_$typical_corner.lib
 }
 
 # SYNTHESIS
@@ -52,7 +64,11 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # CONSTRAINTS
-set func_sdc [file join $project_root constraints ${design_name}_func.sdc]
+set constraints_dir [file join $project_root constraints]
+set func_sdc [file join $constraints_dir ${design_name}_func.sdc]
+set shift_sdc [file join $constraints_dir ${design_name}_shift.sdc]
+set capture_sdc [file join $constraints_dir ${design_name}_capture.sdc]
+set modes {func shift capture}
 
 # FLOORPLAN
 set core_utilization 0.52
@@ -73,10 +89,15 @@ set pin_edge_clearance 20.0         ;# pins stay this far from a macro corner
 
 # SCAN
 set scan_master sg13g2_sdfrbpq_1
+set scan_flops sg13g2_sdfrbpq_*     ;# every size, since timing-driven placement upsizes a few
 set scan_chains 8
 set scan_enable_port scan_en
 # The controllers count capture pulses while the chains shift, so their flops stay out of the chains.
 set scan_excluded {u_occ_smp.* u_occ_est.*}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_roots {clk_smp u_occ_smp clk_est u_occ_est pclk u_pclk_mux}   ;# domain and the cell at its root
+set scan_row_pitch 30.0             ;# rows of the serpentine that orders a chain
 
 # POWER GRID
 set rail_width 0.44
@@ -92,8 +113,46 @@ set min_signal_layer Metal2
 set max_signal_layer Metal5
 set place_density 0.62
 
+# TIE CELLS
+set tie_max_fanout 8                ;# the kit's fanout limit
+set tie_reach 40.0                  ;# loads in one square of this size may share a tie cell
+
 # REPAIR
 set slew_margin 20
 set cap_margin 20
 set setup_margin 0.0
 set repair_max_utilization 80
+
+# CLOCK TREE
+set clock_gate_master sg13g2_slgcp_1
+set clock_gate_fanout 8             ;# registers on one clock gate copy
+set root_mux_master sg13g2_mux2_2
+set cts_leaf_buffer sg13g2_buf_4
+set cts_buffer sg13g2_buf_16
+set cts_cluster_size 8              ;# Liberty allows a fanout of 8 on clock nets too
+set cts_cluster_span 60.0           ;# widest leaf cluster, um
+set cts_branch_fanout 4             ;# buffers above the leaves drive this many, for shorter and more even wires
+set skew_padding_buffer sg13g2_buf_2
+set skew_padding_band 0.30          ;# ns below the latest leaf driver that needs no padding
+set skew_padding_rounds 8
+set clock_skew_limit 0.6
+set clock_insertion_limit 3.0
+
+# TIMING REPAIR AFTER THE TREE
+set hold_margin 0.05
+set post_cts_setup_margin 0.05
+set hold_buffers {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
+
+# GLOBAL ROUTE
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 20
+
+# DETAILED ROUTE
+set route_end_iteration 64
+set antenna_rounds 2
+
+# FILL
+# Plain fill only, since the kit's decap cells break M1.b next to some cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -9,7 +9,11 @@ foreach lib $slow_macro_libs {
 
 # RTL
 set sources [lsort [glob -directory $rtl_dir *.sv]]
-yosys read_slang --top $design_name -G WINDOW_TAPS=$window_taps {*}$sources
+set parameters {}
+if {$window_taps ne ""} {
+  lappend parameters -G WINDOW_TAPS=$window_taps
+}
+yosys read_slang --top $design_name {*}$parameters {*}$sources
 yosys hierarchy -check -top $design_name
 
 # Assertions serve simulation only.

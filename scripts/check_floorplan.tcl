@@ -1,11 +1,11 @@
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $project_root flow settings.tcl]
 
-set placed_db [file join $build_dir 6_repair.odb]
+set placed_db [file join $build_dir 3_4_repair.odb]
 if {[info exists ::env(CHECK_DB)]} {
   set placed_db [file normalize $::env(CHECK_DB)]
 }
-set start_db [file join [file dirname $placed_db] 3_scan.odb]
+set start_db [file join [file dirname $placed_db] 2_2_scan.odb]
 if {[info exists ::env(CHECK_START_DB)]} {
   set start_db [file normalize $::env(CHECK_START_DB)]
 }
@@ -31,7 +31,9 @@ proc overlaps {a b} {
 proc covers {outer inner} {
   lassign $outer ox0 oy0 ox1 oy1
   lassign $inner ix0 iy0 ix1 iy1
-  return [expr {$ox0 <= $ix0 && $oy0 <= $iy0 && $ox1 >= $ix1 && $oy1 >= $iy1}]
+  # One database unit of slack, because the floorplan rounds half units to the grid.
+  set slack 0.001
+  return [expr {$ox0 <= $ix0 + $slack && $oy0 <= $iy0 + $slack && $ox1 >= $ix1 - $slack && $oy1 >= $iy1 - $slack}]
 }
 
 proc box_um {box} {

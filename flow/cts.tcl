@@ -1,0 +1,290 @@
+source [file join [file dirname [info script]] common.tcl]
+load_stage 3_4_repair
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+read_constraints $func_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_dont_use $dont_use_cells
+
+# CONTROLLER PLACEMENT
+proc sink_locations {domain} {
+  set xs {}
+  set ys {}
+  foreach iterm [domain_sinks $domain] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [lsort -integer $xs] [lsort -integer $ys]]
+}
+
+proc move_cells {pattern x y} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    fail "no cells match $pattern"
+  }
+  return $moved
+}
+
+# Controller B sits at the centroid of the clk_est sinks, which span the die.
+lassign [sink_locations clk_est] xs ys
+set sum_x 0.0
+set sum_y 0.0
+foreach x $xs y $ys {
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set est_x [expr {round($sum_x / [llength $xs])}]
+set est_y [expr {round($sum_y / [llength $ys])}]
+move_cells u_occ_est.* $est_x $est_y
+puts [format "controller B at %.1f %.1f, centroid of %d sinks" [expr {double($est_x) / $dbu}] [expr {double($est_y) / $dbu}] [llength $xs]]
+
+# Controller A sits at the north-east corner of the clk_smp logic, near scan_clk. The 90th percentile keeps a
+# few far sinks from pulling it out of the logic.
+lassign [sink_locations clk_smp] xs ys
+set corner_index [expr {int(0.9 * ([llength $xs] - 1))}]
+set smp_x [lindex $xs $corner_index]
+set smp_y [lindex $ys $corner_index]
+move_cells u_occ_smp.* $smp_x $smp_y
+puts [format "controller A at %.1f %.1f" [expr {double($smp_x) / $dbu}] [expr {double($smp_y) / $dbu}]]
+
+# CLOCK GATE CLONES
+# A gate that drives a large group of registers would hang a deep subtree below one leaf of the tree. Each
+# gate is copied instead, one copy per cluster of neighbouring registers, so that the copies sit at the leaves
+# and the tree balances them with the ungated registers.
+proc split_by_location {members limit {span 0}} {
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] <= $limit && ($span == 0 || max($width, $height) <= $span)} {
+    return [list $members]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $members]
+  # A group that is too large splits so that the first part holds whole clusters, one that is only too wide
+  # splits in half.
+  set groups [expr {max(2, int(ceil(double([llength $sorted]) / $limit)))}]
+  set first [expr {max(1, ($groups / 2) * [llength $sorted] / $groups)}]
+  if {[llength $sorted] > $limit} {
+    set first [expr {($groups / 2) * $limit}]
+  }
+  return [concat [split_by_location [lrange $sorted 0 [expr {$first - 1}]] $limit $span] \
+    [split_by_location [lrange $sorted $first end] $limit $span]]
+}
+
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
+set cluster_span [expr {round($cts_cluster_span * $dbu)}]
+set clones 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master || [string match u_occ_* [$gate getName]]} {
+    continue
+  }
+  set output_net [[$gate findITerm GCLK] getNet]
+  set members {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend members [list $iterm $x $y]
+    }
+  }
+  set groups [split_by_location $members $clock_gate_fanout $cluster_span]
+  if {[llength $groups] == 1} {
+    continue
+  }
+  set index 0
+  foreach group $groups {
+    set xs [lmap member $group {lindex $member 1}]
+    set ys [lmap member $group {lindex $member 2}]
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    if {$index == 0} {
+      set copy $gate
+      set net $output_net
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output_net getName]_clone$index"]
+      [$copy findITerm GCLK] connect $net
+      foreach member $group {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "clock gate copies added: $clones"
+connect_supplies
+
+detailed_placement
+estimate_parasitics -placement
+
+# ROOT MULTIPLEXERS
+# Each root multiplexer drives a whole tree through one trunk, so it takes the stronger size.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match *.u_root_mux.* $name] || [string match u_pclk_mux.* $name]} {
+    $inst swapMaster [[ord::get_db] findMaster $root_mux_master]
+  }
+}
+
+# CLOCK TREES
+# Every tree is built by clustering. Registers and macro clock pins that no gate copy drives are taken in
+# clusters of at most cts_cluster_size, each with a leaf buffer at its centre, so that a gate copy and a leaf
+# buffer sit at the same depth. The leaf drivers are then grouped level by level under buffers at the centre of
+# each group, until one root buffer remains for the root multiplexer to drive.
+proc add_level {nodes master prefix level limit span} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  set drivers {}
+  set index 0
+  foreach group [split_by_location $nodes $limit $span] {
+    set xs [lmap node $group {lindex $node 1}]
+    set ys [lmap node $group {lindex $node 2}]
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    set name ${prefix}_level${level}_$index
+    set buffer [odb::dbInst_create $block $cell $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach node $group {
+      set iterm [lindex $node 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend drivers [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  return $drivers
+}
+
+set leaf_drivers {}
+foreach {domain root} $scan_roots {
+  set root_net [[[[domain_root $domain] getInst] findITerm X] getNet]
+  set leaves {}
+  set gates {}
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    if {[$inst getMaster] eq $gate_master} {
+      lappend gates [list $iterm $x $y]
+    } else {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {$found} {
+        set x $pin_x
+        set y $pin_y
+      }
+      lappend leaves [list $iterm $x $y]
+    }
+  }
+  set nodes [concat [add_level $leaves $cts_leaf_buffer ${domain}_tree 1 $cts_cluster_size $cluster_span] $gates]
+  dict set leaf_drivers $domain [lmap node $nodes {[lindex $node 0] getInst}]
+  set level 2
+  while {[llength $nodes] > 1} {
+    set nodes [add_level $nodes $cts_buffer ${domain}_tree $level $cts_branch_fanout 0]
+    incr level
+  }
+  set top [lindex $nodes 0 0]
+  $top disconnect
+  $top connect $root_net
+  puts "$domain tree: [llength $leaves] leaf sinks, [llength $gates] gate copies, [expr {$level - 1}] buffer levels"
+}
+
+# LONG CLOCK WIRES
+# The port nets and the trunks from the root multiplexers get repeaters where the resizer finds them too long.
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+repair_clock_nets
+
+# SKEW PADDING
+# The upper wires of a tree differ in length. Leaf drivers that the clock reaches early get a buffer in front,
+# one round at a time, until each lies within skew_padding_band of the latest in its domain.
+set pad_master [[ord::get_db] findMaster $skew_padding_buffer]
+set pads 0
+for {set round 0} {$round < $skew_padding_rounds} {incr round} {
+  estimate_parasitics -placement
+  set early {}
+  dict for {domain drivers} $leaf_drivers {
+    set arrivals {}
+    foreach inst $drivers {
+      set output [expr {[$inst getMaster] eq $gate_master ? "GCLK" : "X"}]
+      lappend arrivals [list $inst [get_property [get_pins "[$inst getName]/$output"] arrival_max_rise]]
+    }
+    set latest [tcl::mathfunc::max {*}[lmap item $arrivals {lindex $item 1}]]
+    foreach item $arrivals {
+      if {$latest - [lindex $item 1] > $skew_padding_band} {
+        lappend early [lindex $item 0]
+      }
+    }
+  }
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach inst $early {
+    set input [$inst findITerm [expr {[$inst getMaster] eq $gate_master ? "CLK" : "A"}]]
+    set parent [$input getNet]
+    set name "[$inst getName]_pad$pads"
+    set pad [odb::dbInst_create $block $pad_master $name]
+    lassign [$inst getLocation] x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $input disconnect
+    $input connect $net
+    [$pad findITerm A] connect $parent
+    [$pad findITerm X] connect $net
+    incr pads
+  }
+  puts "skew padding round [expr {$round + 1}]: [llength $early] leaf drivers padded"
+}
+puts "skew padding buffers: $pads"
+connect_supplies
+detailed_placement
+
+# TIMING REPAIR
+# Port budgets count from the mean register clock arrival, so the constraints are read again now that the
+# tree exists.
+set ::clock_tree_built 1
+read_constraints $func_sdc
+estimate_parasitics -placement
+report_timing_summary cts_before_repair
+
+repair_timing -setup -setup_margin $post_cts_setup_margin -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name [file join $report_dir cts_placement.rpt]
+connect_supplies
+
+estimate_parasitics -placement
+report_timing_summary cts
+report_clock_skew -setup -digits 3
+report_cell_count cts
+save_stage 4_1_cts
