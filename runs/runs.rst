@@ -42,3 +42,27 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 602,992
      - 39,418 (33,323 synthesized)
      - window_taps.rst
+   * - p24c
+     - a21b3ca
+     - 24
+     - placement repair, chains stitched
+     - +0.993 / +0.045
+     - 0
+     - not repaired before the tree
+     - not run
+     - not run
+     - 590,932
+     - 37,792 (33,293 synthesized)
+     - placement.rst
+   * - g24
+     - working tree after 31d3e22
+     - 24
+     - global route
+     - see placement.rst
+     - 0
+     - met at slow and fast after the tree
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - placement.rst
