@@ -60,7 +60,7 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - global route
      - see placement.rst
      - 0
-     - met at slow and fast after the tree
+     - not recorded
      - 0
      - not run
      - not recorded
