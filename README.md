@@ -8,11 +8,32 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Targets and results
 
-STATUS_TABLE
+Figures before the clock tree use ideal clocks. "p24c" is the placement run recorded in [runs/placement.rst](runs/placement.rst), made from a clean clone of commit a21b3ca; bench figures come from `signoff run --only bench` and `--only coverage,mutants` on commit 31d3e22, and from `make check` on the same commit. The block is not signed off: no sign-off run has been made on a routed design yet.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Refinement pass with threshold scan | at most 2,200 clk_est cycles | 2,088 at 24 taps (2,095 at 32, 2,114 at 48) | bench run workload; `make check-bench-sizes` |
+| First-pass CIR written after smp_eos | at most WINDOW_TAPS + 16 clk_smp cycles | 30 at 24 taps (38 at 32, 54 at 48) | `make check-first-pass` |
+| Placed setup at slow corner, 5% OCV, scan flops | WNS no worse than -0.40 ns | clk_smp +0.993 ns, clk_est +0.045 ns, pclk +7.032 ns | p24c |
+| Starting utilization | 52% | 51.89% | p24c, `make check-floorplan` (37 of 37) |
+| Port budgets, uncertainty, derates | sample 3.2 ns, STS 4.2 ns, results 3.8 ns, APB 9.4 ns, 3% setup and 50 ps hold uncertainty | in the constraints of every mode; early sign-off passes sdc, constrained and exceptions | p24c, `signoff run --early` |
+| Placed cells | about 31,000 (estimate) | 37,792 placed, 33,293 synthesized, at 24 taps | p24c; [runs/window_taps.rst](runs/window_taps.rst) |
+| Coverage | 90% of lines and branches | 99.89% of lines, 99.27% of branches | `--only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 95% (19 of 20) | `--only mutants`, listed in signoff/pending |
+| Clock skew and insertion per fast domain and mode | at most 0.6 ns and 3.0 ns | not yet measured on a committed tree | |
+| Static IR drop | 3% per rail | not yet run | |
+| Setup and hold at slow and fast with extracted parasitics | no violation | not yet run on a routed design | |
+| DRC, LVS, antennas | clean | not yet run | |
 
 ## Open
 
-OPEN_LIST
+- The block has not been routed to a clean database yet. Detailed routing ended its first attempt at about 25 violations at macro pins that sit on a row boundary, and the floorplan is being changed so that every macro pin edge lies mid-row.
+- The full sign-off run (timing in func, shift and capture with extracted parasitics, clock skew and insertion, power, IR drop, DRC, LVS, crossings, equivalence, gate-level simulation) has not been made. RTL freeze is not declared.
+- Mutants: 25 of 30 caught against a bar of 26. The five survivors change nothing seen at the ports within the specification, and stand in signoff/pending with their reasons.
+- Placed size is 37,792 cells at the smallest window (24 taps), over the planned 31,000. The correlators and the detector are larger than the plan's estimate ([runs/window_taps.rst](runs/window_taps.rst)).
+- `apb_prdata` for CIR window reads comes from the CIR store B capture register through a 2:1 multiplexer, not straight from one flop as the plan asks of every output.
+- A second `rst_smp_n` while an aborted frame's record waits on `res_ready` can lose one ABORTED record (the sequencer keeps one pending start).
+- The scan shift and four-state reset checks (`make check-scan-shift check-reset-x`) pass on a netlist restitched from the placed database, and have not run on a final netlist.
 
 ## Building and testing
 
