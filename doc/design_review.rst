@@ -56,7 +56,7 @@ The plan was reviewed before design work by reviewers with no part in it, who ha
      - Side stores facing one 40 um channel brought 158 to 226 nets and 290 cells into about 128 usable tracks, and ten SRAMs with 40 um channels failed global route.
      - medium
      - Side stores in back-to-back pairs, the upper one facing a 140 um north capture channel, at least 80 um between facing macro edges.
-     - floorplan at global route with its congestion map (run records)
+     - global route with no overflow and its congestion map (run record Placement and global route at 24 taps)
    * - 10
      - scan_clk from the north gap to controller A in the west band added up to about 3.2 ns of clk_smp insertion in shift mode.
      - medium-low
@@ -86,7 +86,7 @@ The plan was reviewed before design work by reviewers with no part in it, who ha
      - Polarity words queued for a dropped segment, or all 128 words of a segment that arrived while EN was 0, were used by the next segment.
      - high
      - The sample side consumes 128 words for every segment that the sample port delivers, and discards those of dropped, ignored and ended segments.
-     - bench run ``errors`` (overrun followed by a checked frame) and run ``apb`` (a segment while EN is 0, then a checked frame)
+     - bench run ``errors`` (overrun followed by a checked frame) and run ``first_access`` (a segment ignored while EN is 0, then a checked frame)
    * - 16
      - ``presetn`` during the CIR store B handshake cleared the request on both ends while the sequencer waited for an acknowledge, or split a CIR between two slots.
      - high
@@ -96,4 +96,4 @@ The plan was reviewed before design work by reviewers with no part in it, who ha
      - Clearing EN just before a segment start let clk_smp start the segment while clk_est, seeing EN at 0, refused it, or took a WIN_START written after the start.
      - medium
      - Only clk_smp tests EN and copies the configuration at the start word. clk_est starts on the first FIFO entry and takes its configuration from that held copy.
-     - bench run ``apb`` (EN cleared around a segment start)
+     - bench run ``errors`` (EN cleared against a start word, swept over the clk_smp cycle)
