@@ -60,6 +60,13 @@ set smp_y [lindex $ys $corner_index]
 move_cells u_occ_smp.* $smp_x $smp_y
 puts [format "controller A at %.1f %.1f" [expr {double($smp_x) / $dbu}] [expr {double($smp_y) / $dbu}]]
 
+# Each fast clock port drives its controller's own flops as well as the multiplexers, so a buffer beside the
+# controller takes the long port wire and gives those flops a driven clock.
+foreach {port x y} [list clk_smp $smp_x $smp_y clk_est $est_x $est_y] {
+  insert_buffer -net [get_nets $port] -buffer_cell $port_clock_buffer \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${port}_port_buffer
+}
+
 # CLOCK GATE CLONES
 # A gate that drives a large group of registers would hang a deep subtree below one leaf of the tree. Each
 # gate is copied instead, one copy per cluster of neighbouring registers, so that the copies sit at the leaves
@@ -166,7 +173,7 @@ proc add_level {nodes master prefix level limit span} {
     set buffer [odb::dbInst_create $block $cell $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     foreach node $group {
@@ -254,7 +261,7 @@ for {set round 0} {$round < $skew_padding_rounds} {incr round} {
     lassign [$inst getLocation] x y
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     $input disconnect
     $input connect $net
@@ -276,6 +283,13 @@ read_constraints $func_sdc
 estimate_parasitics -placement
 report_timing_summary cts_before_repair
 
+# The gate copies share their enables and the scan_en nets, so those nets need buffers before setup repair.
+# scan_en is constant in every mode, so its case analysis is lifted while they are buffered.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
+set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $post_cts_setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement

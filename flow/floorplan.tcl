@@ -122,25 +122,39 @@ proc put_macro {master instance x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# Each pin edge sits in the middle of a row. On a row boundary the rail's via stacks up to TopMetal1 leave
+# Metal2 pads right in front of the pins, which the detailed router cannot get past. The shift moves a macro
+# away from the row or channel that it was placed against, so no channel gets narrower.
+proc mid_row_shift {edge direction} {
+  set offset [expr {fmod($edge - $::y0, $::row_height)}]
+  set shift [expr {$direction > 0 ? fmod($::row_height * 1.5 - $offset, $::row_height) : fmod($offset + $::row_height / 2.0, $::row_height)}]
+  return [expr {$direction * $shift}]
+}
+
 # North row, pins down toward the centre
 set seg_north_y [expr {$y1 - $seg_h}]
+set seg_north_y [expr {$seg_north_y + [mid_row_shift $seg_north_y -1]}]
 put_macro $seg_master u_seg_ram0 $x0 $seg_north_y R0
 put_macro $seg_master u_seg_ram1 [expr {$x1 - $seg_w}] $seg_north_y R0
 
 # Side stores back to back at each end, the upper one facing the north capture channel
 set side_upper_y [expr {$seg_north_y - $capture_channel - $side_h}]
+set side_upper_y [expr {$side_upper_y + [mid_row_shift [expr {$side_upper_y + $side_h}] -1]}]
 set side_lower_y [expr {$side_upper_y - $pair_gap - $side_h}]
+set side_lower_y [expr {$side_lower_y + [mid_row_shift $side_lower_y -1]}]
 put_macro $side_master u_side_ram0 $x0 $side_upper_y MX
 put_macro $side_master u_side_ram1 $x0 $side_lower_y R0
 put_macro $side_master u_side_ram2 [expr {$x1 - $side_w}] $side_upper_y MX
 put_macro $side_master u_side_ram3 [expr {$x1 - $side_w}] $side_lower_y R0
 
 # South row, pins up, either side of the keep-out
-put_macro $seg_master u_seg_ram2 $x0 $y0 MX
-put_macro $seg_master u_seg_ram3 [expr {$x1 - $seg_w}] $y0 MX
+set seg_south_y [expr {$y0 + [mid_row_shift [expr {$y0 + $seg_h}] 1]}]
+put_macro $seg_master u_seg_ram2 $x0 $seg_south_y MX
+put_macro $seg_master u_seg_ram3 [expr {$x1 - $seg_w}] $seg_south_y MX
 
 # CIR stores face the centre band across the south capture channel
-set cir_y [expr {$y0 + $seg_h + $facing_channel}]
+set cir_y [expr {$seg_south_y + $seg_h + $facing_channel}]
+set cir_y [expr {$cir_y + [mid_row_shift [expr {$cir_y + $cir_h}] 1]}]
 put_macro $cir_master u_cir_ram_a [expr {$centre_x - $centre_gap / 2.0 - $cir_w}] $cir_y MX
 put_macro $cir_master u_cir_ram_b [expr {$centre_x + $centre_gap / 2.0}] $cir_y MX
 

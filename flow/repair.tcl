@@ -9,8 +9,12 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
+# scan_en is held constant in every mode's constraints, so the resizer would leave all scan flops on one net.
+# Its case analysis is lifted while the ports and nets are buffered, and set again before timing repair.
+unset_case_analysis [get_ports $scan_enable_port]
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
+set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 estimate_parasitics -placement
 

@@ -20,7 +20,7 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
   }
   puts "antenna round [expr {$round + 1}]: $violations nets"
   remove_fillers
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
   filler_placement $fill_cells
   connect_supplies
   detailed_route {*}$route_args

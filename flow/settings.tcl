@@ -32,7 +32,6 @@ set typical_cell_lib $platform_dir/lib/sg13g2_stdcell_$typical_corner.lib
 set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
 set layer_map $platform_dir/sg13g2.map
 set klayout_tech $platform_dir/sg13g2.lyt
-set klayout_layers $platform_dir/sg13g2.lyp
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 
 set seg_master RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -95,7 +94,6 @@ set scan_enable_port scan_en
 # The controllers count capture pulses while the chains shift, so their flops stay out of the chains.
 set scan_excluded {u_occ_smp.* u_occ_est.*}
 set scan_in_port scan_in
-set scan_out_port scan_out
 set scan_roots {clk_smp u_occ_smp clk_est u_occ_est pclk u_pclk_mux}   ;# domain and the cell at its root
 set scan_row_pitch 30.0             ;# rows of the serpentine that orders a chain
 
@@ -125,7 +123,8 @@ set repair_max_utilization 80
 
 # CLOCK TREE
 set clock_gate_master sg13g2_slgcp_1
-set clock_gate_fanout 8             ;# registers on one clock gate copy
+set clock_gate_fanout 4             ;# registers on one clock gate copy, the most that keep its slew in bounds
+set port_clock_buffer sg13g2_buf_8
 set root_mux_master sg13g2_mux2_2
 set cts_leaf_buffer sg13g2_buf_4
 set cts_buffer sg13g2_buf_16
@@ -139,19 +138,17 @@ set clock_skew_limit 0.6
 set clock_insertion_limit 3.0
 
 # TIMING REPAIR AFTER THE TREE
-set hold_margin 0.05
+set hold_margin 0.1
 set post_cts_setup_margin 0.05
-set hold_buffers {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
 
 # GLOBAL ROUTE
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
-set antenna_iterations 5
 set antenna_ratio_margin 20
 
 # DETAILED ROUTE
-set route_end_iteration 64
-set antenna_rounds 2
+set route_end_iteration 30
+set antenna_rounds 3
 
 # FILL
 # Plain fill only, since the kit's decap cells break M1.b next to some cells.

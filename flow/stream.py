@@ -22,6 +22,7 @@ if top_cell is None:
 
 # CELL LAYOUTS
 # The abstracts that the DEF reader made are emptied and filled again from the kit's GDS. Vias stay.
+placed = {instance.cell.name for instance in top_cell.each_inst() if not instance.cell.name.startswith("VIA_")}
 for cell in layout.each_cell():
     if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
@@ -33,9 +34,10 @@ result.dbu = layout.dbu
 result_top = result.create_cell(top)
 result_top.copy_tree(layout.cell(top))
 
+# The kit's SRAM layouts hold a few empty cells of their own, so only the placed cells are checked.
 errors = 0
 for cell in result.each_cell():
-    if cell.is_empty():
+    if cell.name in placed and cell.is_empty():
         print(f"ERROR: cell {cell.name} has no layout")
         errors += 1
     if cell.name != top and cell.parent_cells() == 0:

@@ -272,6 +272,29 @@ dict for {instance box} $boxes {
 }
 
 # SCAN
+# The net name at the root of a buffer tree, or NULL.
+proc buffered_from {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return NULL
+    }
+    if {[$net getBTerms] ne ""} {
+      return [$net getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
 set scan_ok [expr {$scan_chains == 8 && $scan_master eq "sg13g2_sdfrbpq_1"}]
 result $scan_ok scan_settings "$scan_chains chains of $scan_master"
 set plain {}
@@ -282,7 +305,7 @@ foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* $master]} {
     incr scanned
     set enable [$inst findITerm SCE]
-    if {[$enable getNet] eq "NULL" || [[$enable getNet] getName] ne $scan_enable_port} {
+    if {[buffered_from [$enable getNet]] ne $scan_enable_port} {
       incr enable_missing
     }
   } elseif {[string match sg13g2_*df* $master]} {
