@@ -66,3 +66,15 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - not recorded
      - not recorded
      - placement.rst
+   * - r24
+     - flow files of d32c168
+     - 24
+     - routed, GDS, partial sign-off
+     - func +0.124 (setup, sign-off)
+     - see route.rst
+     - func +0.007 fast; shift -0.040 fast
+     - 0
+     - 0 router markers, 0 antenna
+     - not recorded
+     - 44,637 (sign-off count)
+     - route.rst
