@@ -20,15 +20,15 @@ Figures before the clock tree use ideal clocks. "p24c" is the placement run reco
 | Placed cells | about 31,000 (estimate) | 37,792 placed, 33,293 synthesized, at 24 taps | p24c; [runs/window_taps.rst](runs/window_taps.rst) |
 | Coverage | 90% of lines and branches | 99.89% of lines, 99.27% of branches | `--only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 95% (19 of 20) | `--only mutants`, listed in signoff/pending |
-| Clock skew and insertion per fast domain and mode | at most 0.6 ns and 3.0 ns | not yet measured on a committed tree | |
+| Clock skew and insertion per fast domain and mode | at most 0.6 ns and 3.0 ns | skew 0.31 / 0.35 ns, insertion 2.24 to 2.77 ns over all modes, at the tree stage with placement parasitics | r24, scripts/clock_report.tcl |
 | Static IR drop | 3% per rail | not yet run | |
-| Setup and hold at slow and fast with extracted parasitics | no violation | not yet run on a routed design | |
-| DRC, LVS, antennas | clean | not yet run | |
+| Setup and hold at slow and fast with extracted parasitics | no violation | func and capture met (setup +0.124, fast hold +0.007 ns); shift hold -0.040 ns | r24, signoff timing |
+| DRC, LVS, antennas | clean | 0 router markers, antennas clean; DRC and LVS decks not yet run | r24 |
 
 ## Open
 
-- The block has not been routed to a clean database yet. Detailed routing ended its first attempt at about 25 violations at macro pins that sit on a row boundary, and the floorplan is being changed so that every macro pin edge lies mid-row.
-- The full sign-off run (timing in func, shift and capture with extracted parasitics, clock skew and insertion, power, IR drop, DRC, LVS, crossings, equivalence, gate-level simulation) has not been made. RTL freeze is not declared.
+- The first routed run (run r24, [runs/route.rst](runs/route.rst)) routed with no overflow, no router marker and no antenna violation, and wrote the GDS and views. Three sign-off checks still fail on it: shift-mode hold on one crossing (up to -40 ps), clock slew at typical (164 ps against 150 ps) on 12 flops, and slew and capacitance on SRAM data inputs and ten repair buffers.
+- Not yet run on the routed design: crossings, equivalence, gate-level simulation, power, IR drop, DRC and LVS. RTL freeze is not declared.
 - Mutants: 25 of 30 caught against a bar of 26. The five survivors change nothing seen at the ports within the specification, and stand in signoff/pending with their reasons.
 - Placed size is 37,792 cells at the smallest window (24 taps), over the planned 31,000. The correlators and the detector are larger than the plan's estimate ([runs/window_taps.rst](runs/window_taps.rst)).
 - `apb_prdata` for CIR window reads comes from the CIR store B capture register through a 2:1 multiplexer, not straight from one flop as the plan asks of every output.
