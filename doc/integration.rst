@@ -25,6 +25,13 @@ Secure element
 
 The secure element delivers 128 polarity words for every segment that the sample port delivers, whatever the block does with the segment, in segment order, each word at least 16 clk_est cycles before the sample word that starts its first pulse.
 
+Power grid
+----------
+
+The block has one supply pair, VDD and VSS at 1.2 V. Its grid has Metal1 rails along the rows and TopMetal1 straps 2.2 um wide, upright, with VDD and VSS alternating every 37.8 um (75.6 um between straps of one net). Over each SRAM, Metal5 straps every 20 um join the SRAM's Metal4 supply pins to the TopMetal1 straps. Metal5 outside the SRAMs carries signals. The block's supply pins are its TopMetal1 straps.
+
+The chip feeds the block from TopMetal2, which belongs to the chip. The block's IR-drop analysis assumes horizontal TopMetal2 straps, one VDD and one VSS strap in every 150 um of height, VSS 75 um above VDD, each joined by TopVia2 to every TopMetal1 strap of its net that it crosses. Those crossings are the analysis's feed points; the project's feed-point script derives them from the routed layout. A chip grid with a wider pitch must be checked again, and the chip's own drop to those points comes on top of the block's, within the chip's budget.
+
 Clock controllers
 -----------------
 
