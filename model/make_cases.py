@@ -64,6 +64,33 @@ def phase(rng):
     return np.exp(2j * np.pi * rng.random())
 
 
+# The segment is silent but for about a hundred pulses, so E comes out near 4,096 or below and T moves by
+# about one per THR_SCALE step. That lets the search set T exactly to a tap power and to its neighbours.
+def synthesize_sparse(rng, win_start):
+    polarity = rng.integers(0, 2, model.SEGMENT_PULSES)
+    sign = 1 - 2 * polarity
+    signal = np.zeros(model.SEGMENT_SAMPLES + 512, dtype=complex)
+
+    # The weak first path is one pulse ahead of the strongest, at the same sample position, so a hit on it
+    # drops the clipped samples of the strongest path from the refined pass.
+    strong_tap = int(rng.integers(10, 16))
+    weak_tap = strong_tap - model.PULSE_SAMPLES
+    strong_pulses = rng.choice(model.SEGMENT_PULSES, int(rng.integers(60, 90)), replace=False)
+    weak_pulses = rng.choice(model.SEGMENT_PULSES, int(rng.integers(25, 45)), replace=False)
+    signal[win_start + 8 * strong_pulses + strong_tap] += 1.3 * phase(rng) * sign[strong_pulses]
+    signal[win_start + 8 * weak_pulses + weak_tap] += phase(rng) * sign[weak_pulses]
+
+    # a few clipped samples on the strongest path
+    clipped_pulses = rng.choice(strong_pulses, int(rng.integers(2, 6)), replace=False)
+    signal[win_start + 8 * clipped_pulses + strong_tap] = 9.0 * sign[clipped_pulses]
+
+    signal = signal[:model.SEGMENT_SAMPLES]
+    signal += 0.15 * (rng.standard_normal(signal.size) + 1j * rng.standard_normal(signal.size))
+
+    in_phase, quadrature = quantize(signal)
+    return in_phase, quadrature, polarity, weak_tap, strong_tap
+
+
 # CASES
 
 @dataclass
@@ -146,6 +173,65 @@ def find(case):
     raise RuntimeError(f"{case.name}: no seed from {case.first_seed} gives {case.wanted}")
 
 
+# THRESHOLD BOUNDARY CASES
+
+THRESHOLD_CASES = (("thr_above", -1), ("thr_at", 0), ("thr_below", 1))  # T - P of the weak first path
+THRESHOLD_WIN_START = 137
+THRESHOLD_PASS_LIMIT = 3
+THRESHOLD_FIRST_SEED = 0
+THR_SCALE_MAX = 0xFFFF
+
+
+def boundary_scales(energy, power):
+    scales = {}
+    for name, offset in THRESHOLD_CASES:
+        target = power + offset
+        scale = -(-(target << model.THRESHOLD_SHIFT) // energy)  # lowest with T >= target
+        if scale > THR_SCALE_MAX or model.threshold(energy, scale) != target:
+            return None
+        scales[name] = scale
+    return scales
+
+
+# An odd P makes the case at the threshold also catch a T that has lost its lowest bit.
+def find_boundary():
+    win_start = THRESHOLD_WIN_START
+    for seed in range(THRESHOLD_FIRST_SEED, THRESHOLD_FIRST_SEED + SEARCH_SEEDS):
+        rng = np.random.default_rng(seed)
+        in_phase, quadrature, polarity, weak_tap, strong_tap = synthesize_sparse(rng, win_start)
+        first = model.run_frame(in_phase, quadrature, polarity, win_start, 0, THR_SCALE_MAX, CHECKED_SIZES[0]).last
+        power = int(first.detection.power[weak_tap])
+        scales = boundary_scales(first.energy, power)
+        if scales is None or power % 2 == 0:
+            continue
+
+        frames = {name: [model.run_frame(in_phase, quadrature, polarity, win_start, THRESHOLD_PASS_LIMIT,
+                                         scale, taps) for taps in CHECKED_SIZES]
+                  for name, scale in scales.items()}
+        if all(boundary_holds(name, frame, weak_tap, strong_tap, at_frame)
+               for name in scales
+               for frame, at_frame in zip(frames[name], frames["thr_at"])):
+            return seed, win_start, scales, weak_tap, in_phase, quadrature, polarity
+    raise RuntimeError(f"no seed from {THRESHOLD_FIRST_SEED} puts a tap at its threshold")
+
+
+def boundary_holds(name, frame, weak_tap, strong_tap, at_frame):
+    if frame.clipped_samples == 0 or not frame.converged:
+        return False
+    first = frame.passes[0].detection
+    if first.strongest != strong_tap or not first.first_valid:
+        return False
+    if name != "thr_above":
+        return frame.refinement_passes == 0 and first.first != weak_tap
+    refined_taps_differ = not np.array_equal(model.cir_words(frame), model.cir_words(at_frame))
+    only_weak_hit = list(np.flatnonzero(first.hits)) == [weak_tap]
+    return frame.refinement_passes == 1 and first.first == weak_tap and only_weak_hit and refined_taps_differ
+
+
+def case_names():
+    return [case.name for case in CASES] + [name for name, _ in THRESHOLD_CASES]
+
+
 # FILES
 
 def write_hex(path, values, digits):
@@ -159,14 +245,19 @@ def outcome(frame):
     return f"{status} after {count} refinement pass{'' if count == 1 else 'es'}"
 
 
-def pass_report(case, seed, frame, outcomes):
+def pass_report(name, seed, frame, outcomes, boundary_tap=None):
     lines = [
-        f"case {case.name}, seed {seed}, WINDOW_TAPS {frame.taps}",
+        f"case {name}, seed {seed}, WINDOW_TAPS {frame.taps}",
         f"WIN_START {frame.win_start}, PASS_LIMIT {frame.pass_limit}, THR_SCALE {frame.thr_scale}",
         f"clipped samples {frame.clipped_samples}",
         f"result {outcome(frame)}",
         "",
     ]
+    if boundary_tap is not None:
+        first = frame.passes[0]
+        power = int(first.detection.power[boundary_tap])
+        lines[-1:-1] = [f"boundary tap {boundary_tap}, pass 0 P {power}, T {first.threshold}, "
+                        f"T - P = {first.threshold - power} exactly"]
     for number, result in enumerate(frame.passes):
         detection = result.detection
         lines += [
@@ -190,22 +281,24 @@ def format_taps(mask):
     return " ".join(str(int(tap)) for tap in taps) if taps.size else "none"
 
 
-def write_case(directory, case):
-    seed, win_start, thr_scale, in_phase, quadrature, polarity = find(case)
+def write_case(directory, name, seed, segment, settings, boundary_tap=None):
+    in_phase, quadrature, polarity = segment
+    win_start, pass_limit, thr_scale = settings
     directory.mkdir(parents=True, exist_ok=True)
 
     write_hex(directory / "samples.hex", model.pack_samples(in_phase, quadrature), 8)
     write_hex(directory / "polarity.hex", model.pack_polarity(polarity), 4)
-    write_hex(directory / "config.hex", (win_start, case.pass_limit, thr_scale), 4)
+    write_hex(directory / "config.hex", settings, 4)
 
-    frames = {taps: model.run_frame(in_phase, quadrature, polarity, win_start, case.pass_limit, thr_scale, taps)
+    frames = {taps: model.run_frame(in_phase, quadrature, polarity, win_start, pass_limit, thr_scale, taps)
               for taps in model.WINDOW_SIZES}
     outcomes = {taps: outcome(frame) for taps, frame in frames.items()}
     for taps, frame in frames.items():
         words = model.record_words(frame) + model.cir_words(frame)
         write_hex(directory / f"expect_k{taps}.hex", words, 8)
-        (directory / f"passes_k{taps}.txt").write_text(pass_report(case, seed, frame, outcomes))
-    return seed, win_start, thr_scale, outcomes
+        report = pass_report(name, seed, frame, outcomes, boundary_tap)
+        (directory / f"passes_k{taps}.txt").write_text(report)
+    return outcomes
 
 
 def main(argv=None):
@@ -214,10 +307,22 @@ def main(argv=None):
     parser.add_argument("--quiet", action="store_true")
     arguments = parser.parse_args(argv)
 
+    written = []
     for case in CASES:
-        seed, win_start, thr_scale, outcomes = write_case(arguments.output / case.name, case)
-        if not arguments.quiet:
-            print(f"{case.name:12} seed {seed:5} WIN_START {win_start:3} THR_SCALE {thr_scale:3} "
+        seed, win_start, thr_scale, *segment = find(case)
+        settings = (win_start, case.pass_limit, thr_scale)
+        written.append((case.name, seed, settings, write_case(arguments.output / case.name, case.name, seed,
+                                                              segment, settings)))
+
+    seed, win_start, scales, weak_tap, *segment = find_boundary()
+    for name, scale in scales.items():
+        settings = (win_start, THRESHOLD_PASS_LIMIT, scale)
+        written.append((name, seed, settings, write_case(arguments.output / name, name, seed, segment, settings,
+                                                         weak_tap)))
+
+    if not arguments.quiet:
+        for name, seed, (win_start, _, thr_scale), outcomes in written:
+            print(f"{name:12} seed {seed:5} WIN_START {win_start:3} THR_SCALE {thr_scale:4} "
                   + ", ".join(f"K{taps} {text.split()[0]} {text.split()[2]}" for taps, text in outcomes.items()))
     return 0
 

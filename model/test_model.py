@@ -225,7 +225,7 @@ def test_record_words():
 
 def test_case_files_match_generator(tmp_path):
     assert make_cases.main(["--output", str(tmp_path), "--quiet"]) == 0
-    names = sorted(case.name for case in make_cases.CASES)
+    names = sorted(make_cases.case_names())
     assert sorted(path.name for path in make_cases.CASE_DIR.iterdir()) == names
     for name in names:
         committed = make_cases.CASE_DIR / name
@@ -242,18 +242,51 @@ def read_hex(path):
     return [int(line, 16) for line in lines[1:]]
 
 
-@pytest.mark.parametrize("name", [case.name for case in make_cases.CASES])
-def test_case_files_decode_to_their_expectations(name):
+def read_case(name):
     directory = make_cases.CASE_DIR / name
     samples = read_hex(directory / "samples.hex")
     polarities = read_hex(directory / "polarity.hex")
-    win_start, pass_limit, thr_scale = read_hex(directory / "config.hex")
     assert len(samples) == model.SEGMENT_WORDS
     assert len(polarities) == model.POLARITY_WORDS
-
     in_phase, quadrature = model.unpack_samples(samples)
     polarity = model.unpack_polarity(polarities)
+    return in_phase, quadrature, polarity, read_hex(directory / "config.hex")
+
+
+@pytest.mark.parametrize("name", make_cases.case_names())
+def test_case_files_decode_to_their_expectations(name):
+    directory = make_cases.CASE_DIR / name
+    in_phase, quadrature, polarity, (win_start, pass_limit, thr_scale) = read_case(name)
     for taps in model.WINDOW_SIZES:
         frame = model.run_frame(in_phase, quadrature, polarity, win_start, pass_limit, thr_scale, taps)
         expected = read_hex(directory / f"expect_k{taps}.hex")
         assert expected == model.record_words(frame) + model.cir_words(frame)
+
+
+# THRESHOLD BOUNDARY
+
+@pytest.mark.parametrize("taps", model.WINDOW_SIZES)
+def test_boundary_cases_straddle_one_tap(taps):
+    boundary_taps = set()
+    expected = {}
+    for name, offset in make_cases.THRESHOLD_CASES:
+        in_phase, quadrature, polarity, (win_start, pass_limit, thr_scale) = read_case(name)
+        first = model.run_frame(in_phase, quadrature, polarity, win_start, pass_limit, thr_scale, taps).passes[0]
+        detection = first.detection
+        lag = np.arange(taps)
+        near = lag[(np.abs(detection.power - first.threshold) <= 1) & (np.abs(lag - detection.strongest) > 1)]
+        assert len(near) == 1, f"{name}: taps {list(near)} lie within one of T"
+
+        tap = int(near[0])
+        power = int(detection.power[tap])
+        assert first.threshold - power == offset
+        assert power % 2 == 1
+        assert bool(detection.hits[tap]) == (offset < 0)
+        boundary_taps.add(tap)
+        expected[offset] = read_hex(make_cases.CASE_DIR / name / f"expect_k{taps}.hex")
+
+    # the flip changes the record and the refined CIR
+    assert len(boundary_taps) == 1
+    assert expected[-1][:2] != expected[0][:2]
+    assert expected[-1][4:] != expected[0][4:]
+    assert expected[0][:2] == expected[1][:2]
