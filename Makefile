@@ -30,8 +30,18 @@ mutants:
 early: placed
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
 
-signoff:
-	$(SIGNOFF) --out build/signoff/full
+# The whole sign-off: the layout is rebuilt to GDS, the command runs every check and records its figures in
+# runs/signoff.csv, and the project's own checks follow. Every part runs even when an earlier one fails, and
+# the target fails if any did.
+SIGNOFF_OWN_CHECKS := check-first-pass unit check-scan-shift check-reset-x clocks check-floorplan
+
+signoff: gds
+	@status=0; \
+	$(SIGNOFF) --record --out build/signoff/full || { echo "signoff run failed"; status=1; }; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # OWN CHECKS
 check: model-test unit check-bench-sizes check-first-pass

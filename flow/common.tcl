@@ -341,3 +341,50 @@ proc report_cell_count {stage} {
   close $handle
   puts [format "%s: %d cells, %.0f um2 without macros" $stage $cells $area]
 }
+
+# EXTRACTED PARASITICS
+# OpenRCX with the kit's rules, at nominal. Sign-off times the slow corner with wire capacitance 12% above
+# nominal and the fast corner 12% below it, so each corner reads its own copy of the SPEF with C_UNIT scaled.
+# The SPEF has to be read back: the extraction alone does not annotate the timer. The extraction also alters
+# the router's wires in memory, so it runs only where the database has been saved, or in a session of its own.
+set wire_cap_scale {slow 1.12 fast 0.88}
+proc write_extracted_parasitics {name} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::rcx_rules
+  set spef [file join $::build_dir $name.spef]
+  write_spef $spef
+  foreach {corner scale} $::wire_cap_scale {
+    set scaled [file join $::build_dir ${name}_$corner.spef]
+    set in [open $spef r]
+    set out [open $scaled.part w]
+    set replaced 0
+    while {[gets $in line] >= 0} {
+      if {!$replaced && [regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)\s*$} $line -> value unit]} {
+        set line "*C_UNIT [expr {$value * $scale}] $unit"
+        set replaced 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {!$replaced} {
+      fail "no C_UNIT line in $spef"
+    }
+    file rename -force $scaled.part $scaled
+  }
+}
+
+proc read_scaled_parasitics {name} {
+  foreach {corner scale} $::wire_cap_scale {
+    set scaled [file join $::build_dir ${name}_$corner.spef]
+    if {![file exists $scaled]} {
+      fail "no parasitics $scaled"
+    }
+    read_spef -corner $corner $scaled
+  }
+}
+
+proc read_extracted_parasitics {name} {
+  write_extracted_parasitics $name
+  read_scaled_parasitics $name
+}

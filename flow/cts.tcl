@@ -23,19 +23,76 @@ proc sink_locations {domain} {
   return [list [lsort -integer $xs] [lsort -integer $ys]]
 }
 
+# A controller's cells move together with the logic that feeds only them: synthesis flattens that logic out
+# of the controller's name, and left behind it would drive a long wire from a small gate.
+proc private_fanin {members levels} {
+  set inside {}
+  foreach inst $members {
+    dict set inside [$inst getName] 1
+  }
+  set added {}
+  set frontier $members
+  for {set level 0} {$level < $levels && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+          continue
+        }
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[dict exists $inside [$source getName]] || [$master isBlock] || [$master isSequential]
+            || [string match sg13g2_tie* [$master getName]]} {
+          continue
+        }
+        set private 1
+        foreach output [$source getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && ![dict exists $inside [[$load getInst] getName]]} {
+              set private 0
+            }
+          }
+          if {[llength [[$output getNet] getBTerms]] > 0} {
+            set private 0
+          }
+        }
+        if {$private} {
+          dict set inside [$source getName] 1
+          lappend added $source
+          lappend next $source
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $added
+}
+
 proc move_cells {pattern x y} {
-  set moved 0
+  set members {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      incr moved
+      lappend members $inst
     }
   }
-  if {$moved == 0} {
+  if {[llength $members] == 0} {
     fail "no cells match $pattern"
   }
-  return $moved
+  set fanin [private_fanin $members $::controller_fanin_levels]
+  foreach inst [concat $members $fanin] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts "$pattern: [llength $members] cells and [llength $fanin] cells of their own fan-in moved"
+  return [llength $members]
 }
 
 # Controller B sits at the centroid of the clk_est sinks, which span the die.
@@ -94,6 +151,7 @@ proc split_by_location {members limit {span 0}} {
 
 set gate_master [[ord::get_db] findMaster $clock_gate_master]
 set cluster_span [expr {round($cts_cluster_span * $dbu)}]
+set gate_span [expr {round($clock_gate_span * $dbu)}]
 set clones 0
 foreach gate [$block getInsts] {
   if {[$gate getMaster] ne $gate_master || [string match u_occ_* [$gate getName]]} {
@@ -107,7 +165,7 @@ foreach gate [$block getInsts] {
       lappend members [list $iterm $x $y]
     }
   }
-  set groups [split_by_location $members $clock_gate_fanout $cluster_span]
+  set groups [split_by_location $members $clock_gate_fanout $gate_span]
   if {[llength $groups] == 1} {
     continue
   }
@@ -290,7 +348,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization
 set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $post_cts_setup_margin -max_utilization $repair_max_utilization
+# Buffer removal would merge the loads of a buffered net onto one driver, past the kit's fanout limit of 8,
+# which repair_timing does not check.
+repair_timing -setup -setup_margin $post_cts_setup_margin -max_utilization $repair_max_utilization -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement
 optimize_mirroring

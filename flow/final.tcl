@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-load_stage 5_3_route
+load_stage 5_5_eco_shift
 
 # FINAL DATABASE
 connect_supplies
@@ -13,7 +13,6 @@ write_verilog [file join $build_dir ${design_name}_final.v]
 set ::clock_tree_built 1
 read_constraints $func_sdc
 source $platform_dir/setRC.tcl
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rcx_rules
+read_extracted_parasitics final
 report_timing_summary final
 report_cell_count final

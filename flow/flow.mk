@@ -9,9 +9,19 @@ VIEWS_DIR := build/views
 REPORT_DIR := $(FLOW_DIR)/reports
 export THREADS
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
-FLOW_SDC := $(wildcard constraints/*.sdc)
-FLOW_RTL := $(wildcard rtl/*.sv)
+# CONTENT STAMPS
+# A stage is redone when the content of a source changes, not its date: a fresh checkout dates every file anew,
+# while the build folder may be kept. Each source has a stamp under build/stamps that is rewritten only when
+# the source's checksum differs from it, and the stages depend on the stamps.
+STAMP_DIR := build/stamps
+stamp = $(addprefix $(STAMP_DIR)/,$(addsuffix .md5,$(1)))
+STAMPED_SOURCES := $(wildcard flow/*.tcl flow/*.py constraints/*.sdc rtl/*.sv scripts/*.tcl scripts/*.py)
+$(shell for f in $(STAMPED_SOURCES); do s=$(STAMP_DIR)/$$f.md5; mkdir -p $$(dirname $$s); \
+  md5sum $$f | cmp -s - $$s 2>/dev/null || md5sum $$f > $$s; done)
+
+FLOW_COMMON := $(call stamp,flow/settings.tcl flow/common.tcl)
+FLOW_SDC := $(call stamp,$(wildcard constraints/*.sdc))
+FLOW_RTL := $(call stamp,$(wildcard rtl/*.sv))
 FLOW_NETLIST := $(SYNTH_DIR)/fornacite_ce.v
 PLACED_ODB := $(FLOW_DIR)/3_4_repair.odb
 FINAL_ODB := $(FLOW_DIR)/6_final.odb
@@ -33,8 +43,18 @@ define flow_stage
 	if [ $$status -ne 0 ]; then tail -40 $(FLOW_DIR)/logs/$(1).log; exit $$status; fi
 endef
 
+# An ECO round takes its mode and its input and output stages from the environment.
+define flow_eco
+	@mkdir -p $(FLOW_DIR)/logs
+	@start=$$(date +%s); \
+	EXTRACT_STAGE=$(2) $(OPENROAD) -exit -no_init flow/extract.tcl > $(FLOW_DIR)/logs/$(3)_extract.log 2>&1 && \
+	ECO_MODE=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(OPENROAD) -exit -no_init flow/eco.tcl > $(FLOW_DIR)/logs/$(3).log 2>&1; status=$$?; \
+	echo "$(3) $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(FLOW_DIR)/logs/runtime.txt; \
+	if [ $$status -ne 0 ]; then tail -40 $(FLOW_DIR)/logs/$(3).log; exit $$status; fi
+endef
+
 .PHONY: synth floorplan scan pdn place ties chains repair placed cts shift grt fill route final gds views
-.PHONY: clocks pictures check-floorplan
+.PHONY: eco clocks pictures check-floorplan
 
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
@@ -50,11 +70,12 @@ shift: $(FLOW_DIR)/4_2_shift.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 fill: $(FLOW_DIR)/5_2_fill.odb
 route: $(FLOW_DIR)/5_3_route.odb
+eco: $(FLOW_DIR)/5_5_eco_shift.odb
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
 # SYNTHESIS
-$(FLOW_NETLIST): flow/synth.tcl flow/settings.tcl $(FLOW_RTL) $(SYNTH_PARAMETERS)
+$(FLOW_NETLIST): $(call stamp,flow/synth.tcl) $(call stamp,flow/settings.tcl) $(FLOW_RTL) $(SYNTH_PARAMETERS)
 	@mkdir -p $(SYNTH_DIR) $(FLOW_DIR)/logs
 	@start=$$(date +%s); \
 	$(YOSYS) -c flow/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1; status=$$?; \
@@ -62,54 +83,62 @@ $(FLOW_NETLIST): flow/synth.tcl flow/settings.tcl $(FLOW_RTL) $(SYNTH_PARAMETERS
 	if [ $$status -ne 0 ]; then tail -40 $(SYNTH_DIR)/synth.log; exit $$status; fi
 
 # FLOORPLAN, SCAN SWAP AND GRID
-$(FLOW_DIR)/2_1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST)
+$(FLOW_DIR)/2_1_floorplan.odb: $(call stamp,flow/floorplan.tcl) $(FLOW_COMMON) $(FLOW_NETLIST)
 	$(call flow_stage,floorplan)
 
-$(FLOW_DIR)/2_2_scan.odb: flow/scan.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_1_floorplan.odb
+$(FLOW_DIR)/2_2_scan.odb: $(call stamp,flow/scan.tcl) $(FLOW_COMMON) $(FLOW_DIR)/2_1_floorplan.odb
 	$(call flow_stage,scan)
 
-$(FLOW_DIR)/2_3_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_2_scan.odb
+$(FLOW_DIR)/2_3_pdn.odb: $(call stamp,flow/pdn.tcl) $(FLOW_COMMON) $(FLOW_DIR)/2_2_scan.odb
 	$(call flow_stage,pdn)
 
 # PLACEMENT
-$(FLOW_DIR)/3_1_place.odb: flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/2_3_pdn.odb
+$(FLOW_DIR)/3_1_place.odb: $(call stamp,flow/place.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/2_3_pdn.odb
 	$(call flow_stage,place)
 
-$(FLOW_DIR)/3_2_ties.odb: flow/ties.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_1_place.odb
+$(FLOW_DIR)/3_2_ties.odb: $(call stamp,flow/ties.tcl) $(FLOW_COMMON) $(FLOW_DIR)/3_1_place.odb
 	$(call flow_stage,ties)
 
-$(FLOW_DIR)/3_3_chains.odb: flow/chains.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_2_ties.odb
+$(FLOW_DIR)/3_3_chains.odb: $(call stamp,flow/chains.tcl) $(FLOW_COMMON) $(FLOW_DIR)/3_2_ties.odb
 	$(call flow_stage,chains)
 
-$(FLOW_DIR)/3_4_repair.odb: flow/repair.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/3_3_chains.odb
+$(FLOW_DIR)/3_4_repair.odb: $(call stamp,flow/repair.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/3_3_chains.odb
 	$(call flow_stage,repair)
 
 # CLOCK TREES
-$(FLOW_DIR)/4_1_cts.odb: flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/3_4_repair.odb
+$(FLOW_DIR)/4_1_cts.odb: $(call stamp,flow/cts.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/3_4_repair.odb
 	$(call flow_stage,cts)
 
-$(FLOW_DIR)/4_2_shift.odb: flow/shift_hold.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_1_cts.odb
+$(FLOW_DIR)/4_2_shift.odb: $(call stamp,flow/shift_hold.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_1_cts.odb
 	$(call flow_stage,shift_hold)
 
 # ROUTING
 # The congestion picture is drawn without a display.
 $(FLOW_DIR)/5_1_grt.odb: export QT_QPA_PLATFORM := offscreen
-$(FLOW_DIR)/5_1_grt.odb: flow/grt.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_2_shift.odb
+$(FLOW_DIR)/5_1_grt.odb: $(call stamp,flow/grt.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_2_shift.odb
 	$(call flow_stage,grt)
 
-$(FLOW_DIR)/5_2_fill.odb: flow/fill.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_1_grt.odb
+$(FLOW_DIR)/5_2_fill.odb: $(call stamp,flow/fill.tcl) $(FLOW_COMMON) $(FLOW_DIR)/5_1_grt.odb
 	$(call flow_stage,fill)
 
-$(FLOW_DIR)/5_3_route.odb: flow/route.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_2_fill.odb
+$(FLOW_DIR)/5_3_route.odb: $(call stamp,flow/route.tcl) $(FLOW_COMMON) $(FLOW_DIR)/5_2_fill.odb
 	$(call flow_stage,route)
 
+# ECO ON THE ROUTED DATABASE
+# One round under the functional constraints, then one under the shift constraints.
+$(FLOW_DIR)/5_4_eco_func.odb: $(call stamp,flow/eco.tcl) $(call stamp,flow/extract.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_3_route.odb
+	$(call flow_eco,func,5_3_route,5_4_eco_func)
+
+$(FLOW_DIR)/5_5_eco_shift.odb: $(call stamp,flow/eco.tcl) $(call stamp,flow/extract.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_4_eco_func.odb
+	$(call flow_eco,shift,5_4_eco_func,5_5_eco_shift)
+
 # FINAL DATABASE, NETLIST AND GDS
-$(FINAL_ODB): flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_3_route.odb
+$(FINAL_ODB): $(call stamp,flow/final.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_5_eco_shift.odb
 	$(call flow_stage,final)
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/fornacite_ce_final.v: $(FINAL_ODB)
 
-$(FINAL_GDS): flow/stream.py $(FINAL_ODB)
+$(FINAL_GDS): $(call stamp,flow/stream.py) $(FINAL_ODB)
 	@start=$$(date +%s); \
 	$(KLAYOUT) -zz \
 	  -rd def_file=$(FLOW_DIR)/6_final.def \
@@ -127,11 +156,11 @@ $(FINAL_GDS): flow/stream.py $(FINAL_ODB)
 # Skew and insertion per fast domain and mode, at the tree stage and on the final database.
 clocks: $(REPORT_DIR)/clocks_cts.rpt $(REPORT_DIR)/clocks_final.rpt
 
-$(REPORT_DIR)/clocks_cts.rpt: scripts/clock_report.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_1_cts.odb
+$(REPORT_DIR)/clocks_cts.rpt: $(call stamp,scripts/clock_report.tcl) $(FLOW_COMMON) $(FLOW_DIR)/4_1_cts.odb
 	CHECK_DB=$(FLOW_DIR)/4_1_cts.odb CHECK_REPORT=$@.part $(OPENROAD) -exit -no_init scripts/clock_report.tcl
 	mv $@.part $@
 
-$(REPORT_DIR)/clocks_final.rpt: scripts/clock_report.tcl $(FLOW_COMMON) $(FINAL_ODB)
+$(REPORT_DIR)/clocks_final.rpt: $(call stamp,scripts/clock_report.tcl) $(FLOW_COMMON) $(FINAL_ODB)
 	CHECK_DB=$(FINAL_ODB) CHECK_REPORT=$@.part $(OPENROAD) -exit -no_init scripts/clock_report.tcl
 	mv $@.part $@
 
@@ -140,10 +169,10 @@ pictures: $(REPORT_DIR)/layout_placed.png $(REPORT_DIR)/layout_final.png
 
 PICTURE_ARGS = -rd lefs="$(call flow_setting,tech_lef cell_lef macro_lefs)" -rd macro_masters="$(call flow_setting,macro_masters)"
 
-$(REPORT_DIR)/layout_placed.png: scripts/layout_picture.py $(PLACED_ODB)
+$(REPORT_DIR)/layout_placed.png: $(call stamp,scripts/layout_picture.py) $(PLACED_ODB)
 	$(KLAYOUT) -zz $(PICTURE_ARGS) -rd def_file=$(FLOW_DIR)/3_4_repair.def -rd out=$@ -r scripts/layout_picture.py
 
-$(REPORT_DIR)/layout_final.png: scripts/layout_picture.py $(FINAL_ODB)
+$(REPORT_DIR)/layout_final.png: $(call stamp,scripts/layout_picture.py) $(FINAL_ODB)
 	$(KLAYOUT) -zz $(PICTURE_ARGS) -rd def_file=$(FLOW_DIR)/6_final.def -rd out=$@ -r scripts/layout_picture.py
 
 # HAND-OFF VIEWS
@@ -163,21 +192,27 @@ $(VIEWS_DIR)/fornacite_ce.v: $(FINAL_ODB)
 	@mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_DIR)/fornacite_ce_final.v $@
 
-$(VIEWS_DIR)/fornacite_ce.lef: flow/views.tcl $(FLOW_COMMON) $(FINAL_ODB)
+$(VIEWS_DIR)/fornacite_ce.lef: $(call stamp,flow/views.tcl) $(FLOW_COMMON) $(FINAL_ODB)
 	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
 	VIEW=abstract $(OPENROAD) -exit -no_init flow/views.tcl > $(FLOW_DIR)/logs/views_abstract.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/views_abstract.log; exit 1)
 
-$(VIEWS_DIR)/fornacite_ce_%.lib: flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FINAL_ODB)
+$(VIEWS_DIR)/fornacite_ce_%.lib: $(call stamp,flow/views.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FINAL_ODB)
 	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
 	VIEW=$* $(OPENROAD) -exit -no_init flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1)
 
 $(VIEWS_DIR)/fornacite_ce_%.spef: $(VIEWS_DIR)/fornacite_ce_%.lib
 	@test -f $@
 
-$(VIEWS_DIR)/fornacite_ce_%.sdc: flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FINAL_ODB)
+$(VIEWS_DIR)/fornacite_ce_%.sdc: $(call stamp,flow/views.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FINAL_ODB)
 	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
 	VIEW=$* $(OPENROAD) -exit -no_init flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1)
 
 # CHECKS
 check-floorplan: $(PLACED_ODB)
 	CHECK_DB=$(PLACED_ODB) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# IR FEED POINTS
+# The sign-off configuration's feed points follow the TopMetal1 straps of the routed layout.
+.PHONY: feed-points
+feed-points: $(FINAL_ODB)
+	python3 scripts/feed_points.py $(FLOW_DIR)/6_final.def signoff/fornacite_ce.power.toml

@@ -31,7 +31,9 @@ global_route -end_incremental -verbose
 utl::teeFileEnd
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $post_cts_setup_margin -max_utilization $repair_max_utilization
+# Buffer removal would merge the loads of a buffered net onto one driver, past the kit's fanout limit of 8,
+# which repair_timing does not check.
+repair_timing -setup -setup_margin $post_cts_setup_margin -max_utilization $repair_max_utilization -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 utl::teeFileAppendBegin $route_report
 global_route -start_incremental

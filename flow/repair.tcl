@@ -19,7 +19,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # SETUP REPAIR
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+# Buffer removal would merge the loads of a buffered net onto one driver, past the kit's fanout limit of 8,
+# which repair_timing does not check.
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization -skip_buffer_removal
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name [file join $report_dir repair_placement.rpt]

@@ -12,6 +12,7 @@ detailed_route {*}$route_args
 
 # ANTENNAS
 # A diode needs a free site beside its pin, so the fill is taken out around each repair and put back after it.
+# A net that one diode per pin does not mend gets a larger margin in the next round, and so more diodes.
 set antenna_report [file join $report_dir antenna.rpt]
 for {set round 0} {$round < $antenna_rounds} {incr round} {
   set violations [check_antennas -report_file $antenna_report]
@@ -20,7 +21,7 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
   }
   puts "antenna round [expr {$round + 1}]: $violations nets"
   remove_fillers
-  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+  repair_antennas $antenna_diode -ratio_margin [expr {$antenna_ratio_margin + $round * $antenna_margin_step}]
   filler_placement $fill_cells
   connect_supplies
   detailed_route {*}$route_args

@@ -123,7 +123,9 @@ set repair_max_utilization 80
 
 # CLOCK TREE
 set clock_gate_master sg13g2_slgcp_1
-set clock_gate_fanout 4             ;# registers on one clock gate copy, the most that keep its slew in bounds
+set clock_gate_fanout 4             ;# registers on one clock gate copy
+set controller_fanin_levels 4      ;# gates that feed only a controller move with it
+set clock_gate_span 30.0            ;# widest gate copy cluster, um: 60 gave 27 fF of wire and 164 ps of typical slew
 set port_clock_buffer sg13g2_buf_8
 set root_mux_master sg13g2_mux2_2
 set cts_leaf_buffer sg13g2_buf_4
@@ -132,7 +134,7 @@ set cts_cluster_size 8              ;# Liberty allows a fanout of 8 on clock net
 set cts_cluster_span 60.0           ;# widest leaf cluster, um
 set cts_branch_fanout 4             ;# buffers above the leaves drive this many, for shorter and more even wires
 set skew_padding_buffer sg13g2_buf_2
-set skew_padding_band 0.30          ;# ns below the latest leaf driver that needs no padding
+set skew_padding_band 0.20          ;# ns below the latest leaf driver that needs no padding
 set skew_padding_rounds 8
 set clock_skew_limit 0.6
 set clock_insertion_limit 3.0
@@ -145,6 +147,14 @@ set post_cts_setup_margin 0.05
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 20
+set antenna_margin_step 30         ;# added to the margin in each later antenna round
+
+# ECO ON THE ROUTED DATABASE
+set eco_electrical_rounds 3
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set eco_drive_buffer sg13g2_buf_8   ;# beside a gate, flop or SRAM output that drives a long net
+set eco_load_buffer sg13g2_buf_4    ;# beside a load that a long net still reaches too slowly
 
 # DETAILED ROUTE
 set route_end_iteration 30

@@ -50,9 +50,13 @@ if {[catch {
   }
   source $platform_dir/setRC.tcl
   if {$routed} {
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $rcx_rules
-    set parasitics extracted
+    # The slow copy carries the slow corner's wire capacitance, as sign-off extracts it. The database is
+    # not written back, so the extraction's changes to the wires in memory do not matter here.
+    set build_dir [file join $build_dir scratch]
+    file mkdir $build_dir
+    write_extracted_parasitics clock_report
+    read_spef [file join $build_dir clock_report_slow.spef]
+    set parasitics "extracted, wire capacitance +12%"
   } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
