@@ -166,8 +166,8 @@ proc repair_electrical {round} {
           lassign [$load_inst getLocation] lx ly
         }
         set buffer [eco_name]
-        insert_buffer -buffer_cell $::eco_load_buffer -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net \
-          -location [list [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}]]
+        set buffer [get_full_name [insert_buffer -buffer_cell $::eco_load_buffer -load_pins $pin -buffer_name $buffer \
+          -net_name ${buffer}_net -location [list [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}]]]]
         puts "eco: $buffer beside the load $name"
         dict set ::eco_buffered $driver_name 1
         dict set ::eco_buffered $buffer 1
@@ -181,8 +181,8 @@ proc repair_electrical {round} {
       set y $dy
     }
     set buffer [eco_name]
-    insert_buffer -buffer_cell $::eco_drive_buffer -net $net -buffer_name $buffer -net_name ${buffer}_net \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set buffer [get_full_name [insert_buffer -buffer_cell $::eco_drive_buffer -net $net -buffer_name $buffer \
+      -net_name ${buffer}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]]
     puts "eco: $buffer after [get_full_name $driver] for $name"
     dict set ::eco_buffered $driver_name 1
     dict set ::eco_buffered $buffer 1

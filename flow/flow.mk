@@ -53,7 +53,7 @@ define flow_eco
 	if [ $$status -ne 0 ]; then tail -40 $(FLOW_DIR)/logs/$(3).log; exit $$status; fi
 endef
 
-.PHONY: synth floorplan scan pdn place ties chains repair placed cts shift grt fill route final gds views
+.PHONY: synth floorplan scan pdn place ties chains repair placed cts balance shift grt fill route final gds views
 .PHONY: eco clocks pictures check-floorplan
 
 synth: $(FLOW_NETLIST)
@@ -66,7 +66,8 @@ chains: $(FLOW_DIR)/3_3_chains.odb
 repair: $(FLOW_DIR)/3_4_repair.odb
 placed: $(PLACED_ODB)
 cts: $(FLOW_DIR)/4_1_cts.odb
-shift: $(FLOW_DIR)/4_2_shift.odb
+balance: $(FLOW_DIR)/4_2_balance.odb
+shift: $(FLOW_DIR)/4_3_shift.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 fill: $(FLOW_DIR)/5_2_fill.odb
 route: $(FLOW_DIR)/5_3_route.odb
@@ -109,13 +110,16 @@ $(FLOW_DIR)/3_4_repair.odb: $(call stamp,flow/repair.tcl) $(FLOW_COMMON) $(FLOW_
 $(FLOW_DIR)/4_1_cts.odb: $(call stamp,flow/cts.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/3_4_repair.odb
 	$(call flow_stage,cts)
 
-$(FLOW_DIR)/4_2_shift.odb: $(call stamp,flow/shift_hold.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_1_cts.odb
+$(FLOW_DIR)/4_2_balance.odb: $(call stamp,flow/scan_balance.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_1_cts.odb
+	$(call flow_stage,scan_balance)
+
+$(FLOW_DIR)/4_3_shift.odb: $(call stamp,flow/shift_hold.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_2_balance.odb
 	$(call flow_stage,shift_hold)
 
 # ROUTING
 # The congestion picture is drawn without a display.
 $(FLOW_DIR)/5_1_grt.odb: export QT_QPA_PLATFORM := offscreen
-$(FLOW_DIR)/5_1_grt.odb: $(call stamp,flow/grt.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_2_shift.odb
+$(FLOW_DIR)/5_1_grt.odb: $(call stamp,flow/grt.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_3_shift.odb
 	$(call flow_stage,grt)
 
 $(FLOW_DIR)/5_2_fill.odb: $(call stamp,flow/fill.tcl) $(FLOW_COMMON) $(FLOW_DIR)/5_1_grt.odb
@@ -156,8 +160,8 @@ $(FINAL_GDS): $(call stamp,flow/stream.py) $(FINAL_ODB)
 # Skew and insertion per fast domain and mode, at the tree stage and on the final database.
 clocks: $(REPORT_DIR)/clocks_cts.rpt $(REPORT_DIR)/clocks_final.rpt
 
-$(REPORT_DIR)/clocks_cts.rpt: $(call stamp,scripts/clock_report.tcl) $(FLOW_COMMON) $(FLOW_DIR)/4_1_cts.odb
-	CHECK_DB=$(FLOW_DIR)/4_1_cts.odb CHECK_REPORT=$@.part $(OPENROAD) -exit -no_init scripts/clock_report.tcl
+$(REPORT_DIR)/clocks_cts.rpt: $(call stamp,scripts/clock_report.tcl) $(FLOW_COMMON) $(FLOW_DIR)/4_2_balance.odb
+	CHECK_DB=$(FLOW_DIR)/4_2_balance.odb CHECK_REPORT=$@.part $(OPENROAD) -exit -no_init scripts/clock_report.tcl
 	mv $@.part $@
 
 $(REPORT_DIR)/clocks_final.rpt: $(call stamp,scripts/clock_report.tcl) $(FLOW_COMMON) $(FINAL_ODB)

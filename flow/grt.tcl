@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-load_stage 4_2_shift
+load_stage 4_3_shift
 
 set ::clock_tree_built 1
 read_constraints $func_sdc

@@ -136,6 +136,10 @@ set cts_branch_fanout 4             ;# buffers above the leaves drive this many,
 set skew_padding_buffer sg13g2_buf_2
 set skew_padding_band 0.20          ;# ns below the latest leaf driver that needs no padding
 set skew_padding_rounds 8
+set scan_clock_port scan_clk
+set scan_balance_buffer sg13g2_buf_2 ;# about 0.1 ns a step on the scan_clk branches
+set scan_balance_band 0.08          ;# ns between the domains' mean shift-mode arrivals, over half a step
+set scan_balance_rounds 12
 set clock_skew_limit 0.6
 set clock_insertion_limit 3.0
 

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-load_stage 4_1_cts
+load_stage 4_2_balance
 
 # SHIFT MODE
 # scan_clk reaches all three trees in shift mode, so paths between domains get hold checks that the functional
@@ -20,4 +20,4 @@ connect_supplies
 estimate_parasitics -placement
 report_timing_summary shift
 report_cell_count shift
-save_stage 4_2_shift
+save_stage 4_3_shift
