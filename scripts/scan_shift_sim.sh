@@ -30,8 +30,8 @@ mkdir -p "$build"
 cd "$root"
 
 # CHAIN TRACE
-# Each chain is followed from scan_in[i] through buffers and inverters, from scan input to output of every
-# scan flop, and from the last flop through the scan_en gate to scan_out[i].
+# Each chain is followed from scan_in[i] through buffers, inverters and its head gate, from scan input to
+# output of every scan flop, and from the last flop through the scan_en gate to scan_out[i].
 python3 - "$netlist" "$chain_report" "$chain_count" > "$build/chains.txt" 2> "$build/trace.log" <<'EOF'
 import re
 import sys
@@ -42,6 +42,7 @@ text = re.sub(r"//[^\n]*|/\*.*?\*/", "", open(netlist_path).read(), flags=re.S)
 # NETLIST
 instances = {}
 loads = {}
+drivers = {}
 output_pins = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 pin_pattern = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
 for statement in text.split(";"):
@@ -54,6 +55,8 @@ for statement in text.split(";"):
     for pin, net in pins.items():
         if net and pin not in output_pins:
             loads.setdefault(net, []).append((name, pin))
+        if net and pin in output_pins:
+            drivers[net] = name
 if not instances:
     sys.exit(f"no cell instances read from {netlist_path}")
 
@@ -86,7 +89,21 @@ def scan_inputs(net):
                 stack.append((pins.get("X", ""), inverted))
             elif kind(cell) == "inverter" and pin == "A":
                 stack.append((pins.get("Y", ""), inverted ^ 1))
+            elif kind(cell) == "and2" and pin in ("A", "B") and from_port(pins.get("B" if pin == "A" else "A", ""), "scan_en"):
+                # a chain head gate, which passes the chain while scan_en is 1
+                stack.append((pins.get("X", ""), inverted))
     return found
+
+def from_port(net, port):
+    # whether net is the port itself or comes from it through buffers
+    for _ in range(16):
+        if net == port:
+            return True
+        name = drivers.get(net)
+        if name is None or kind(instances[name][0]) != "buffer":
+            return False
+        net = instances[name][1].get("A", "")
+    return False
 
 def path_to_port(net, port):
     # The scan_en gate is an AND, possibly mapped as NAND and inverter, with buffers on either side.
