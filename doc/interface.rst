@@ -298,7 +298,7 @@ A record with CIR_VALID at 0 (SHORT, UNDERRUN, ABORTED or TIMEOUT) has words 1 t
 APB port
 --------
 
-The port is APB3 (AMBA APB Protocol Specification, version 2.0, APB3 transfers with PREADY and PSLVERR). Register accesses take no wait state, and reads of the CIR window take one. Addresses are byte addresses, and bits 1:0 of ``apb_paddr`` are ignored.
+The port is APB3 (AMBA APB Protocol Specification, version 2.0, APB3 transfers with PREADY and PSLVERR). Register accesses take no wait state, and reads of the CIR window take one. The block decodes each transfer in its setup phase, from ``apb_psel``, and answers in the access phase, so ``apb_penable`` is not used. Addresses are byte addresses, and bits 1:0 of ``apb_paddr`` are ignored.
 
 .. list-table:: Register map
    :header-rows: 1

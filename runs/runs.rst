@@ -78,3 +78,15 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - not recorded
      - 44,637 (sign-off count)
      - route.rst
+   * - r24c
+     - daf84e2, clean checkout
+     - 24
+     - routed, two ECO rounds, GDS, full sign-off (s24c)
+     - func +0.014 (setup, sign-off, slowest of all modes)
+     - 0
+     - +0.050 fast, all modes
+     - 0
+     - 0 router markers, 0 antenna, DRC and LVS clean
+     - 736,002
+     - 47,171 (33,283 synthesized)
+     - closure.rst, signoff.rst

@@ -2,38 +2,52 @@
 
 Fornacite-CE is the clipping-aware STS channel estimator of the 802.15.4z secure-ranging chip. It takes the 499.2 MS/s ADC stream as four complex 4-bit samples per 124.8 MHz clock, correlates the frame's 2,048-pulse STS segment against the secure element's polarities in real time, stores the segment in eight SRAMs, and refines the channel impulse response in up to three passes that lower the weights of clipped samples behind sidelobe artifacts. The CIR and a result record go to the ranging processor and to an APB window. The block is one flat level, `fornacite_ce`, on IHP SG13G2 with ten SRAM macros, three functional clocks (clk_smp, clk_est, pclk), full scan through two on-chip clock controllers, and three modes (func, shift, capture).
 
-![Placed layout](runs/layout_placed.png)
+![Final layout](runs/layout_final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers and record in [doc/interface.rst](doc/interface.rst), what the chip must provide in [doc/integration.rst](doc/integration.rst), the plan's review in [doc/design_review.rst](doc/design_review.rst), and the run records in [runs/](runs/).
 
-## Targets and results
+## Status
 
-Figures before the clock tree use ideal clocks. "p24c" is the placement run recorded in [runs/placement.rst](runs/placement.rst), made from a clean clone of commit a21b3ca; bench figures come from `signoff run --only bench` and `--only coverage,mutants` on commit 31d3e22, and from `make check` on the same commit. The block is not signed off: no sign-off run has been made on a routed design yet.
+The block is not signed off. The last full sign-off, run s24c, ends `SIGNOFF OPEN`: 27 checks pass and the mutant score (25 of 30 against a bar of 26) stands open in signoff/pending. It was made by `make signoff` on a clean checkout of commit daf84e2, which rebuilt the layout (run r24c) from synthesis to GDS ([runs/closure.rst](runs/closure.rst), [runs/signoff.rst](runs/signoff.rst)).
+
+The block is one level, so its flat timing is its own. Sign-off times the whole flat layout, macros by their Liberty, and no partition view enters it.
+
+RTL freeze: the RTL of commit 6bd80f4, unchanged since then, is frozen. A later RTL change needs a reason from a report, a review or a failing test.
+
+The outline at 52% starting utilization is a die of 2,204.64 x 1,481.76 um (3.267 mm²) and a core of 2,184.48 x 1,459.08 um (3.187 mm²), from 565,995 um² of cells after the scan swap (480,312 um² synthesized), 1,076,342 um² of macros and a 150 x 150 um keep-out (run r24c floorplan).
+
+## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Refinement pass with threshold scan | at most 2,200 clk_est cycles | 2,088 at 24 taps (2,095 at 32, 2,114 at 48) | bench run workload; `make check-bench-sizes` |
-| First-pass CIR written after smp_eos | at most WINDOW_TAPS + 16 clk_smp cycles | 30 at 24 taps (38 at 32, 54 at 48) | `make check-first-pass` |
-| Placed setup at slow corner, 5% OCV, scan flops | WNS no worse than -0.40 ns | clk_smp +0.993 ns, clk_est +0.045 ns, pclk +7.032 ns | p24c |
-| Starting utilization | 52% | 51.89% | p24c, `make check-floorplan` (37 of 37) |
-| Port budgets, uncertainty, derates | sample 3.2 ns, STS 4.2 ns, results 3.8 ns, APB 9.4 ns, 3% setup and 50 ps hold uncertainty | in the constraints of every mode; early sign-off passes sdc, constrained and exceptions | p24c, `signoff run --early` |
-| Placed cells | about 31,000 (estimate) | 37,792 placed, 33,293 synthesized, at 24 taps | p24c; [runs/window_taps.rst](runs/window_taps.rst) |
-| Coverage | 90% of lines and branches | 99.89% of lines, 99.27% of branches | `--only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 95% (19 of 20) | `--only mutants`, listed in signoff/pending |
-| Clock skew and insertion per fast domain and mode | at most 0.6 ns and 3.0 ns | skew 0.31 / 0.35 ns, insertion 2.24 to 2.77 ns over all modes, at the tree stage with placement parasitics | r24, scripts/clock_report.tcl |
-| Static IR drop | 3% per rail | not yet run | |
-| Setup and hold at slow and fast with extracted parasitics | no violation | func and capture met (setup +0.124, fast hold +0.007 ns); shift hold -0.040 ns | r24, signoff timing |
-| DRC, LVS, antennas | clean | 0 router markers, antennas clean; DRC and LVS decks not yet run | r24 |
+| Refinement pass with threshold scan | at most 2,200 clk_est cycles | 2,088 at 24 taps (2,095 at 32, 2,114 at 48) | s24c bench; `make check-bench-sizes` on ae31a56 |
+| First-pass CIR written after smp_eos | at most WINDOW_TAPS + 16 clk_smp cycles | 30 at 24 taps (38 at 32, 54 at 48) | r24c, `make check-first-pass` |
+| Setup at slow corner, 5% OCV, extracted parasitics, every mode | no violation | +0.014 ns (SRAM read into its capture register, func and capture) | s24c |
+| Hold at slow and fast, every mode | no violation | +0.050 ns (SRAM data input, fast corner) | s24c |
+| Clock skew and insertion per fast domain and mode | at most 0.6 ns and 3.0 ns | skew 0.266 ns (clk_smp), 0.520 ns (clk_est); insertion at most 2.522 ns | r24c final database, `make clocks` |
+| Clock slew at typical, port register skew | 150 ps; within 3% of the period or 500 ps of the mean arrival (a block with macros) | 104 ps; 0.149 ns (clk_est) | s24c clocks |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | s24c electrical |
+| Static IR drop | 3% per rail | 0.107% VDD, 0.098% VSS, fed where the chip's TopMetal2 straps cross the block's straps every 150 um | s24c ir |
+| Power, workload run at the sign-off periods | none set | 70.3 mW at typical | s24c power |
+| DRC, LVS, antennas | clean | DRC clean (862 rules), LVS clean, 0 antenna violations, 0 router markers | s24c |
+| Starting utilization | 52% | 51.89% | r24c, `make check-floorplan` (37 of 37) |
+| Placed cells | about 31,000 (estimate) | 38,799 after placement repair, 47,171 final with clock trees and 408 antenna diodes; 33,283 synthesized | r24c |
+| Coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | s24c coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 95% (19 of 20) | s24c, listed in signoff/pending |
+| Scan | 8 chains, none across a domain | 8 chains of 115 to 726 flops shift with 0 errors on the final netlist; crossings check clean | `make check-scan-shift` on the r24c netlist after 80f6ed9; s24c crossings |
+| Four-state reset | no control output unknown after reset | none unknown from 61 ns after the release to the end of the run | r24c netlist, `make check-reset-x` |
 
 ## Open
 
-- The first routed run (run r24, [runs/route.rst](runs/route.rst)) routed with no overflow, no router marker and no antenna violation, and wrote the GDS and views. Three sign-off checks still fail on it: shift-mode hold on one crossing (up to -40 ps), clock slew at typical (164 ps against 150 ps) on 12 flops, and slew and capacitance on SRAM data inputs and ten repair buffers.
-- Not yet run on the routed design: crossings, equivalence, gate-level simulation, power, IR drop, DRC and LVS. RTL freeze is not declared.
-- Mutants: 25 of 30 caught against a bar of 26. The five survivors change nothing seen at the ports within the specification, and stand in signoff/pending with their reasons.
-- Placed size is 37,792 cells at the smallest window (24 taps), over the planned 31,000. The correlators and the detector are larger than the plan's estimate ([runs/window_taps.rst](runs/window_taps.rst)).
+- Mutants: 25 of 30 caught against a bar of 26. The five survivors change nothing seen at the ports within the specification, and signoff/pending gives the reason for each. Survivor 31 changes a square only for Q magnitudes of 16,384 and more, and the weight table keeps every tap at 14,336 or less, so no bench input reaches it.
+- Setup margin is thin: +0.014 ns at the slow corner, on the SRAM read into its capture register. The capture registers sit up to three wire buffers from their SRAM pins, and the SRAM hold delay cells sit on register outputs that also feed logic. A trial that placed the capture registers beside their pins is described in [runs/closure.rst](runs/closure.rst) and was not kept.
+- clk_est skew on the final database is 0.520 ns against 0.6 ns, wider than the 0.284 ns at the tree stage.
+- The scan shift check failed in the `make signoff` run of s24c because its chain trace stopped at the chain head gates. The trace was mended afterwards (commit 80f6ed9) and passes on the same netlist; `make signoff` has not been run again from a clean checkout since.
+- Placed size is 47,171 cells at the smallest window (24 taps), over the planned 31,000. The correlators and the detector are larger than the plan's estimate, and the clock trees add 4,035 skew padding buffers and 1,388 clock gate copies ([runs/window_taps.rst](runs/window_taps.rst)).
 - `apb_prdata` for CIR window reads comes from the CIR store B capture register through a 2:1 multiplexer, not straight from one flop as the plan asks of every output.
 - A second `rst_smp_n` while an aborted frame's record waits on `res_ready` can lose one ABORTED record (the sequencer keeps one pending start).
-- The scan shift and four-state reset checks (`make check-scan-shift check-reset-x`) pass on a netlist restitched from the placed database, and have not run on a final netlist.
+- The bench's threshold-boundary cases use a mostly silent segment, since only there can THR_SCALE put T within one of a tap's power, and only pass 0 sits at the boundary.
+- The DRC deck does not check density and does not look inside the kit's SRAMs. Equivalence and the RTL comparison hold scan_en and scan_mode at 0, so the scan paths rest on the project's scan shift check.
 
 ## Building and testing
 
@@ -48,8 +62,10 @@ It runs the model's tests, `signoff run signoff/fornacite_ce.toml --only lock,de
 | `make cases` | writes tests/cases/ from the reference model (generated files, committed) |
 | `make check` | model tests, unit benches, the bench at other window sizes, first-pass latency |
 | `make placed` | synthesis, floorplan, scan swap, grid, placement, repair (build/flow/) |
-| `make signoff` | every sign-off check on the routed design |
+| `make gds` | the whole flow to the final database, netlist and GDS, with the two ECO rounds on the routed database |
+| `make signoff` | `make gds`, then every sign-off check with `--record`, then the own checks: first-pass latency, unit benches with the controllers' capture pulses, scan shift and four-state reset on the final netlist, skew and insertion, floorplan and utilization |
+| `make feed-points` | writes the IR feed points of signoff/fornacite_ce.power.toml from the routed layout (generated, committed) |
 
-`make` rebuilds every result under build/ from the committed files. build/ may be a link to a cache folder.
+`make` rebuilds every result under build/ from the committed files, and redoes a stage when the content of its sources changes. build/ may be a link to a cache folder.
 
 Tools: the installed `signoff` command is the project's sign-off and is required; only its SIGNOFF PASS signs the block off. The flow uses Yosys (with read_slang), OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with numpy and pytest, and the IHP SG13G2 PDK under `$PDK_ROOT` with the OpenROAD flow platform files under `$FLOW_HOME`.
