@@ -87,6 +87,8 @@ Results
 
 The clock report fails, as it should, on a database without clock trees (3_4_repair: skew up to 37 ns, exit 1).
 
+On the final database (slow corner, our extraction, no derates), each SRAM clock pin meets the clock within the arrival spread of the registers that capture its outputs, except CIR store A, whose ``A_CLK`` comes 0.09 to 0.17 ns after its 32 capture registers. The widest case is segment bank 1: ``A_CLK`` at 2.251 ns and its 64 capture registers from 1.970 to 2.304 ns.
+
 What limits the margin
 ----------------------
 
