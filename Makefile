@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF := signoff run signoff/fornacite_ce.toml
 
-.PHONY: all test cases model-test unit check bench mutants early signoff clean
+.PHONY: all test cases model-test unit check bench mutants coverage early signoff clean
 
 all: placed
 
@@ -27,6 +27,9 @@ bench:
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
 
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff/coverage
+
 early: placed
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
 
@@ -47,7 +50,8 @@ signoff: gds
 check: model-test unit check-bench-sizes check-first-pass
 
 # CI ENTRY
-test: model-test unit bench mutants check-bench-sizes check-first-pass placed check-floorplan early
+# Coverage joined at RTL freeze.
+test: model-test unit bench mutants coverage check-bench-sizes check-first-pass placed check-floorplan early
 
 clean:
 	rm -rf build/*

@@ -55,7 +55,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's tests, `signoff run signoff/fornacite_ce.toml --only lock,design,bench` and the mutants, the flow through placement repair on the full design, the floorplan and scan target check, and `signoff run --early` on the placed database. Other targets:
+It runs the model's tests, `signoff run signoff/fornacite_ce.toml --only lock,design,bench`, the mutants and coverage, the flow through placement repair on the full design, the floorplan and scan target check, and `signoff run --early` on the placed database. Other targets:
 
 | Target | What it does |
 |---|---|
