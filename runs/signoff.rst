@@ -92,3 +92,15 @@ The project's own checks in the same ``make signoff``:
      - passed: skew 0.266 ns (clk_smp) and 0.520 ns (clk_est), insertion at most 2.522 ns (clk_est, shift)
    * - floorplan and utilization (``make check-floorplan``)
      - 37 of 37 passed, start utilization 51.89% against 52%
+
+Run s24d: the same target from a clean checkout of commit 6e57a16
+-----------------------------------------------------------------
+
+``make signoff`` ran again on a clean checkout of commit 6e57a16, whose flow files equal those of daf84e2 and whose scan shift check follows the chain head gates. At 8 threads the layout came out the same (the functional ECO round again found 25 pins over a limit and changed 62 cells and 124 nets), and the sign-off figures equal those of s24c line for line, with the same verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN fornacite_ce (not signed off): 27 passed; open: mutants; not applicable: lock, frozen,
+   rebuilt, levels, faults, record
+
+Every own check passed this time, the scan shift check with 8 chains traced and 0 errors, and the target ended with exit 0.

@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off. The last full sign-off, run s24c, ends `SIGNOFF OPEN`: 27 checks pass and the mutant score (25 of 30 against a bar of 26) stands open in signoff/pending. It was made by `make signoff` on a clean checkout of commit daf84e2, which rebuilt the layout (run r24c) from synthesis to GDS ([runs/closure.rst](runs/closure.rst), [runs/signoff.rst](runs/signoff.rst)).
+The block is not signed off. The last full sign-off, run s24c, ends `SIGNOFF OPEN`: 27 checks pass and the mutant score (25 of 30 against a bar of 26) stands open in signoff/pending. It was made by `make signoff` on a clean checkout of commit daf84e2, which rebuilt the layout (run r24c) from synthesis to GDS ([runs/closure.rst](runs/closure.rst), [runs/signoff.rst](runs/signoff.rst)). A second `make signoff` on a clean checkout of commit 6e57a16 (run s24d) rebuilt the same layout, gave the same sign-off figures, and passed every own check, so that target ends with exit 0.
 
 The block is one level, so its flat timing is its own. Sign-off times the whole flat layout, macros by their Liberty, and no partition view enters it.
 
@@ -34,15 +34,14 @@ The outline at 52% starting utilization is a die of 2,204.64 x 1,481.76 um (3.26
 | Placed cells | about 31,000 (estimate) | 38,799 after placement repair, 47,171 final with clock trees and 408 antenna diodes; 33,283 synthesized | r24c |
 | Coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | s24c coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 95% (19 of 20) | s24c, listed in signoff/pending |
-| Scan | 8 chains, none across a domain | 8 chains of 115 to 726 flops shift with 0 errors on the final netlist; crossings check clean | `make check-scan-shift` on the r24c netlist after 80f6ed9; s24c crossings |
-| Four-state reset | no control output unknown after reset | none unknown from 61 ns after the release to the end of the run | r24c netlist, `make check-reset-x` |
+| Scan | 8 chains, none across a domain | 8 chains of 115 to 726 flops shift with 0 errors on the final netlist; crossings check clean | s24d `make check-scan-shift`; s24c crossings |
+| Four-state reset | no control output unknown after reset | none unknown from 61 ns after the release to the end of the run | r24c and s24d, `make check-reset-x` |
 
 ## Open
 
 - Mutants: 25 of 30 caught against a bar of 26. The five survivors change nothing seen at the ports within the specification, and signoff/pending gives the reason for each. Survivor 31 changes a square only for Q magnitudes of 16,384 and more, and the weight table keeps every tap at 14,336 or less, so no bench input reaches it.
 - Setup margin is thin: +0.014 ns at the slow corner, on the SRAM read into its capture register. The capture registers sit up to three wire buffers from their SRAM pins, and the SRAM hold delay cells sit on register outputs that also feed logic. A trial that placed the capture registers beside their pins is described in [runs/closure.rst](runs/closure.rst) and was not kept.
 - clk_est skew on the final database is 0.520 ns against 0.6 ns, wider than the 0.284 ns at the tree stage.
-- The scan shift check failed in the `make signoff` run of s24c because its chain trace stopped at the chain head gates. The trace was mended afterwards (commit 80f6ed9) and passes on the same netlist; `make signoff` has not been run again from a clean checkout since.
 - Placed size is 47,171 cells at the smallest window (24 taps), over the planned 31,000. The correlators and the detector are larger than the plan's estimate, and the clock trees add 4,035 skew padding buffers and 1,388 clock gate copies ([runs/window_taps.rst](runs/window_taps.rst)).
 - `apb_prdata` for CIR window reads comes from the CIR store B capture register through a 2:1 multiplexer, not straight from one flop as the plan asks of every output.
 - A second `rst_smp_n` while an aborted frame's record waits on `res_ready` can lose one ABORTED record (the sequencer keeps one pending start).
