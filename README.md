@@ -63,6 +63,7 @@ It runs the model's tests, `signoff run signoff/fornacite_ce.toml --only lock,de
 | `make placed` | synthesis, floorplan, scan swap, grid, placement, repair (build/flow/) |
 | `make gds` | the whole flow to the final database, netlist and GDS, with the two ECO rounds on the routed database |
 | `make signoff` | `make gds`, then every sign-off check with `--record`, then the own checks: first-pass latency, unit benches with the controllers' capture pulses, scan shift and four-state reset on the final netlist, skew and insertion, floorplan and utilization |
+| `make views` | hand-off views in build/views/: GDS, abstract LEF, final netlist, Liberty model and SPEF for the slow, typical and fast corners (each from its own session), SDC for each mode |
 | `make feed-points` | writes the IR feed points of signoff/fornacite_ce.power.toml from the routed layout (generated, committed) |
 
 `make` rebuilds every result under build/ from the committed files, and redoes a stage when the content of its sources changes. build/ may be a link to a cache folder.
