@@ -89,6 +89,7 @@
       "+test=reset_apb",
       "+test=reset_all +seed=7",
       "+test=reset_all +seed=11",
+      "+test=reset_stopped",
       "+test=first_access",
       "+test=errors",
       "+test=apb"

@@ -97,3 +97,8 @@ The plan was reviewed before design work by reviewers with no part in it, who ha
      - medium
      - Only clk_smp tests EN and copies the configuration at the start word. clk_est starts on the first FIFO entry and takes its configuration from that held copy.
      - bench run ``errors`` (EN cleared against a start word, swept over the clk_smp cycle)
+   * - 18
+     - clk_smp stops at every frame end and may not have started at power-up, but every reset required all three clocks to run, so a host that pulsed ``presetn`` or ``rst_est_n`` between frames, or asserted every reset before the synthesizer started, had no defined outcome. With clk_smp stopped its side stays in reset after the release while clk_est and pclk go on, and a start word soon after the clock starts finds EN still at 0.
+     - medium
+     - clk_est and pclk run through every reset, and clk_smp may be stopped. The specification gives each reset's effect with clk_smp stopped, the release on the second clk_smp edge, and at least 16 clk_smp edges between the clock start and the first start word, of which the design needs 4.
+     - bench run ``reset_stopped`` (each reset alone and all three, with clk_smp stopped from before the assertion until after the release, in mid-segment, in the first-pass CIR write, during refinement and after random traffic, then two frames checked against the model with the first start word on the 17th edge); four-state simulation with clk_smp stopped (``make check-reset-x``)

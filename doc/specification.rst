@@ -378,7 +378,30 @@ All state shared between two domains is reset by either domain's reset, synchron
 Minimum length
 ~~~~~~~~~~~~~~
 
-A reset acts at once on the flops that it clears, in every domain, because each reset synchronizer and each shared-state flop is cleared asynchronously. What needs time is the event that the other domains see. The sequencer sees a shared reset through a two-flop synchronizer, and the APB side sees the CIR store B request drop through one. The slowest such path is a reset observed in pclk: one pclk cycle for the sampling uncertainty of an asynchronous edge and two for the synchronizer stages, 3 pclk cycles (62.5 ns) in all. We specify 8 pclk cycles (167 ns), which leaves 2.7 times that, so that a reset taken from a slower system counter still clears every domain in one pulse. Every clock must be running during the reset.
+A reset acts at once on the flops that it clears, in every domain, because each reset synchronizer and each shared-state flop is cleared asynchronously. What needs time is the event that the other domains see. The sequencer sees a shared reset through a two-flop synchronizer, and the APB side sees the CIR store B request drop through one. The slowest such path is a reset observed in pclk: one pclk cycle for the sampling uncertainty of an asynchronous edge and two for the synchronizer stages, 3 pclk cycles (62.5 ns) in all. We specify 8 pclk cycles (167 ns), which leaves 2.7 times that, so that a reset taken from a slower system counter still clears every domain in one pulse.
+
+Clocks during a reset
+~~~~~~~~~~~~~~~~~~~~~
+
+clk_est and pclk must run for the whole minimum length of every reset, because the sequencer and the APB side see the shared resets through their own synchronizers and the length above is counted in pclk cycles.
+
+clk_smp may be stopped before, during or after a reset, because the RF synthesizer stops at the end of each frame and may not have started at power-up. It must stop and start without a shortened pulse. Assertion still clears every clk_smp flop at once, since it is asynchronous. Release waits for the clock, so the clk_smp domain and its side of the shared state stay in reset until the second rising edge of clk_smp after both the release and the clock start. Meanwhile clk_est and pclk leave reset on their own edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset with clk_smp stopped
+     - Effect
+   * - ``rst_smp_n``
+     - The segment in flight ends at the assertion, and the sequencer ends the frame as with the clock running. After the release the STS port takes words for the next segment while clk_smp is still stopped, until the polarity FIFO holds 16, and keeps them for that segment.
+   * - ``rst_est_n``
+     - The clk_smp side of the shared state clears at the assertion, so a segment or first-pass CIR write that the stop cut is dropped with no record. The clk_smp registers of its own domain (EN as seen in clk_smp, the configuration copy) keep their values. The STS port behaves as after ``rst_smp_n``.
+   * - ``presetn``
+     - The registers return to their reset values and the frame in flight completes in clk_est. The clk_smp side of the state shared with pclk stays cleared until clk_smp runs, and EN as seen in clk_smp keeps its old value until then.
+
+After clk_smp starts, at least 16 rising edges of clk_smp must pass before the edge that samples the first ``smp_sos``. The design needs 4 after ``rst_smp_n``, two to release the synchronizer and two to bring EN across, and 2 after ``rst_est_n`` alone. The words already in the polarity FIFO become visible to the clk_smp side on the fifth edge, before the first pulse of a segment that starts there needs them. The rule leaves 12 edges of margin, and a start word that comes earlier is undefined.
+
+Note that the clk_smp view of a frame clears only on clk_smp edges. After a frame that ends while clk_smp is stopped, STATUS.BUSY therefore stays 1, and writes to CONFIG and THRESHOLD return PSLVERR, until clk_smp has run for 3 edges and the level has crossed into pclk. After ``presetn`` with clk_smp stopped in such a frame, the host writes the configuration once clk_smp runs again and BUSY reads 0. After ``rst_smp_n`` or ``rst_est_n`` the view is cleared, so BUSY reads 0 while the clock is still stopped.
 
 Floorplan
 ---------

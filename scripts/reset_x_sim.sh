@@ -19,7 +19,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 [[ -f $cells/sg13g2_stdcell.v && -f $cells/sg13g2_udp.v ]] || fail "no cell models under $cells"
 
-build=$root/build/dft/reset_x/$(basename "$netlist" .v)
+build=${RESET_X_BUILD:-$root/build/dft/reset_x/$(basename "$netlist" .v)}
 rm -rf "$build"
 mkdir -p "$build"
 cd "$root"
@@ -45,10 +45,17 @@ if [[ $build_status -ne 0 ]]; then
 fi
 
 # SIMULATION
-timeout 1800 vvp -n "$build/reset_x.vvp" > "$build/run.log" 2>&1
-run_status=$?
-cat "$build/run.log"
-[[ $run_status -eq 124 ]] && fail "simulation timed out"
-[[ $run_status -ne 0 ]] && fail "simulation ended with status $run_status"
-grep -qx 'BENCH PASS' "$build/run.log" && ! grep -qx 'BENCH FAIL' "$build/run.log" || fail "the bench did not pass"
+# The second case holds clk_smp stopped through the reset and starts it after the release.
+for case in running smp_stopped; do
+  plusargs=()
+  [[ $case == smp_stopped ]] && plusargs=(+smp_stopped)
+  log=$build/run_$case.log
+  timeout 1800 vvp -n "$build/reset_x.vvp" "${plusargs[@]}" > "$log" 2>&1
+  run_status=$?
+  echo "clk_smp $case:"
+  cat "$log"
+  [[ $run_status -eq 124 ]] && fail "simulation with clk_smp $case timed out"
+  [[ $run_status -ne 0 ]] && fail "simulation with clk_smp $case ended with status $run_status"
+  grep -qx 'BENCH PASS' "$log" && ! grep -qx 'BENCH FAIL' "$log" || fail "the bench did not pass with clk_smp $case"
+done
 echo PASS

@@ -9,6 +9,7 @@ module reset_x_tb;
   localparam int  RESET_CYCLES  = 8;       // pclk cycles, the specified minimum
   localparam int  SETTLE_CYCLES = 3;       // pclk cycles for the slowest synchronizer path
   localparam int  IDLE_CYCLES   = 300;     // pclk cycles
+  localparam int  STOP_CYCLES   = 20;      // pclk cycles that clk_smp stays stopped after the release
 
   logic        clk_smp = 1'b0;
   logic        clk_est = 1'b0;
@@ -81,9 +82,18 @@ module reset_x_tb;
   );
 
   // CLOCKS
+  // With +smp_stopped, clk_smp has no edge from time 0 until after the release, as before the synthesizer starts.
+  bit smp_stopped = 1'b0;
+  bit smp_running = 1'b1;
+
   initial begin
+    smp_stopped = $test$plusargs("smp_stopped");
+    smp_running = !smp_stopped;
     #1.3;
-    forever #(SMP_PERIOD / 2) clk_smp = ~clk_smp;
+    forever begin
+      #(SMP_PERIOD / 2);
+      clk_smp = smp_running ? ~clk_smp : 1'b0;
+    end
   end
 
   initial begin
@@ -151,6 +161,12 @@ module reset_x_tb;
     rst_est_n = 1'b1;
     presetn = 1'b1;
     $display("%t resets released after %0d pclk periods", $realtime, RESET_CYCLES);
+
+    if (smp_stopped) begin
+      repeat (STOP_CYCLES) @(posedge pclk);
+      smp_running = 1'b1;
+      $display("%t clk_smp started %0d pclk periods after the release", $realtime, STOP_CYCLES);
+    end
 
     repeat (SETTLE_CYCLES) @(posedge pclk);
     #(APB_PERIOD / 4);
