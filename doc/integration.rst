@@ -1,85 +1,239 @@
 Fornacite-CE integration notes
 ==============================
 
-Fornacite-CE is a hard block of one level, ``fornacite_ce``, with its own clock trees, scan chains and power grid. This note lists what the chip around it must provide. Ports, registers and protocols are in the interface note.
+Fornacite-CE is a hard block of one level, ``fornacite_ce``, with its own clock trees, scan chains and power grid. This note lists what the chip around it must provide and what the hand-off views can and cannot tell the chip's tools. Ports, registers and protocols are in the interface note. Figures come from layout run r24c and its sign-off run s24c (run records "Closure run at 24 taps" and "Sign-off runs"), and from the read-back of the hand-off views made from r24c (run record "Hand-off views of layout run r24c").
 
 Clocks
 ------
 
-- clk_smp (124.8 MHz) comes from the RF synthesizer divided by 4 and enters on the west edge. It must keep running for at least ``WINDOW_TAPS`` + 24 cycles after the sample word that ends a segment, because the first-pass CIR is written into CIR store A in that time. The design needs ``WINDOW_TAPS`` + 6 cycles, and the rest is margin. If clk_smp stops earlier but after the last pulse has reached clk_est, the frame ends 256 clk_est cycles later with the TIMEOUT flag. If it stops before that, the frame stays in flight until a reset.
+- clk_smp (124.8 MHz) comes from the RF synthesizer divided by 4 and enters on the west edge. It must keep running for at least ``WINDOW_TAPS`` + 24 cycles (48 at the built 24 taps) after the sample word that ends a segment, because the first-pass CIR is written into CIR store A in that time. In r24c the last tap is written 30 cycles after that word (``make check-first-pass``), so the run-on leaves 18 cycles of margin. If clk_smp stops earlier but after the last pulse has reached clk_est, the frame ends 256 clk_est cycles later with the TIMEOUT flag. If it stops before that, the frame stays in flight until a reset.
 - clk_est (120 MHz, system PLL) enters on the north edge and must run whenever results are expected.
 - pclk (48 MHz) enters on the east edge.
 - scan_clk (25 MHz) enters at the west end of the north edge and is used only in the test modes.
 
-The three functional clocks are asynchronous to each other. Each block pin is the reference for the block's clock insertion and skew (at most 3.0 ns and 0.6 ns for each fast domain in every mode).
+The three functional clocks are asynchronous to each other. Each block pin is the reference for the block's clock insertion and skew (at most 3.0 ns and 0.6 ns for each fast domain in every mode). On the r24c final database the skew is 0.266 ns for clk_smp and 0.520 ns for clk_est, and the insertion is at most 2.522 ns (clk_est, shift mode).
 
 Resets
 ------
 
-``rst_smp_n``, ``rst_est_n`` and ``presetn`` are asynchronous and active low. Each must be held low for at least 8 pclk cycles (167 ns) with all three functional clocks running. The block releases each of them through its own synchronizers, so they need no timing relation to any clock or to each other.
+``rst_smp_n``, ``rst_est_n`` and ``presetn`` are asynchronous and active low. Each must be held low for at least 8 pclk cycles (167 ns), with clk_est and pclk running for that time. The block releases each of them through its own synchronizers, so they need no timing relation to any clock or to each other.
 
-The secure element must restart its polarity stream at word 0 of the next segment whenever ``rst_smp_n`` or ``rst_est_n`` is asserted, because the block then clears its polarity FIFO and word count. The simplest way is to reset the secure element's STS stream with the OR of both resets.
+clk_smp may be stopped through any reset, since the RF synthesizer stops at frame end and may not have started at power-up. It must stop and start without a shortened pulse. The clk_smp side leaves reset on the second clk_smp edge after both the release and the clock start, and at least 16 rising edges of clk_smp must pass after the clock starts before the edge that samples the first ``smp_sos``. The specification (Resets, Clocks during a reset) gives the effect of each reset with clk_smp stopped. After a frame that ends while clk_smp is stopped, STATUS.BUSY stays 1, and configuration writes return PSLVERR, until clk_smp has run for 3 edges.
+
+A reset of either fast domain also restarts the polarity stream (Secure element, below).
 
 Secure element
 --------------
 
-The secure element delivers 128 polarity words for every segment that the sample port delivers, whatever the block does with the segment, in segment order, each word at least 16 clk_est cycles before the sample word that starts its first pulse.
+The secure element delivers 128 polarity words for every segment that the sample port delivers, whatever the block does with the segment, in segment order, each word at least 16 clk_est cycles before the sample word that starts its first pulse. The block discards the words of a segment that it ignores, drops or ends early, so the stream simply goes on with the next segment.
 
-Power grid
-----------
+The restart rule is the one exception. A reset of either fast domain (``rst_smp_n`` or ``rst_est_n``) clears the word count and the polarity FIFO, so the secure element must abandon the words it still owes and restart at word 0 of the next segment that starts after the reset. Resetting the secure element's STS stream with the OR of both resets meets this. A start word in the first two clk_smp cycles after the release is not seen by the block and must get no words (interface note, Resets).
 
-The block has one supply pair, VDD and VSS at 1.2 V. Its grid has Metal1 rails along the rows and TopMetal1 straps 2.2 um wide, upright, with VDD and VSS alternating every 37.8 um (75.6 um between straps of one net). Over each SRAM, Metal5 straps every 20 um join the SRAM's Metal4 supply pins to the TopMetal1 straps. Metal5 outside the SRAMs carries signals. The block's supply pins are its TopMetal1 straps.
+Test modes and clock controllers
+--------------------------------
 
-The chip feeds the block from TopMetal2, which belongs to the chip. The block's IR-drop analysis assumes horizontal TopMetal2 straps, one VDD and one VSS strap in every 150 um of height, VSS 75 um above VDD, each joined by TopVia2 to every TopMetal1 strap of its net that it crosses. Those crossings are the analysis's feed points; the project's feed-point script derives them from the routed layout. A chip grid with a wider pitch must be checked again, and the chip's own drop to those points comes on top of the block's, within the chip's budget.
-
-Clock controllers
------------------
-
-Controller A (``u_occ_smp``) drives the clk_smp root, and controller B (``u_occ_est``) the clk_est root. The APB root is driven by a static multiplexer (``u_pclk_mux``).
+Each fast domain has its own on-chip clock controller at its root: controller A (``u_occ_smp``) for clk_smp and controller B (``u_occ_est``) for clk_est. A controller is a root multiplexer that chooses the functional clock or the test path by ``scan_mode``, a mode multiplexer that chooses scan_clk or the capture clock by ``scan_en``, and a latch-based capture gate on the functional clock. The gate opens after ``scan_en`` low has passed the controller's own two-flop synchronizer, passes exactly two functional pulses, and then stays closed until ``scan_en`` has risen and fallen again. The APB root has a static multiplexer (``u_pclk_mux``) that gives scan_clk in both test modes.
 
 .. list-table:: Controller pins
    :header-rows: 1
 
    * - Pin
+     - Edge
      - Controller A
      - Controller B
-   * - functional clock
-     - ``clk_smp``
-     - ``clk_est``
-   * - test clock
-     - ``scan_clk``
-     - ``scan_clk``
-   * - test mode
-     - ``scan_mode``
-     - ``scan_mode``
-   * - shift enable
-     - ``scan_en``
-     - ``scan_en``
-   * - capture enable
-     - ``scan_cap_smp``
-     - ``scan_cap_est``
-   * - domain clock
-     - clk_smp root
-     - clk_est root
+     - Use
+   * - ``clk_smp``
+     - west
+     - functional clock
+     -
+     - 124.8 MHz, runs in every mode
+   * - ``clk_est``
+     - north
+     -
+     - functional clock
+     - 120 MHz, runs in every mode
+   * - ``scan_clk``
+     - north
+     - test clock
+     - test clock
+     - 25 MHz shift clock, also the APB capture clock
+   * - ``scan_mode``
+     - north
+     - root multiplexer
+     - root multiplexer
+     - 1 through the whole test
+   * - ``scan_en``
+     - north
+     - mode multiplexer, capture release
+     - mode multiplexer, capture release
+     - 1 to shift, 0 to capture
+   * - ``scan_cap_smp``
+     - north
+     - capture enable
+     -
+     - 1 in a pattern that captures the clk_smp domain
+   * - ``scan_cap_est``
+     - north
+     -
+     - capture enable
+     - 1 in a pattern that captures the clk_est domain
 
-.. list-table:: Modes
+.. list-table:: Pin values by mode
    :header-rows: 1
 
-   * - Mode
-     - scan_mode
-     - scan_en
-     - Domain clock
-   * - func
+   * - Pin
+     - func
+     - shift
+     - capture
+   * - ``scan_mode``
      - 0
-     - 0
-     - the functional clock
-   * - shift
      - 1
      - 1
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+   * - ``scan_cap_smp``, ``scan_cap_est``
+     - any (not used)
+     - the next pattern's values
+     - held from the shift, at most one of them 1
+   * - ``scan_clk``
+     - any (not used), low is best
+     - 25 MHz
+     - low in a clk_smp or clk_est pattern, one pulse in an APB pattern
+   * - ``clk_smp``, ``clk_est``
+     - running
+     - running, clocking only the controllers' own flops
+     - running, two pulses pass in the chosen domain
+   * - ``pclk``
+     - running
+     - not used
+     - not used
+   * - clk_smp root
+     - clk_smp
      - scan_clk
-   * - capture
-     - 1
-     - 0
-     - two functional-clock pulses when the capture enable is 1, else none
+     - two clk_smp pulses if ``scan_cap_smp`` is 1, else none
+   * - clk_est root
+     - clk_est
+     - scan_clk
+     - two clk_est pulses if ``scan_cap_est`` is 1, else none
+   * - APB root
+     - pclk
+     - scan_clk
+     - scan_clk
 
-The tester must hold scan_clk low while ``scan_en`` changes, and must change ``scan_cap_smp`` and ``scan_cap_est`` only while ``scan_en`` is high. After ``scan_en`` falls, the controller passes two full pulses of its functional clock, the second and third rising edges after the first edge that samples ``scan_en`` low, and then stays closed until ``scan_en`` has risen and fallen again. A pattern captures one domain. The APB domain captures on a scan_clk pulse with ``scan_en`` low. The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, and ``scan_out`` is 0 while ``scan_en`` is low.
+The functional clocks must run while the chains shift, because each controller clears its pulse count only when its synchronizer sees ``scan_en`` high.
+
+One capture pattern runs as follows:
+
+#. With ``scan_en`` high, set ``scan_cap_smp`` and ``scan_cap_est`` for the pattern: one of them for a fast-domain pattern, neither for an APB pattern.
+#. Shift the chains with scan_clk. The longest chain has 726 flops (s24d scan shift check), so a full load takes 726 cycles (29.0 us).
+#. Hold scan_clk low and drop ``scan_en``.
+#. The chosen controller passes the third and fourth rising edges of its functional clock after ``scan_en`` falls, one functional period apart, as launch and capture. In an APB pattern the tester gives one scan_clk pulse instead.
+#. With scan_clk low, raise ``scan_en`` and shift the result out while the next pattern shifts in.
+
+.. list-table:: Timing relations of a pattern
+   :header-rows: 1
+
+   * - Relation
+     - Value
+   * - scan_clk low before and after each change of ``scan_en``
+     - at least 10 ns
+   * - ``scan_cap_smp`` or ``scan_cap_est`` changed
+     - only while ``scan_en`` is high, at least 10 ns before it falls
+   * - ``scan_en`` falling to the first capture pulse
+     - 2 to 3 functional cycles (2.00 to 2.94 measured by the controllers' testbench)
+   * - first to second capture pulse
+     - one functional period (8.0128 ns or 8.3333 ns), each pulse of full width
+   * - ``scan_en`` low before it rises again
+     - at least 6 cycles of the slower functional clock (50 ns)
+   * - APB capture pulse
+     - one scan_clk pulse, at least 10 ns after ``scan_en`` falls and ending at least 10 ns before it rises
+
+The second capture pulse ends at most 4.5 functional cycles after ``scan_en`` falls, or one cycle later when the synchronizer's first stage samples late, so 6 cycles leave half a cycle of margin. The controllers' testbench holds ``scan_en`` low for 30 clk_smp cycles.
+
+``scan_mode`` selects between clocks that run freely, and the root multiplexers (both controllers' and ``u_pclk_mux``) switch without synchronization. A change of ``scan_mode`` while a functional clock is high cuts its pulse: a copy of the controllers' testbench that changes ``scan_mode`` with the clocks running sees high phases of 0.3 ns and 1.1 ns at the roots (run record "Clock controllers' testbench"). The chip must therefore stop clk_smp, clk_est and pclk low at their sources, with scan_clk low, for at least one clk_est period (8.3 ns) before and after each change of ``scan_mode``. The testbench checks this for both controllers. The ``u_pclk_mux`` follows the same rule, but it is not simulated.
+
+.. list-table:: What the tester holds static
+   :header-rows: 1
+
+   * - Pin
+     - Value
+     - Held
+   * - ``scan_mode``
+     - 1
+     - from test entry to test exit, changed only under the clock stop above
+   * - ``scan_cap_smp``, ``scan_cap_est``
+     - the pattern's values
+     - from before ``scan_en`` falls until it has risen again
+   * - ``rst_smp_n``, ``rst_est_n``, ``presetn``
+     - 1
+     - while the chains shift (in scan mode the tester drives the resets directly, as the synchronizers are bypassed)
+   * - sample, STS, result and APB inputs
+     - the pattern's values
+     - from the last shift edge until ``scan_en`` rises again
+
+A pattern captures one domain, so paths between domains are never captured, and the APB domain captures only on scan_clk. The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, and ``scan_out`` is 0 while ``scan_en`` is low.
+
+Outline and keep-out
+--------------------
+
+The block is a rectangle of 2,204.64 x 1,481.76 um (3.267 mm², core 2,184.48 x 1,459.08 um) in r24c. The chip's process monitor goes in the keep-out that the block leaves for it, 150 x 150 um from x = 1,027.32 to 1,177.32 um and y = 11.34 to 161.34 um in block coordinates, centred on the south edge. The block has no cells within 20 um of it and no routing on Metal1 to Metal3 in it or its halo (1,007.32 to 1,197.32 by 11.34 to 181.34 um). The views check finds no device and nothing from Metal1 to Metal3 in it in the r24c GDS. Four TopMetal1 grid straps (two VDD, two VSS) cross it.
+
+The abstract LEF obstructs Metal1 to TopMetal1 over the whole outline above y = 10.71 um, keep-out included, so the chip's copy of the abstract needs the keep-out opened on Metal1 to Metal3 before the monitor is placed and routed there. The bottom 10.71 um of the outline is left open on every layer because the layout has nothing there.
+
+Layers and pins
+---------------
+
+- Signals use Metal1 to Metal5. The router uses Metal2 to Metal5.
+- The grid uses Metal1 rails, Metal5 straps over the SRAMs only and TopMetal1 straps. TopMetal2 belongs to the chip, and the block draws nothing on it.
+- Signal pins sit on the die edge, 0.72 um deep and 0.20 um wide: 37 on the west edge and 118 on the east edge on Metal3, 41 on the north edge on Metal2. The south edge has none.
+- The supply pins are the TopMetal1 straps: 29 of VDD and 29 of VSS, 2.2 um wide, running the height of the core and alternating every 37.8 um (75.6 um between straps of one net).
+
+Power feed and IR drop
+----------------------
+
+The block has one supply pair, VDD and VSS at 1.2 V. Its grid has Metal1 rails along the rows and TopMetal1 straps as above. Over each SRAM, Metal5 straps every 20 um join the SRAM's Metal4 supply pins to the TopMetal1 straps. Metal5 outside the SRAMs carries signals.
+
+The chip feeds the block from TopMetal2. The block's IR-drop analysis assumes horizontal TopMetal2 straps, one VDD and one VSS strap in every 150 um of height, VSS 75 um above VDD, each joined by TopVia2 to every TopMetal1 strap of its net that it crosses. Those crossings are the analysis's feed points, and the project's feed-point script derives them from the routed layout (in r24c, 10 rows of 29 points on VDD and 9 rows of 29 on VSS). A chip grid with a wider pitch must be checked again.
+
+With those feed points, s24c gives a static drop of 0.107% on VDD (1.28 mV) and 0.098% on VSS (1.18 mV) at 70.3 mW (typical corner, workload run, about 59 mA). Static drops add across the levels, so the chip's drop to the feed points comes on top of the block's. The specification gives the block 3% per rail. If the chip's own limit is also 3% per rail at the cells, the chip's grid may drop at most 2.89% (34.7 mV) on VDD and 2.90% (34.8 mV) on VSS to the feed points.
+
+Timing views
+------------
+
+``make views`` writes the hand-off views from the final database into build/views, each corner and each mode in an OpenROAD session of its own, and then reads every view back (``make check-views``).
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``fornacite_ce.gds``
+     - the signed-off layout with the kit's cell and SRAM layouts
+   * - ``fornacite_ce.lef``
+     - abstract: outline, pins, supply straps, obstructions
+   * - ``fornacite_ce.v``
+     - final netlist
+   * - ``fornacite_ce_{slow,typical,fast}.lib``
+     - timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+   * - ``fornacite_ce_{slow,typical,fast}.spef``
+     - the project's OpenRCX extraction, wire capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off scales it
+   * - ``fornacite_ce_{func,shift,capture}.sdc``
+     - constraints of each mode, with the port budgets' reference pins resolved on this layout
+
+In the read-back on r24c every clock-to-output, setup and hold arc of the models lies within 1 ps of the flat timing of the same ports (final netlist, the kit's Liberty, the corner's SPEF, the func constraints), against a tolerance of 20 ps. What the models leave out:
+
+- On-chip variation. The models carry no derate. Sign-off's 5% on the flat layout adds up to 0.245 ns to a setup requirement, 0.140 ns to a hold requirement and 0.147 ns to a clock-to-output at the slow corner (0.101, 0.060 and 0.058 ns at the fast corner). A derate that the chip applies to the model's delay arcs covers the clock-to-output, but the setup and hold arcs are checks and take no derate, so the chip must add those margins itself.
+- Early clock-to-output. A model has one arc per output, the late one, which the chip's timer also uses for hold. ``apb_prdata`` has two register sources, so its earliest output comes up to 1.13 ns before the model's arc (slow corner, 0.69 ns typical, 0.45 ns fast). The earliest outputs are 1.509, 0.932 and 0.608 ns for the APB port and within 1 ps of the model for the STS and result ports. A hold check on ``apb_prdata`` at the chip must use the earliest figure.
+- Input slew and mode. Setup and hold arcs are single values at an ideal input edge, and the models are written under the func constraints alone. Shift and capture timing at the ports comes from the mode SDCs and the block's own sign-off.
+- Test and reset ports. ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` are constant in func mode and have no arcs. The resets and ``scan_cap_*`` have arcs, but inside the block they are bounded as asynchronous inputs (8 ns maximum delay), and their arcs were not compared with the flat timing.
+- SRAM models. No output comes from an SRAM, so every clock-to-output rests on the kit's cell Liberty and our extraction. ``apb_psel``, ``apb_pwrite`` and ``apb_paddr[11:9]`` reach the read enables of CIR store B, so part of their setup and hold rests on the kit's SRAM Liberty, as do the block's s24c setup slack of +0.014 ns (SRAM read into its capture register) and hold slack of +0.050 ns (SRAM data input, fast corner). The kit's fast SRAM Liberty is characterised at -55 C, against -40 C for the cells.
+
+What sign-off did not check
+---------------------------
+
+- The DRC deck (862 rules in s24c) checks neither metal density nor the interiors of the kit's SRAMs. The chip must run density and fill with the block in place.
+- Equivalence and the RTL comparison hold ``scan_en`` and ``scan_mode`` at 0 and leave the scan outputs out, so the scan paths rest on the project's scan shift check (s24d: 8 chains of 115 to 726 flops shifted with 0 errors on the final netlist).
+- IR drop is static only, and the power figure has no glitch power.
+- Sign-off times each mode on its own. The hand-overs between modes rest on the controllers' testbench and the rules above.

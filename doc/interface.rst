@@ -342,7 +342,7 @@ The port is APB3 (AMBA APB Protocol Specification, version 2.0, APB3 transfers w
 
 Fields not named read as 0, and writes to them are ignored. Other addresses read as 0, and writes to them are ignored without error.
 
-- BUSY is the frame-in-flight state, synchronized into pclk.
+- BUSY is the frame-in-flight state, synchronized into pclk. It follows the clk_smp view of the frame, so after a frame that ends while clk_smp is stopped it stays 1 until clk_smp has run for 3 edges.
 - OVERRUN counts dropped segments and stops at 255. Any write to STATUS sets it to 0. A drop that arrives in the same pclk cycle as the clearing write is counted after it, so OVERRUN reads 1.
 - LAST_SLOT holds the slot of the newest complete CIR. VALID is 0 until a CIR has been completed since ``presetn``.
 - A CIR read returns tap k of slot s as written for the record that named slot s. Taps k of ``WINDOW_TAPS`` and above read as 0. A slot that has not been written since power-up reads undefined data.

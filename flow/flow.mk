@@ -181,12 +181,23 @@ $(REPORT_DIR)/layout_final.png: $(call stamp,scripts/layout_picture.py) $(FINAL_
 
 # HAND-OFF VIEWS
 # Each corner and each mode is written in a session of its own, since a session with several corners mixes
-# their clock-to-output times in the timing model.
+# their clock-to-output times in the timing model. The views are read back at the end.
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift capture
-views: $(VIEWS_DIR)/fornacite_ce.gds $(VIEWS_DIR)/fornacite_ce.lef $(VIEWS_DIR)/fornacite_ce.v \
+VIEW_LOGS := $(VIEWS_DIR)/logs
+VIEW_EXTRACTION := $(VIEWS_DIR)/extraction/fornacite_ce.spef
+VIEW_FILES := $(VIEWS_DIR)/fornacite_ce.gds $(VIEWS_DIR)/fornacite_ce.lef $(VIEWS_DIR)/fornacite_ce.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fornacite_ce_$(corner).lib $(VIEWS_DIR)/fornacite_ce_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/fornacite_ce_$(mode).sdc)
+
+define view_session
+	@mkdir -p $(VIEW_LOGS)
+	VIEW=$(1) $(OPENROAD) -exit -no_init flow/views.tcl > $(VIEW_LOGS)/$(1).log 2>&1 || (tail -20 $(VIEW_LOGS)/$(1).log; exit 1)
+endef
+
+.PHONY: check-views
+views: $(VIEW_FILES)
+	$(MAKE) --no-print-directory check-views
 
 $(VIEWS_DIR)/fornacite_ce.gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
@@ -197,19 +208,31 @@ $(VIEWS_DIR)/fornacite_ce.v: $(FINAL_ODB)
 	cp $(FLOW_DIR)/fornacite_ce_final.v $@
 
 $(VIEWS_DIR)/fornacite_ce.lef: $(call stamp,flow/views.tcl) $(FLOW_COMMON) $(FINAL_ODB)
-	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
-	VIEW=abstract $(OPENROAD) -exit -no_init flow/views.tcl > $(FLOW_DIR)/logs/views_abstract.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/views_abstract.log; exit 1)
+	$(call view_session,abstract)
 
-$(VIEWS_DIR)/fornacite_ce_%.lib: $(call stamp,flow/views.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FINAL_ODB)
-	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
-	VIEW=$* $(OPENROAD) -exit -no_init flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1)
+$(VIEW_EXTRACTION): $(call stamp,flow/views.tcl) $(FLOW_COMMON) $(FINAL_ODB)
+	$(call view_session,extraction)
 
-$(VIEWS_DIR)/fornacite_ce_%.spef: $(VIEWS_DIR)/fornacite_ce_%.lib
+$(VIEWS_DIR)/extraction/fornacite_ce_slow.spef $(VIEWS_DIR)/extraction/fornacite_ce_fast.spef: $(VIEW_EXTRACTION)
 	@test -f $@
 
-$(VIEWS_DIR)/fornacite_ce_%.sdc: $(call stamp,flow/views.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FINAL_ODB)
-	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
-	VIEW=$* $(OPENROAD) -exit -no_init flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1)
+$(VIEWS_DIR)/fornacite_ce_%.lib: $(call stamp,flow/views.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(VIEW_EXTRACTION)
+	$(call view_session,$*)
+
+$(VIEWS_DIR)/fornacite_ce_typical.spef: $(VIEW_EXTRACTION)
+	cp $< $@
+
+$(VIEWS_DIR)/fornacite_ce_%.spef: $(VIEWS_DIR)/extraction/fornacite_ce_%.spef
+	cp $< $@
+
+$(VIEWS_DIR)/fornacite_ce_%.sdc: $(call stamp,flow/views.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(VIEW_EXTRACTION)
+	$(call view_session,$*)
+
+# READ-BACK OF THE VIEWS
+# VIEWS_CHECKED names another folder of views to check, with the same file names.
+VIEWS_CHECKED ?= $(VIEWS_DIR)
+check-views:
+	bash scripts/check_views.sh $(VIEWS_CHECKED)
 
 # CHECKS
 check-floorplan: $(PLACED_ODB)
