@@ -27,6 +27,12 @@ proc read_timing_views {} {
   }
 }
 
+# The platform's wire RC for estimates, with clock wires on the clock routing layers, where the router puts them.
+proc read_wire_rc {} {
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layers $::clock_layers
+}
+
 proc load_stage {name} {
   read_views
   read_timing_views
@@ -387,4 +393,55 @@ proc read_scaled_parasitics {name} {
 proc read_extracted_parasitics {name} {
   write_extracted_parasitics $name
   read_scaled_parasitics $name
+}
+
+# SRAM HOLD
+# An SRAM input that misses hold gets its delay cells beside the pin, after the fork, so that the delay does not
+# also lie on the register's other loads. The generic hold repair puts them at the register output instead,
+# where they slow the logic that shares it.
+proc repair_sram_hold {margin parasitics} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set inserted 0
+  for {set round 0} {$round < $::sram_hold_rounds} {incr round} {
+    set late {}
+    foreach macro [$block getInsts] {
+      if {![[$macro getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set pin [sta::find_pin "[$macro getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} {
+          continue
+        }
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && $slack < $margin} {
+          lappend late [list $iterm $pin]
+        }
+      }
+    }
+    if {[llength $late] == 0} {
+      break
+    }
+    foreach item $late {
+      lassign $item iterm pin
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      insert_buffer -load_pins $pin -buffer_cell $::sram_hold_cell -buffer_name sram_hold_$inserted \
+        -net_name sram_hold_${inserted}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr inserted
+    }
+    puts "SRAM hold round [expr {$round + 1}]: [llength $late] SRAM inputs below $margin ns"
+    # On extracted parasitics the new nets are left without wires, as the other ECO repairs leave them.
+    if {$parasitics ne ""} {
+      estimate_parasitics $parasitics
+    }
+  }
+  puts "SRAM hold cells: $inserted"
+  return $inserted
 }

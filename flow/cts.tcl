@@ -4,8 +4,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 read_constraints $func_sdc
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+read_wire_rc
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_dont_use $dont_use_cells
 
 # CONTROLLER PLACEMENT
@@ -128,9 +128,87 @@ foreach {port x y} [list clk_smp $smp_x $smp_y clk_est $est_x $est_y] {
 # A gate that drives a large group of registers would hang a deep subtree below one leaf of the tree. Each
 # gate is copied instead, one copy per cluster of neighbouring registers, so that the copies sit at the leaves
 # and the tree balances them with the ungated registers.
-proc split_by_location {members limit {span 0}} {
+# MACRO OUTLINES
+# A group that reaches across an SRAM has its wire routed round the SRAM, since the clock layers cannot cross
+# it upright, so the lower levels of a tree split such a group at the SRAM's edges. The outlines are taken a
+# little inside, so that an SRAM's own clock pin does not count as a crossing.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set macro_margin [expr {round($clock_macro_margin * $dbu)}]
+
+proc crossed_macro {xs ys} {
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach box $::macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    if {$x1 > $mx0 + $::macro_margin && $x0 < $mx1 - $::macro_margin && $y1 > $my0 + $::macro_margin && $y0 < $my1 - $::macro_margin} {
+      return $box
+    }
+  }
+  return ""
+}
+
+# Members below an SRAM, above it, and beside it.
+proc split_at_macro {members box} {
+  lassign $box mx0 my0 mx1 my1
+  set below {}
+  set above {}
+  set left {}
+  set right {}
+  foreach member $members {
+    lassign $member item x y
+    if {$y <= $my0 + $::macro_margin} {
+      lappend below $member
+    } elseif {$y >= $my1 - $::macro_margin} {
+      lappend above $member
+    } elseif {$x <= $mx0 + $::macro_margin} {
+      lappend left $member
+    } else {
+      lappend right $member
+    }
+  }
+  set parts {}
+  foreach part [list $below $above $left $right] {
+    if {[llength $part] > 0} {
+      lappend parts $part
+    }
+  }
+  return $parts
+}
+
+# A point inside an SRAM moves to the nearest edge, so that legalisation does not carry it far.
+proc outside_macros {x y} {
+  foreach box $::macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    if {$x > $mx0 && $x < $mx1 && $y > $my0 && $y < $my1} {
+      set step [expr {round(2.0 * [[ord::get_db_block] getDefUnits])}]
+      set moves [list [list [expr {$x - $mx0}] [expr {$mx0 - $step}] $y] [list [expr {$mx1 - $x}] [expr {$mx1 + $step}] $y] \
+        [list [expr {$y - $my0}] $x [expr {$my0 - $step}]] [list [expr {$my1 - $y}] $x [expr {$my1 + $step}]]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
+proc split_by_location {members limit {span 0} {macro_aware 0}} {
   set xs [lmap member $members {lindex $member 1}]
   set ys [lmap member $members {lindex $member 2}]
+  if {$macro_aware && [llength $members] > 1} {
+    set box [crossed_macro $xs $ys]
+    if {$box ne ""} {
+      set parts [split_at_macro $members $box]
+      if {[llength $parts] > 1} {
+        return [concat {*}[lmap part $parts {split_by_location $part $limit $span $macro_aware}]]
+      }
+    }
+  }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {[llength $members] <= $limit && ($span == 0 || max($width, $height) <= $span)} {
@@ -145,8 +223,8 @@ proc split_by_location {members limit {span 0}} {
   if {[llength $sorted] > $limit} {
     set first [expr {($groups / 2) * $limit}]
   }
-  return [concat [split_by_location [lrange $sorted 0 [expr {$first - 1}]] $limit $span] \
-    [split_by_location [lrange $sorted $first end] $limit $span]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$first - 1}]] $limit $span $macro_aware] \
+    [split_by_location [lrange $sorted $first end] $limit $span $macro_aware]]
 }
 
 set gate_master [[ord::get_db] findMaster $clock_gate_master]
@@ -165,7 +243,7 @@ foreach gate [$block getInsts] {
       lappend members [list $iterm $x $y]
     }
   }
-  set groups [split_by_location $members $clock_gate_fanout $gate_span]
+  set groups [split_by_location $members $clock_gate_fanout $gate_span 1]
   if {[llength $groups] == 1} {
     continue
   }
@@ -222,11 +300,12 @@ proc add_level {nodes master prefix level limit span} {
   set cell [[ord::get_db] findMaster $master]
   set drivers {}
   set index 0
-  foreach group [split_by_location $nodes $limit $span] {
+  foreach group [split_by_location $nodes $limit $span [expr {$level <= $::clock_macro_levels}]] {
     set xs [lmap node $group {lindex $node 1}]
     set ys [lmap node $group {lindex $node 2}]
     set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
     set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    lassign [outside_macros $x $y] x y
     set name ${prefix}_level${level}_$index
     set buffer [odb::dbInst_create $block $cell $name]
     $buffer setLocation $x $y
@@ -267,9 +346,15 @@ foreach {domain root} $scan_roots {
       lappend leaves [list $iterm $x $y]
     }
   }
-  set nodes [concat [add_level $leaves $cts_leaf_buffer ${domain}_tree 1 $cts_cluster_size $cluster_span] $gates]
-  dict set leaf_drivers $domain [lmap node $nodes {[lindex $node 0] getInst}]
-  set level 2
+  set buffers [add_level $leaves $cts_leaf_buffer ${domain}_tree 1 $cts_cluster_size $cluster_span]
+  dict set leaf_drivers $domain [lmap node [concat $buffers $gates] {[lindex $node 0] getInst}]
+  # Gate copies and leaf buffers differ in delay, so the level above them takes one kind only. A difference
+  # between the kinds is then made up once on the branch, not on every leaf.
+  set nodes [add_level $buffers $cts_buffer ${domain}_tree 2 $cts_branch_fanout 0]
+  if {[llength $gates] > 0} {
+    set nodes [concat $nodes [add_level $gates $cts_buffer ${domain}_gate_tree 2 $cts_branch_fanout 0]]
+  }
+  set level 3
   while {[llength $nodes] > 1} {
     set nodes [add_level $nodes $cts_buffer ${domain}_tree $level $cts_branch_fanout 0]
     incr level
@@ -283,13 +368,37 @@ foreach {domain root} $scan_roots {
 # LONG CLOCK WIRES
 # The port nets and the trunks from the root multiplexers get repeaters where the resizer finds them too long.
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+read_wire_rc
 estimate_parasitics -placement
 repair_clock_nets
 
 # SKEW PADDING
 # The upper wires of a tree differ in length. Leaf drivers that the clock reaches early get a buffer in front,
-# one round at a time, until each lies within skew_padding_band of the latest in its domain.
+# one round at a time, until each lies within skew_padding_band of the latest in its domain. Where every leaf
+# driver below a tree buffer is early, the buffer is padded once in their place.
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[$inst getMaster] eq $::gate_master ? "CLK" : "A"}]]
+}
+
+set ancestors {}
+set below {}
+dict for {domain drivers} $leaf_drivers {
+  foreach inst $drivers {
+    set chain {}
+    set node $inst
+    while {1} {
+      set driver [driver_of [[clock_input $node] getNet]]
+      if {$driver eq "" || ![string match *_tree_level* [[$driver getInst] getName]]} {
+        break
+      }
+      set node [$driver getInst]
+      lappend chain $node
+      dict incr below [$node getName]
+    }
+    dict set ancestors [$inst getName] $chain
+  }
+}
+
 set pad_master [[ord::get_db] findMaster $skew_padding_buffer]
 set pads 0
 for {set round 0} {$round < $skew_padding_rounds} {incr round} {
@@ -311,8 +420,25 @@ for {set round 0} {$round < $skew_padding_rounds} {incr round} {
   if {[llength $early] == 0} {
     break
   }
+  set early_below {}
   foreach inst $early {
-    set input [$inst findITerm [expr {[$inst getMaster] eq $gate_master ? "CLK" : "A"}]]
+    foreach node [dict get $ancestors [$inst getName]] {
+      dict incr early_below [$node getName]
+    }
+  }
+  set targets {}
+  foreach inst $early {
+    set target $inst
+    foreach node [dict get $ancestors [$inst getName]] {
+      if {[dict get $early_below [$node getName]] < [dict get $below [$node getName]]} {
+        break
+      }
+      set target $node
+    }
+    dict set targets [$target getName] $target
+  }
+  foreach inst [dict values $targets] {
+    set input [clock_input $inst]
     set parent [$input getNet]
     set name "[$inst getName]_pad$pads"
     set pad [odb::dbInst_create $block $pad_master $name]
@@ -327,7 +453,7 @@ for {set round 0} {$round < $skew_padding_rounds} {incr round} {
     [$pad findITerm X] connect $net
     incr pads
   }
-  puts "skew padding round [expr {$round + 1}]: [llength $early] leaf drivers padded"
+  puts "skew padding round [expr {$round + 1}]: [llength $early] leaf drivers early, [dict size $targets] buffers added"
 }
 puts "skew padding buffers: $pads"
 connect_supplies
@@ -351,6 +477,9 @@ estimate_parasitics -placement
 # Buffer removal would merge the loads of a buffered net onto one driver, past the kit's fanout limit of 8,
 # which repair_timing does not check.
 repair_timing -setup -setup_margin $post_cts_setup_margin -max_utilization $repair_max_utilization -skip_buffer_removal
+repair_sram_hold $hold_margin -placement
+detailed_placement
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement
 optimize_mirroring

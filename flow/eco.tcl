@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 # The placement and global-route estimates miss the detours that routed nets take round the SRAMs, so the last
 # slew, capacitance and hold misses show only on extracted parasitics. One round runs under one mode's
 # constraints: func repairs slew, capacitance and hold, shift repairs the hold misses of the scan_clk paths
-# that the functional repairs moved. Only new and resized cells move; the nets on them are routed again.
+# that the functional repairs moved. A last func round takes what the rerouted nets of the first two show.
+# Only new and resized cells move; the nets on them are routed again.
 set mode $::env(ECO_MODE)
 set stage_in $::env(ECO_IN)
 set stage_out $::env(ECO_OUT)
@@ -14,8 +15,8 @@ load_stage $stage_in
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $sdc
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+read_wire_rc
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_dont_use $dont_use_cells
 
 # Pins over a slew or capacitance limit at either corner, as report_check_types lists them.
@@ -208,8 +209,10 @@ global_route -start_incremental
 # REPAIR
 # Setup is repaired by sizing alone, since a new buffer would split a net whose extracted parasitics stay on
 # the driver's side. Larger gates load their drivers more, so the electrical repair follows.
+# SRAM hold cells come first, so that the electrical rounds judge the nets that they split.
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap" -max_utilization $repair_max_utilization -verbose
+  repair_sram_hold $eco_hold_margin ""
   repair_fanout
   for {set round 1} {$round <= $eco_electrical_rounds} {incr round} {
     if {[repair_electrical $round] == 0} {

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-load_stage 5_5_eco_shift
+load_stage 5_6_eco_last
 
 # FINAL DATABASE
 connect_supplies
@@ -12,7 +12,7 @@ write_verilog [file join $build_dir ${design_name}_final.v]
 # TIMING ON EXTRACTED PARASITICS
 set ::clock_tree_built 1
 read_constraints $func_sdc
-source $platform_dir/setRC.tcl
+read_wire_rc
 read_extracted_parasitics final
 report_timing_summary final
 report_cell_count final

@@ -71,7 +71,7 @@ shift: $(FLOW_DIR)/4_3_shift.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 fill: $(FLOW_DIR)/5_2_fill.odb
 route: $(FLOW_DIR)/5_3_route.odb
-eco: $(FLOW_DIR)/5_5_eco_shift.odb
+eco: $(FLOW_DIR)/5_6_eco_last.odb
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
@@ -122,22 +122,26 @@ $(FLOW_DIR)/5_1_grt.odb: export QT_QPA_PLATFORM := offscreen
 $(FLOW_DIR)/5_1_grt.odb: $(call stamp,flow/grt.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_3_shift.odb
 	$(call flow_stage,grt)
 
-$(FLOW_DIR)/5_2_fill.odb: $(call stamp,flow/fill.tcl) $(FLOW_COMMON) $(FLOW_DIR)/5_1_grt.odb
+# Detailed routing starts only once the trees pass skew and insertion on the global routes.
+$(FLOW_DIR)/5_2_fill.odb: $(call stamp,flow/fill.tcl) $(FLOW_COMMON) $(FLOW_DIR)/5_1_grt.odb | $(REPORT_DIR)/clocks_grt.rpt
 	$(call flow_stage,fill)
 
 $(FLOW_DIR)/5_3_route.odb: $(call stamp,flow/route.tcl) $(FLOW_COMMON) $(FLOW_DIR)/5_2_fill.odb
 	$(call flow_stage,route)
 
 # ECO ON THE ROUTED DATABASE
-# One round under the functional constraints, then one under the shift constraints.
+# One round under the functional constraints, one under the shift constraints, and a last functional round.
 $(FLOW_DIR)/5_4_eco_func.odb: $(call stamp,flow/eco.tcl) $(call stamp,flow/extract.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_3_route.odb
 	$(call flow_eco,func,5_3_route,5_4_eco_func)
 
 $(FLOW_DIR)/5_5_eco_shift.odb: $(call stamp,flow/eco.tcl) $(call stamp,flow/extract.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_4_eco_func.odb
 	$(call flow_eco,shift,5_4_eco_func,5_5_eco_shift)
 
+$(FLOW_DIR)/5_6_eco_last.odb: $(call stamp,flow/eco.tcl) $(call stamp,flow/extract.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_5_eco_shift.odb
+	$(call flow_eco,func,5_5_eco_shift,5_6_eco_last)
+
 # FINAL DATABASE, NETLIST AND GDS
-$(FINAL_ODB): $(call stamp,flow/final.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_5_eco_shift.odb
+$(FINAL_ODB): $(call stamp,flow/final.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_6_eco_last.odb
 	$(call flow_stage,final)
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/fornacite_ce_final.v: $(FINAL_ODB)
@@ -157,11 +161,15 @@ $(FINAL_GDS): $(call stamp,flow/stream.py) $(FINAL_ODB)
 	if [ $$status -ne 0 ]; then tail -40 $(FLOW_DIR)/logs/stream.log; rm -f $@; exit $$status; fi
 
 # CLOCK REPORTS
-# Skew and insertion per fast domain and mode, at the tree stage and on the final database.
-clocks: $(REPORT_DIR)/clocks_cts.rpt $(REPORT_DIR)/clocks_final.rpt
+# Skew and insertion per fast domain and mode, at the tree stage, after global route and on the final database.
+clocks: $(REPORT_DIR)/clocks_cts.rpt $(REPORT_DIR)/clocks_grt.rpt $(REPORT_DIR)/clocks_final.rpt
 
 $(REPORT_DIR)/clocks_cts.rpt: $(call stamp,scripts/clock_report.tcl) $(FLOW_COMMON) $(FLOW_DIR)/4_2_balance.odb
 	CHECK_DB=$(FLOW_DIR)/4_2_balance.odb CHECK_REPORT=$@.part $(OPENROAD) -exit -no_init scripts/clock_report.tcl
+	mv $@.part $@
+
+$(REPORT_DIR)/clocks_grt.rpt: $(call stamp,scripts/clock_report.tcl) $(FLOW_COMMON) $(FLOW_DIR)/5_1_grt.odb
+	CHECK_DB=$(FLOW_DIR)/5_1_grt.odb CHECK_REPORT=$@.part $(OPENROAD) -exit -no_init scripts/clock_report.tcl
 	mv $@.part $@
 
 $(REPORT_DIR)/clocks_final.rpt: $(call stamp,scripts/clock_report.tcl) $(FLOW_COMMON) $(FINAL_ODB)
@@ -233,6 +241,13 @@ $(VIEWS_DIR)/fornacite_ce_%.sdc: $(call stamp,flow/views.tcl) $(FLOW_COMMON) $(F
 VIEWS_CHECKED ?= $(VIEWS_DIR)
 check-views:
 	bash scripts/check_views.sh $(VIEWS_CHECKED)
+
+# SRAM PATHS
+# The worst read, write and hold path of each SRAM on the final database.
+.PHONY: sram-paths
+sram-paths: $(FINAL_ODB)
+	$(OPENROAD) -exit -no_init scripts/sram_paths.tcl > $(FLOW_DIR)/logs/sram_paths.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/sram_paths.log; exit 1)
+	@cat $(REPORT_DIR)/sram_paths.rpt
 
 # CHECKS
 check-floorplan: $(PLACED_ODB)

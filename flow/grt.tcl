@@ -3,8 +3,8 @@ load_stage 4_3_shift
 
 set ::clock_tree_built 1
 read_constraints $func_sdc
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+read_wire_rc
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_dont_use $dont_use_cells
 
 # GLOBAL ROUTE
@@ -34,6 +34,7 @@ estimate_parasitics -global_routing
 # Buffer removal would merge the loads of a buffered net onto one driver, past the kit's fanout limit of 8,
 # which repair_timing does not check.
 repair_timing -setup -setup_margin $post_cts_setup_margin -max_utilization $repair_max_utilization -skip_buffer_removal
+repair_sram_hold $hold_margin -global_routing
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 utl::teeFileAppendBegin $route_report
 global_route -start_incremental

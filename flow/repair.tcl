@@ -3,8 +3,8 @@ load_stage 3_3_chains
 
 read_constraints $func_sdc
 check_constraints
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+read_wire_rc
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 

@@ -3,7 +3,7 @@ load_stage 5_2_fill
 
 # DETAILED ROUTE
 set drc_report [file join $report_dir route_drc.rpt]
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set route_args [list \
   -droute_end_iter $route_end_iteration \
   -output_drc $drc_report \

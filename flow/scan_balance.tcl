@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 # cells on paths that limit functional setup.
 set ::clock_tree_built 1
 read_constraints $shift_sdc
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+read_wire_rc
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 

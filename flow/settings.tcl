@@ -109,7 +109,11 @@ set macro_strap_offset 10.0
 # PLACEMENT
 set min_signal_layer Metal2
 set max_signal_layer Metal5
+set min_clock_layer Metal4          ;# clock nets keep off the crowded Metal2 and Metal3
+set clock_layers {Metal4 Metal5}
 set place_density 0.62
+set sram_register_depth 3          ;# gates followed from an SRAM output to the register that captures it
+set sram_register_offset 3.0       ;# um from the pin into the channel
 
 # TIE CELLS
 set tie_max_fanout 8                ;# the kit's fanout limit
@@ -132,6 +136,8 @@ set cts_leaf_buffer sg13g2_buf_4
 set cts_buffer sg13g2_buf_16
 set cts_cluster_size 8              ;# Liberty allows a fanout of 8 on clock nets too
 set cts_cluster_span 60.0           ;# widest leaf cluster, um
+set clock_macro_levels 4           ;# tree levels whose groups do not reach across an SRAM
+set clock_macro_margin 5.0          ;# um inside an SRAM outline that a group may reach
 set cts_branch_fanout 4             ;# buffers above the leaves drive this many, for shorter and more even wires
 set skew_padding_buffer sg13g2_buf_2
 set skew_padding_band 0.20          ;# ns below the latest leaf driver that needs no padding
@@ -145,6 +151,8 @@ set clock_insertion_limit 3.0
 
 # TIMING REPAIR AFTER THE TREE
 set hold_margin 0.1
+set sram_hold_cell sg13g2_dlygate4sd3_1
+set sram_hold_rounds 4
 set post_cts_setup_margin 0.05
 
 # GLOBAL ROUTE

@@ -6,8 +6,8 @@ load_stage 4_2_balance
 # constraints leave out. They are repaired here, with the functional setup slack left to the next stage.
 set ::clock_tree_built 1
 read_constraints $shift_sdc
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+read_wire_rc
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 report_timing_summary shift_before_repair

@@ -40,7 +40,7 @@ if {[catch {
   read_sdc [file join $constraints_dir ${design_name}_clocks.sdc]
 
   # PARASITICS
-  # A routed database is extracted, a placed one is estimated from placement.
+  # A routed database is extracted, a globally routed one is estimated from its routes, a placed one from placement.
   set routed 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -48,7 +48,7 @@ if {[catch {
       break
     }
   }
-  source $platform_dir/setRC.tcl
+  read_wire_rc
   if {$routed} {
     # The slow copy carries the slow corner's wire capacitance, as sign-off extracts it. The database is
     # not written back, so the extraction's changes to the wires in memory do not matter here.
@@ -58,8 +58,20 @@ if {[catch {
     read_spef [file join $build_dir clock_report_slow.spef]
     set parasitics "extracted, wire capacitance +12%"
   } else {
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
+    set guided 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[llength [$net getGuides]] > 0} {
+        set guided 1
+        break
+      }
+    }
+    if {$guided} {
+      estimate_parasitics -global_routing
+      set parasitics "estimated from global routes"
+    } else {
+      estimate_parasitics -placement
+      set parasitics "estimated from placement"
+    }
   }
 
   # SINKS
