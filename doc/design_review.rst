@@ -41,7 +41,7 @@ The plan was reviewed before design work by reviewers with no part in it, who ha
      - ``res_irq`` came from a pclk register but was timed with the clk_est port budget, leaving 0.117 ns.
      - medium
      - ``res_irq`` is a clk_est register, and its enable and clear cross from pclk.
-     - sign-off timing in func mode on the routed design, run s24c (output setup and hold met on every port, ``res_irq`` included; the worst output hold of the block is +0.164 ns at the fast corner)
+     - sign-off timing in func mode on the routed design, run s25c (output setup and hold met on every port, ``res_irq`` included; the worst output hold of the block is +0.134 ns at the fast corner, on ``apb_pslverr``)
    * - 7
      - Clearing and setting EN during a segment, with new WIN_START and THR_SCALE, reloaded the configuration in both domains mid-frame.
      - medium
@@ -51,7 +51,7 @@ The plan was reviewed before design work by reviewers with no part in it, who ha
      - A planned 0.3 ns lead of the SRAM clocks plus the register spread gave 0.65 ns of skew against 0.6 ns. Without the lead, DIN hold at slow needs about 1.0 ns, more than one delay cell.
      - medium
      - No planned lead, skew measured over every sink including the macro clock pins, about two delay cells per driven macro input.
-     - skew and insertion script in every mode with the SRAM clock pins among the sinks, run r24c: skew at most 0.520 ns (clk_est) on the final database; sign-off hold at slow and fast in every mode, run s24c: worst +0.050 ns at an SRAM ``A_DIN`` pin, fast corner
+     - skew and insertion script in every mode with the SRAM clock pins among the sinks, run r25c: skew at most 0.394 ns (clk_est) on the final database; sign-off hold at slow and fast in every mode, run s25c: worst +0.054 ns at an SRAM ``A_DIN`` pin, fast corner
    * - 9
      - Side stores facing one 40 um channel brought 158 to 226 nets and 290 cells into about 128 usable tracks, and ten SRAMs with 40 um channels failed global route.
      - medium
@@ -61,7 +61,7 @@ The plan was reviewed before design work by reviewers with no part in it, who ha
      - scan_clk from the north gap to controller A in the west band added up to about 3.2 ns of clk_smp insertion in shift mode.
      - medium-low
      - scan_clk enters at the west end of the north edge, controller A sits at the north-east corner of the clk_smp logic, trunks on wide upper metal, insertion measured in every mode at the tree stage.
-     - skew and insertion script in shift mode, run r24c: clk_smp insertion 2.392 ns on the final database against 3.0 ns (2.582 ns at the tree stage)
+     - skew and insertion script in shift mode, run r25c: clk_smp insertion 2.180 ns on the final database against 3.0 ns (2.015 ns at the tree stage)
    * - 11
      - The core sized at 52% on the netlist before scan read 54.5% once the flops became scan flops.
      - low
@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers with no part in it, who ha
      - In capture mode the APB registers run on scan_clk, so ``apb_*`` budgets against pclk timed the wrong edges.
      - low
      - The capture constraints write the ``apb_*`` budgets against scan_clk.
-     - sign-off timing in capture mode on the routed design, run s24c (setup and hold met in capture mode, ``apb_*`` budgets against scan_clk)
+     - sign-off timing in capture mode on the routed design, run s25c (setup and hold met in capture mode, ``apb_*`` budgets against scan_clk)
    * - 13
      - The locked cell ceiling is twice the planned size, so a netlist of 93,000 cells would pass the size check.
      - medium-low

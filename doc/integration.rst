@@ -1,17 +1,17 @@
 Fornacite-CE integration notes
 ==============================
 
-Fornacite-CE is a hard block of one level, ``fornacite_ce``, with its own clock trees, scan chains and power grid. This note lists what the chip around it must provide and what the hand-off views can and cannot tell the chip's tools. Ports, registers and protocols are in the interface note. Figures come from layout run r24c and its sign-off run s24c (run records "Closure run at 24 taps" and "Sign-off runs"), and from the read-back of the hand-off views made from r24c (run record "Hand-off views of layout run r24c").
+Fornacite-CE is a hard block of one level, ``fornacite_ce``, with its own clock trees, scan chains and power grid. This note lists what the chip around it must provide and what the hand-off views can and cannot tell the chip's tools. Ports, registers and protocols are in the interface note. Figures come from layout run r25c and its sign-off run s25c (run records "Clock trees, SRAM paths and the ECO rounds" and "Sign-off runs"), and from the read-back of the hand-off views made from r25c (run record "Hand-off views").
 
 Clocks
 ------
 
-- clk_smp (124.8 MHz) comes from the RF synthesizer divided by 4 and enters on the west edge. It must keep running for at least ``WINDOW_TAPS`` + 24 cycles (48 at the built 24 taps) after the sample word that ends a segment, because the first-pass CIR is written into CIR store A in that time. In r24c the last tap is written 30 cycles after that word (``make check-first-pass``), so the run-on leaves 18 cycles of margin. If clk_smp stops earlier but after the last pulse has reached clk_est, the frame ends 256 clk_est cycles later with the TIMEOUT flag. If it stops before that, the frame stays in flight until a reset.
+- clk_smp (124.8 MHz) comes from the RF synthesizer divided by 4 and enters on the west edge. It must keep running for at least ``WINDOW_TAPS`` + 24 cycles (48 at the built 24 taps) after the sample word that ends a segment, because the first-pass CIR is written into CIR store A in that time. In r25c the last tap is written 30 cycles after that word (``make check-first-pass``), so the run-on leaves 18 cycles of margin. If clk_smp stops earlier but after the last pulse has reached clk_est, the frame ends 256 clk_est cycles later with the TIMEOUT flag. If it stops before that, the frame stays in flight until a reset.
 - clk_est (120 MHz, system PLL) enters on the north edge and must run whenever results are expected.
 - pclk (48 MHz) enters on the east edge.
 - scan_clk (25 MHz) enters at the west end of the north edge and is used only in the test modes.
 
-The three functional clocks are asynchronous to each other. Each block pin is the reference for the block's clock insertion and skew (at most 3.0 ns and 0.6 ns for each fast domain in every mode). On the r24c final database the skew is 0.266 ns for clk_smp and 0.520 ns for clk_est, and the insertion is at most 2.522 ns (clk_est, shift mode).
+The three functional clocks are asynchronous to each other. Each block pin is the reference for the block's clock insertion and skew (at most 3.0 ns and 0.6 ns for each fast domain in every mode). On the r25c final database the skew is 0.289 ns for clk_smp and 0.394 ns for clk_est, and the insertion is at most 2.341 ns (clk_est, capture mode).
 
 Resets
 ------
@@ -127,7 +127,7 @@ The functional clocks must run while the chains shift, because each controller c
 One capture pattern runs as follows:
 
 #. With ``scan_en`` high, set ``scan_cap_smp`` and ``scan_cap_est`` for the pattern: one of them for a fast-domain pattern, neither for an APB pattern.
-#. Shift the chains with scan_clk. The longest chain has 726 flops (s24d scan shift check), so a full load takes 726 cycles (29.0 us).
+#. Shift the chains with scan_clk. The longest chain has 726 flops (s25c scan shift check), so a full load takes 726 cycles (29.0 us).
 #. Hold scan_clk low and drop ``scan_en``.
 #. The chosen controller passes the third and fourth rising edges of its functional clock after ``scan_en`` falls, one functional period apart, as launch and capture. In an APB pattern the tester gives one scan_clk pulse instead.
 #. With scan_clk low, raise ``scan_en`` and shift the result out while the next pattern shifts in.
@@ -178,7 +178,7 @@ A pattern captures one domain, so paths between domains are never captured, and 
 Outline and keep-out
 --------------------
 
-The block is a rectangle of 2,204.64 x 1,481.76 um (3.267 mm², core 2,184.48 x 1,459.08 um) in r24c. The chip's process monitor goes in the keep-out that the block leaves for it, 150 x 150 um from x = 1,027.32 to 1,177.32 um and y = 11.34 to 161.34 um in block coordinates, centred on the south edge. The block has no cells within 20 um of it and no routing on Metal1 to Metal3 in it or its halo (1,007.32 to 1,197.32 by 11.34 to 181.34 um). The views check finds no device and nothing from Metal1 to Metal3 in it in the r24c GDS. Four TopMetal1 grid straps (two VDD, two VSS) cross it.
+The block is a rectangle of 2,204.64 x 1,481.76 um (3.267 mm², core 2,184.48 x 1,459.08 um) in r25c. The chip's process monitor goes in the keep-out that the block leaves for it, 150 x 150 um from x = 1,027.32 to 1,177.32 um and y = 11.34 to 161.34 um in block coordinates, centred on the south edge. The block has no cells within 20 um of it and no routing on Metal1 to Metal3 in it or its halo (1,007.32 to 1,197.32 by 11.34 to 181.34 um). The views check finds no device and nothing from Metal1 to Metal3 in it in the r25c GDS. Four TopMetal1 grid straps (two VDD, two VSS) cross it.
 
 The abstract LEF obstructs Metal1 to TopMetal1 over the whole outline above y = 10.71 um, keep-out included, so the chip's copy of the abstract needs the keep-out opened on Metal1 to Metal3 before the monitor is placed and routed there. The bottom 10.71 um of the outline is left open on every layer because the layout has nothing there.
 
@@ -195,9 +195,9 @@ Power feed and IR drop
 
 The block has one supply pair, VDD and VSS at 1.2 V. Its grid has Metal1 rails along the rows and TopMetal1 straps as above. Over each SRAM, Metal5 straps every 20 um join the SRAM's Metal4 supply pins to the TopMetal1 straps. Metal5 outside the SRAMs carries signals.
 
-The chip feeds the block from TopMetal2. The block's IR-drop analysis assumes horizontal TopMetal2 straps, one VDD and one VSS strap in every 150 um of height, VSS 75 um above VDD, each joined by TopVia2 to every TopMetal1 strap of its net that it crosses. Those crossings are the analysis's feed points, and the project's feed-point script derives them from the routed layout (in r24c, 10 rows of 29 points on VDD and 9 rows of 29 on VSS). A chip grid with a wider pitch must be checked again.
+The chip feeds the block from TopMetal2. The block's IR-drop analysis assumes horizontal TopMetal2 straps, one VDD and one VSS strap in every 150 um of height, VSS 75 um above VDD, each joined by TopVia2 to every TopMetal1 strap of its net that it crosses. Those crossings are the analysis's feed points, and the project's feed-point script derives them from the routed layout (in r25c, 10 rows of 29 points on VDD and 9 rows of 29 on VSS). A chip grid with a wider pitch must be checked again.
 
-With those feed points, s24c gives a static drop of 0.107% on VDD (1.28 mV) and 0.098% on VSS (1.18 mV) at 70.3 mW (typical corner, workload run, about 59 mA). Static drops add across the levels, so the chip's drop to the feed points comes on top of the block's. The specification gives the block 3% per rail. If the chip's own limit is also 3% per rail at the cells, the chip's grid may drop at most 2.89% (34.7 mV) on VDD and 2.90% (34.8 mV) on VSS to the feed points.
+With those feed points, s25c gives a static drop of 0.077% on VDD (0.93 mV) and 0.091% on VSS (1.09 mV) at 58.5 mW (typical corner, workload run, about 49 mA). Static drops add across the levels, so the chip's drop to the feed points comes on top of the block's. The specification gives the block 3% per rail. If the chip's own limit is also 3% per rail at the cells, the chip's grid may drop at most 2.92% (35.1 mV) on VDD and 2.91% (34.9 mV) on VSS to the feed points.
 
 Timing views
 ------------
@@ -222,18 +222,18 @@ Timing views
    * - ``fornacite_ce_{func,shift,capture}.sdc``
      - constraints of each mode, with the port budgets' reference pins resolved on this layout
 
-In the read-back on r24c every clock-to-output, setup and hold arc of the models lies within 1 ps of the flat timing of the same ports (final netlist, the kit's Liberty, the corner's SPEF, the func constraints), against a tolerance of 20 ps. What the models leave out:
+In the read-back on r25c every clock-to-output, setup and hold arc of the models lies within 1 ps of the flat timing of the same ports (final netlist, the kit's Liberty, the corner's SPEF, the func constraints), against a tolerance of 20 ps. The latest clock-to-output is 5.26 ns at the slow corner, on ``apb_prdata``, whose CIR store B read register sits beside its SRAM about 1 mm from the east edge, against an output budget of 9.4 ns before the pclk edge. The STS and result ports give at most 2.31 and 2.59 ns. What the models leave out:
 
-- On-chip variation. The models carry no derate. Sign-off's 5% on the flat layout adds up to 0.245 ns to a setup requirement, 0.140 ns to a hold requirement and 0.147 ns to a clock-to-output at the slow corner (0.101, 0.060 and 0.058 ns at the fast corner). A derate that the chip applies to the model's delay arcs covers the clock-to-output, but the setup and hold arcs are checks and take no derate, so the chip must add those margins itself.
-- Early clock-to-output. A model has one arc per output, the late one, which the chip's timer also uses for hold. ``apb_prdata`` has two register sources, so its earliest output comes up to 1.13 ns before the model's arc (slow corner, 0.69 ns typical, 0.45 ns fast). The earliest outputs are 1.509, 0.932 and 0.608 ns for the APB port and within 1 ps of the model for the STS and result ports. A hold check on ``apb_prdata`` at the chip must use the earliest figure.
+- On-chip variation. The models carry no derate. Sign-off's 5% on the flat layout adds up to 0.237 ns to a setup requirement, 0.144 ns to a hold requirement and 0.263 ns to a clock-to-output at the slow corner (0.094, 0.060 and 0.091 ns at the fast corner). A derate that the chip applies to the model's delay arcs covers the clock-to-output, but the setup and hold arcs are checks and take no derate, so the chip must add those margins itself.
+- Early clock-to-output. A model has one arc per output, the late one, which the chip's timer also uses for hold. ``apb_prdata`` has two register sources, so its earliest output comes up to 3.16 ns before the model's arc (slow corner, 1.73 ns typical, 0.98 ns fast). The earliest outputs are 1.567, 0.976 and 0.647 ns for the APB port and within 1 ps of the model for the STS and result ports. A hold check on ``apb_prdata`` at the chip must use the earliest figure.
 - Input slew and mode. Setup and hold arcs are single values at an ideal input edge, and the models are written under the func constraints alone. Shift and capture timing at the ports comes from the mode SDCs and the block's own sign-off.
 - Test and reset ports. ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` are constant in func mode and have no arcs. The resets and ``scan_cap_*`` have arcs, but inside the block they are bounded as asynchronous inputs (8 ns maximum delay), and their arcs were not compared with the flat timing.
-- SRAM models. No output comes from an SRAM, so every clock-to-output rests on the kit's cell Liberty and our extraction. ``apb_psel``, ``apb_pwrite`` and ``apb_paddr[11:9]`` reach the read enables of CIR store B, so part of their setup and hold rests on the kit's SRAM Liberty, as do the block's s24c setup slack of +0.014 ns (SRAM read into its capture register) and hold slack of +0.050 ns (SRAM data input, fast corner). The kit's fast SRAM Liberty is characterised at -55 C, against -40 C for the cells.
+- SRAM models. No output comes from an SRAM, so every clock-to-output rests on the kit's cell Liberty and our extraction. ``apb_psel``, ``apb_pwrite`` and ``apb_paddr[11:9]`` reach the read enables of CIR store B, so part of their setup and hold rests on the kit's SRAM Liberty, as do the block's SRAM read slack (at least +0.515 ns, r25c ``make sram-paths``) and its s25c hold slack of +0.054 ns (SRAM data input, fast corner). The kit's fast SRAM Liberty is characterised at -55 C, against -40 C for the cells.
 
 What sign-off did not check
 ---------------------------
 
-- The DRC deck (862 rules in s24c) checks neither metal density nor the interiors of the kit's SRAMs. The chip must run density and fill with the block in place.
-- Equivalence and the RTL comparison hold ``scan_en`` and ``scan_mode`` at 0 and leave the scan outputs out, so the scan paths rest on the project's scan shift check (s24d: 8 chains of 115 to 726 flops shifted with 0 errors on the final netlist).
+- The DRC deck (862 rules in s25c) checks neither metal density nor the interiors of the kit's SRAMs. The chip must run density and fill with the block in place.
+- Equivalence and the RTL comparison hold ``scan_en`` and ``scan_mode`` at 0 and leave the scan outputs out, so the scan paths rest on the project's scan shift check (s25c: 8 chains of 115 to 726 flops shifted with 0 errors on the final netlist).
 - IR drop is static only, and the power figure has no glitch power.
 - Sign-off times each mode on its own. The hand-overs between modes rest on the controllers' testbench and the rules above.

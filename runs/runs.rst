@@ -90,3 +90,87 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 736,002
      - 47,171 (33,283 synthesized)
      - closure.rst, signoff.rst
+   * - c1
+     - r24c placement, flow's own tree builder
+     - 24
+     - clock tree
+     - not repaired
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 693,906
+     - 42,181
+     - clock_trees.rst
+   * - c2
+     - as c1, macro sinks clustered within 60 um
+     - 24
+     - clock tree
+     - not repaired
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 703,479
+     - 42,452
+     - clock_trees.rst
+   * - g1
+     - r24c tree, clock nets on Metal4 and Metal5
+     - 24
+     - global route
+     - +0.697 / -0.708 before repair
+     - -3.150 before repair
+     - -0.102 fast before repair
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - clock_trees.rst
+   * - t25a
+     - flow files of f767987 with the changes of clock_trees.rst, uncommitted
+     - 24
+     - routed, two ECO rounds, partial sign-off
+     - +0.321 (sign-off, all modes)
+     - 0
+     - +0.022 (sign-off)
+     - 0
+     - 0 router markers, 0 antenna; 4 electrical misses
+     - 694,569 at global route
+     - 42,729 at global route
+     - clock_trees.rst
+   * - t25b
+     - as t25a, no tree group across an SRAM at levels 1 and 2
+     - 24
+     - global route
+     - +0.732 / +0.114
+     - 0
+     - +0.045 fast
+     - 0
+     - not run
+     - 693,732
+     - 42,674
+     - clock_trees.rst
+   * - t25c
+     - as t25b, levels 1 to 4
+     - 24
+     - global route
+     - +0.580 / +0.106
+     - 0
+     - +0.099 fast
+     - 0
+     - not run
+     - 691,121
+     - 42,349
+     - clock_trees.rst
+   * - r25c
+     - 7e24f01, clean checkout beside the lock
+     - 24
+     - routed, three ECO rounds, GDS, full sign-off (s25c), release run (s25r)
+     - +0.438 setup, func and capture; +0.364 recovery of ``rst_est_n`` in capture mode (sign-off)
+     - 0
+     - +0.054 fast, all modes
+     - 0
+     - 0 router markers, 0 antenna, DRC and LVS clean
+     - 694,462
+     - 42,835 (33,283 synthesized)
+     - clock_trees.rst, signoff.rst, release.rst

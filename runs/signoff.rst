@@ -104,3 +104,58 @@ Run s24d: the same target from a clean checkout of commit 6e57a16
    rebuilt, levels, faults, record
 
 Every own check passed this time, the scan shift check with 8 chains traced and 0 errors, and the target ended with exit 0.
+
+Run s25c: full sign-off on the closure run with the lock present
+-----------------------------------------------------------------
+
+``make signoff`` on a clean checkout of commit 7e24f01, placed beside the lock so that lock and goals are compared, with empty build and home folders and 8 threads. It rebuilt the layout (run r25c, in the clock trees record) in 35 minutes and ended with exit 0 after 63 minutes. The verdict line:
+
+.. code-block:: text
+
+   SIGNOFF OPEN fornacite_ce (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt,
+   levels, faults, record
+
+Some lines from the run:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  goals        bench_max_pass_cycles 2088 (at most 2200); die_area_um2 3.2667e+06 (at most 3.27e+06)
+   PASS  slack        60 of 60 items passed
+         setup/func/slow_1p08V_125C: 0.43849 ns, u_read_pipeline.capture_bank[0]_reg/Q to u_read_pipeline.out_weight[8]_reg/D
+         recovery/capture/slow_1p08V_125C: 0.36364 ns, rst_est_n to u_seg_ram1.rdata[42]_reg/RESET_B
+         hold/func/fast_1p32V_m40C: 0.053697 ns, u_store_writer.store_data[45]_reg/Q to u_seg_ram2.u_sram/A_DIN[45]
+   PASS  electrical   28 of 28 items passed
+         slew/func/slow_1p08V_125C: 0 pins over; worst u_side_ram0.u_sram/A_DIN[16] 0.5815 ns (at most 0.5952)
+   PASS  clocks       27 of 27 items passed
+         slew/func/typ_1p20V_25C: 105.89 ps (at most 150)
+         port_skew/shift/slow_1p08V_125C/scan_clk: 0.28539 ns (at most 1.2)
+   PASS  ir           drop/VDD: 0.07725 % (at most 3), 0.927 mV; drop/VSS: 0.090667 %, 1.09 mV
+   PASS  power        58.46 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   PASS  placement    42,835 placed cells, cell area 694,462 um², utilisation 55.56%
+   PASS  drc          ran 862 KLayout rules
+   PASS  lvs          compared 148653 instances, 43099 nets and 198 ports
+   PASS  coverage     lines 100 % (910 of 910), branches 99.754 % (406 of 407)
+   OPEN  mutants      83.333 % (at least 85), 25 of 30 caught; control 19 of 20
+
+The figures went to runs/signoff.csv: setup slack +0.364 ns (the capture-mode recovery above, the smallest of the setup-type checks), hold slack +0.054 ns, 51,160 timed endpoints, 38 exceptions, cell area 694,462 um², wire length 2.81 m, 58.46 mW. The notes on what the checks leave out are those of s24c.
+
+The project's own checks in the same ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - first-pass latency (``make check-first-pass``)
+     - 30, 38 and 54 clk_smp cycles at 24, 32 and 48 taps against 40, 48 and 64
+   * - unit benches, with the controllers' hand-overs (``make unit``)
+     - 10 and 8 passed, 0 failed
+   * - scan shift on the final netlist (``make check-scan-shift``)
+     - 8 chains of 115 to 726 flops, 0 errors
+   * - four-state reset on the final netlist (``make check-reset-x``)
+     - passed with clk_smp running (control outputs known from 228.1 ns, 61 ns after the release) and with clk_smp stopped through the reset and started 20 pclk periods after the release (known from 644.9 ns)
+   * - skew and insertion at the tree stage, after global route and on the final database (``make clocks``)
+     - passed: on the final database skew 0.289 ns (clk_smp) and 0.394 ns (clk_est), insertion at most 2.341 ns (clk_est, capture)
+   * - floorplan and utilization (``make check-floorplan``)
+     - 37 of 37 passed, start utilization 51.89% against 52%

@@ -1,5 +1,5 @@
-Hand-off views of layout run r24c
-=================================
+Hand-off views
+==============
 
 ``make views`` wrote the hand-off views from the final database of layout run r24c (sign-off run s24c), at 4 threads, on the flow files of commit f767987 with the views script and read-back described here. No flow stage was rebuilt. The target ends with ``make check-views``, which reads every view back with the tool that would use it, and it passed.
 
@@ -219,3 +219,56 @@ Not checked
 - The GDS is a copy of the one that s24c judged, and its DRC and LVS were not repeated.
 - The abstract was not tried in a chip-level place and route. Its obstruction covers the keep-out, which the chip must open for its monitor (integration notes, Outline and keep-out).
 - The views target of commit bb1d432 left its SPEF files (``views_*.spef``) in build/flow. They are no longer written or read, and they were left in place.
+
+Read-back on the release layout r25c
+------------------------------------
+
+``make views`` ran on the clean checkout of the release run (commit 7bb1cca, whose flow files equal those of 7e24f01), from the final database of r25c, at 4 threads, with empty home folder. It wrote every view and ended with ``make check-views`` passing in 265 s:
+
+.. code-block:: text
+
+   VIEWS PASS abstract: 196 signal pins match the netlist's ports, each on its group's edge and layer (west 37, north 41, east 118)
+   VIEWS PASS gds: keep-out 1027.32 to 1177.32 by 11.34 to 161.34 um holds no device and nothing from Metal1 to Metal3
+   VIEWS PASS flat slow: every loaded driver annotated from fornacite_ce_slow.spef (139 drivers load nothing)
+   VIEWS NOTE model slow: sign-off's 5% derates on the flat layout move the port figures by at most setup 0.237 ns (res_ready), hold 0.144 ns (apb_paddr[4]), c2q_late 0.263 ns (apb_prdata[0]), c2q_early 0.128 ns (res_valid); the models carry no derate
+   VIEWS PASS model slow: 269 port arcs (clock-to-output, setup, hold) within 0.020 ns of the flat timing
+   VIEWS PASS model typical: 269 port arcs (clock-to-output, setup, hold) within 0.020 ns of the flat timing
+   VIEWS PASS model fast: 269 port arcs (clock-to-output, setup, hold) within 0.020 ns of the flat timing
+   VIEWS PASS mode capture: check_setup clean
+   VIEWS PASS /work/release/build/views
+
+.. list-table:: Models against flat timing, func constraints, r25c (ns; worst flat figure of the group, largest model-minus-flat difference in brackets)
+   :header-rows: 1
+
+   * - Group
+     - Arc
+     - Slow
+     - Typical
+     - Fast
+   * - samples
+     - setup / hold
+     - 1.538 / 0.817 (0.000)
+     - 0.849 / 0.567 (0.000)
+     - 0.466 / 0.434 (0.000)
+   * - polarities
+     - setup / hold / clock-to-output
+     - 1.243 / 0.949 / 2.310 (0.000)
+     - 0.675 / 0.617 / 1.459 (0.000)
+     - 0.368 / 0.441 / 0.981 (0.000)
+   * - results
+     - setup / hold / clock-to-output
+     - 1.593 / 1.013 / 2.594 (0.000)
+     - 0.858 / 0.665 / 1.636 (0.000)
+     - 0.483 / 0.477 / 1.093 (0.000)
+   * - apb
+     - setup / hold / clock-to-output
+     - 2.760 / 0.367 / 5.261 (0.000)
+     - 1.689 / 0.240 / 3.029 (0.000)
+     - 1.097 / 0.179 / 1.810 (0.000)
+   * - apb
+     - earliest clock-to-output (listed only)
+     - 1.567 (+3.155)
+     - 0.976 (+1.726)
+     - 0.647 (+0.981)
+
+Against r24c the APB clock-to-output grew from 2.935 to 5.261 ns at the slow corner. CIR store B's read register, which drives ``apb_prdata`` through the 2:1 multiplexer, now sits beside its SRAM like the other read registers, about 1 mm from the east edge. The output budget is 9.4 ns, and sign-off's output setup holds with at least 3.3 ns to spare. Because the latest arc moved and the earliest did not, the gap that a hold check at the chip must allow for on ``apb_prdata`` grew to 3.16 ns at the slow corner.

@@ -2,51 +2,73 @@
 
 Fornacite-CE is the clipping-aware STS channel estimator of the 802.15.4z secure-ranging chip. It takes the 499.2 MS/s ADC stream as four complex 4-bit samples per 124.8 MHz clock, correlates the frame's 2,048-pulse STS segment against the secure element's polarities in real time, stores the segment in eight SRAMs, and refines the channel impulse response in up to three passes that lower the weights of clipped samples behind sidelobe artifacts. The CIR and a result record go to the ranging processor and to an APB window. The block is one flat level, `fornacite_ce`, on IHP SG13G2 with ten SRAM macros, three functional clocks (clk_smp, clk_est, pclk), full scan through two on-chip clock controllers, and three modes (func, shift, capture).
 
-![Final layout](runs/layout_final.png)
+<img src="runs/layout_final.png" alt="Final layout of run r25c" width="480">
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers and record in [doc/interface.rst](doc/interface.rst), what the chip must provide in [doc/integration.rst](doc/integration.rst), the plan's review in [doc/design_review.rst](doc/design_review.rst), and the run records in [runs/](runs/).
 
 ## Status
 
-The block is not signed off. The last full sign-off, run s24c, ends `SIGNOFF OPEN`: 27 checks pass and the mutant score (25 of 30 against a bar of 26) stands open in signoff/pending. It was made by `make signoff` on a clean checkout of commit daf84e2, which rebuilt the layout (run r24c) from synthesis to GDS ([runs/closure.rst](runs/closure.rst), [runs/signoff.rst](runs/signoff.rst)). A second `make signoff` on a clean checkout of commit 6e57a16 (run s24d) rebuilt the same layout, gave the same sign-off figures, and passed every own check, so that target ends with exit 0.
+The block is not signed off. Its last full sign-off, run s25c, ends `SIGNOFF OPEN`: 28 checks pass, lock and goals among them, and only the mutant score stands open (25 of 30 caught against a bar of 26), listed in signoff/pending. Every own check passed in the same run. Three attempts at the mutant bar are recorded in [runs/mutants.rst](runs/mutants.rst); the survivors cannot be shown at the ports within the specification, and the bar stays missed.
+
+Run s25c is `make signoff` on a clean checkout of commit 7e24f01 placed beside the lock, with empty build and home folders. It rebuilt the layout (run r25c) from synthesis to GDS and ran the sign-off command and the own checks ([runs/signoff.rst](runs/signoff.rst), [runs/clock_trees.rst](runs/clock_trees.rst)).
 
 The block is one level, so its flat timing is its own. Sign-off times the whole flat layout, macros by their Liberty, and no partition view enters it.
 
-RTL freeze: the RTL of commit 6bd80f4, unchanged since then, is frozen. A later RTL change needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL of commit 6bd80f4, unchanged since then, is frozen. A later RTL change needs a reason from a report, a review or a failing test. The outline at 52% starting utilization, a die of 2,204.64 x 1,481.76 um (3,266,747 um²), is a locked goal since the freeze (at most 3,270,000 um²).
 
-The outline at 52% starting utilization is a die of 2,204.64 x 1,481.76 um (3.267 mm²) and a core of 2,184.48 x 1,459.08 um (3.187 mm²), from 565,995 um² of cells after the scan swap (480,312 um² synthesized), 1,076,342 um² of macros and a 150 x 150 um keep-out (run r24c floorplan).
+## Release
+
+Release 1.0 is the layout of commit 7e24f01, built by run r25c and judged by sign-off run s25c and by the release run s25r (`signoff run signoff/fornacite_ce.toml --release` on the same build, [runs/release.rst](runs/release.rst)). Commits after 7e24f01 change only documents and run records, so a clean checkout of the release commit rebuilds the same layout with `make signoff`, and `make views` writes its hand-off views ([runs/views.rst](runs/views.rst)).
+
+What is signed off: nothing, since only `SIGNOFF PASS` signs the block off. What passes: every sign-off check but mutants, at the specification's targets, and every own check. What is open is listed below with its best figure and cause.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Refinement pass with threshold scan | at most 2,200 clk_est cycles | 2,088 at 24 taps (2,095 at 32, 2,114 at 48) | s24c bench; `make check-bench-sizes` on ae31a56 |
-| First-pass CIR written after smp_eos | at most WINDOW_TAPS + 16 clk_smp cycles | 30 at 24 taps (38 at 32, 54 at 48) | r24c, `make check-first-pass` |
-| Setup at slow corner, 5% OCV, extracted parasitics, every mode | no violation | +0.014 ns (SRAM read into its capture register, func and capture) | s24c |
-| Hold at slow and fast, every mode | no violation | +0.050 ns (SRAM data input, fast corner) | s24c |
-| Clock skew and insertion per fast domain and mode | at most 0.6 ns and 3.0 ns | skew 0.266 ns (clk_smp), 0.520 ns (clk_est); insertion at most 2.522 ns | r24c final database, `make clocks` |
-| Clock slew at typical, port register skew | 150 ps; within 3% of the period or 500 ps of the mean arrival (a block with macros) | 104 ps; 0.149 ns (clk_est) | s24c clocks |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | s24c electrical |
-| Static IR drop | 3% per rail | 0.107% VDD, 0.098% VSS, fed where the chip's TopMetal2 straps cross the block's straps every 150 um | s24c ir |
-| Power, workload run at the sign-off periods | none set | 70.3 mW at typical | s24c power |
-| DRC, LVS, antennas | clean | DRC clean (862 rules), LVS clean, 0 antenna violations, 0 router markers | s24c |
-| Starting utilization | 52% | 51.89% | r24c, `make check-floorplan` (37 of 37) |
-| Placed cells | about 31,000 (estimate) | 38,799 after placement repair, 47,171 final with clock trees and 408 antenna diodes; 33,283 synthesized | r24c |
-| Coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | s24c coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 95% (19 of 20) | s24c, listed in signoff/pending |
-| Scan | 8 chains, none across a domain | 8 chains of 115 to 726 flops shift with 0 errors on the final netlist; crossings check clean | s24d `make check-scan-shift`; s24c crossings |
-| Four-state reset | no control output unknown after reset | none unknown from 61 ns after the release to the end of the run | r24c and s24d, `make check-reset-x` |
+| Refinement pass with threshold scan | at most 2,200 clk_est cycles | 2,088 at 24 taps (2,095 at 32, 2,114 at 48) | s25c bench and goals, 7e24f01; other sizes `make check-bench-sizes` on ae31a56 |
+| First-pass CIR written after smp_eos | at most WINDOW_TAPS + 16 clk_smp cycles | 30 at 24 taps (38 at 32, 54 at 48) | s25c `make check-first-pass`, 7e24f01 |
+| Setup at slow corner, 5% OCV, extracted parasitics, every mode | no violation | +0.438 ns (read pipeline, func and capture); +0.364 ns recovery of `rst_est_n` in capture mode | s25c, 7e24f01 |
+| Hold at slow and fast, every mode | no violation | +0.054 ns (SRAM data input, fast corner) | s25c, 7e24f01 |
+| SRAM reads into their capture registers | no violation | at least +0.515 ns (segment bank 1), against +0.014 ns in r24c | r25c `make sram-paths`, 7e24f01 |
+| Clock skew and insertion per fast domain and mode | at most 0.6 ns and 3.0 ns | skew 0.289 ns (clk_smp), 0.394 ns (clk_est); insertion at most 2.341 ns | r25c final database, `make clocks`, 7e24f01 |
+| Clock slew at typical, port register skew | 150 ps; within 3% of the period or 500 ps of the mean arrival (a block with macros) | 106 ps; 0.131 ns (clk_est) | s25c clocks, 7e24f01 |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | s25c electrical, 7e24f01 |
+| Static IR drop | 3% per rail | 0.077% VDD, 0.091% VSS, fed where the chip's TopMetal2 straps cross the block's straps every 150 um | s25c ir, 7e24f01 |
+| Power, workload run at the sign-off periods | none set | 58.46 mW at typical, of which the clock network 27.31 mW (46.7%) | s25c power, 7e24f01; `scripts/clock_power.py` |
+| DRC, LVS, antennas | clean | DRC clean (862 rules), LVS clean, 0 antenna violations, 0 router markers | s25c, 7e24f01 |
+| Outline | die at most 3,270,000 um² (locked goal) | 3,266,747 um² | s25c goals, 7e24f01 |
+| Starting utilization | 52% | 51.89% | r25c `make check-floorplan` (37 of 37), 7e24f01 |
+| Placed cells | about 31,000 (estimate) | 38,607 after placement repair, 42,835 final with clock trees and antenna diodes; 33,283 synthesized | r25c and s25c placement, 7e24f01 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | s25c coverage, 7e24f01 |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 95% (19 of 20) | s25c, 7e24f01, listed in signoff/pending |
+| Scan | 8 chains, none across a domain | 8 chains of 115 to 726 flops shift with 0 errors on the final netlist; crossings check clean | s25c `make check-scan-shift` and crossings, 7e24f01 |
+| Four-state reset | no control output unknown after reset | none unknown from 61 ns after the release with clk_smp running, nor after clk_smp starts when it was stopped through the reset | s25c `make check-reset-x`, 7e24f01 |
+
+Skew and insertion from the block pins through the controllers, with the SRAM clock pins among the sinks, on the final database of r25c (`make clocks`, slow corner, extracted parasitics with the wire capacitance 12% up):
+
+| Mode | Domain | Clock | Sinks | Earliest (ns) | Latest (ns) | Skew (ns) | Insertion (ns) |
+|---|---|---|---|---|---|---|---|
+| func | clk_smp | clk_smp | 2,161 | 1.580 | 1.869 | 0.289 | 1.869 |
+| func | clk_est | clk_est | 2,683 | 1.630 | 2.025 | 0.394 | 2.025 |
+| shift | clk_smp | scan_clk | 2,161 | 1.890 | 2.180 | 0.289 | 2.180 |
+| shift | clk_est | scan_clk | 2,683 | 1.930 | 2.324 | 0.394 | 2.324 |
+| capture | clk_smp | clk_smp | 2,161 | 1.880 | 2.169 | 0.289 | 2.169 |
+| capture | clk_est | clk_est | 2,683 | 1.946 | 2.341 | 0.394 | 2.341 |
+
+The sinks are the register and SRAM clock pins below each controller's root multiplexer. A gate copy's registers count as its sinks, and the gates themselves do not.
 
 ## Open
 
-- Mutants: 25 of 30 caught against a bar of 26. The five survivors change nothing seen at the ports within the specification, and signoff/pending gives the reason for each. Survivor 31 changes a square only for Q magnitudes of 16,384 and more, and the weight table keeps every tap at 14,336 or less, so no bench input reaches it.
-- Setup margin is thin: +0.014 ns at the slow corner, on the SRAM read into its capture register. The capture registers sit up to three wire buffers from their SRAM pins, and the SRAM hold delay cells sit on register outputs that also feed logic. A trial that placed the capture registers beside their pins is described in [runs/closure.rst](runs/closure.rst) and was not kept.
-- clk_est skew on the final database is 0.520 ns against 0.6 ns, wider than the 0.284 ns at the tree stage.
-- Placed size is 47,171 cells at the smallest window (24 taps), over the planned 31,000. The correlators and the detector are larger than the plan's estimate, and the clock trees add 4,035 skew padding buffers and 1,388 clock gate copies ([runs/window_taps.rst](runs/window_taps.rst)).
-- `apb_prdata` for CIR window reads comes from the CIR store B capture register through a 2:1 multiplexer, not straight from one flop as the plan asks of every output.
+- Mutants: 25 of 30 caught against a bar of 26 (control 19 of 20), after three attempts. Survivors 1, 17, 19, 31 and control 91 cannot be shown at the ports within the specification, and survivor 11 only moves `sts_ready` by one cycle that the interface note leaves free. signoff/pending gives the cause of each.
+- The root multiplexers of the clock controllers switch without synchronization, so a change of `scan_mode` while a functional clock runs can cut a pulse (0.3 ns seen in a copy of the controllers' testbench). The plan asked for a glitch-free test multiplexer. The integration notes ask the chip to stop the functional clocks around each change of `scan_mode`; the RTL was not changed.
+- clk_est skew still grows from 0.206 ns after global route to 0.394 ns on the final database. The extraction gives the Metal5 clock trunks about 1.8 times the capacitance that the estimates use; calibrating the estimates' layer capacitance is the next flow change ([runs/clock_trees.rst](runs/clock_trees.rst)).
+- The flow's own tree builder could not serve these trees (skew 0.98 and 0.75 ns, insertion 3.48 ns at the tree stage), so the trees remain the flow's own construction.
+- Placed size is 42,835 cells at the smallest window (24 taps), over the planned 31,000. The correlators and the detector are larger than the plan's estimate, and the clock trees add 1,388 clock gate copies and 138 padding buffers ([runs/window_taps.rst](runs/window_taps.rst)).
+- `apb_prdata` for CIR window reads comes from the CIR store B capture register through a 2:1 multiplexer, not straight from one flop as the plan asks of every output, and its earliest clock-to-output lies up to 3.2 ns before the timing model's single arc. Since the SRAM read registers moved beside their pins, its latest clock-to-output is 5.26 ns at the slow corner (2.94 ns in r24c), within the 9.4 ns output budget.
 - A second `rst_smp_n` while an aborted frame's record waits on `res_ready` can lose one ABORTED record (the sequencer keeps one pending start).
-- The bench's threshold-boundary cases use a mostly silent segment, since only there can THR_SCALE put T within one of a tap's power, and only pass 0 sits at the boundary.
-- The DRC deck does not check density and does not look inside the kit's SRAMs. Equivalence and the RTL comparison hold scan_en and scan_mode at 0, so the scan paths rest on the project's scan shift check.
+- The bench's threshold-boundary cases use a mostly silent segment, since only there can THR_SCALE put T within one of a tap's power, and only pass 0 sits at the boundary. The resets with clk_smp stopped are run on the RTL and in the four-state simulation, not in the gate-level bench runs.
+- The DRC deck does not check density and does not look inside the kit's SRAMs. Equivalence and the RTL comparison hold scan_en and scan_mode at 0, so the scan paths rest on the project's scan shift check. The abstract LEF obstructs the keep-out, which the chip must open for its process monitor.
 
 ## Building and testing
 
@@ -61,9 +83,11 @@ It runs the model's tests, `signoff run signoff/fornacite_ce.toml --only lock,de
 | `make cases` | writes tests/cases/ from the reference model (generated files, committed) |
 | `make check` | model tests, unit benches, the bench at other window sizes, first-pass latency |
 | `make placed` | synthesis, floorplan, scan swap, grid, placement, repair (build/flow/) |
-| `make gds` | the whole flow to the final database, netlist and GDS, with the two ECO rounds on the routed database |
-| `make signoff` | `make gds`, then every sign-off check with `--record`, then the own checks: first-pass latency, unit benches with the controllers' capture pulses, scan shift and four-state reset on the final netlist, skew and insertion, floorplan and utilization |
-| `make views` | hand-off views in build/views/: GDS, abstract LEF, final netlist, Liberty model and SPEF for the slow, typical and fast corners (each from its own session), SDC for each mode |
+| `make gds` | the whole flow to the final database, netlist and GDS, with the three ECO rounds on the routed database |
+| `make signoff` | `make gds`, then every sign-off check with `--record`, then the own checks: first-pass latency, unit benches with the controllers' hand-overs, scan shift and four-state reset (clk_smp running and stopped) on the final netlist, skew and insertion, floorplan and utilization |
+| `make views` | hand-off views in build/views/: GDS, abstract LEF, final netlist, Liberty model and SPEF for the slow, typical and fast corners (each from its own session), SDC for each mode; then `make check-views` reads each back and compares the models' arcs with the flat timing |
+| `make clocks` | skew and insertion per fast domain and mode at the tree stage, after global route and on the final database |
+| `make sram-paths` | each SRAM's worst read, write and hold path on the final database |
 | `make feed-points` | writes the IR feed points of signoff/fornacite_ce.power.toml from the routed layout (generated, committed) |
 
 `make` rebuilds every result under build/ from the committed files, and redoes a stage when the content of its sources changes. build/ may be a link to a cache folder.
