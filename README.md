@@ -20,7 +20,7 @@ RTL freeze: the RTL of commit 6bd80f4, unchanged since then, is frozen. A later 
 
 Release 1.0 is the layout of commit 7e24f01, built by run r25c and judged by sign-off run s25c and by the release run s25r (`signoff run signoff/fornacite_ce.toml --release` on the same build, [runs/release.rst](runs/release.rst)). Commits after 7e24f01 change only documents and run records, so a clean checkout of the release commit rebuilds the same layout with `make signoff`, and `make views` writes its hand-off views ([runs/views.rst](runs/views.rst)).
 
-What is signed off: nothing, since only `SIGNOFF PASS` signs the block off. What passes: every sign-off check but mutants, at the specification's targets, and every own check. What is open is listed below with its best figure and cause.
+The release run ends `SIGNOFF FAIL` with 29 checks passed and mutants failed, since the release bars hold no pending row open; s25c ends `SIGNOFF OPEN` with the same single miss. What is signed off: nothing, since only `SIGNOFF PASS` signs the block off. What passes: every sign-off check but mutants, at the specification's targets, and every own check. What is open is listed below with its best figure and cause.
 
 ## Targets and results
 
