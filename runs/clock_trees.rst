@@ -240,3 +240,8 @@ SRAM paths
      - 0.146 / 0.097
 
 The reads now keep at least 0.515 ns, against the plan's 0.9 ns with the capture register at the pin; the rest goes to the wire from the DOUT pin to the register beside it, at the slow corner with 5% derate. Of the delay cells in the final netlist, those whose fan-out reaches an SRAM input and other logic too fell from 77 to 8, those that reach SRAM inputs alone rose from 250 to 319, and those on logic alone fell from 394 to 98. The write hold slack stays small by design, since the hold repair stops at its margin.
+
+A trial of the calibrated capacitance
+-------------------------------------
+
+Long nets routed mostly on one layer in r25c give these capacitances in our extraction (nominal, nets over 200 um with 90% of their length on one layer): Metal2 0.122 fF/um (17 nets), Metal3 0.162 (99), Metal4 0.149 (60) and Metal5 0.177 fF/um (272 nets, 189 mm). The platform's table gives 0.169, 0.183, 0.166 and 0.086, so only Metal5 is far off. Trial t25e set Metal5 to 0.177 fF/um in every estimate and ran from the placed database of r25c to global route: 361 padding buffers, skew 0.187 / 0.236 ns at the tree stage and 0.199 / 0.253 ns at global route, insertion at most 2.402 ns, and clk_est setup at global route +0.033 ns against +0.106 in r25c. It was stopped before detailed routing, so its final skew is not known, and it is not in the release.
