@@ -102,3 +102,48 @@ The plan was reviewed before design work by reviewers with no part in it, who ha
      - medium
      - clk_est and pclk run through every reset, and clk_smp may be stopped. The specification gives each reset's effect with clk_smp stopped, the release on the second clk_smp edge, and at least 16 clk_smp edges between the clock start and the first start word, of which the design needs 4.
      - bench run ``reset_stopped`` (each reset alone and all three, with clk_smp stopped from before the assertion until after the release, in mid-segment, in the first-pass CIR write, during refinement and after random traffic, then two frames checked against the model with the first start word on the 17th edge); four-state simulation with clk_smp stopped (``make check-reset-x``)
+
+Release 1.1 root switches
+-------------------------
+
+The plan for the glitch-free root switches of release 1.1 was reviewed in the same way, given the requirements, the plan, the released controllers' RTL, the constraints, the controllers' testbench record and the integration notes. The specification now carries each fix. The rows are numbered apart from the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The top testbench's capture case raised ``scan_mode`` and ``scan_en`` together and dropped ``scan_en`` one period later with no scan_clk edge. The test pair's first two edges were then the capture gate's two pulses, which set ``test_on`` while the test gate was closed, so the root passed nothing and the case failed with ``sts_ready`` still 1. The scan shift check lost its first two shifts the same way.
+     - high
+     - Testbenches that enter test mode apply the entry sequence: two functional edges, then two scan_clk pulses with ``scan_en`` high. The changes to the 1.0 testbenches are a patch of the ECO.
+     - top testbench run ``first_access`` (capture case) on the 1.1 RTL and netlists; scan shift check on the 1.1 netlist
+   * - E2
+     - Verilator applies an edge-triggered clear only at an edge. From all ones with ``scan_mode`` held 0 from time zero, ``test_on`` stayed 1, each root selected the stopped test side and no domain clock toggled, so every gate-level run from all ones failed. Silicon is not affected.
+     - high
+     - The 1.1 top testbench starts with ``scan_mode`` at 1 and drops it while the resets are still asserted.
+     - sign-off gatesim on the 1.1 netlists, from all ones and from random starts
+   * - E3
+     - Case analysis on the enable flops made the new gates' enables constant, so no check showed that an enable changes in the low phase. The clock report, with case analysis on the ports only, saw clk_smp and scan_clk at the same sinks in shift mode and stopped.
+     - medium
+     - Case analysis per mode on each root multiplexer's select pin, in the 1.1 constraints and in the clock report. The first stages of the switch pairs are bounded as crossings.
+     - sign-off slack (gating checks) in every mode on the 1.1 layout; clock report on the 1.1 database
+   * - E4
+     - Entry pulses given with ``scan_en`` low never reached the test pairs of controllers A and B, so each fast chain shifted two bits late. With pclk stopped in test mode, as the 1.0 pin table allowed, the APB switch never closed its functional side and the APB chains never shifted.
+     - medium
+     - The entry sequence requires two edges of every functional clock, pclk included, after ``scan_mode`` rises, then two scan_clk pulses with ``scan_en`` high and both ``scan_cap_*`` low.
+     - controllers' testbench (entry with ``scan_en`` low and with pclk stopped leave the chains unshifted); scan shift check
+   * - E5
+     - With ``func_on`` and ``test_on`` both 1 at power-up and the first test stage 0, the first scan_clk edge passed the open test gate and cleared ``test_on``, so the select moved while the test side was high.
+     - low
+     - Nothing may be shifted or captured before the entry sequence ends.
+     - controllers' testbench from a power-up state with both sides on
+   * - E6
+     - In the four-state simulation the functional pair stayed unknown until two clk_smp edges had passed, so the root gave two unknown edges after the release and the clk_smp reset synchronizers went unknown. It could not be traced to a control output, so it was recorded as a risk.
+     - medium
+     - While a domain's reset pin is low with ``scan_mode`` 0, its functional pair is cleared asynchronously, so the switch leaves reset in its functional state.
+     - four-state reset simulation with clk_smp running and stopped, on the 1.1 final netlist

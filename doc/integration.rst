@@ -32,7 +32,7 @@ The restart rule is the one exception. A reset of either fast domain (``rst_smp_
 Test modes and clock controllers
 --------------------------------
 
-Each fast domain has its own on-chip clock controller at its root: controller A (``u_occ_smp``) for clk_smp and controller B (``u_occ_est``) for clk_est. A controller is a root multiplexer that chooses the functional clock or the test path by ``scan_mode``, a mode multiplexer that chooses scan_clk or the capture clock by ``scan_en``, and a latch-based capture gate on the functional clock. The gate opens after ``scan_en`` low has passed the controller's own two-flop synchronizer, passes exactly two functional pulses, and then stays closed until ``scan_en`` has risen and fallen again. The APB root has a static multiplexer (``u_pclk_mux``) that gives scan_clk in both test modes.
+Each fast domain has its own on-chip clock controller at its root: controller A (``u_occ_smp``) for clk_smp and controller B (``u_occ_est``) for clk_est. A controller is a root multiplexer that chooses the functional clock or the test path by ``scan_mode``, a mode multiplexer that chooses scan_clk or the capture clock by ``scan_en``, and a latch-based capture gate on the functional clock. The gate opens after ``scan_en`` low has passed the controller's own two-flop synchronizer, passes exactly two functional pulses, and then stays closed until ``scan_en`` has risen and fallen again. The APB root has a static multiplexer (``u_pclk_mux``) that gives scan_clk in both test modes. In release 1.1 each of the three roots also has a break-before-make switch (``u_switch`` in each controller, ``u_pclk_switch`` at the APB root), whose gated functional and test clocks the root multiplexer combines.
 
 .. list-table:: Controller pins
    :header-rows: 1
@@ -107,7 +107,7 @@ Each fast domain has its own on-chip clock controller at its root: controller A 
      - running, two pulses pass in the chosen domain
    * - ``pclk``
      - running
-     - not used
+     - running through the entry sequence, then not used
      - not used
    * - clk_smp root
      - clk_smp
@@ -124,7 +124,7 @@ Each fast domain has its own on-chip clock controller at its root: controller A 
 
 The functional clocks must run while the chains shift, because each controller clears its pulse count only when its synchronizer sees ``scan_en`` high.
 
-One capture pattern runs as follows:
+One capture pattern runs as follows, after the entry sequence below:
 
 #. With ``scan_en`` high, set ``scan_cap_smp`` and ``scan_cap_est`` for the pattern: one of them for a fast-domain pattern, neither for an APB pattern.
 #. Shift the chains with scan_clk. The longest chain has 726 flops (s25c scan shift check), so a full load takes 726 cycles (29.0 us).
@@ -152,7 +152,14 @@ One capture pattern runs as follows:
 
 The second capture pulse ends at most 4.5 functional cycles after ``scan_en`` falls, or one cycle later when the synchronizer's first stage samples late, so 6 cycles leave half a cycle of margin. The controllers' testbench holds ``scan_en`` low for 30 clk_smp cycles.
 
-``scan_mode`` selects between clocks that run freely, and the root multiplexers (both controllers' and ``u_pclk_mux``) switch without synchronization. A change of ``scan_mode`` while a functional clock is high cuts its pulse: a copy of the controllers' testbench that changes ``scan_mode`` with the clocks running sees high phases of 0.3 ns and 1.1 ns at the roots (run record "Clock controllers' testbench"). The chip must therefore stop clk_smp, clk_est and pclk low at their sources, with scan_clk low, for at least one clk_est period (8.3 ns) before and after each change of ``scan_mode``. The testbench checks this for both controllers. The ``u_pclk_mux`` follows the same rule, but it is not simulated.
+Release 1.1 puts a break-before-make switch at each of the three roots (specification, "Root switches"), so ``scan_mode`` may change with every clock running. Test mode is entered and left as follows:
+
+#. Entry: with scan_clk low, raise ``scan_mode`` and ``scan_en`` with both ``scan_cap_*`` low. Give at least two rising edges of clk_smp, clk_est and pclk, then two scan_clk pulses. These pulses shift nothing, because the test gates are still closed, and the chains shift from the third pulse on. Nothing may be shifted or captured before the second entry pulse has ended.
+#. Exit: drop ``scan_mode`` with scan_clk low. The functional clocks may run or be stopped. Each root gives its first edge on the third functional edge after the change, at full width.
+
+pclk must run during the entry, or the APB switch never leaves functional mode and the APB chains never shift. Entry pulses given with ``scan_en`` low do not reach the controllers' switches, and the fast chains then shift two bits late. The controllers' testbench runs both wrong entries (run record "Clock controllers' testbench, release 1.1").
+
+Release 1.0 has plain root multiplexers. With 1.0 the chip must stop clk_smp, clk_est and pclk low at their sources, with scan_clk low, for at least one clk_est period (8.3 ns) before and after each change of ``scan_mode``, because a change while a functional clock is high cuts its pulse (high phases of 0.3 ns and 1.1 ns in the 1.0 controllers' testbench).
 
 .. list-table:: What the tester holds static
    :header-rows: 1
@@ -162,7 +169,7 @@ The second capture pulse ends at most 4.5 functional cycles after ``scan_en`` fa
      - Held
    * - ``scan_mode``
      - 1
-     - from test entry to test exit, changed only under the clock stop above
+     - from test entry to test exit
    * - ``scan_cap_smp``, ``scan_cap_est``
      - the pattern's values
      - from before ``scan_en`` falls until it has risen again
@@ -180,7 +187,7 @@ Outline and keep-out
 
 The block is a rectangle of 2,204.64 x 1,481.76 um (3.267 mm², core 2,184.48 x 1,459.08 um) in r25c. The chip's process monitor goes in the keep-out that the block leaves for it, 150 x 150 um from x = 1,027.32 to 1,177.32 um and y = 11.34 to 161.34 um in block coordinates, centred on the south edge. The block has no cells within 20 um of it and no routing on Metal1 to Metal3 in it or its halo (1,007.32 to 1,197.32 by 11.34 to 181.34 um). The views check finds no device and nothing from Metal1 to Metal3 in it in the r25c GDS. Four TopMetal1 grid straps (two VDD, two VSS) cross it.
 
-The abstract LEF obstructs Metal1 to TopMetal1 over the whole outline above y = 10.71 um, keep-out included, so the chip's copy of the abstract needs the keep-out opened on Metal1 to Metal3 before the monitor is placed and routed there. The bottom 10.71 um of the outline is left open on every layer because the layout has nothing there.
+The abstract LEF obstructs Metal1 to TopMetal1 over the outline above y = 10.71 um, except on Metal1 to Metal3 over the keep-out with its halo and the strip below it down to the south edge (1,007.32 to 1,197.32 by 0 to 181.34 um). The chip can therefore place the monitor there and reach it from the south on those layers. Metal4 and above stay obstructed over the keep-out, because the grid's TopMetal1 straps cross it. The views check confirms the opening and that the layout holds nothing from Metal1 to Metal3 in the strip (run record "Hand-off views"). Abstracts written before this change, including the first one of release 1.0, obstructed the keep-out on every layer.
 
 Layers and pins
 ---------------

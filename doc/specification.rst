@@ -297,6 +297,45 @@ The constraints create clocks on these four ports only. The controllers' outputs
 
 A controller has a root multiplexer (``u_root_mux``, the functional clock or the test clock by ``scan_mode``), a mode multiplexer (``u_mode_mux``, the capture clock or scan_clk by ``scan_en``) and a capture gate (``u_capture_gate``, a latch-based gate on the functional clock). Its own two synchronizer flops and a 2-bit pulse counter run on the functional clock. When ``scan_en`` falls, its low level passes the synchronizer, the gate opens for exactly two functional cycles if the domain's ``scan_cap_*`` is 1, and it then stays closed until ``scan_en`` rises and falls again. The mode multiplexer switches only while both its inputs are low, because the tester holds scan_clk low around a change of ``scan_en`` and the gate is closed then. The controller flops are not scanned, because they must keep counting while the chains shift.
 
+Root switches
+~~~~~~~~~~~~~
+
+Release 1.0 selects each root with a plain multiplexer on ``scan_mode``. A change of ``scan_mode`` while a functional clock runs can then cut a pulse, so 1.0 needs its clocks stopped around every change. Release 1.1 replaces the plain selection at all three roots (``u_occ_smp``, ``u_occ_est`` and the APB root ``u_pclk_mux``) with a break-before-make switch, ``fce_root_switch``. The RTL of 1.0 is frozen, so the switch is a functional ECO on the released layout.
+
+The switch sits between the domain's functional clock and its test clock. For the two controllers the test clock is the mode multiplexer's output, and for the APB root it is scan_clk.
+
+- Each side has its own latch-based gate (``u_func_gate`` and ``u_test_gate``, sg13g2_slgcp_1 behind ``fce_clock_gate`` with SCE tied low). An enable change takes effect only while that side's clock is low.
+- The root multiplexer cell of 1.0 (``u_root_mux`` in each controller, ``u_pclk_mux`` at the APB root) combines the two gated clocks, with its select on ``test_on``.
+- The functional side opens when ``scan_mode`` and ``test_on`` are both 0, through two flops on the functional clock (``func_off_stage1``, ``func_off_stage2``). They hold the side's off state, and ``func_on`` is the inverse of the second.
+- The test side opens when ``scan_mode`` is 1 and ``func_on`` is 0, through two flops on the test clock (``test_on_stage1``, ``test_on_stage2``). ``test_on`` is the second.
+- The test pair is cleared asynchronously while ``scan_mode`` is 0.
+- The functional pair is cleared, which opens the functional side, while the domain's reset pin is low and ``scan_mode`` is 0. The domains' reset pins are ``rst_smp_n``, ``rst_est_n`` and ``presetn``.
+
+One side therefore closes before the other opens on every change of ``scan_mode``, and ``test_on`` changes only while both gated clocks are low, so the multiplexer never passes a cut pulse. The switch adds one clock gate to every sink's insertion delay. Its flops have no functional reset and are not scanned, like the controllers' other flops. The first flop of each pair is a synchronizer.
+
+.. list-table:: Root switch sequences
+   :header-rows: 1
+
+   * - Event
+     - What the switch does
+     - What the chip or tester must do
+   * - Power-up, ``scan_mode`` 0
+     - The test side is off at once. The functional side opens at once if the domain's reset is low, else on the second functional edge.
+     - nothing
+   * - Reset in func mode
+     - The functional side opens at once and stays open.
+     - nothing
+   * - Test entry
+     - The functional side closes on the second functional edge after ``scan_mode`` rises, and the test side opens on the second test clock edge after that.
+     - Raise ``scan_mode`` with ``scan_en`` high and both ``scan_cap_*`` low. Give two rising edges of every functional clock, pclk included, then two scan_clk pulses. Shift or capture nothing before the second of these pulses has ended.
+   * - Test exit
+     - The test side closes at once. The first root edge is the third functional edge, of full width.
+     - Drop ``scan_mode`` with scan_clk low. In capture mode the capture gates are closed then, so the controllers' test clocks are low too. The functional clocks may run or stop.
+
+The two entry pulses reach no chain, because the test gates are still closed. If pclk is stopped during the entry, the APB switch never closes its functional side and the APB chains never shift. Entry pulses given with ``scan_en`` low never reach the controllers' test pairs, so the fast chains then shift two bits late. A switch that powers up with both sides on can cut one of the entry pulses, so nothing may be shifted or captured before the entry ends.
+
+In each mode the multiplexer's select is static (0 in func, 1 in shift and capture), and the constraints of 1.1 state this by case analysis on the multiplexer's select pin. The gates' enable checks are then timed, and the first stages of the four pairs are bounded as crossings, since the functional and test clocks of one root are asynchronous in shift mode.
+
 A pattern captures one domain, so paths between domains are never captured in capture mode. The constraints keep the functional bounds on them there, with that reason written beside them. In capture mode the APB domain runs on scan_clk, so the ``apb_*`` budgets are written against scan_clk there.
 
 Clock domain crossings

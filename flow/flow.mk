@@ -26,6 +26,8 @@ FLOW_NETLIST := $(SYNTH_DIR)/fornacite_ce.v
 PLACED_ODB := $(FLOW_DIR)/3_4_repair.odb
 FINAL_ODB := $(FLOW_DIR)/6_final.odb
 FINAL_GDS := $(FLOW_DIR)/6_final.gds
+FINAL_DEF := $(FLOW_DIR)/6_final.def
+FINAL_NETLIST := $(FLOW_DIR)/fornacite_ce_final.v
 
 # The netlist follows WINDOW_TAPS in the environment, so its value is kept in a file that changes with it.
 SYNTH_PARAMETERS := $(SYNTH_DIR)/parameters.txt
@@ -200,7 +202,7 @@ VIEW_FILES := $(VIEWS_DIR)/fornacite_ce.gds $(VIEWS_DIR)/fornacite_ce.lef $(VIEW
 
 define view_session
 	@mkdir -p $(VIEW_LOGS)
-	VIEW=$(1) $(OPENROAD) -exit -no_init flow/views.tcl > $(VIEW_LOGS)/$(1).log 2>&1 || (tail -20 $(VIEW_LOGS)/$(1).log; exit 1)
+	VIEW=$(1) VIEW_DB=$(FINAL_ODB) VIEW_DIR=$(VIEWS_DIR) $(OPENROAD) -exit -no_init flow/views.tcl > $(VIEW_LOGS)/$(1).log 2>&1 || (tail -20 $(VIEW_LOGS)/$(1).log; exit 1)
 endef
 
 .PHONY: check-views
@@ -213,7 +215,7 @@ $(VIEWS_DIR)/fornacite_ce.gds: $(FINAL_GDS)
 
 $(VIEWS_DIR)/fornacite_ce.v: $(FINAL_ODB)
 	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_DIR)/fornacite_ce_final.v $@
+	cp $(FINAL_NETLIST) $@
 
 $(VIEWS_DIR)/fornacite_ce.lef: $(call stamp,flow/views.tcl) $(FLOW_COMMON) $(FINAL_ODB)
 	$(call view_session,abstract)
@@ -237,10 +239,13 @@ $(VIEWS_DIR)/fornacite_ce_%.sdc: $(call stamp,flow/views.tcl) $(FLOW_COMMON) $(F
 	$(call view_session,$*)
 
 # READ-BACK OF THE VIEWS
-# VIEWS_CHECKED names another folder of views to check, with the same file names.
+# VIEWS_CHECKED names another folder of views to check, with the same file names, and VIEWS_CHECKED_DB and
+# VIEWS_CHECKED_DEF the final database and DEF that they were written from.
 VIEWS_CHECKED ?= $(VIEWS_DIR)
+VIEWS_CHECKED_DB ?= $(FINAL_ODB)
+VIEWS_CHECKED_DEF ?= $(FINAL_DEF)
 check-views:
-	bash scripts/check_views.sh $(VIEWS_CHECKED)
+	bash scripts/check_views.sh $(VIEWS_CHECKED) $(VIEWS_CHECKED_DB) $(VIEWS_CHECKED_DEF)
 
 # SRAM PATHS
 # The worst read, write and hold path of each SRAM on the final database.

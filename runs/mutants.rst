@@ -92,4 +92,6 @@ The four-state simulation (``make check-reset-x``) now runs a second case, with 
    BENCH FAIL
    the bench did not pass with clk_smp smp_stopped
 
-Not checked: the stopped-clock runs on the gate-level netlists (gatesim was not run), and any start word earlier than the 17th edge after the clock starts, which the specification leaves undefined.
+The stopped-clock run also passed at gate level in s25c, where gatesim ran every bench run on the synthesized and the final netlist from three random starts and from all ones (24 of 24 items, ``final/test=reset_stopped`` among them). An earlier version of this record said gatesim had not run it, which was wrong.
+
+Not checked: any start word earlier than the 17th edge after the clock starts, which the specification leaves undefined.

@@ -13,6 +13,7 @@ SRAMS = {  # instances of each macro in the plan
 }
 
 views = sys.argv[1]
+def_file = sys.argv[2]
 layer_map_file = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "sg13g2.map")
 failed = 0
 
@@ -56,7 +57,7 @@ with open(layer_map_file) as handle:
 lef_file = os.path.join(views, f"{DESIGN}.lef")
 gds_file = os.path.join(views, f"{DESIGN}.gds")
 netlist_file = os.path.join(views, f"{DESIGN}.v")
-for path in (lef_file, gds_file, netlist_file):
+for path in (lef_file, gds_file, netlist_file, def_file):
     if not os.path.exists(path):
         miss(f"no file {path}")
         finish()
@@ -163,7 +164,6 @@ if errors == 0 and not extra:
 KEEPOUT_SIZE = 150.0
 KEEPOUT_HALO = 20.0
 keepout = None
-def_file = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "build", "flow", "6_final.def")
 with open(def_file) as handle:
     units = 1000
     for line in handle:
@@ -196,6 +196,25 @@ else:
     else:
         passed(f"keep-out {keepout.left:.2f} to {keepout.right:.2f} by {keepout.bottom:.2f} to {keepout.top:.2f} um "
                "holds no device and nothing from Metal1 to Metal3")
+
+    # The abstract leaves Metal1 to Metal3 open from the keep-out down to the south edge, over the keep-out's
+    # width with its halo, so that strip must be empty on those layers too.
+    strip = db.DBox(keepout.left - KEEPOUT_HALO, 0.0, keepout.right + KEEPOUT_HALO, keepout.bottom)
+    strip_region = db.Region(strip.to_itype(dbu))
+    occupied = []
+    for name in ("Activ", "GatPoly", "Cont", "Metal1", "Via1", "Metal2", "Via2", "Metal3"):
+        number, datatype = drawn_layers[name]
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        inside = db.Region(top.begin_shapes_rec_touching(index, strip.to_itype(dbu))) & strip_region
+        if not inside.is_empty():
+            occupied.append(f"{name} {inside.count()}")
+    if occupied:
+        miss(f"strip {strip} below the keep-out holds {', '.join(occupied)}")
+    else:
+        passed(f"strip {strip.left:.2f} to {strip.right:.2f} by {strip.bottom:.2f} to {strip.top:.2f} um below the "
+               "keep-out holds no device and nothing from Metal1 to Metal3")
 
 # CHIP LAYER
 number, datatype = pin_layers["TopMetal2"]

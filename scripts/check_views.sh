@@ -3,6 +3,8 @@ set -u
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 VIEWS=$(realpath -s -m "${1:-$ROOT/build/views}")
+DATABASE=$(realpath -s -m "${2:-$ROOT/build/flow/6_final.odb}")
+DEF=$(realpath -s -m "${3:-$ROOT/build/flow/6_final.def}")
 WORK=$VIEWS/check
 OPENROAD=${OPENROAD:-openroad}
 STA=${STA:-sta}
@@ -12,7 +14,7 @@ SCRIPT=$ROOT/scripts/check_views.tcl
 rm -rf "$WORK"
 mkdir -p "$WORK"
 failed=0
-export CHECK_VIEWS_DIR=$VIEWS CHECK_WORK_DIR=$WORK
+export CHECK_VIEWS_DIR=$VIEWS CHECK_WORK_DIR=$WORK CHECK_DB=$DATABASE
 
 # step NAME COMMAND...: a step passes when it exits 0, prints at least one PASS line and no FAIL line
 step() {
@@ -30,7 +32,7 @@ step() {
 
 # ABSTRACT AND LAYOUT
 CHECK_STEP=abstract step abstract "$OPENROAD" -exit -no_init "$SCRIPT"
-step gds "$PYTHON" "$ROOT/scripts/check_views.py" "$VIEWS"
+step gds "$PYTHON" "$ROOT/scripts/check_views.py" "$VIEWS" "$DEF"
 
 # TIMING MODELS AGAINST THE FLAT LAYOUT
 for corner in slow typical fast; do

@@ -1,6 +1,13 @@
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $project_root flow settings.tcl]
 
+# Mode constraints of another release, named by their common prefix (for example constraints/eco1/fornacite_ce_eco1).
+if {[info exists ::env(VIEW_SDC_PREFIX)] && $::env(VIEW_SDC_PREFIX) ne ""} {
+  foreach mode $modes {
+    set ${mode}_sdc [file normalize $::env(VIEW_SDC_PREFIX)_$mode.sdc]
+  }
+}
+
 set step $::env(CHECK_STEP)
 set label $step
 foreach name {CHECK_CORNER CHECK_MODE} {
@@ -233,6 +240,69 @@ proc read_figures {file} {
   return $figures
 }
 
+proc box_list {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc span_text {box dbu} {
+  lassign [lmap value $box {expr {double($value) / $dbu}}] x0 y0 x1 y1
+  return [format "%.2f to %.2f by %.2f to %.2f um" $x0 $x1 $y0 $y1]
+}
+
+proc overlap_area {box other} {
+  lassign $box x0 y0 x1 y1
+  lassign $other ox0 oy0 ox1 oy1
+  set width [expr {min($x1, $ox1) - max($x0, $ox0)}]
+  set height [expr {min($y1, $oy1) - max($y0, $oy0)}]
+  return [expr {$width > 0 && $height > 0 ? wide($width) * $height : 0}]
+}
+
+# Area of the region, less the holes, that no box covers, and the centre of one uncovered part. The region is
+# cut into cells along every box and hole edge, and each cell is tested at its centre.
+proc uncovered {region boxes holes} {
+  lassign $region rx0 ry0 rx1 ry1
+  set xs [list $rx0 $rx1]
+  set ys [list $ry0 $ry1]
+  foreach box [concat $boxes $holes] {
+    lassign $box x0 y0 x1 y1
+    foreach x [list $x0 $x1] {
+      if {$x > $rx0 && $x < $rx1} { lappend xs $x }
+    }
+    foreach y [list $y0 $y1] {
+      if {$y > $ry0 && $y < $ry1} { lappend ys $y }
+    }
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set missing 0
+  set where {}
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set x0 [lindex $xs $i]
+    set x1 [lindex $xs $i+1]
+    set x [expr {($x0 + $x1) / 2.0}]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set y0 [lindex $ys $j]
+      set y1 [lindex $ys $j+1]
+      set y [expr {($y0 + $y1) / 2.0}]
+      set covered 0
+      foreach box [concat $boxes $holes] {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        set missing [expr {$missing + wide($x1 - $x0) * ($y1 - $y0)}]
+        if {$where eq ""} {
+          set where [list $x $y]
+        }
+      }
+    }
+  }
+  return [list $missing $where]
+}
+
 proc corner_libs {corner} {
   return [dict get [dict create \
     slow [concat $::slow_cell_lib $::slow_macro_libs] \
@@ -242,15 +312,16 @@ proc corner_libs {corner} {
 
 # ABSTRACT
 # Outline against the final database, every netlist port on the edge and layer of the plan, supplies on
-# TopMetal1, and nothing of the block on TopMetal2, which belongs to the chip.
+# TopMetal1, nothing of the block on TopMetal2, which belongs to the chip, and the keep-out left open.
 if {$step eq "abstract"} {
   set lef [file join $views_dir $design_name.lef]
-  set def [file join $build_dir 6_final.def]
+  set database [file normalize $::env(CHECK_DB)]
   require $lef
-  require $def
+  require $database
   require $netlist
-  read_lef $tech_lef
+  read_db $database
   read_lef $lef
+  set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $design_name]
   if {$master eq "NULL"} {
     miss "no macro $design_name in $lef"
@@ -260,22 +331,14 @@ if {$step eq "abstract"} {
     miss "macro class [$master getType], not BLOCK"
   }
 
-  set handle [open $def r]
-  set die ""
-  set units ""
-  while {[gets $handle line] >= 0} {
-    regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
-    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
-      set die [list [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}]]
-      break
-    }
-  }
-  close $handle
+  set die [$block getDieArea]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set width [expr {double([$master getWidth]) / $dbu}]
   set height [expr {double([$master getHeight]) / $dbu}]
-  if {$die eq "" || abs($width - [lindex $die 0]) > 0.001 || abs($height - [lindex $die 1]) > 0.001} {
-    miss [format "outline %.3f x %.3f um, final database %s" $width $height $die]
+  set die_width [expr {double([$die dx]) / $dbu}]
+  set die_height [expr {double([$die dy]) / $dbu}]
+  if {abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001} {
+    miss [format "outline %.3f x %.3f um, final database %.3f x %.3f um" $width $height $die_width $die_height]
   } else {
     pass [format "outline %.2f x %.2f um equals the final database's die (aspect %.3f)" $width $height [expr {$width / $height}]]
   }
@@ -360,6 +423,80 @@ if {$step eq "abstract"} {
     miss "the abstract has no obstructions"
   } else {
     pass "obstructions on [join $obstructed {, }], none on TopMetal2"
+  }
+
+  # KEEP-OUT
+  # The keep-out with its halo is placed as the floorplan places it and must match the final database's
+  # blockage on each keep-out layer. The chip places and routes its process monitor there, so Metal1 to Metal3
+  # must be open over it, while every layer up to TopMetal1 stays obstructed over the rest of the layout.
+  set core [$block getCoreArea]
+  set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+  set bottom [expr {double([$core yMin]) / $dbu}]
+  set keepout_x0 [expr {$centre_x - $keepout_size / 2.0}]
+  set keepout [lmap value [list [expr {$keepout_x0 - $keepout_halo}] $bottom \
+    [expr {$keepout_x0 + $keepout_size + $keepout_halo}] [expr {$bottom + $keepout_size + $keepout_halo}]] {
+    expr {round($value * $dbu)}
+  }]
+  set keepout_text [span_text $keepout $dbu]
+  set opening [lreplace $keepout 1 1 [[$block getDieArea] yMin]]
+  set opening_text [span_text $opening $dbu]
+  set open_errors 0
+  foreach layer $keepout_layers {
+    set found 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq $layer && [box_list $box] eq $keepout} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      miss "the final database has no $layer blockage over the keep-out with its halo, $keepout_text"
+      incr open_errors
+    }
+  }
+
+  set extent [box_list [$block getBBox]]
+  set extent_text [span_text $extent $dbu]
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    set boxes {}
+    foreach box [$master getObstructions] {
+      if {[[$box getTechLayer] getName] eq $layer} {
+        lappend boxes [box_list $box]
+      }
+    }
+    set holes {}
+    if {$layer in $keepout_layers} {
+      set holes [list $opening]
+      set inside 0
+      foreach box $boxes {
+        set inside [expr {$inside + [overlap_area $box $opening]}]
+      }
+      if {$inside > 0} {
+        miss [format "%s obstructed over %.0f um2 of the keep-out with its halo and the strip below it, %s" $layer [expr {double($inside) / $dbu / $dbu}] $opening_text]
+        incr open_errors
+      }
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq $layer && [overlap_area [box_list $box] $opening] > 0} {
+              miss "pin [$mterm getName] has a $layer shape inside the keep-out with its halo or below it"
+              incr open_errors
+            }
+          }
+        }
+      }
+    }
+    lassign [uncovered $extent $boxes $holes] missing where
+    if {$missing > 0} {
+      lassign $where x y
+      miss [format "%s is open over %.1f um2 that must stay obstructed, one part around x %.2f, y %.2f um" \
+        $layer [expr {double($missing) / $dbu / $dbu}] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      incr open_errors
+    }
+  }
+  if {$open_errors == 0} {
+    pass "[join $keepout_layers {, }] open over the keep-out with its halo and down to the south edge, $opening_text, with no pin shape"
+    pass "Metal1 to TopMetal1 obstructed over the rest of the layout's extent, $extent_text"
   }
   finish
 }

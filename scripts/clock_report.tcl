@@ -10,6 +10,17 @@ if {[info exists ::env(CHECK_REPORT)]} {
   set report_file [file normalize $::env(CHECK_REPORT)]
 }
 
+# A layout whose root multiplexers select by a switch flop names their select pins, which take the mode's
+# scan_mode value, since the ports alone leave both clocks at every root.
+set select_pins {}
+if {[info exists ::env(CLOCK_SELECT_PINS)]} {
+  set select_pins $::env(CLOCK_SELECT_PINS)
+}
+set scratch_name clock_report
+if {[info exists ::env(CLOCK_SCRATCH)]} {
+  set scratch_name $::env(CLOCK_SCRATCH)
+}
+
 set lines {}
 set failed 0
 proc line {text} {
@@ -54,8 +65,8 @@ if {[catch {
     # not written back, so the extraction's changes to the wires in memory do not matter here.
     set build_dir [file join $build_dir scratch]
     file mkdir $build_dir
-    write_extracted_parasitics clock_report
-    read_spef [file join $build_dir clock_report_slow.spef]
+    write_extracted_parasitics $scratch_name
+    read_spef [file join $build_dir ${scratch_name}_slow.spef]
     set parasitics "extracted, wire capacitance +12%"
   } else {
     set guided 0
@@ -94,6 +105,9 @@ if {[catch {
 
   line "clock skew and insertion, slow corner, parasitics $parasitics, limits [format %.2f $clock_skew_limit] ns skew and [format %.2f $clock_insertion_limit] ns insertion"
   line "database $database"
+  if {[llength $select_pins] > 0} {
+    line "root multiplexer selects held at scan_mode: [join $select_pins { }]"
+  }
   line [format "%-8s %-8s %-9s %6s %9s %9s %7s %9s  %s" mode domain clock sinks earliest latest skew insertion result]
 
   # MODES
@@ -101,6 +115,13 @@ if {[catch {
     lassign $setting scan_mode scan_enable clocks
     set_case_analysis $scan_mode [get_ports scan_mode]
     set_case_analysis $scan_enable [get_ports scan_en]
+    foreach pin_name $select_pins {
+      set pin [get_pins $pin_name]
+      if {[llength $pin] != 1} {
+        error "no select pin $pin_name"
+      }
+      set_case_analysis $scan_mode $pin
+    }
     foreach domain {clk_smp clk_est} {
       set clock [dict get $clocks $domain]
       # Skew is the spread of the sink arrivals within one analysis, early or late, so that the difference
@@ -138,6 +159,9 @@ if {[catch {
     }
     unset_case_analysis [get_ports scan_mode]
     unset_case_analysis [get_ports scan_en]
+    foreach pin_name $select_pins {
+      unset_case_analysis [get_pins $pin_name]
+    }
   }
 } message]} {
   line "FAIL: $message"

@@ -1,0 +1,84 @@
+# RELEASE 1.1 ECO
+# Release 1.1 adds glitch-free root switches to the released layout as a functional ECO. The frozen RTL and
+# the 1.0 flow stay as they are: the RTL and testbench changes are patches applied to a copy under
+# build/eco/tree, and the ECO scripts start from 1.0's final database.
+ECO_DIR := build/eco
+ECO_TREE := $(ECO_DIR)/tree
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_SIGNOFF := signoff run signoff/fornacite_ce_eco1.toml
+
+ECO_STAMPED := $(wildcard eco/*.patch eco/*.tcl eco/tb/*.sv eco/tb/*.sh constraints/eco1/*.sdc tb/*.sv tb/*.sh scripts/*.sh)
+$(shell for f in $(ECO_STAMPED); do s=$(STAMP_DIR)/$$f.md5; mkdir -p $$(dirname $$s); \
+  md5sum $$f | cmp -s - $$s 2>/dev/null || md5sum $$f > $$s; done)
+
+.PHONY: eco-tree eco-synth eco-unit eco-bench
+
+# PATCHED COPY
+eco-tree: $(ECO_TREE)/patched
+
+$(ECO_TREE)/patched: $(call stamp,eco/rtl.patch eco/tb.patch $(wildcard tb/*.sv tb/*.sh scripts/*.sh)) $(FLOW_RTL) $(FLOW_COMMON) $(call stamp,flow/synth.tcl)
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp -r rtl tb flow scripts $(ECO_TREE)/
+	cd $(ECO_TREE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
+	if [ -s eco/tb.patch ]; then cd $(ECO_TREE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/tb.patch; fi
+	touch $@
+
+# SYNTHESIS OF THE PATCHED RTL
+# The 1.0 synthesis script runs unchanged inside the copy, so the netlist that equivalence compares against is
+# made exactly as 1.0's was.
+eco-synth: $(ECO_DIR)/synth/fornacite_ce.v
+
+$(ECO_DIR)/synth/fornacite_ce.v: $(ECO_TREE)/patched $(SYNTH_PARAMETERS)
+	@mkdir -p $(ECO_DIR)/synth
+	@start=$$(date +%s); \
+	(cd $(ECO_TREE) && $(YOSYS) -c flow/synth.tcl) > $(ECO_DIR)/synth/synth.log 2>&1; status=$$?; \
+	echo "eco_synth $$(( $$(date +%s) - start )) s exit $$status"; \
+	if [ $$status -ne 0 ]; then tail -40 $(ECO_DIR)/synth/synth.log; exit $$status; fi
+	cp $(ECO_TREE)/build/synth/fornacite_ce.v $@
+
+# CONTROLLERS' TESTBENCH ON THE PATCHED RTL
+eco-unit: $(ECO_TREE)/patched
+	bash eco/tb/run_occ_switch.sh $(ECO_TREE)/rtl
+
+# TOP TESTBENCH ON THE PATCHED RTL
+eco-bench: $(ECO_TREE)/patched
+	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/eco_bench
+
+# HAND-OFF VIEWS OF 1.1
+# The 1.0 view script writes them from the ECO's final database under the 1.1 constraints, one session per
+# view as for 1.0, three at a time.
+ECO_FINAL_ODB := $(ECO_FLOW_DIR)/eco_final.odb
+ECO_FINAL_DEF := $(ECO_FLOW_DIR)/eco_final.def
+ECO_FINAL_GDS := $(ECO_FLOW_DIR)/eco_final.gds
+ECO_FINAL_NETLIST := $(ECO_FLOW_DIR)/fornacite_ce_eco_final.v
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+
+.PHONY: eco-views eco-check-views
+eco-views: $(ECO_VIEWS_DIR)/written
+	$(MAKE) --no-print-directory eco-check-views
+
+$(ECO_VIEWS_DIR)/written: $(call stamp,flow/views.tcl $(wildcard constraints/eco1/*.sdc)) $(FLOW_COMMON) $(FLOW_SDC) $(ECO_FINAL_GDS)
+	rm -rf $(ECO_VIEWS_DIR)
+	mkdir -p $(ECO_VIEWS_DIR)/logs
+	cp $(ECO_FINAL_GDS) $(ECO_VIEWS_DIR)/fornacite_ce.gds
+	cp $(ECO_FINAL_NETLIST) $(ECO_VIEWS_DIR)/fornacite_ce.v
+	@export VIEW_DB=$(ECO_FINAL_ODB) VIEW_DIR=$(ECO_VIEWS_DIR) VIEW_SDC_PREFIX=constraints/eco1/fornacite_ce_eco1; \
+	status=0; \
+	for group in "abstract extraction" "slow typical fast" "func shift capture"; do \
+	  pids=""; \
+	  for view in $$group; do \
+	    VIEW=$$view $(OPENROAD) -exit -no_init flow/views.tcl > $(ECO_VIEWS_DIR)/logs/$$view.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  if [ $$status -ne 0 ]; then echo "a view session failed, see $(ECO_VIEWS_DIR)/logs"; exit 1; fi; \
+	  case "$$group" in abstract*) \
+	    cp $(ECO_VIEWS_DIR)/extraction/fornacite_ce.spef $(ECO_VIEWS_DIR)/fornacite_ce_typical.spef && \
+	    cp $(ECO_VIEWS_DIR)/extraction/fornacite_ce_slow.spef $(ECO_VIEWS_DIR)/fornacite_ce_slow.spef && \
+	    cp $(ECO_VIEWS_DIR)/extraction/fornacite_ce_fast.spef $(ECO_VIEWS_DIR)/fornacite_ce_fast.spef || exit 1;; \
+	  esac; \
+	done
+	touch $@
+
+eco-check-views:
+	VIEW_SDC_PREFIX=constraints/eco1/fornacite_ce_eco1 bash scripts/check_views.sh $(ECO_VIEWS_DIR) $(ECO_FINAL_ODB) $(ECO_FINAL_DEF)

@@ -67,7 +67,7 @@ The sinks are the register and SRAM clock pins below each controller's root mult
 - Placed size is 42,835 cells at the smallest window (24 taps), over the planned 31,000. The correlators and the detector are larger than the plan's estimate, and the clock trees add 1,388 clock gate copies and 138 padding buffers ([runs/window_taps.rst](runs/window_taps.rst)).
 - `apb_prdata` for CIR window reads comes from the CIR store B capture register through a 2:1 multiplexer, not straight from one flop as the plan asks of every output, and its earliest clock-to-output lies up to 3.2 ns before the timing model's single arc. Since the SRAM read registers moved beside their pins, its latest clock-to-output is 5.26 ns at the slow corner (2.94 ns in r24c), within the 9.4 ns output budget.
 - A second `rst_smp_n` while an aborted frame's record waits on `res_ready` can lose one ABORTED record (the sequencer keeps one pending start).
-- The bench's threshold-boundary cases use a mostly silent segment, since only there can THR_SCALE put T within one of a tap's power, and only pass 0 sits at the boundary. The resets with clk_smp stopped are run on the RTL and in the four-state simulation, not in the gate-level bench runs.
+- The bench's threshold-boundary cases use a mostly silent segment, since only there can THR_SCALE put T within one of a tap's power, and only pass 0 sits at the boundary. The resets with clk_smp stopped (run `reset_stopped`) ran on the RTL, in the four-state simulation and in sign-off's gate-level runs on the synthesized and final netlists (s25c gatesim, 24 of 24 items, from three random starts and from all ones).
 - The DRC deck does not check density and does not look inside the kit's SRAMs. Equivalence and the RTL comparison hold scan_en and scan_mode at 0, so the scan paths rest on the project's scan shift check. The abstract LEF obstructs the keep-out, which the chip must open for its process monitor.
 
 ## Building and testing
