@@ -155,7 +155,7 @@ The second capture pulse ends at most 4.5 functional cycles after ``scan_en`` fa
 Release 1.1 puts a break-before-make switch at each of the three roots (specification, "Root switches"), so ``scan_mode`` may change with every clock running. Test mode is entered and left as follows:
 
 #. Entry: with scan_clk low, raise ``scan_mode`` and ``scan_en`` with both ``scan_cap_*`` low. Give at least two rising edges of clk_smp, clk_est and pclk, then two scan_clk pulses. These pulses shift nothing, because the test gates are still closed, and the chains shift from the third pulse on. Nothing may be shifted or captured before the second entry pulse has ended.
-#. Exit: drop ``scan_mode`` with scan_clk low. The functional clocks may run or be stopped. Each root gives its first edge on the third functional edge after the change, at full width.
+#. Exit: drop ``scan_mode`` after scan_clk has been low for at least 10.5 ns. The functional clocks may run or be stopped. Each root gives its first edge on the third functional edge after the change, at full width, or on the next functional edge in a domain whose reset pin is low.
 
 pclk must run during the entry, or the APB switch never leaves functional mode and the APB chains never shift. Entry pulses given with ``scan_en`` low do not reach the controllers' switches, and the fast chains then shift two bits late. The controllers' testbench runs both wrong entries (run record "Clock controllers' testbench, release 1.1").
 

@@ -330,7 +330,9 @@ One side therefore closes before the other opens on every change of ``scan_mode`
      - Raise ``scan_mode`` with ``scan_en`` high and both ``scan_cap_*`` low. Give two rising edges of every functional clock, pclk included, then two scan_clk pulses. Shift or capture nothing before the second of these pulses has ended.
    * - Test exit
      - The test side closes at once. The first root edge is the third functional edge, of full width.
-     - Drop ``scan_mode`` with scan_clk low. In capture mode the capture gates are closed then, so the controllers' test clocks are low too. The functional clocks may run or stop.
+     - Drop ``scan_mode`` after scan_clk has been low for at least 10.5 ns. In capture mode the capture gates are closed then, so the controllers' test clocks are low too. The functional clocks may run or stop.
+
+A domain whose reset pin is low at the exit has its functional side opened at once, so its root's low phase runs from the last scan_clk fall to the next functional edge. The 10.5 ns of scan_clk low before the exit keep that phase longer than half of the slowest functional period (pclk, 10.42 ns). With the resets high the first root edge is the third functional edge, and the low phase is longer still.
 
 The two entry pulses reach no chain, because the test gates are still closed. If pclk is stopped during the entry, the APB switch never closes its functional side and the APB chains never shift. Entry pulses given with ``scan_en`` low never reach the controllers' test pairs, so the fast chains then shift two bits late. A switch that powers up with both sides on can cut one of the entry pulses, so nothing may be shifted or captured before the entry ends.
 

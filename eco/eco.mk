@@ -82,3 +82,39 @@ $(ECO_VIEWS_DIR)/written: $(call stamp,flow/views.tcl $(wildcard constraints/eco
 
 eco-check-views:
 	VIEW_SDC_PREFIX=constraints/eco1/fornacite_ce_eco1 bash scripts/check_views.sh $(ECO_VIEWS_DIR) $(ECO_FINAL_ODB) $(ECO_FINAL_DEF)
+
+# SIGN-OFF OF 1.1
+# The ECO's configuration is run whole with its figures recorded, then at the release bars, and its own checks
+# follow: the controllers' testbench, the scan shift and four-state checks on the ECO's netlist, the clock
+# report and the views.
+ECO_OWN_CHECKS := eco-unit eco-check-scan-shift eco-check-reset-x eco-clocks eco-views
+
+.PHONY: eco-signoff eco-check-scan-shift eco-check-reset-x eco-clocks
+eco-signoff: eco-gds
+	@status=0; \
+	$(ECO_SIGNOFF) --record --out build/signoff/eco_full || { echo "ECO signoff run failed"; status=1; }; \
+	$(ECO_SIGNOFF) --release --out build/signoff/eco_release || { echo "ECO release run failed"; status=1; }; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# GATE-LEVEL CHECKS ON THE ECO'S NETLIST
+# The patched copies of the checks apply the entry sequence. The chains are 1.0's, since the ECO adds no
+# scanned flop.
+eco-check-scan-shift: $(ECO_TREE)/patched $(ECO_FINAL_GDS)
+	cd $(ECO_TREE) && scripts/scan_shift_sim.sh $(CURDIR)/$(ECO_FINAL_NETLIST) $(CURDIR)/$(GATE_CHAIN_REPORT)
+
+eco-check-reset-x: $(ECO_TREE)/patched $(ECO_FINAL_GDS)
+	cd $(ECO_TREE) && scripts/reset_x_sim.sh $(CURDIR)/$(ECO_FINAL_NETLIST)
+
+# CLOCK REPORT OF THE ECO
+# The root multiplexers' selects take the mode's scan_mode value, as the 1.1 constraints set them.
+ECO_SELECT_PINS := u_occ_smp.u_root_mux.u_cell/S u_occ_est.u_root_mux.u_cell/S u_pclk_mux.u_cell/S
+
+eco-clocks: $(ECO_FLOW_DIR)/reports/clocks_final.rpt
+
+$(ECO_FLOW_DIR)/reports/clocks_final.rpt: $(call stamp,scripts/clock_report.tcl) $(FLOW_COMMON) $(ECO_FINAL_GDS)
+	CHECK_DB=$(ECO_FINAL_ODB) CHECK_REPORT=$@.part CLOCK_SCRATCH=eco_clock_report CLOCK_SELECT_PINS="$(ECO_SELECT_PINS)" \
+	  $(OPENROAD) -exit -no_init scripts/clock_report.tcl
+	mv $@.part $@
