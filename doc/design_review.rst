@@ -120,7 +120,7 @@ The plan for the glitch-free root switches of release 1.1 was reviewed in the sa
    * - E1
      - The top testbench's capture case raised ``scan_mode`` and ``scan_en`` together and dropped ``scan_en`` one period later with no scan_clk edge. The test pair's first two edges were then the capture gate's two pulses, which set ``test_on`` while the test gate was closed, so the root passed nothing and the case failed with ``sts_ready`` still 1. The scan shift check lost its first two shifts the same way.
      - high
-     - Testbenches that enter test mode apply the entry sequence: two functional edges, then two scan_clk pulses with ``scan_en`` high. The changes to the 1.0 testbenches are a patch of the ECO.
+     - Testbenches that enter test mode apply the entry sequence: two functional edges, then two scan_clk pulses with ``scan_en`` high. The changes to the 1.0 testbenches are a patch of the ECO. The scan shift check preloads the chains with zeros, so that a chain that loses its first two shifts shows it.
      - top testbench run ``first_access`` (capture case) on the 1.1 RTL and netlists; scan shift check on the 1.1 netlist
    * - E2
      - Verilator applies an edge-triggered clear only at an edge. From all ones with ``scan_mode`` held 0 from time zero, ``test_on`` stayed 1, each root selected the stopped test side and no domain clock toggled, so every gate-level run from all ones failed. Silicon is not affected.
@@ -135,7 +135,7 @@ The plan for the glitch-free root switches of release 1.1 was reviewed in the sa
    * - E4
      - Entry pulses given with ``scan_en`` low never reached the test pairs of controllers A and B, so each fast chain shifted two bits late. With pclk stopped in test mode, as the 1.0 pin table allowed, the APB switch never closed its functional side and the APB chains never shifted.
      - medium
-     - The entry sequence requires two edges of every functional clock, pclk included, after ``scan_mode`` rises, then two scan_clk pulses with ``scan_en`` high and both ``scan_cap_*`` low.
+     - The entry sequence requires two edges of every functional clock, pclk included, after ``scan_mode`` rises, then two scan_clk pulses with ``scan_en`` high, with both ``scan_cap_*`` low throughout.
      - controllers' testbench (entry with ``scan_en`` low and with pclk stopped leave the chains unshifted); scan shift check
    * - E5
      - With ``func_on`` and ``test_on`` both 1 at power-up and the first test stage 0, the first scan_clk edge passed the open test gate and cleared ``test_on``, so the select moved while the test side was high.
@@ -146,4 +146,4 @@ The plan for the glitch-free root switches of release 1.1 was reviewed in the sa
      - In the four-state simulation the functional pair stayed unknown until two clk_smp edges had passed, so the root gave two unknown edges after the release and the clk_smp reset synchronizers went unknown. It could not be traced to a control output, so it was recorded as a risk.
      - medium
      - While a domain's reset pin is low with ``scan_mode`` 0, its functional pair is cleared asynchronously, so the switch leaves reset in its functional state.
-     - four-state reset simulation with clk_smp running and stopped, on the 1.1 final netlist
+     - four-state reset simulation with clk_smp running and stopped, on the 1.1 final netlist, with every clock root required known after the release (it fails on the 1.1 netlist with the clear removed)

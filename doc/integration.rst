@@ -154,7 +154,7 @@ The second capture pulse ends at most 4.5 functional cycles after ``scan_en`` fa
 
 Release 1.1 puts a break-before-make switch at each of the three roots (specification, "Root switches"), so ``scan_mode`` may change with every clock running. Test mode is entered and left as follows:
 
-#. Entry: with scan_clk low, raise ``scan_mode`` and ``scan_en`` with both ``scan_cap_*`` low. Give at least two rising edges of clk_smp, clk_est and pclk, then two scan_clk pulses. These pulses shift nothing, because the test gates are still closed, and the chains shift from the third pulse on. Nothing may be shifted or captured before the second entry pulse has ended.
+#. Entry: with scan_clk low and both ``scan_cap_*`` low, raise ``scan_mode``. Give at least two rising edges of clk_smp, clk_est and pclk. Then, with ``scan_en`` high, give two scan_clk pulses. These pulses shift nothing, because the test gates are still closed, and the chains shift from the third pulse on. Nothing may be shifted or captured before the second entry pulse has ended. ``scan_en`` may already be high when ``scan_mode`` rises, but the two functional edges then shift the chains at the functional rate.
 #. Exit: drop ``scan_mode`` after scan_clk has been low for at least 10.5 ns. The functional clocks may run or be stopped. Each root gives its first edge on the third functional edge after the change, at full width, or on the next functional edge in a domain whose reset pin is low.
 
 pclk must run during the entry, or the APB switch never leaves functional mode and the APB chains never shift. Entry pulses given with ``scan_en`` low do not reach the controllers' switches, and the fast chains then shift two bits late. The controllers' testbench runs both wrong entries (run record "Clock controllers' testbench, release 1.1").

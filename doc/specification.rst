@@ -327,14 +327,14 @@ One side therefore closes before the other opens on every change of ``scan_mode`
      - nothing
    * - Test entry
      - The functional side closes on the second functional edge after ``scan_mode`` rises, and the test side opens on the second test clock edge after that.
-     - Raise ``scan_mode`` with ``scan_en`` high and both ``scan_cap_*`` low. Give two rising edges of every functional clock, pclk included, then two scan_clk pulses. Shift or capture nothing before the second of these pulses has ended.
+     - Raise ``scan_mode`` with scan_clk low and both ``scan_cap_*`` low. Give two rising edges of every functional clock, pclk included. Then, with ``scan_en`` high, give two scan_clk pulses. Shift or capture nothing before the second of these pulses has ended.
    * - Test exit
      - The test side closes at once. The first root edge is the third functional edge, of full width.
      - Drop ``scan_mode`` after scan_clk has been low for at least 10.5 ns. In capture mode the capture gates are closed then, so the controllers' test clocks are low too. The functional clocks may run or stop.
 
 A domain whose reset pin is low at the exit has its functional side opened at once, so its root's low phase runs from the last scan_clk fall to the next functional edge. The 10.5 ns of scan_clk low before the exit keep that phase longer than half of the slowest functional period (pclk, 10.42 ns). With the resets high the first root edge is the third functional edge, and the low phase is longer still.
 
-The two entry pulses reach no chain, because the test gates are still closed. If pclk is stopped during the entry, the APB switch never closes its functional side and the APB chains never shift. Entry pulses given with ``scan_en`` low never reach the controllers' test pairs, so the fast chains then shift two bits late. A switch that powers up with both sides on can cut one of the entry pulses, so nothing may be shifted or captured before the entry ends.
+The two entry pulses reach no chain, because the test gates are still closed. The two functional edges still reach the domains. With ``scan_en`` high they shift the chains and write through every clock gate's test enable, which does not matter before a full chain load. A test that keeps the functional state, such as the top testbench's capture case, raises ``scan_en`` only after those edges. If pclk is stopped during the entry, the APB switch never closes its functional side and the APB chains never shift. Entry pulses given with ``scan_en`` low never reach the controllers' test pairs, so the fast chains then shift two bits late. A switch that powers up with both sides on can cut one of the entry pulses, so nothing may be shifted or captured before the entry ends.
 
 In each mode the multiplexer's select is static (0 in func, 1 in shift and capture), and the constraints of 1.1 state this by case analysis on the multiplexer's select pin. The gates' enable checks are then timed, and the first stages of the four pairs are bounded as crossings, since the functional and test clocks of one root are asynchronous in shift mode.
 
