@@ -81,12 +81,16 @@ modes = ["capture"]
 from = ["presetn", "rst_est_n", "rst_smp_n"]
 reason = "capture mode: the reset synchronizers are bypassed by scan_mode, and the tester keeps every reset pin static from before scan_en falls until after the last capture pulse"
 
-# Each side's enable enters the other side's clock through the switch's two-flop pairs. The functional pair is
-# cleared by the domain's reset pin only in func mode, and its input is 0 whenever that reset is released there.
+# ROOT SWITCHES
+# Only the APB switch's functional off state crosses in the searched modes: it enters the test pair on
+# scan_clk. The controllers' pairs share one clock in func and capture mode, and the way back into a
+# functional pair is held constant there, by the test pair's clear in func mode and by scan_mode in the
+# OR before the pair's first stage in capture mode. The domain reset pins clear the functional pairs under
+# the reset entry below, and the pairs' input is 0 whenever those resets are released in func mode.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_occ_smp.u_switch.func_off_stage2_reg", "u_occ_smp.u_switch.test_on_stage2_reg", "u_occ_est.u_switch.func_off_stage2_reg", "u_occ_est.u_switch.test_on_stage2_reg", "u_pclk_switch.func_off_stage2_reg", "u_pclk_switch.test_on_stage2_reg"]
-reason = "root switch enables: each side opens only after the other side's off state has passed a two-flop synchronizer on its own clock, and the root multiplexer's select follows the test pair's second stage"
+from = ["u_pclk_switch.func_off_stage2_reg"]
+reason = "root switch enable: the APB switch's test side opens only after the functional side's off state has passed the test pair, a two-flop synchronizer on scan_clk, and the root multiplexer's select follows that pair's second stage"
 
 [[crossing]]
 scheme = "reset"
