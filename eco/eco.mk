@@ -6,6 +6,10 @@ ECO_DIR := build/eco
 ECO_TREE := $(ECO_DIR)/tree
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_SIGNOFF := signoff run signoff/fornacite_ce_eco1.toml
+ECO_FINAL_ODB := $(ECO_FLOW_DIR)/eco_final.odb
+ECO_FINAL_DEF := $(ECO_FLOW_DIR)/eco_final.def
+ECO_FINAL_GDS := $(ECO_FLOW_DIR)/eco_final.gds
+ECO_FINAL_NETLIST := $(ECO_FLOW_DIR)/fornacite_ce_eco_final.v
 
 ECO_STAMPED := $(wildcard eco/*.patch eco/*.tcl eco/tb/*.sv eco/tb/*.sh constraints/eco1/*.sdc tb/*.sv tb/*.sh scripts/*.sh)
 $(shell for f in $(ECO_STAMPED); do s=$(STAMP_DIR)/$$f.md5; mkdir -p $$(dirname $$s); \
@@ -45,13 +49,65 @@ eco-unit: $(ECO_TREE)/patched
 eco-bench: $(ECO_TREE)/patched
 	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/eco_bench
 
+# ECO STAGES
+# Each stage reads the previous database under build/eco/flow and saves its own, and 1.0's final database is
+# only read. Logs and run times go to build/eco/flow/logs as for the 1.0 flow.
+ECO_COMMON := $(call stamp,eco/eco_common.tcl) $(FLOW_COMMON) $(call stamp,$(wildcard constraints/eco1/*.sdc)) $(FLOW_SDC)
+
+define eco_stage
+	@mkdir -p $(ECO_FLOW_DIR)/logs
+	@start=$$(date +%s); \
+	$(2) $(OPENROAD) -exit -no_init eco/$(1).tcl > $(ECO_FLOW_DIR)/logs/$(3).log 2>&1; status=$$?; \
+	echo "$(3) $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(ECO_FLOW_DIR)/logs/runtime.txt; \
+	if [ $$status -ne 0 ]; then tail -40 $(ECO_FLOW_DIR)/logs/$(3).log; exit $$status; fi
+endef
+
+.PHONY: eco-gds eco-timing
+eco-gds: $(ECO_FINAL_GDS)
+
+$(ECO_FLOW_DIR)/2_place.odb: $(call stamp,eco/eco_insert.tcl) $(ECO_COMMON) $(FINAL_ODB)
+	$(call eco_stage,eco_insert,,eco_insert)
+
+$(ECO_FLOW_DIR)/3_repair_func.odb: $(call stamp,eco/eco_repair.tcl) $(ECO_COMMON) $(ECO_FLOW_DIR)/2_place.odb
+	$(call eco_stage,eco_repair,ECO_MODE=func,eco_repair_func)
+
+$(ECO_FLOW_DIR)/3_repair_shift.odb: $(call stamp,eco/eco_repair.tcl) $(ECO_COMMON) $(ECO_FLOW_DIR)/3_repair_func.odb
+	$(call eco_stage,eco_repair,ECO_MODE=shift,eco_repair_shift)
+
+$(ECO_FLOW_DIR)/3_repair_capture.odb: $(call stamp,eco/eco_repair.tcl) $(ECO_COMMON) $(ECO_FLOW_DIR)/3_repair_shift.odb
+	$(call eco_stage,eco_repair,ECO_MODE=capture,eco_repair_capture)
+
+$(ECO_FLOW_DIR)/4_route.odb: $(call stamp,eco/eco_route.tcl) $(ECO_COMMON) $(ECO_FLOW_DIR)/3_repair_capture.odb
+	$(call eco_stage,eco_route,,eco_route)
+
+$(ECO_FINAL_ODB): $(call stamp,eco/eco_final.tcl) $(ECO_COMMON) $(ECO_FLOW_DIR)/4_route.odb
+	$(call eco_stage,eco_final,,eco_final)
+
+$(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST): $(ECO_FINAL_ODB)
+
+$(ECO_FINAL_GDS): $(call stamp,flow/stream.py) $(ECO_FINAL_ODB)
+	@start=$$(date +%s); \
+	$(KLAYOUT) -zz \
+	  -rd def_file=$(ECO_FINAL_DEF) \
+	  -rd top=fornacite_ce \
+	  -rd tech=$(call flow_setting,klayout_tech) \
+	  -rd layer_map=$(call flow_setting,layer_map) \
+	  -rd lefs="$(call flow_setting,tech_lef cell_lef macro_lefs)" \
+	  -rd gds_files="$(call flow_setting,cell_gds macro_gds)" \
+	  -rd out=$@ \
+	  -r flow/stream.py > $(ECO_FLOW_DIR)/logs/eco_stream.log 2>&1; status=$$?; \
+	echo "eco_stream $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(ECO_FLOW_DIR)/logs/runtime.txt; \
+	if [ $$status -ne 0 ]; then tail -40 $(ECO_FLOW_DIR)/logs/eco_stream.log; rm -f $@; exit $$status; fi
+
+# Timing of the switches and every path, per mode, at slow and fast.
+eco-timing: $(foreach mode,func shift capture,$(ECO_FLOW_DIR)/reports/eco_final_$(mode)_timing.rpt)
+
+$(ECO_FLOW_DIR)/reports/eco_final_%_timing.rpt: $(call stamp,eco/eco_timing.tcl) $(ECO_COMMON) $(ECO_FINAL_ODB)
+	$(call eco_stage,eco_timing,ECO_MODE=$*,eco_timing_$*)
+
 # HAND-OFF VIEWS OF 1.1
 # The 1.0 view script writes them from the ECO's final database under the 1.1 constraints, one session per
 # view as for 1.0, three at a time.
-ECO_FINAL_ODB := $(ECO_FLOW_DIR)/eco_final.odb
-ECO_FINAL_DEF := $(ECO_FLOW_DIR)/eco_final.def
-ECO_FINAL_GDS := $(ECO_FLOW_DIR)/eco_final.gds
-ECO_FINAL_NETLIST := $(ECO_FLOW_DIR)/fornacite_ce_eco_final.v
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 
 .PHONY: eco-views eco-check-views
@@ -87,7 +143,7 @@ eco-check-views:
 # The ECO's configuration is run whole with its figures recorded, then at the release bars, and its own checks
 # follow: the controllers' testbench, the scan shift and four-state checks on the ECO's netlist, the clock
 # report and the views.
-ECO_OWN_CHECKS := eco-unit eco-check-scan-shift eco-check-reset-x eco-clocks eco-views
+ECO_OWN_CHECKS := eco-unit eco-check-scan-shift eco-check-reset-x eco-clocks eco-timing eco-views
 
 .PHONY: eco-signoff eco-check-scan-shift eco-check-reset-x eco-clocks
 eco-signoff: eco-gds

@@ -135,3 +135,25 @@ reason = "the slot that CIR store B writes, held by clk_est while its request is
 scheme = "static"
 from = ["scan_cap_smp", "scan_cap_est"]
 reason = "tester pins that choose which fast domains capture; set before scan_en falls and held through the capture, and the clock gate they enable passes no edge outside capture mode"
+
+# GOALS OF THE ECO
+# No cell of 1.0 moves, goes or changes size. The switches add ten cells per root (four flops, two gates, two
+# OR gates, an inverter and a tie cell), 30 in all, and the repairs that their nets need may add as many again.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "nets_rerouted"
