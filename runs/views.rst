@@ -272,3 +272,22 @@ Read-back on the release layout r25c
      - 0.647 (+0.981)
 
 Against r24c the APB clock-to-output grew from 2.935 to 5.261 ns at the slow corner. CIR store B's read register, which drives ``apb_prdata`` through the 2:1 multiplexer, now sits beside its SRAM like the other read registers, about 1 mm from the east edge. The output budget is 9.4 ns, and sign-off's output setup holds with at least 3.3 ns to spare. Because the latest arc moved and the earliest did not, the gap that a hold check at the chip must allow for on ``apb_prdata`` grew to 3.16 ns at the slow corner.
+
+Keep-out opened in the abstract
+-------------------------------
+
+The first abstracts obstructed Metal1 to TopMetal1 over the whole outline above y = 10.71 um, keep-out included, so the chip had to cut the obstruction itself before placing its process monitor there. ``flow/views.tcl`` now writes the abstract as before and then cuts the Metal1, Metal2 and Metal3 obstruction around the database's keep-out blockage (the keep-out with its 20 um halo) and the strip below it down to the south edge, so the monitor can be reached from outside on those layers. Metal4, Metal5 and TopMetal1 keep one rectangle over the outline, because the grid's TopMetal1 straps cross the keep-out. The same script writes the views of 1.0 and of 1.1, whose database, folder and constraints come from ``VIEW_DB``, ``VIEW_DIR`` and ``VIEW_SDC_PREFIX``.
+
+The abstract step of the views check now reads the final database, places the keep-out as the floorplan does, requires the matching blockage in the database, and fails if any Metal1 to Metal3 obstruction or pin shape lies over the keep-out, its halo or the strip below it, or if anything else of the layout's extent is left open on Metal1 to TopMetal1. The GDS step also requires the strip below the keep-out to hold no device and nothing from Metal1 to Metal3. On the 1.0 final database (r25c build), the new abstract passes and the abstract of the earlier script fails:
+
+.. code-block:: text
+
+    VIEWS PASS abstract: Metal1, Metal2, Metal3 open over the keep-out with its halo and down to the south edge, 1007.32 to 1197.32 by 0.00 to 181.34 um, with no pin shape
+    VIEWS PASS abstract: Metal1 to TopMetal1 obstructed over the rest of the layout's extent, 0.00 to 2204.64 by 10.71 to 1481.76 um
+    VIEWS PASS gds: strip 1007.32 to 1197.32 by 0.00 to 11.34 um below the keep-out holds no device and nothing from Metal1 to Metal3
+
+    VIEWS FAIL abstract: Metal1 obstructed over 32420 um2 of the keep-out with its halo and the strip below it, 1007.32 to 1197.32 by 0.00 to 181.34 um
+    VIEWS FAIL abstract: Metal2 obstructed over 32420 um2 of the keep-out with its halo and the strip below it, 1007.32 to 1197.32 by 0.00 to 181.34 um
+    VIEWS FAIL abstract: Metal3 obstructed over 32420 um2 of the keep-out with its halo and the strip below it, 1007.32 to 1197.32 by 0.00 to 181.34 um
+
+A hand-edited abstract with Metal4 opened over the keep-out, Metal2 opened too far north and a pin shape inside the keep-out failed with one line for each fault. The other views of 1.0 written by the changed script equal the earlier ones, apart from the SPEF date lines. No chip-level placement or routing was tried with the new abstract.

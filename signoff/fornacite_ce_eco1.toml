@@ -25,6 +25,15 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# CLOCKS
+# In func mode scan_clk still reaches the APB switch's test pair, which scan_mode holds cleared there, so the
+# clock is stated for that mode with the period and uncertainty that the specification gives it in test.
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 # MODES
 [[mode]]
 name = "func"
