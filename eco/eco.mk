@@ -146,7 +146,8 @@ eco-check-views:
 ECO_OWN_CHECKS := eco-unit eco-check-scan-shift eco-check-reset-x eco-clocks eco-timing eco-views
 
 .PHONY: eco-signoff eco-check-scan-shift eco-check-reset-x eco-clocks
-eco-signoff: eco-gds
+# The patched copy and its synthesis are the configuration's RTL, testbench and equivalence reference.
+eco-signoff: eco-gds $(ECO_DIR)/synth/fornacite_ce.v
 	@status=0; \
 	$(ECO_SIGNOFF) --record --out build/signoff/eco_full || { echo "ECO signoff run failed"; status=1; }; \
 	$(ECO_SIGNOFF) --release --out build/signoff/eco_release || { echo "ECO release run failed"; status=1; }; \
