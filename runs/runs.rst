@@ -174,3 +174,15 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 694,462
      - 42,835 (33,283 synthesized)
      - clock_trees.rst, signoff.rst, release.rst
+   * - e26c
+     - 0c51bba, clean checkout beside the lock (run c26), on r25c's 1.0 layout
+     - 24
+     - release 1.1 ECO on the routed database, GDS, full sign-off of the 1.1 configuration (s26e), release run (s26r)
+     - +0.438 setup, func; +0.308 bound on ``rst_est_n`` into the capture-mode recovery checks (sign-off)
+     - 0
+     - +0.054 fast, all modes
+     - 0 (incremental routes of 47 nets)
+     - 0 router markers, 0 antenna, DRC and LVS clean (s26e)
+     - 695,440
+     - 42,872 (37 added to 1.0)
+     - eco1.rst, controllers_1_1.rst

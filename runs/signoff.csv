@@ -13,3 +13,17 @@ fornacite_ce,setup_slack_ns,0.363641
 fornacite_ce,synth_cells,33283
 fornacite_ce,timed_endpoints,51160
 fornacite_ce,wire_length_um,2.80912e+06
+fornacite_ce_eco1,bench_pass_cycles,2088
+fornacite_ce_eco1,cell_area_um2,695440
+fornacite_ce_eco1,core_area_um2,3.18733e+06
+fornacite_ce_eco1,die_area_um2,3.26675e+06
+fornacite_ce_eco1,excepted_endpoints,10818
+fornacite_ce_eco1,exceptions,43
+fornacite_ce_eco1,hold_slack_ns,0.053704
+fornacite_ce_eco1,max_delays_ns,8
+fornacite_ce_eco1,period_ns,8.0128
+fornacite_ce_eco1,power_mw,58.4861
+fornacite_ce_eco1,setup_slack_ns,0.307649
+fornacite_ce_eco1,synth_cells,33291
+fornacite_ce_eco1,timed_endpoints,51217
+fornacite_ce_eco1,wire_length_um,2.81097e+06
