@@ -28,7 +28,7 @@ The release run ends `SIGNOFF FAIL` with 29 checks passed and mutants failed, si
 
 Release 1.1 is release 1.0 with a glitch-free switch at each of the three clock roots, added as a functional ECO on 1.0's routed final database (specification, "Root switches"; [runs/eco1.rst](runs/eco1.rst)). Release 1.0 chose each root with a plain multiplexer on `scan_mode`, which cuts a pulse when `scan_mode` changes while a functional clock runs, so its integration notes asked the chip to stop its clocks around every change. With 1.1 the chip keeps its clocks running and applies the entry and exit sequences of the integration notes. The frozen RTL and the 1.0 flow are unchanged, and `make gds` still rebuilds 1.0. The RTL and testbench changes are patches in eco/, applied by make to a copy under build/eco/tree, and the ECO is scripted in eco/ with its own sign-off configuration, signoff/fornacite_ce_eco1.toml (level `fornacite_ce_eco1`), which includes the same locked limits and names 1.0's final database as its frozen start. The hand-off views of both releases come from the same script, and their abstract leaves the keep-out open on Metal1 to Metal3.
 
-Run c26 is `make signoff` on a clean checkout of commit 0c51bba placed beside the lock, with an empty home folder and THREADS=8. Its build folder started as a copy of r25c's, so 1.0's layout was taken as the clean run r25c made it and not rebuilt (every stage found its inputs unchanged). c26 signed off 1.0 again (s26c, `SIGNOFF OPEN`, 28 passed, the same figures as s25c) and ran 1.0's own checks, all passing. It built the ECO (e26c), whose DEF and netlist equal those of the working build. Its first run of the 1.1 configuration failed on every check that reads the patched RTL, because make did not build the patched copy before the sign-off. Commit 80c5898 adds that dependency, and in the same checkout at 80c5898 the patched copy was built (`make eco-synth`) and the 1.1 configuration run whole with `--record` (s26e) and at the release bars (s26r). The ECO's own checks ran in c26: `make eco-unit`, `eco-check-scan-shift`, `eco-check-reset-x` and `eco-clocks` within `make signoff`, then `make eco-timing eco-views` by hand after the stop.
+Run c26 is `make signoff` on a clean checkout of commit 0c51bba placed beside the lock, with an empty home folder and THREADS=8. Its build folder started as a copy of r25c's, so 1.0's layout was taken as the clean run r25c made it and not rebuilt (every stage found its inputs unchanged). c26 signed off 1.0 again (s26c, `SIGNOFF OPEN`, 28 passed, the same figures as s25c) and ran 1.0's own checks, all passing. It built the ECO (e26c), whose DEF and netlist equal those of the working build. Its first run of the 1.1 configuration failed on every check that reads the patched RTL, because make did not build the patched copy before the sign-off. Commit 80c5898 adds that dependency, and in the same checkout at 80c5898 the patched copy was built (`make eco-synth`) and the 1.1 configuration run whole with `--record` (s26e) and at the release bars (s26r). The ECO's own checks ran in c26: `make eco-unit`, `eco-check-scan-shift`, `eco-check-reset-x` and `eco-clocks` within `make signoff`, then `make eco-timing eco-views` by hand once `make signoff` had been stopped for the reruns.
 
 | Target | Requirement | Measured on 1.1 | Run |
 |---|---|---|---|
