@@ -19,6 +19,7 @@ model-test:
 unit:
 	bash tb/unit/run.sh
 	bash tb/unit/run_sample.sh
+	bash tb/unit/run_occ_switch.sh
 
 # SIGN-OFF GROUPS
 bench:
@@ -33,30 +34,29 @@ coverage:
 early: placed
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
 
-# The whole sign-off: release 1.0's layout is rebuilt to GDS, the command runs every check and records its
-# figures in runs/signoff.csv, and the project's own checks follow. The 1.1 ECO is built from 1.0's final
-# database meanwhile, and is then signed off, recorded and run at the release bars, with its own checks. Every
-# part runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_OWN_CHECKS := check-first-pass unit check-scan-shift check-reset-x clocks check-floorplan views
+# The whole sign-off: the layout is rebuilt to GDS, the command runs every check and records its figures in
+# runs/signoff.csv, then runs again at the release bars, once the recorded run has ended, while the project's
+# own checks run. Every part runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OWN_CHECKS := check-first-pass unit check-scan-shift check-reset-x clocks check-floorplan views sram-paths
 
 signoff: gds
-	@mkdir -p $(ECO_DIR)
 	@status=0; \
-	$(MAKE) --no-print-directory eco-gds THREADS=4 > $(ECO_DIR)/build.log 2>&1 & eco_build=$$!; \
 	$(SIGNOFF) --record --out build/signoff/full || { echo "signoff run failed"; status=1; }; \
+	mkdir -p build/signoff; \
+	$(SIGNOFF) --release --out build/signoff/release > build/signoff/release.log 2>&1 & release_run=$$!; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
-	wait $$eco_build || { tail -40 $(ECO_DIR)/build.log; echo "ECO build failed"; status=1; }; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	wait $$release_run || { echo "release run failed"; status=1; }; \
+	tail -45 build/signoff/release.log; \
 	exit $$status
 
 # OWN CHECKS
 check: model-test unit check-bench-sizes check-first-pass
 
 # CI ENTRY
-# Coverage joined at RTL freeze. The 1.1 patches are applied and their testbenches run on the patched RTL.
-test: model-test unit bench mutants coverage check-bench-sizes check-first-pass placed check-floorplan early eco-unit eco-bench
+# Coverage joined at RTL freeze.
+test: model-test unit bench mutants coverage check-bench-sizes check-first-pass placed check-floorplan early
 
 clean:
 	rm -rf build/*
@@ -64,4 +64,3 @@ clean:
 -include flow/flow.mk
 -include tb/check.mk
 -include tb/gate.mk
--include eco/eco.mk

@@ -17,6 +17,7 @@
     "rtl/fce_read_pipeline.sv",
     "rtl/fce_reset_sync.sv",
     "rtl/fce_result_port.sv",
+    "rtl/fce_root_switch.sv",
     "rtl/fce_sample_domain.sv",
     "rtl/fce_seg_ram.sv",
     "rtl/fce_segment_control.sv",

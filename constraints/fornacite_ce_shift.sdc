@@ -1,3 +1,9 @@
+# ROOT SELECTS
+# Each root multiplexer selects by its switch's test_on flop, which is static in this mode. The case analysis
+# sits on the select pins, not on the switch flops, so that the gates' enable checks stay timed. It comes
+# first, because the port budgets below take their reference from the clock arrivals that it sets.
+set_case_analysis 1 [get_pins {u_occ_smp.u_root_mux.u_cell/S u_occ_est.u_root_mux.u_cell/S u_pclk_mux.u_cell/S}]
+
 source [file join [file dirname [info script]] fornacite_ce_clocks.sdc]
 
 # MODE
@@ -26,3 +32,6 @@ set_output_delay {*}$scan_reference -min 0.0 [all_outputs]
 # functional clocks. They are bounded as asynchronous inputs.
 set_max_delay -ignore_clock_latency 8.0 -from [get_ports {scan_cap_smp scan_cap_est}]
 set_false_path -hold -from [get_ports {scan_cap_smp scan_cap_est}]
+
+set switch_mode shift
+source [file join [file dirname [info script]] fornacite_ce_switches.sdc]

@@ -124,6 +124,25 @@ foreach {port x y} [list clk_smp $smp_x $smp_y clk_est $est_x $est_y] {
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${port}_port_buffer
 }
 
+# pclk reaches the APB root switch's functional flops and gate, and sign-off wants a buffer at every switching
+# clock port, so a buffer beside the switch takes the port wire as well.
+set pclk_xs {}
+set pclk_ys {}
+foreach iterm [[$block findNet pclk] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend pclk_xs $x
+    lappend pclk_ys $y
+  }
+}
+if {[llength $pclk_xs] == 0} {
+  fail "pclk drives no cell"
+}
+set pclk_x [expr {round(([tcl::mathfunc::min {*}$pclk_xs] + [tcl::mathfunc::max {*}$pclk_xs]) / 2.0)}]
+set pclk_y [expr {round(([tcl::mathfunc::min {*}$pclk_ys] + [tcl::mathfunc::max {*}$pclk_ys]) / 2.0)}]
+insert_buffer -net [get_nets pclk] -buffer_cell $port_clock_buffer \
+  -location [list [expr {double($pclk_x) / $dbu}] [expr {double($pclk_y) / $dbu}]] -buffer_name pclk_port_buffer
+
 # CLOCK GATE CLONES
 # A gate that drives a large group of registers would hang a deep subtree below one leaf of the tree. Each
 # gate is copied instead, one copy per cluster of neighbouring registers, so that the copies sit at the leaves
@@ -232,7 +251,8 @@ set cluster_span [expr {round($cts_cluster_span * $dbu)}]
 set gate_span [expr {round($clock_gate_span * $dbu)}]
 set clones 0
 foreach gate [$block getInsts] {
-  if {[$gate getMaster] ne $gate_master || [string match u_occ_* [$gate getName]]} {
+  if {[$gate getMaster] ne $gate_master || [string match u_occ_* [$gate getName]]
+      || [string match u_pclk_switch.* [$gate getName]]} {
     continue
   }
   set output_net [[$gate findITerm GCLK] getNet]

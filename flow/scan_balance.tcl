@@ -14,7 +14,8 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
-# Multiplexer input that takes scan_clk into each domain, found through the port's repeaters.
+# The loads that take scan_clk into each domain, found through the port's repeaters: the mode multiplexer of
+# each controller, and the APB root switch's test side, whose flops and gate share one branch.
 set scan_inputs {}
 set pending [list [[$block findBTerm $scan_clock_port] getNet]]
 while {[llength $pending] > 0} {
@@ -26,15 +27,23 @@ while {[llength $pending] > 0} {
     }
     set inst [$iterm getInst]
     set reached 0
-    foreach {domain root} $scan_roots {
-      if {[string match "$root.*" [$inst getName]]} {
-        dict set scan_inputs $domain $iterm
-        set reached 1
+    foreach {domain patterns} $scan_clock_entries {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          dict lappend scan_inputs $domain $iterm
+          set reached 1
+        }
       }
     }
     if {!$reached && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       lappend pending [[$inst findITerm X] getNet]
     }
+  }
+}
+dict for {domain iterms} $scan_inputs {
+  set nets [lsort -unique [lmap iterm $iterms {[$iterm getNet] getName}]]
+  if {[llength $nets] != 1} {
+    fail "scan_clk enters $domain on [llength $nets] nets: $nets"
   }
 }
 
@@ -55,7 +64,7 @@ proc mean_arrival {domain} {
 
 set domains [lsort -unique [dict keys $scan_inputs]]
 if {[llength $domains] != 3} {
-  fail "scan_clk reaches the multiplexers of [llength $domains] domains, expected 3"
+  fail "scan_clk enters [llength $domains] domains, expected 3"
 }
 for {set round 1} {$round <= $scan_balance_rounds} {incr round} {
   set means {}
@@ -69,21 +78,29 @@ for {set round 1} {$round <= $scan_balance_rounds} {incr round} {
     if {$latest - [dict get $means $domain] <= $scan_balance_band} {
       continue
     }
-    set iterm [dict get $scan_inputs $domain]
-    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [[$iterm getInst] getLocation] x y
+    set iterms [dict get $scan_inputs $domain]
+    set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
     }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     set buffer "scan_clk_${domain}_delay$round"
-    set created [insert_buffer -buffer_cell $scan_balance_buffer -load_pins [get_pins $pin] -buffer_name $buffer \
+    set created [insert_buffer -buffer_cell $scan_balance_buffer -load_pins $pins -buffer_name $buffer \
       -net_name ${buffer}_net -location [list [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]]]
     set inst [$block findInst [get_full_name $created]]
     if {$inst eq "NULL"} {
-      fail "no buffer in front of $pin after insert_buffer"
+      fail "no buffer in front of $domain's scan_clk loads after insert_buffer"
     }
     [[$inst findITerm X] getNet] setSigType CLOCK
-    dict set scan_inputs $domain [$inst findITerm A]
+    dict set scan_inputs $domain [list [$inst findITerm A]]
     incr added
   }
   if {$added == 0} {

@@ -91,8 +91,10 @@ set scan_master sg13g2_sdfrbpq_1
 set scan_flops sg13g2_sdfrbpq_*     ;# every size, since timing-driven placement upsizes a few
 set scan_chains 8
 set scan_enable_port scan_en
-# The controllers count capture pulses while the chains shift, so their flops stay out of the chains.
-set scan_excluded {u_occ_smp.* u_occ_est.*}
+# The controllers count capture pulses while the chains shift, so their flops stay out of the chains. The APB
+# root switch's flops stay out too: stitched into a chain, its test pair would move the APB root's select
+# while the chains shift.
+set scan_excluded {u_occ_smp.* u_occ_est.* u_pclk_switch.*}
 set scan_in_port scan_in
 set scan_roots {clk_smp u_occ_smp clk_est u_occ_est pclk u_pclk_mux}   ;# domain and the cell at its root
 set scan_row_pitch 30.0             ;# rows of the serpentine that orders a chain
@@ -132,6 +134,7 @@ set controller_fanin_levels 4      ;# gates that feed only a controller move wit
 set clock_gate_span 30.0            ;# widest gate copy cluster, um: 60 gave 27 fF of wire and 164 ps of typical slew
 set port_clock_buffer sg13g2_buf_8
 set root_mux_master sg13g2_mux2_2
+set root_select_pins {u_occ_smp.u_root_mux.u_cell/S u_occ_est.u_root_mux.u_cell/S u_pclk_mux.u_cell/S}
 set cts_leaf_buffer sg13g2_buf_4
 set cts_buffer sg13g2_buf_16
 set cts_cluster_size 8              ;# Liberty allows a fanout of 8 on clock nets too
@@ -143,6 +146,7 @@ set skew_padding_buffer sg13g2_buf_2
 set skew_padding_band 0.20          ;# ns below the latest leaf driver that needs no padding
 set skew_padding_rounds 8
 set scan_clock_port scan_clk
+set scan_clock_entries {clk_smp {u_occ_smp.*} clk_est {u_occ_est.*} pclk {u_pclk_switch.* u_pclk_mux.*}}   ;# cells where scan_clk enters each domain
 set scan_balance_buffer sg13g2_buf_2 ;# about 0.1 ns a step on the scan_clk branches
 set scan_balance_band 0.08          ;# ns between the domains' mean shift-mode arrivals, over half a step
 set scan_balance_rounds 12

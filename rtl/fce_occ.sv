@@ -5,6 +5,7 @@ module fce_occ (
   input  logic scan_mode,
   input  logic scan_en,
   input  logic capture_enable,
+  input  logic func_reset_n,
   output logic clk_out
 );
 
@@ -15,6 +16,9 @@ module fce_occ (
   logic release_stage1;    // scan_en low, first stage
   logic release_stage2;    // scan_en low, synchronized
   logic [1:0] pulse_count;
+  logic func_gated_clk;
+  logic test_gated_clk;
+  logic test_on;
 
   // CAPTURE PULSE COUNT
   // These flops have no reset and are never scanned, because they must run while the chains shift.
@@ -51,10 +55,21 @@ module fce_occ (
     .clk_out (mode_clk)
   );
 
+  // ROOT SWITCH
+  fce_root_switch u_switch (
+    .func_clk       (func_clk),
+    .test_clk       (mode_clk),
+    .scan_mode      (scan_mode),
+    .func_reset_n   (func_reset_n),
+    .func_gated_clk (func_gated_clk),
+    .test_gated_clk (test_gated_clk),
+    .test_on        (test_on)
+  );
+
   fce_clock_mux u_root_mux (
-    .clk0    (func_clk),
-    .clk1    (mode_clk),
-    .select  (scan_mode),
+    .clk0    (func_gated_clk),
+    .clk1    (test_gated_clk),
+    .select  (test_on),
     .clk_out (clk_out)
   );
 

@@ -47,6 +47,9 @@ module fornacite_ce #(
   logic smp_root;
   logic est_root;
   logic pclk_root;
+  logic pclk_func_gated;
+  logic pclk_test_gated;
+  logic pclk_test_on;
 
   // resets, by domain and by the resets they combine
   logic smp_rst_n;
@@ -179,6 +182,7 @@ module fornacite_ce #(
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .capture_enable (scan_cap_smp),
+    .func_reset_n   (rst_smp_n),
     .clk_out        (smp_root)
   );
 
@@ -188,13 +192,24 @@ module fornacite_ce #(
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .capture_enable (scan_cap_est),
+    .func_reset_n   (rst_est_n),
     .clk_out        (est_root)
   );
 
+  fce_root_switch u_pclk_switch (
+    .func_clk       (pclk),
+    .test_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .func_reset_n   (presetn),
+    .func_gated_clk (pclk_func_gated),
+    .test_gated_clk (pclk_test_gated),
+    .test_on        (pclk_test_on)
+  );
+
   fce_clock_mux u_pclk_mux (
-    .clk0    (pclk),
-    .clk1    (scan_clk),
-    .select  (scan_mode),
+    .clk0    (pclk_func_gated),
+    .clk1    (pclk_test_gated),
+    .select  (pclk_test_on),
     .clk_out (pclk_root)
   );
 

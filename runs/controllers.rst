@@ -1,6 +1,8 @@
 Clock controllers' testbench
 ============================
 
+This record is of release 1.0. From the merge of release 1.1 into the mainline, the 1.1 controllers' testbench (runs/controllers_1_1.rst) replaces this one among the unit benches, since this one leaves ``func_reset_n`` open and expects no pulse while ``scan_mode`` changes.
+
 The controllers' unit testbench (``tb/unit/fce_occ_tb.sv``) runs both controllers, on rtl/fce_occ.sv with the clock gate and multiplexer wrappers and the kit's cell models, in ``make unit`` (Verilator 5.046). The RTL is the frozen RTL of commit 6bd80f4 and was not changed.
 
 Cause and fix

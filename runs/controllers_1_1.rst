@@ -1,6 +1,8 @@
 Clock controllers' testbench, release 1.1
 =========================================
 
+The paths below are those of commit ba51626. Since the merge into the mainline the testbench is tb/unit/fce_occ_switch_tb.sv, run by tb/unit/run_occ_switch.sh on rtl/ within ``make unit``; ``--release-1.0`` takes the RTL folder of a checkout of 7e24f01.
+
 The testbench eco/tb/fce_occ_switch_tb.sv runs controllers A and B (fce_occ, whose test clock is the mode multiplexer output) and an APB root wired as in the 1.1 top level (u_pclk_switch and u_pclk_mux, with scan_clk as the test clock). It uses the kit's cell models and Verilator 5.046. With RELEASE_1_0 defined, the same testbench wires the 1.0 roots instead: fce_occ without func_reset_n, and u_pclk_mux selected by scan_mode. eco/tb/run_occ_switch.sh builds it and makes 22 runs per release. The RTL was not changed.
 
 How it checks

@@ -1,6 +1,8 @@
 Release 1.1: root switch ECO
 ============================
 
+This record describes the tree of commit ba51626. Release 2.0 merged the RTL and test patches into rtl/ and tb/ and removed the ECO tree from the mainline; the files named below are at that commit.
+
 Release 1.1 adds a break-before-make switch at each of the three clock roots (specification, "Root switches") as a functional ECO on release 1.0's routed final database. The frozen RTL and the 1.0 flow are unchanged, so ``make gds`` still rebuilds 1.0 exactly. The RTL change is ``eco/rtl.patch``, and the test changes are ``eco/tb.patch``. make applies both to a copy of the tree under build/eco/tree and synthesizes the patched RTL there with the 1.0 synthesis script, for equivalence. The ECO scripts (``eco/eco_*.tcl``) start from ``build/flow/6_final.odb`` and save a database after each step.
 
 ECO steps

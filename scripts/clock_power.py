@@ -13,7 +13,7 @@ def kind(instance, cell):
         return "tree buffers"
     if cell.startswith("sg13g2_slgcp"):
         return "clock gates"
-    if "port_buffer" in instance or instance.startswith(("u_occ_", "u_pclk_mux", "scan_clk_")):
+    if "port_buffer" in instance or instance.startswith(("u_occ_", "u_pclk_mux", "u_pclk_switch", "scan_clk_")):
         return "port buffers, controllers, root multiplexers"
     if cell.startswith("RM_"):
         return "SRAMs"

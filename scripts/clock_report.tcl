@@ -10,9 +10,9 @@ if {[info exists ::env(CHECK_REPORT)]} {
   set report_file [file normalize $::env(CHECK_REPORT)]
 }
 
-# A layout whose root multiplexers select by a switch flop names their select pins, which take the mode's
-# scan_mode value, since the ports alone leave both clocks at every root.
-set select_pins {}
+# The root multiplexers select by their switches' test_on flops, so their select pins take the mode's scan_mode
+# value, as the mode constraints set them, since the ports alone leave both clocks at every root.
+set select_pins $root_select_pins
 if {[info exists ::env(CLOCK_SELECT_PINS)]} {
   set select_pins $::env(CLOCK_SELECT_PINS)
 }

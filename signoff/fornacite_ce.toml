@@ -17,6 +17,15 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# CLOCKS
+# In func mode scan_clk still reaches the APB switch's test pair, which scan_mode holds cleared there, so the
+# clock is stated for that mode with the period and uncertainty that the specification gives it in test.
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 # MODES
 [[mode]]
 name = "func"
@@ -111,6 +120,17 @@ scheme = "qualified"
 from = ["u_sequencer.cir_b_slot[*]_reg"]
 to = ["u_apb_regs.busy_slot[*]_reg", "u_apb_regs.cir_grant_reg"]
 reason = "the slot that CIR store B writes, held by clk_est while its request is up and taken by pclk when the synchronized request rises"
+
+# ROOT SWITCHES
+# Only the APB switch's functional off state crosses in the searched modes: it enters the test pair on
+# scan_clk. The controllers' pairs share one clock in func and capture mode, and the way back into a
+# functional pair is held constant there, by the test pair's clear in func mode and by scan_mode in the
+# OR before the pair's first stage in capture mode. The domain reset pins clear the functional pairs under
+# the reset entry above, and the pairs' input is 0 whenever those resets are released in func mode.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pclk_switch.func_off_stage2_reg"]
+reason = "root switch enable: the APB switch's test side opens only after the functional side's off state has passed the test pair, a two-flop synchronizer on scan_clk, and the root multiplexer's select follows that pair's second stage"
 
 [[crossing]]
 scheme = "static"

@@ -133,6 +133,21 @@ module reset_x_tb;
     end
   end
 
+  // ROOT CLOCKS
+  // The root switches must give known root clocks through every reset, also with clk_smp stopped through it,
+  // although the reset synchronizers hide an unknown root edge from the control outputs.
+  wire [2:0] roots = {dut.smp_root, dut.est_root, dut.pclk_root};
+  int root_errors = 0;
+
+  always @(roots) begin
+    if ($realtime > 0 && $isunknown(roots)) begin
+      root_errors++;
+      if (root_errors <= 20) begin
+        $display("%t root clocks smp %b est %b pclk %b", $realtime, roots[2], roots[1], roots[0]);
+      end
+    end
+  end
+
   // DATA OUTPUTS
   // Unknown data bits are listed, not failed.
   logic [31:0] res_data_unknown = '0;
@@ -185,10 +200,10 @@ module reset_x_tb;
              sts_ready, res_valid, res_irq, apb_pready, apb_pslverr, scan_out);
     $display("data bits ever unknown: res_data %h apb_prdata %h", res_data_unknown, apb_prdata_unknown);
     $display("final data: res_data %h apb_prdata %h", res_data, apb_prdata);
-    if (control_errors == 0) begin
+    if (control_errors == 0 && root_errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("%0d unknown control output events", control_errors);
+      $display("%0d unknown control output events, %0d unknown root clock events", control_errors, root_errors);
       $display("BENCH FAIL");
     end
     $finish;

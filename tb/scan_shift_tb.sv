@@ -31,7 +31,7 @@ module scan_shift_tb;
   logic        apb_pwrite = 1'b0;
   logic [31:0] apb_pwdata = '0;
   logic        scan_mode = 1'b1;
-  logic        scan_en = 1'b1;
+  logic        scan_en = 1'b0;
   logic        scan_cap_smp = 1'b0;
   logic        scan_cap_est = 1'b0;
   logic [7:0]  scan_in = '0;
@@ -146,6 +146,9 @@ module scan_shift_tb;
       end
       // The bit left in the last flop is 1, so that the scan_en gate is seen to block it.
       pattern[i][shifts - length[i]] = 1'b1;
+      // The first two bits are 1 and the preload leaves zeros, so a chain that misses an entry shows it.
+      pattern[i][0] = 1'b1;
+      pattern[i][1] = 1'b1;
     end
   endtask
 
@@ -200,16 +203,43 @@ module scan_shift_tb;
     end
   endtask
 
+  // TEST MODE ENTRY
+  // The two scan_clk pulses only open the root switches' test sides, so the chains shift from the first pulse
+  // of shift_all.
+  task automatic enter_test_mode();
+    scan_mode = 1'b1;
+    fork
+      repeat (2) @(posedge clk_smp);
+      repeat (2) @(posedge clk_est);
+      repeat (2) @(posedge pclk);
+    join
+    repeat (2) begin
+      #(SCAN_PERIOD / 2);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2);
+      scan_clk = 1'b0;
+    end
+  endtask
+
   // SEQUENCE
   int failures = 0;
   logic [7:0] last_bits;
 
   initial begin
+    // This fall of scan_mode clears the switches' test pairs out of their unknown start state.
     #1;
+    scan_mode = 1'b0;
     make_patterns();
 
-    // controllers settle on their own clocks with scan_clk held low
+    // switches and controllers settle in functional mode with scan_clk held low
     #200;
+
+    // PRELOAD
+    // scan_en is raised in functional mode, so the functional clocks fill every chain with zeros from scan_in.
+    scan_en = 1'b1;
+    repeat (longest + 8) @(posedge pclk);
+
+    enter_test_mode();
     shift_all();
 
     for (int i = 0; i < CHAINS; i++) begin

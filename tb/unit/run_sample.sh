@@ -57,9 +57,6 @@ check() {
   fi
 }
 
-# CONTROLLERS
-check fce_occ_tb $WRAPPERS "$RTL/fce_occ.sv"
-
 # CROSSINGS
 check fce_async_fifo_tb $WRAPPERS "$RTL/fce_async_fifo.sv"
 

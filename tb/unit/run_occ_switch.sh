@@ -9,20 +9,21 @@ fail() {
   exit 1
 }
 
-# --release-1.0 wires the 1.0 roots, to show that the bench fails on them
+# The controllers with their root switches, and the APB root, as the top level wires them. --release-1.0 wires
+# the roots of release 1.0 instead (the RTL of its release commit), to show that the bench fails on them.
 release=1.1
 if [ "${1:-}" = "--release-1.0" ]; then
   release=1.0
   shift
 fi
-if [ $# -lt 1 ] || [ $# -gt 2 ]; then
-  echo "usage: $0 [--release-1.0] RTL_DIR [BUILD_DIR]" >&2
+if [ $# -gt 2 ]; then
+  echo "usage: $0 [--release-1.0] [RTL_DIR [BUILD_DIR]]" >&2
   fail "usage"
 fi
-RTL=$(cd "$1" 2>/dev/null && pwd) || fail "no RTL folder $1"
-BUILD=${2:-$ROOT/build/occ_switch}
+RTL=$(cd "${1:-$ROOT/rtl}" 2>/dev/null && pwd) || fail "no RTL folder ${1:-$ROOT/rtl}"
+BUILD=${2:-$ROOT/build/unit/fce_occ_switch}
 CELLS=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-BENCH=$ROOT/eco/tb/fce_occ_switch_tb.sv
+BENCH=$ROOT/tb/unit/fce_occ_switch_tb.sv
 
 # INPUTS
 command -v verilator > /dev/null || fail "verilator not found"

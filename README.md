@@ -8,57 +8,27 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off. Its last full sign-off, run s25c, ends `SIGNOFF OPEN`: 28 checks pass, lock and goals among them, and only the mutant score stands open (25 of 30 caught against a bar of 26), listed in signoff/pending. Every own check passed in the same run. Three attempts at the mutant bar are recorded in [runs/mutants.rst](runs/mutants.rst); the survivors cannot be shown at the ports within the specification, and the bar stays missed.
-
-Run s25c is `make signoff` on a clean checkout of commit 7e24f01 placed beside the lock, with empty build and home folders. It rebuilt the layout (run r25c) from synthesis to GDS and ran the sign-off command and the own checks ([runs/signoff.rst](runs/signoff.rst), [runs/clock_trees.rst](runs/clock_trees.rst)).
-
-Release 1.1 adds glitch-free root switches as an ECO on 1.0's layout (section Release 1.1 below). Its configuration, signoff/fornacite_ce_eco1.toml, ends `SIGNOFF OPEN` in run s26e (29 checks pass, frozen and goals among them, and only mutants is open), with the same mutant row open.
+The block is not signed off. The mainline now holds release 1.1's design: the glitch-free root switches (specification, "Root switches") are part of the RTL, and the top testbench is the 1.1 bench, which the lock holds. Release 2.0 re-implements this design with its clock network rebuilt for power (specification, "Clocking"); until its sign-off run lands, the figures below are those of releases 1.0 and 1.1.
 
 The block is one level, so its flat timing is its own. Sign-off times the whole flat layout, macros by their Liberty, and no partition view enters it.
 
-RTL freeze: the RTL of commit 6bd80f4, unchanged since then, is frozen. A later RTL change needs a reason from a report, a review or a failing test. The outline at 52% starting utilization, a die of 2,204.64 x 1,481.76 um (3,266,747 um²), is a locked goal since the freeze (at most 3,270,000 um²).
+RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 changed it once, for the root switches (specification, "Root switches"; design review rows E1 to E6), and that is the RTL of the mainline. A later RTL change needs a reason from a report, a review or a failing test. The outline at 52% starting utilization, a die of 2,204.64 x 1,481.76 um (3,266,747 um²), is a locked goal since the freeze (at most 3,270,000 um²).
 
-## Release
+## Releases
 
-Release 1.0 is the layout of commit 7e24f01, built by run r25c and judged by sign-off run s25c and by the release run s25r (`signoff run signoff/fornacite_ce.toml --release` on the same build, [runs/release.rst](runs/release.rst)). Commits after 7e24f01 change only documents and run records, so a clean checkout of the release commit rebuilds the same layout with `make signoff`, and `make views` writes its hand-off views ([runs/views.rst](runs/views.rst)).
+| Release | Design | Rebuilt by | Sign-off | Record |
+|---|---|---|---|---|
+| 1.0 | the layout of commit 7e24f01 | `make signoff` in a checkout of 7e24f01 | s25c `SIGNOFF OPEN` (28 passed, mutants open); release run s25r `SIGNOFF FAIL` on mutants alone | [runs/release.rst](runs/release.rst) |
+| 1.1 | 1.0 with the root switches, as a functional ECO on 1.0's routed database, from commit ba51626 | `make signoff` in a checkout of ba51626 (rebuilds 1.0, then the ECO) | s26e `SIGNOFF OPEN` (29 passed, mutants open); release run s26r `SIGNOFF FAIL` on mutants and record | [runs/eco1.rst](runs/eco1.rst) |
+| 2.0 | the 1.1 RTL, implemented afresh with its clock network rebuilt for power | `make signoff` on the mainline | not yet run | |
 
-The release run ends `SIGNOFF FAIL` with 29 checks passed and mutants failed, since the release bars hold no pending row open; s25c ends `SIGNOFF OPEN` with the same single miss. What is signed off: nothing, since only `SIGNOFF PASS` signs the block off. What passes: every sign-off check but mutants, at the specification's targets, and every own check. What is open is listed below with its best figure and cause.
+The lock now holds the 1.1 top testbench. The release commits of 1.0 and 1.1 carry their own benches (1.0's enters test mode without the entry sequence), so beside the current lock their lock check fails, and only that check: their other results stand as recorded. Release 1.1's ECO tree (patches, ECO scripts, its constraints and its sign-off configuration) lives at its release commit only; the mainline builds the merged design with the flow.
 
-## Release 1.1
+Release 1.0 chose each root with a plain multiplexer on `scan_mode`, which cuts a pulse when `scan_mode` changes while a functional clock runs, so its integration notes asked the chip to stop its clocks around every change. From 1.1 on, the chip keeps its clocks running and applies the entry and exit sequences of the integration notes.
 
-Release 1.1 is release 1.0 with a glitch-free switch at each of the three clock roots, added as a functional ECO on 1.0's routed final database (specification, "Root switches"; [runs/eco1.rst](runs/eco1.rst)). Release 1.0 chose each root with a plain multiplexer on `scan_mode`, which cuts a pulse when `scan_mode` changes while a functional clock runs, so its integration notes asked the chip to stop its clocks around every change. With 1.1 the chip keeps its clocks running and applies the entry and exit sequences of the integration notes. The frozen RTL and the 1.0 flow are unchanged, and `make gds` still rebuilds 1.0. The RTL and testbench changes are patches in eco/, applied by make to a copy under build/eco/tree, and the ECO is scripted in eco/ with its own sign-off configuration, signoff/fornacite_ce_eco1.toml (level `fornacite_ce_eco1`), which includes the same locked limits and names 1.0's final database as its frozen start. The hand-off views of both releases come from the same script, and their abstract leaves the keep-out open on Metal1 to Metal3.
+## Targets and results of release 1.0
 
-Run c26 is `make signoff` on a clean checkout of commit 0c51bba placed beside the lock, with an empty home folder and THREADS=8. Its build folder started as a copy of r25c's, so 1.0's layout was taken as the clean run r25c made it and not rebuilt (every stage found its inputs unchanged). c26 signed off 1.0 again (s26c, `SIGNOFF OPEN`, 28 passed, the same figures as s25c) and ran 1.0's own checks, all passing. It built the ECO (e26c), whose DEF and netlist equal those of the working build. Its first run of the 1.1 configuration failed on every check that reads the patched RTL, because make did not build the patched copy before the sign-off. Commit 80c5898 adds that dependency, and in the same checkout at 80c5898 the patched copy was built (`make eco-synth`) and the 1.1 configuration run whole with `--record` (s26e) and at the release bars (s26r). The ECO's own checks ran in c26: `make eco-unit`, `eco-check-scan-shift`, `eco-check-reset-x` and `eco-clocks` within `make signoff`, then `make eco-timing eco-views` by hand once `make signoff` had been stopped for the reruns.
-
-| Target | Requirement | Measured on 1.1 | Run |
-|---|---|---|---|
-| Root switches glitch-free with every clock running | no cut pulse, no edge without a source edge, at every `scan_mode` change | 22 of 22 controllers' testbench runs pass on the patched RTL, 103,064 root edges traced; the same testbench fails 9 of 22 on 1.0 | c26 `make eco-unit`, 0c51bba |
-| Entry and exit sequences | entry pulses reach no chain; first root edge after exit at full width | as required, in the controllers' testbench; wrong entries (scan_en low, pclk stopped) and early exits are flagged | c26 `make eco-unit` |
-| Sign-off of the 1.1 configuration | SIGNOFF PASS, or OPEN with 1.0's rows only | `SIGNOFF OPEN`, 29 passed, only mutants open (s26e); the release run s26r ends `SIGNOFF FAIL` on mutants and on record, because it ran beside s26e before s26e had written `synth_cells` to runs/signoff.csv | s26e, s26r |
-| Frozen | ports, pins, pin order, outline and placement kept; no cell of 1.0 moved, removed or resized | 0 changes on all five items; 0 moved, 0 removed, 0 resized, 37 added (goal at most 60), 71 nets with changed wires | s26e frozen and goals |
-| Equivalence and RTL comparison | against the patched RTL | both pass (functional mode, scan held at 0) | s26e |
-| Setup, slow corner, every mode | no violation | +0.438 ns (func, clk_est, as in 1.0); +0.308 ns, the bound on `rst_est_n` into the capture-mode recovery checks (1.0: +0.364) | s26e slack |
-| Hold, slow and fast | no violation | +0.054 ns (as in 1.0); worst switch endpoint +0.097 ns | s26e slack; e26c `make eco-timing` |
-| Gating checks of the six switch gates | timed in every mode | all positive, at least +0.114 ns hold at fast | e26c `make eco-timing` |
-| Skew and insertion through the switch | skew at most 0.6 ns, insertion at most 3.0 ns; the switch may add 0.45 ns | skew 0.289 ns (clk_smp) and 0.394 ns (clk_est), unchanged; insertion at most 2.626 ns, at most 0.290 ns above 1.0 | e26c `make eco-clocks` |
-| Scan shift through every chain with the entry sequence | 0 errors | 8 chains of 115 to 726 flops, 0 errors, on the ECO's netlist | c26 `make eco-check-scan-shift` |
-| Four-state reset, clk_smp running and stopped | no control output or clock root unknown after reset | both cases pass on the ECO's netlist | c26 `make eco-check-reset-x` |
-| Abstract keep-out | open on Metal1 to Metal3 | open over the keep-out with its halo and down to the south edge; the check fails on the earlier abstract | c26 `make eco-views` and `make views` |
-| Mutants | 85% of 30, 70% of 20 | 83.3% (25 of 30), 95% (19 of 20), the survivors of 1.0 | s26e, listed in signoff/pending |
-
-Skew and insertion of the ECO's final database (e26c, `make eco-clocks`), from the block pins through the switch, against 1.0's:
-
-| Mode | Domain | Clock | Skew (ns) | Insertion 1.1 (ns) | Insertion 1.0 (ns) |
-|---|---|---|---|---|---|
-| func | clk_smp | clk_smp | 0.289 | 2.039 | 1.869 |
-| func | clk_est | clk_est | 0.394 | 2.192 | 2.025 |
-| shift | clk_smp | scan_clk | 0.289 | 2.452 | 2.180 |
-| shift | clk_est | scan_clk | 0.394 | 2.596 | 2.324 |
-| capture | clk_smp | clk_smp | 0.289 | 2.459 | 2.169 |
-| capture | clk_est | clk_est | 0.394 | 2.626 | 2.341 |
-
-
-## Targets and results
+These are the figures of release 1.0 (runs r25c and s25c on commit 7e24f01). Release 1.1's figures are in [runs/eco1.rst](runs/eco1.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -112,7 +82,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's tests, `signoff run signoff/fornacite_ce.toml --only lock,design,bench`, the mutants and coverage, the flow through placement repair on the full design, the floorplan and scan target check, and `signoff run --early` on the placed database. It also applies the 1.1 patches to a copy of the tree and runs the controllers' testbench and `signoff run signoff/fornacite_ce_eco1.toml --only lock,design,bench` on the patched RTL. Other targets:
+It runs the model's tests, the unit benches (the controllers' testbench with the root switches among them), `signoff run signoff/fornacite_ce.toml --only lock,design,bench`, the mutants and coverage, the flow through placement repair on the full design, the floorplan and scan target check, and `signoff run --early` on the placed database. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -120,11 +90,8 @@ It runs the model's tests, `signoff run signoff/fornacite_ce.toml --only lock,de
 | `make check` | model tests, unit benches, the bench at other window sizes, first-pass latency |
 | `make placed` | synthesis, floorplan, scan swap, grid, placement, repair (build/flow/) |
 | `make gds` | the whole flow to the final database, netlist and GDS, with the three ECO rounds on the routed database |
-| `make signoff` | `make gds`, then every sign-off check with `--record`, then the own checks, and `make eco-signoff` after them. The 1.0 own checks are: first-pass latency, unit benches with the controllers' hand-overs, scan shift and four-state reset (clk_smp running and stopped) on the final netlist, skew and insertion, floorplan and utilization, views |
+| `make signoff` | `make gds`, then every sign-off check with `--record`, then the release run at the release bars (`--release`, once the recorded run has ended) beside the own checks: first-pass latency, unit benches with the controllers' hand-overs, scan shift with the entry sequence and four-state reset (clk_smp running and stopped) on the final netlist, skew and insertion, floorplan and utilization, views, SRAM paths |
 | `make views` | hand-off views in build/views/: GDS, abstract LEF, final netlist, Liberty model and SPEF for the slow, typical and fast corners (each from its own session), SDC for each mode; then `make check-views` reads each back and compares the models' arcs with the flat timing |
-| `make eco-gds` | the 1.1 ECO from 1.0's final database: insert, place, repair per mode, reroute, final database, netlist and GDS (build/eco/flow/) |
-| `make eco-signoff` | the 1.1 configuration whole with `--record` and at the release bars, then its own checks: controllers' testbench, scan shift and four-state reset on the ECO's netlist, clock report, switch timing and views |
-| `make eco-unit`, `make eco-bench` | the controllers' testbench and the top testbench on the patched RTL |
 | `make clocks` | skew and insertion per fast domain and mode at the tree stage, after global route and on the final database |
 | `make sram-paths` | each SRAM's worst read, write and hold path on the final database |
 | `make feed-points` | writes the IR feed points of signoff/fornacite_ce.power.toml from the routed layout (generated, committed) |
