@@ -27,9 +27,21 @@ proc read_timing_views {} {
   }
 }
 
-# The platform's wire RC for estimates, with clock wires on the clock routing layers, where the router puts them.
+# The platform's wire RC for estimates, with each layer's capacitance calibrated against the project's
+# slow-corner extraction, and clock wires on the clock routing layers, where the router puts them.
 proc read_wire_rc {} {
   source $::platform_dir/setRC.tcl
+  # set_layer_rc takes both values, or it sets the resistance to 0, so the platform's resistance is read back
+  # from its file.
+  set handle [open $::platform_dir/setRC.tcl r]
+  set text [read $handle]
+  close $handle
+  foreach {layer capacitance} $::wire_capacitance {
+    if {![regexp -line "^set_layer_rc -layer $layer -resistance (\\S+) " $text -> resistance]} {
+      fail "no resistance of $layer in the platform's setRC.tcl"
+    }
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 1e-3}]
+  }
   set_wire_rc -clock -layers $::clock_layers
 }
 

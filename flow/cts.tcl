@@ -392,6 +392,120 @@ read_wire_rc
 estimate_parasitics -placement
 repair_clock_nets
 
+# TREE BUFFER SIZING
+# Each tree buffer above the leaves takes the smallest size whose slowest transition at its loads meets
+# cts_sizing_slew at the slow corner, level by level from the leaves up, so that it sees its children's final
+# input capacitance. A second pass repeats the choice with the parents' final transitions. A net above
+# cts_trunk_load keeps the largest size, since a smaller driver would turn the extraction's extra capacitance
+# on a long trunk into skew. With cts_sizing_scope "level", the other buffers of one level and domain share
+# the largest size that any of them needs, so that their delays stay alike.
+proc tree_level {inst} {
+  if {[regexp {_tree_level(\d+)_} [$inst getName] -> level]} {
+    return $level
+  }
+  return 0
+}
+
+proc tree_domain {inst} {
+  foreach {domain root} $::scan_roots {
+    if {[string match "${domain}_*" [$inst getName]]} {
+      return $domain
+    }
+  }
+  return ""
+}
+
+proc worst_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc load_capacitance {inst} {
+  set net [sta::find_net [[[$inst findITerm X] getNet] getName]]
+  return [expr {[$net capacitance [sta::find_scene slow] max] * 1e12}]
+}
+
+# replace_cell leaves the resized nets without parasitics until the next estimate, so each level is tried one
+# size at a time for all its undecided buffers, with one estimate per try.
+proc size_tree_buffers {} {
+  set sizes $::cts_buffer_sizes
+  set largest [lindex $sizes end]
+  set levels {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set level [tree_level $inst]
+    if {$level > ($::cts_size_leaves ? 0 : 1) && [[$inst getMaster] getName] in $sizes} {
+      dict lappend levels $level $inst
+    }
+  }
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set chosen {}
+    set trunks {}
+    foreach level [lsort -integer [dict keys $levels]] {
+      set undecided {}
+      estimate_parasitics -placement
+      foreach inst [dict get $levels $level] {
+        if {[load_capacitance $inst] > $::cts_trunk_load} {
+          replace_cell [$inst getName] $largest
+          dict set chosen [$inst getName] $largest
+          dict set trunks [$inst getName] 1
+        } else {
+          lappend undecided $inst
+        }
+      }
+      foreach size $sizes {
+        if {[llength $undecided] == 0} {
+          break
+        }
+        foreach inst $undecided {
+          replace_cell [$inst getName] $size
+        }
+        estimate_parasitics -placement
+        set left {}
+        foreach inst $undecided {
+          if {$size eq $largest || [worst_load_slew $inst] <= $::cts_sizing_slew} {
+            dict set chosen [$inst getName] $size
+          } else {
+            lappend left $inst
+          }
+        }
+        set undecided $left
+      }
+      if {$::cts_sizing_scope eq "level"} {
+        foreach domain [lsort -unique [lmap inst [dict get $levels $level] {tree_domain $inst}]] {
+          set members [lmap inst [dict get $levels $level] {expr {[tree_domain $inst] eq $domain && ![dict exists $trunks [$inst getName]] ? $inst : [continue]}}]
+          if {[llength $members] == 0} {
+            continue
+          }
+          set index [tcl::mathfunc::max {*}[lmap inst $members {lsearch -exact $sizes [dict get $chosen [$inst getName]]}]]
+          foreach inst $members {
+            replace_cell [$inst getName] [lindex $sizes $index]
+            dict set chosen [$inst getName] [lindex $sizes $index]
+          }
+        }
+      }
+    }
+    estimate_parasitics -placement
+    set counts {}
+    dict for {name size} $chosen {
+      dict incr counts $size
+    }
+    puts "tree buffer sizing pass $pass: [join [lmap size $sizes {format "%s %d" $size [expr {[dict exists $counts $size] ? [dict get $counts $size] : 0}]}] {, }]"
+  }
+}
+
+if {[llength $cts_buffer_sizes] > 1} {
+  size_tree_buffers
+}
+
 # SKEW PADDING
 # The upper wires of a tree differ in length. Leaf drivers that the clock reaches early get a buffer in front,
 # one round at a time, until each lies within skew_padding_band of the latest in its domain. Where every leaf

@@ -178,6 +178,32 @@ $(REPORT_DIR)/clocks_final.rpt: $(call stamp,scripts/clock_report.tcl) $(FLOW_CO
 	CHECK_DB=$(FINAL_ODB) CHECK_REPORT=$@.part $(OPENROAD) -exit -no_init scripts/clock_report.tcl
 	mv $@.part $@
 
+# CLOCK POWER
+# Each clock gate's enabled share on the workload run, then the clock network power by part at the tree stage,
+# after global route and on the final database (estimates at typical, scaled by the shares), and the sign-off
+# figure by part from the power check's instance table.
+GATE_ACTIVITY := build/gate_activity/gate_activity.tsv
+SIGNOFF_POWER_TABLE ?= build/signoff/full/power/instances.tsv
+CLOCK_POWER_STAGES := cts:4_2_balance:placement grt:5_1_grt:global_route final:6_final:$(FLOW_DIR)/final.spef
+
+.PHONY: gate-activity clock-power
+gate-activity: $(GATE_ACTIVITY)
+
+$(GATE_ACTIVITY): $(call stamp,scripts/gate_activity.py) $(FLOW_NETLIST) $(FLOW_RTL) scripts/gate_activity.sh tb/gate_activity_probe.sv tb/fornacite_ce_tb.sv
+	scripts/gate_activity.sh build/gate_activity
+
+clock-power: $(GATE_ACTIVITY) $(FINAL_ODB)
+	@for item in $(CLOCK_POWER_STAGES); do \
+	  IFS=: read -r stage database parasitics <<< "$$item"; \
+	  CHECK_DB=$(FLOW_DIR)/$$database.odb PARASITICS=$$parasitics GATE_ACTIVITY=$(GATE_ACTIVITY) \
+	    ESTIMATE_REPORT=$(REPORT_DIR)/clock_power_$$stage $(OPENROAD) -exit -no_init scripts/clock_power_estimate.tcl \
+	    > $(FLOW_DIR)/logs/clock_power_$$stage.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/clock_power_$$stage.log; exit 1; }; \
+	  echo "== estimate, $$stage"; \
+	  python3 scripts/clock_power_estimate.py $(REPORT_DIR)/clock_power_$$stage | tee $(REPORT_DIR)/clock_power_$$stage.rpt || exit 1; \
+	done
+	@echo "== sign-off, $(SIGNOFF_POWER_TABLE)"
+	python3 scripts/clock_power.py $(SIGNOFF_POWER_TABLE) | tee $(REPORT_DIR)/clock_power_signoff.rpt
+
 # LAYOUT PICTURES
 pictures: $(REPORT_DIR)/layout_placed.png $(REPORT_DIR)/layout_final.png
 

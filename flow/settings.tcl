@@ -113,6 +113,9 @@ set min_signal_layer Metal2
 set max_signal_layer Metal5
 set min_clock_layer Metal4          ;# clock nets keep off the crowded Metal2 and Metal3
 set clock_layers {Metal4 Metal5}
+# fF/um of wire in the estimates: the extraction of long nets that run mostly on one layer (run r25c), scaled by
+# 1.12 as for the slow corner. The platform's Metal5 figure is half of that.
+set wire_capacitance {Metal2 0.137 Metal3 0.181 Metal4 0.167 Metal5 0.198}
 set place_density 0.62
 set sram_register_depth 3          ;# gates followed from an SRAM output to the register that captures it
 set sram_register_offset 3.0       ;# um from the pin into the channel
@@ -129,7 +132,7 @@ set repair_max_utilization 80
 
 # CLOCK TREE
 set clock_gate_master sg13g2_slgcp_1
-set clock_gate_fanout 4             ;# registers on one clock gate copy
+set clock_gate_fanout 6             ;# registers on one clock gate copy: eight give sg13g2_slgcp_1 151 ps at typical
 set controller_fanin_levels 4      ;# gates that feed only a controller move with it
 set clock_gate_span 30.0            ;# widest gate copy cluster, um: 60 gave 27 fF of wire and 164 ps of typical slew
 set port_clock_buffer sg13g2_buf_8
@@ -141,7 +144,12 @@ set cts_cluster_size 8              ;# Liberty allows a fanout of 8 on clock net
 set cts_cluster_span 60.0           ;# widest leaf cluster, um
 set clock_macro_levels 4           ;# tree levels whose groups do not reach across an SRAM
 set clock_macro_margin 5.0          ;# um inside an SRAM outline that a group may reach
-set cts_branch_fanout 4             ;# buffers above the leaves drive this many, for shorter and more even wires
+set cts_branch_fanout 8             ;# children of a buffer above the leaves, the fanout limit
+set cts_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# tree buffer sizes, smallest first
+set cts_sizing_slew 0.150           ;# ns, slowest transition at a tree buffer's loads, slow corner
+set cts_trunk_load 0.150            ;# pF, a tree net above this keeps the largest size
+set cts_sizing_scope buffer         ;# buffer: each buffer its own size; level: one size per level and domain
+set cts_size_leaves 0               ;# the leaf buffers keep cts_leaf_buffer, as fast as the gate copies beside them
 set skew_padding_buffer sg13g2_buf_2
 set skew_padding_band 0.20          ;# ns below the latest leaf driver that needs no padding
 set skew_padding_rounds 8

@@ -50,5 +50,8 @@ if via_cells == 0:
     print("ERROR: the layout has no vias")
     errors += 1
 
-result.write(out)
+# GDS headers carry the time of writing by default, so two streams of one DEF would differ in bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out, save_options)
 sys.exit(1 if errors else 0)

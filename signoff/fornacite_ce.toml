@@ -136,3 +136,10 @@ reason = "root switch enable: the APB switch's test side opens only after the fu
 scheme = "static"
 from = ["scan_cap_smp", "scan_cap_est"]
 reason = "tester pins that choose which fast domains capture; set before scan_en falls and held through the capture, and the clock gate they enable passes no edge outside capture mode"
+
+# GOALS
+# Release 2.0 rebuilds the clock network for power: the block on the workload run at typical, against 58.49 mW
+# in release 1.1.
+[[goal]]
+figure = "power_mw"
+max = 52.0
