@@ -59,11 +59,19 @@ proc repair_fanout {} {
       continue
     }
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] driver_x driver_y
+    # Antenna diodes count as loads in the timer but not in the fanout limit, and they stay where they are. A
+    # clock tree net has up to eight children and a diode or two, which must not give it a new buffer stage.
     set loads {}
     foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+      if {[[$inst getMaster] getName] eq $::antenna_diode} {
+        continue
+      }
       lassign [$inst getLocation] x y
       lappend loads [list $load $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+    if {[llength $loads] <= $limit} {
+      continue
     }
     set loads [lsort -integer -index 3 $loads]
     set keep [expr {max(1, $limit - int(ceil(double([llength $loads]) / ($limit - 1))))}]
