@@ -202,10 +202,22 @@ clock-power: $(GATE_ACTIVITY) $(FINAL_ODB)
 	  python3 scripts/clock_power_estimate.py $(REPORT_DIR)/clock_power_$$stage | tee $(REPORT_DIR)/clock_power_$$stage.rpt || exit 1; \
 	done
 	@echo "== sign-off, $(SIGNOFF_POWER_TABLE)"
-	python3 scripts/clock_power.py $(SIGNOFF_POWER_TABLE) | tee $(REPORT_DIR)/clock_power_signoff.rpt
+	python3 scripts/clock_power.py $(SIGNOFF_POWER_TABLE) $(REPORT_DIR)/clock_power_final.cells | tee $(REPORT_DIR)/clock_power_signoff.rpt
+
+# WIRE CAPACITANCE
+# The extraction's capacitance per um of each layer on the final database, against the estimates' setting, and
+# the clock nets' estimate at global route against their extraction.
+.PHONY: wire-capacitance
+wire-capacitance: $(REPORT_DIR)/wire_capacitance.rpt
+
+$(REPORT_DIR)/wire_capacitance.rpt: $(call stamp,scripts/wire_capacitance.tcl) $(FLOW_COMMON) $(FINAL_ODB)
+	CHECK_DB=$(FINAL_ODB) GRT_DB=$(FLOW_DIR)/5_1_grt.odb REPORT=$@.part $(OPENROAD) -exit -no_init scripts/wire_capacitance.tcl \
+	  > $(FLOW_DIR)/logs/wire_capacitance.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/wire_capacitance.log; exit 1; }
+	mv $@.part $@
+	@cat $@
 
 # LAYOUT PICTURES
-pictures: $(REPORT_DIR)/layout_placed.png $(REPORT_DIR)/layout_final.png
+pictures: $(REPORT_DIR)/layout_placed.png $(REPORT_DIR)/layout_final.png $(REPORT_DIR)/clock_trees.png
 
 PICTURE_ARGS = -rd lefs="$(call flow_setting,tech_lef cell_lef macro_lefs)" -rd macro_masters="$(call flow_setting,macro_masters)"
 
@@ -214,6 +226,9 @@ $(REPORT_DIR)/layout_placed.png: $(call stamp,scripts/layout_picture.py) $(PLACE
 
 $(REPORT_DIR)/layout_final.png: $(call stamp,scripts/layout_picture.py) $(FINAL_ODB)
 	$(KLAYOUT) -zz $(PICTURE_ARGS) -rd def_file=$(FLOW_DIR)/6_final.def -rd out=$@ -r scripts/layout_picture.py
+
+$(REPORT_DIR)/clock_trees.png: $(call stamp,scripts/clock_tree_picture.py) $(FINAL_ODB)
+	$(KLAYOUT) -zz $(PICTURE_ARGS) -rd def_file=$(FLOW_DIR)/6_final.def -rd out=$@ -r scripts/clock_tree_picture.py
 
 # HAND-OFF VIEWS
 # Each corner and each mode is written in a session of its own, since a session with several corners mixes

@@ -2,26 +2,10 @@
 
 import csv
 import json
-import re
 import sys
 from collections import defaultdict
 
-
-def part(instance, cell, kind):
-    if kind == "sink":
-        return "registers and SRAMs (clock pins)"
-    if kind == "gate":
-        if instance.startswith(("u_occ_", "u_pclk_switch")):
-            return "root switch and capture gates"
-        return "clock gates"
-    if re.search(r"_pad\d+$", instance):
-        return "skew padding buffers"
-    level = re.search(r"_tree_level(\d+)_", instance)
-    if level:
-        return f"tree buffers, level {level.group(1)}, {cell.replace('sg13g2_', '')}"
-    if "port_buffer" in instance or instance.startswith(("u_occ_", "u_pclk_mux", "u_pclk_switch", "scan_clk_")):
-        return "port buffers, controllers, root multiplexers"
-    return "repeaters and other clock net drivers"
+from clock_power import REGISTERS, part
 
 
 def main(report):
@@ -40,7 +24,7 @@ def main(report):
         if entry is None:
             sys.exit(f"{report}.json: no power for {row['instance']}")
         share = float(row["share"])
-        item = totals[part(row["instance"], row["cell"], row["kind"])]
+        item = totals[part(name, row["cell"], row["kind"])]
         item[0] += 1
         item[1] += entry["internal"] * share
         item[2] += entry["switching"] * share
@@ -50,7 +34,7 @@ def main(report):
     for name in sorted(totals):
         count, internal, switching, leakage = totals[name]
         print(f"{name:52} {count:6d} {internal * 1e3:9.3f} {switching * 1e3:9.3f} {(internal + switching + leakage) * 1e3:9.3f}")
-        if not name.startswith("registers"):
+        if name != REGISTERS:
             network[0] += internal
             network[1] += switching
             network[2] += leakage
