@@ -4,7 +4,9 @@ source [file join [file dirname [info script]] common.tcl]
 # The placement and global-route estimates miss the detours that routed nets take round the SRAMs, so the last
 # slew, capacitance and hold misses show only on extracted parasitics. One round runs under one mode's
 # constraints: func repairs slew, capacitance and hold, shift repairs the hold misses of the scan_clk paths
-# that the functional repairs moved. A last func round takes what the rerouted nets of the first two show.
+# that the functional repairs moved, and capture sizes up the reset distribution, whose pins reach the
+# registers' recovery checks directly there, past the bypassed synchronizers. A last func round takes what
+# the rerouted nets of the others show.
 # Only new and resized cells move; the nets on them are routed again.
 set mode $::env(ECO_MODE)
 set stage_in $::env(ECO_IN)
@@ -218,6 +220,9 @@ global_route -start_incremental
 # Setup is repaired by sizing alone, since a new buffer would split a net whose extracted parasitics stay on
 # the driver's side. Larger gates load their drivers more, so the electrical repair follows.
 # SRAM hold cells come first, so that the electrical rounds judge the nets that they split.
+if {$mode eq "capture"} {
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap" -max_utilization $repair_max_utilization -verbose
+}
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap" -max_utilization $repair_max_utilization -verbose
   repair_sram_hold $eco_hold_margin ""

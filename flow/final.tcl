@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-load_stage 5_6_eco_last
+load_stage 5_7_eco_last
 
 # FINAL DATABASE
 connect_supplies

@@ -73,7 +73,7 @@ shift: $(FLOW_DIR)/4_3_shift.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 fill: $(FLOW_DIR)/5_2_fill.odb
 route: $(FLOW_DIR)/5_3_route.odb
-eco: $(FLOW_DIR)/5_6_eco_last.odb
+eco: $(FLOW_DIR)/5_7_eco_last.odb
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
@@ -132,18 +132,22 @@ $(FLOW_DIR)/5_3_route.odb: $(call stamp,flow/route.tcl) $(FLOW_COMMON) $(FLOW_DI
 	$(call flow_stage,route)
 
 # ECO ON THE ROUTED DATABASE
-# One round under the functional constraints, one under the shift constraints, and a last functional round.
+# One round under the functional constraints, one under the shift constraints, one under the capture
+# constraints, and a last functional round.
 $(FLOW_DIR)/5_4_eco_func.odb: $(call stamp,flow/eco.tcl) $(call stamp,flow/extract.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_3_route.odb
 	$(call flow_eco,func,5_3_route,5_4_eco_func)
 
 $(FLOW_DIR)/5_5_eco_shift.odb: $(call stamp,flow/eco.tcl) $(call stamp,flow/extract.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_4_eco_func.odb
 	$(call flow_eco,shift,5_4_eco_func,5_5_eco_shift)
 
-$(FLOW_DIR)/5_6_eco_last.odb: $(call stamp,flow/eco.tcl) $(call stamp,flow/extract.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_5_eco_shift.odb
-	$(call flow_eco,func,5_5_eco_shift,5_6_eco_last)
+$(FLOW_DIR)/5_6_eco_capture.odb: $(call stamp,flow/eco.tcl) $(call stamp,flow/extract.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_5_eco_shift.odb
+	$(call flow_eco,capture,5_5_eco_shift,5_6_eco_capture)
+
+$(FLOW_DIR)/5_7_eco_last.odb: $(call stamp,flow/eco.tcl) $(call stamp,flow/extract.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_6_eco_capture.odb
+	$(call flow_eco,func,5_6_eco_capture,5_7_eco_last)
 
 # FINAL DATABASE, NETLIST AND GDS
-$(FINAL_ODB): $(call stamp,flow/final.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_6_eco_last.odb
+$(FINAL_ODB): $(call stamp,flow/final.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_7_eco_last.odb
 	$(call flow_stage,final)
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/fornacite_ce_final.v: $(FINAL_ODB)
