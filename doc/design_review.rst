@@ -147,3 +147,43 @@ The plan for the glitch-free root switches of release 1.1 was reviewed in the sa
      - medium
      - While a domain's reset pin is low with ``scan_mode`` 0, its functional pair is cleared asynchronously, so the switch leaves reset in its functional state.
      - four-state reset simulation with clk_smp running and stopped, on the 1.1 final netlist, with every clock root required known after the release (it fails on the 1.1 netlist with the clear removed)
+
+Release 2.0 clock network
+-------------------------
+
+The plan for release 2.0, which rebuilds the clock network of the 1.1 design for power, was reviewed in the same way, given the requirements, the plan, the implemented design with its flow, records and sign-off configurations, and the kit's Liberty. The specification and the flow now carry each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With the switch in the RTL, the scan exclusions (``u_occ_smp.*``, ``u_occ_est.*``) missed ``u_pclk_switch``, so its four flops became scan flops. The chain stage traced their clocks to the port nets, found no root cell and stopped before placement repair. Stitched into a chain, ``test_on_stage2`` would have moved the APB root's select during shift. Synthesis, placement and chains are new, so 1.1's figures are no baseline.
+     - high
+     - ``u_pclk_switch.*`` joins the scan exclusions, which the floorplan check reads too. The tree stage puts a buffer on the pclk port beside the switch. The merged design was built once with the 1.1 tree settings as the baseline of 2.0.
+     - CI on the merge commit (floorplan check: 4,948 scan flops, none outside the controllers and the switch); scan shift check with the entry sequence on the 2.0 netlist; baseline build b27 (runs/clock_power.rst)
+   * - P2
+     - Eight registers (23.5 fF) and 30 um of wire (11.5 fF) give ``sg13g2_slgcp_1`` 151 ps at typical, over the 150 ps limit, and a gate raised above eight ``sg13g2_buf_4`` leaves with 150 um of wire would have made clk_est capture insertion 3.01 ns.
+     - medium
+     - Gate copies drive at most six registers within 30 um. A raised gate would be paid from a tree-stage insertion budget of 2.80 ns, clk_smp first.
+     - six-row skew and insertion table at the tree stage, after global route and on the final database; sign-off clock slew
+   * - P3
+     - A tree stage at 0.40 ns of skew plus 1.0's growth for clk_est (0.19 ns to the final database) would miss 0.6 ns, and smaller drivers make that growth worse: the trunk whose capacitance went from 0.209 to 0.356 pF costs 45 ps on ``sg13g2_buf_16`` and 160 ps on ``sg13g2_buf_4`` at slow.
+     - medium
+     - Tree stage aimed at 0.30 ns of skew. The estimates' wire capacitance of every layer follows the slow-corner extraction, and ``sg13g2_buf_16`` stays on clock nets above 150 fF, which covers the Metal5 trunks.
+     - skew at the tree stage, after global route and on the final database, with the drift, in runs/clock_power.rst
+   * - P4
+     - The merge broke the unit and ECO steps of CI: the controllers' unit testbench built without ``fce_root_switch.sv``, the 1.0 controllers' testbench left ``func_reset_n`` open, and the ECO targets applied the switch patch to a tree that already held it.
+     - medium
+     - In the merge commit the 1.1 controllers' testbench replaces the 1.0 one, design.json and the unit scripts name the switch, the ECO targets leave ``make test`` and ``make signoff``, and the mutants row is carried over.
+     - CI on the merge commit (``make test`` on a clean clone with an empty home folder, 13 minutes)
+   * - P5
+     - Once the lock holds the 1.1 top testbench, every lock check against the 1.0 testbench fails, so runs at the 1.0 and 1.1 release commits end ``SIGNOFF FAIL`` on lock where they ended ``SIGNOFF OPEN``.
+     - low
+     - The merge is the first commit of 2.0. The README's releases table says that the release commits of 1.0 and 1.1 fail only the lock check beside the current lock.
+     - CI on the merge commit; README releases table

@@ -1,17 +1,17 @@
 Fornacite-CE integration notes
 ==============================
 
-Fornacite-CE is a hard block of one level, ``fornacite_ce``, with its own clock trees, scan chains and power grid. This note lists what the chip around it must provide and what the hand-off views can and cannot tell the chip's tools. Ports, registers and protocols are in the interface note. Figures come from layout run r25c and its sign-off run s25c (run records "Clock trees, SRAM paths and the ECO rounds" and "Sign-off runs"), and from the read-back of the hand-off views made from r25c (run record "Hand-off views").
+Fornacite-CE is a hard block of one level, ``fornacite_ce``, with its own clock trees, scan chains and power grid. This note lists what the chip around it must provide and what the hand-off views can and cannot tell the chip's tools. Ports, registers and protocols are in the interface note. Figures come from run c29 of release 2.0, its layout, its sign-off run s29c and the read-back of the hand-off views made from it (run record "Release 2.0: clock network power").
 
 Clocks
 ------
 
-- clk_smp (124.8 MHz) comes from the RF synthesizer divided by 4 and enters on the west edge. It must keep running for at least ``WINDOW_TAPS`` + 24 cycles (48 at the built 24 taps) after the sample word that ends a segment, because the first-pass CIR is written into CIR store A in that time. In r25c the last tap is written 30 cycles after that word (``make check-first-pass``), so the run-on leaves 18 cycles of margin. If clk_smp stops earlier but after the last pulse has reached clk_est, the frame ends 256 clk_est cycles later with the TIMEOUT flag. If it stops before that, the frame stays in flight until a reset.
+- clk_smp (124.8 MHz) comes from the RF synthesizer divided by 4 and enters on the west edge. It must keep running for at least ``WINDOW_TAPS`` + 24 cycles (48 at the built 24 taps) after the sample word that ends a segment, because the first-pass CIR is written into CIR store A in that time. In c29 the last tap is written 30 cycles after that word (``make check-first-pass``), so the run-on leaves 18 cycles of margin. If clk_smp stops earlier but after the last pulse has reached clk_est, the frame ends 256 clk_est cycles later with the TIMEOUT flag. If it stops before that, the frame stays in flight until a reset.
 - clk_est (120 MHz, system PLL) enters on the north edge and must run whenever results are expected.
 - pclk (48 MHz) enters on the east edge.
 - scan_clk (25 MHz) enters at the west end of the north edge and is used only in the test modes.
 
-The three functional clocks are asynchronous to each other. Each block pin is the reference for the block's clock insertion and skew (at most 3.0 ns and 0.6 ns for each fast domain in every mode). On the r25c final database the skew is 0.289 ns for clk_smp and 0.394 ns for clk_est, and the insertion is at most 2.341 ns (clk_est, capture mode).
+The three functional clocks are asynchronous to each other. Each block pin is the reference for the block's clock insertion and skew (at most 3.0 ns and 0.6 ns for each fast domain in every mode). On the c29 final database the skew is 0.203 ns for clk_smp and 0.223 ns for clk_est, and the insertion is at most 2.518 ns (clk_smp, shift mode).
 
 Resets
 ------
@@ -127,7 +127,7 @@ The functional clocks must run while the chains shift, because each controller c
 One capture pattern runs as follows, after the entry sequence below:
 
 #. With ``scan_en`` high, set ``scan_cap_smp`` and ``scan_cap_est`` for the pattern: one of them for a fast-domain pattern, neither for an APB pattern.
-#. Shift the chains with scan_clk. The longest chain has 726 flops (s25c scan shift check), so a full load takes 726 cycles (29.0 us).
+#. Shift the chains with scan_clk. The longest chain has 726 flops (c29 scan shift check), so a full load takes 726 cycles (29.0 us).
 #. Hold scan_clk low and drop ``scan_en``.
 #. The chosen controller passes the third and fourth rising edges of its functional clock after ``scan_en`` falls, one functional period apart, as launch and capture. In an APB pattern the tester gives one scan_clk pulse instead.
 #. With scan_clk low, raise ``scan_en`` and shift the result out while the next pattern shifts in.
@@ -152,14 +152,12 @@ One capture pattern runs as follows, after the entry sequence below:
 
 The second capture pulse ends at most 4.5 functional cycles after ``scan_en`` falls, or one cycle later when the synchronizer's first stage samples late, so 6 cycles leave half a cycle of margin. The controllers' testbench holds ``scan_en`` low for 30 clk_smp cycles.
 
-Release 1.1 puts a break-before-make switch at each of the three roots (specification, "Root switches"), so ``scan_mode`` may change with every clock running. Test mode is entered and left as follows:
+Each of the three roots has a break-before-make switch (specification, "Root switches"), so ``scan_mode`` may change with every clock running. Test mode is entered and left as follows:
 
 #. Entry: with scan_clk low and both ``scan_cap_*`` low, raise ``scan_mode``. Give at least two rising edges of clk_smp, clk_est and pclk. Then, with ``scan_en`` high, give two scan_clk pulses. These pulses shift nothing, because the test gates are still closed, and the chains shift from the third pulse on. Nothing may be shifted or captured before the second entry pulse has ended. ``scan_en`` may already be high when ``scan_mode`` rises, but the two functional edges then shift the chains at the functional rate.
 #. Exit: drop ``scan_mode`` after scan_clk has been low for at least 10.5 ns. The functional clocks may run or be stopped. Each root gives its first edge on the third functional edge after the change, at full width, or on the next functional edge in a domain whose reset pin is low.
 
 pclk must run during the entry, or the APB switch never leaves functional mode and the APB chains never shift. Entry pulses given with ``scan_en`` low do not reach the controllers' switches, and the fast chains then shift two bits late. The controllers' testbench runs both wrong entries (run record "Clock controllers' testbench, release 1.1").
-
-Release 1.0 has plain root multiplexers. With 1.0 the chip must stop clk_smp, clk_est and pclk low at their sources, with scan_clk low, for at least one clk_est period (8.3 ns) before and after each change of ``scan_mode``, because a change while a functional clock is high cuts its pulse (high phases of 0.3 ns and 1.1 ns in the 1.0 controllers' testbench).
 
 .. list-table:: What the tester holds static
    :header-rows: 1
@@ -185,9 +183,9 @@ A pattern captures one domain, so paths between domains are never captured, and 
 Outline and keep-out
 --------------------
 
-The block is a rectangle of 2,204.64 x 1,481.76 um (3.267 mm², core 2,184.48 x 1,459.08 um) in r25c. The chip's process monitor goes in the keep-out that the block leaves for it, 150 x 150 um from x = 1,027.32 to 1,177.32 um and y = 11.34 to 161.34 um in block coordinates, centred on the south edge. The block has no cells within 20 um of it and no routing on Metal1 to Metal3 in it or its halo (1,007.32 to 1,197.32 by 11.34 to 181.34 um). The views check finds no device and nothing from Metal1 to Metal3 in it in the r25c GDS. Four TopMetal1 grid straps (two VDD, two VSS) cross it.
+The block is a rectangle of 2,206.08 x 1,481.76 um (3.269 mm², core 2,185.92 x 1,459.08 um) in c29. The chip's process monitor goes in the keep-out that the block leaves for it, 150 x 150 um from x = 1,028.04 to 1,178.04 um and y = 11.34 to 161.34 um in block coordinates, centred on the south edge. The block has no cells within 20 um of it and no routing on Metal1 to Metal3 in it or its halo (1,008.04 to 1,198.04 by 11.34 to 181.34 um). The views check finds no device and nothing from Metal1 to Metal3 in it in the c29 GDS. Four TopMetal1 grid straps (two VDD, two VSS) cross it.
 
-The abstract LEF obstructs Metal1 to TopMetal1 over the outline above y = 10.71 um, except on Metal1 to Metal3 over the keep-out with its halo and the strip below it down to the south edge (1,007.32 to 1,197.32 by 0 to 181.34 um). The chip can therefore place the monitor there and reach it from the south on those layers. Metal4 and above stay obstructed over the keep-out, because the grid's TopMetal1 straps cross it. The views check confirms the opening and that the layout holds nothing from Metal1 to Metal3 in the strip (run record "Hand-off views"). Abstracts written before this change, including the first one of release 1.0, obstructed the keep-out on every layer.
+The abstract LEF obstructs Metal1 to TopMetal1 over the outline above y = 10.71 um, except on Metal1 to Metal3 over the keep-out with its halo and the strip below it down to the south edge (1,008.04 to 1,198.04 by 0 to 181.34 um). The chip can therefore place the monitor there and reach it from the south on those layers. Metal4 and above stay obstructed over the keep-out, because the grid's TopMetal1 straps cross it. The views check confirms the opening and that the layout holds nothing from Metal1 to Metal3 in the strip (run record "Hand-off views"). Abstracts written before this change, including the first one of release 1.0, obstructed the keep-out on every layer.
 
 Layers and pins
 ---------------
@@ -202,9 +200,9 @@ Power feed and IR drop
 
 The block has one supply pair, VDD and VSS at 1.2 V. Its grid has Metal1 rails along the rows and TopMetal1 straps as above. Over each SRAM, Metal5 straps every 20 um join the SRAM's Metal4 supply pins to the TopMetal1 straps. Metal5 outside the SRAMs carries signals.
 
-The chip feeds the block from TopMetal2. The block's IR-drop analysis assumes horizontal TopMetal2 straps, one VDD and one VSS strap in every 150 um of height, VSS 75 um above VDD, each joined by TopVia2 to every TopMetal1 strap of its net that it crosses. Those crossings are the analysis's feed points, and the project's feed-point script derives them from the routed layout (in r25c, 10 rows of 29 points on VDD and 9 rows of 29 on VSS). A chip grid with a wider pitch must be checked again.
+The chip feeds the block from TopMetal2. The block's IR-drop analysis assumes horizontal TopMetal2 straps, one VDD and one VSS strap in every 150 um of height, VSS 75 um above VDD, each joined by TopVia2 to every TopMetal1 strap of its net that it crosses. Those crossings are the analysis's feed points, and the project's feed-point script derives them from the routed layout (10 rows of 29 points on VDD and 9 rows of 29 on VSS, written from r25c's layout, whose TopMetal1 straps lie where c29's do; s29c fed the grid at all of them). A chip grid with a wider pitch must be checked again.
 
-With those feed points, s25c gives a static drop of 0.077% on VDD (0.93 mV) and 0.091% on VSS (1.09 mV) at 58.5 mW (typical corner, workload run, about 49 mA). Static drops add across the levels, so the chip's drop to the feed points comes on top of the block's. The specification gives the block 3% per rail. If the chip's own limit is also 3% per rail at the cells, the chip's grid may drop at most 2.92% (35.1 mV) on VDD and 2.91% (34.9 mV) on VSS to the feed points.
+With those feed points, s29c gives a static drop of 0.079% on VDD (0.94 mV) and 0.077% on VSS (0.92 mV) at 46.7 mW (typical corner, workload run, about 39 mA). Static drops add across the levels, so the chip's drop to the feed points comes on top of the block's. The specification gives the block 3% per rail. If the chip's own limit is also 3% per rail at the cells, the chip's grid may drop at most 2.92% (35.1 mV) on VDD and 2.91% (34.9 mV) on VSS to the feed points.
 
 Timing views
 ------------
@@ -229,18 +227,18 @@ Timing views
    * - ``fornacite_ce_{func,shift,capture}.sdc``
      - constraints of each mode, with the port budgets' reference pins resolved on this layout
 
-In the read-back on r25c every clock-to-output, setup and hold arc of the models lies within 1 ps of the flat timing of the same ports (final netlist, the kit's Liberty, the corner's SPEF, the func constraints), against a tolerance of 20 ps. The latest clock-to-output is 5.26 ns at the slow corner, on ``apb_prdata``, whose CIR store B read register sits beside its SRAM about 1 mm from the east edge, against an output budget of 9.4 ns before the pclk edge. The STS and result ports give at most 2.31 and 2.59 ns. What the models leave out:
+In the read-back on c29 every clock-to-output, setup and hold arc of the models lies within 1 ps of the flat timing of the same ports (final netlist, the kit's Liberty, the corner's SPEF, the func constraints), against a tolerance of 20 ps. The latest clock-to-output is 5.36 ns at the slow corner, on ``apb_prdata``, whose CIR store B read register sits beside its SRAM about 1 mm from the east edge, against an output budget of 9.4 ns before the pclk edge. The STS and result ports give at most 2.49 and 3.08 ns. What the models leave out:
 
-- On-chip variation. The models carry no derate. Sign-off's 5% on the flat layout adds up to 0.237 ns to a setup requirement, 0.144 ns to a hold requirement and 0.263 ns to a clock-to-output at the slow corner (0.094, 0.060 and 0.091 ns at the fast corner). A derate that the chip applies to the model's delay arcs covers the clock-to-output, but the setup and hold arcs are checks and take no derate, so the chip must add those margins itself.
-- Early clock-to-output. A model has one arc per output, the late one, which the chip's timer also uses for hold. ``apb_prdata`` has two register sources, so its earliest output comes up to 3.16 ns before the model's arc (slow corner, 1.73 ns typical, 0.98 ns fast). The earliest outputs are 1.567, 0.976 and 0.647 ns for the APB port and within 1 ps of the model for the STS and result ports. A hold check on ``apb_prdata`` at the chip must use the earliest figure.
+- On-chip variation. The models carry no derate. Sign-off's 5% on the flat layout adds up to 0.243 ns to a setup requirement, 0.161 ns to a hold requirement and 0.268 ns to a clock-to-output at the slow corner (0.097, 0.066 and 0.093 ns at the fast corner). A derate that the chip applies to the model's delay arcs covers the clock-to-output, but the setup and hold arcs are checks and take no derate, so the chip must add those margins itself.
+- Early clock-to-output. A model has one arc per output, the late one, which the chip's timer also uses for hold. ``apb_prdata`` has two register sources, so its earliest output comes up to 2.90 ns before the model's arc (slow corner, 1.58 ns typical, 0.90 ns fast). The earliest outputs are 2.062, 1.270 and 0.827 ns for the APB port and within 1 ps of the model for the STS and result ports. A hold check on ``apb_prdata`` at the chip must use the earliest figure.
 - Input slew and mode. Setup and hold arcs are single values at an ideal input edge, and the models are written under the func constraints alone. Shift and capture timing at the ports comes from the mode SDCs and the block's own sign-off.
 - Test and reset ports. ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` are constant in func mode and have no arcs. The resets and ``scan_cap_*`` have arcs, but inside the block they are bounded as asynchronous inputs (8 ns maximum delay), and their arcs were not compared with the flat timing.
-- SRAM models. No output comes from an SRAM, so every clock-to-output rests on the kit's cell Liberty and our extraction. ``apb_psel``, ``apb_pwrite`` and ``apb_paddr[11:9]`` reach the read enables of CIR store B, so part of their setup and hold rests on the kit's SRAM Liberty, as do the block's SRAM read slack (at least +0.515 ns, r25c ``make sram-paths``) and its s25c hold slack of +0.054 ns (SRAM data input, fast corner). The kit's fast SRAM Liberty is characterised at -55 C, against -40 C for the cells.
+- SRAM models. No output comes from an SRAM, so every clock-to-output rests on the kit's cell Liberty and our extraction. ``apb_psel``, ``apb_pwrite`` and ``apb_paddr[11:9]`` reach the read enables of CIR store B, so part of their setup and hold rests on the kit's SRAM Liberty, as do the block's SRAM read slack (at least +0.520 ns, c29 ``make sram-paths``) and its s29c hold slack of +0.047 ns (fast corner). The kit's fast SRAM Liberty is characterised at -55 C, against -40 C for the cells.
 
 What sign-off did not check
 ---------------------------
 
-- The DRC deck (862 rules in s25c) checks neither metal density nor the interiors of the kit's SRAMs. The chip must run density and fill with the block in place.
-- Equivalence and the RTL comparison hold ``scan_en`` and ``scan_mode`` at 0 and leave the scan outputs out, so the scan paths rest on the project's scan shift check (s25c: 8 chains of 115 to 726 flops shifted with 0 errors on the final netlist).
+- The DRC deck checks neither metal density nor the interiors of the kit's SRAMs. The chip must run density and fill with the block in place.
+- Equivalence and the RTL comparison hold ``scan_en`` and ``scan_mode`` at 0 and leave the scan outputs out, so the scan paths rest on the project's scan shift check (c29: 8 chains of 115 to 726 flops shifted with 0 errors on the final netlist).
 - IR drop is static only, and the power figure has no glitch power.
 - Sign-off times each mode on its own. The hand-overs between modes rest on the controllers' testbench and the rules above.

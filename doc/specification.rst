@@ -300,7 +300,7 @@ A controller has a root multiplexer (``u_root_mux``, the functional clock or the
 Root switches
 ~~~~~~~~~~~~~
 
-Release 1.0 selects each root with a plain multiplexer on ``scan_mode``. A change of ``scan_mode`` while a functional clock runs can then cut a pulse, so 1.0 needs its clocks stopped around every change. Release 1.1 replaces the plain selection at all three roots (``u_occ_smp``, ``u_occ_est`` and the APB root ``u_pclk_mux``) with a break-before-make switch, ``fce_root_switch``. The RTL of 1.0 is frozen, so the switch is a functional ECO on the released layout.
+Release 1.0 selected each root with a plain multiplexer on ``scan_mode``, and a change of ``scan_mode`` while a functional clock ran could cut a pulse. All three roots (``u_occ_smp``, ``u_occ_est`` and the APB root ``u_pclk_mux``) now have a break-before-make switch, ``fce_root_switch``. It came with release 1.1 as a functional ECO on the 1.0 layout and is part of the RTL from release 2.0.
 
 The switch sits between the domain's functional clock and its test clock. For the two controllers the test clock is the mode multiplexer's output, and for the APB root it is scan_clk.
 
@@ -336,9 +336,29 @@ A domain whose reset pin is low at the exit has its functional side opened at on
 
 The two entry pulses reach no chain, because the test gates are still closed. The two functional edges still reach the domains. With ``scan_en`` high they shift the chains and write through every clock gate's test enable, which does not matter before a full chain load. A test that keeps the functional state, such as the top testbench's capture case, raises ``scan_en`` only after those edges. If pclk is stopped during the entry, the APB switch never closes its functional side and the APB chains never shift. Entry pulses given with ``scan_en`` low never reach the controllers' test pairs, so the fast chains then shift two bits late. A switch that powers up with both sides on can cut one of the entry pulses, so nothing may be shifted or captured before the entry ends.
 
-In each mode the multiplexer's select is static (0 in func, 1 in shift and capture), and the constraints of 1.1 state this by case analysis on the multiplexer's select pin. The gates' enable checks are then timed, and the first stages of the four pairs are bounded as crossings, since the functional and test clocks of one root are asynchronous in shift mode.
+In each mode the multiplexer's select is static (0 in func, 1 in shift and capture), and the mode constraints state this by case analysis on the multiplexer's select pin. The gates' enable checks are then timed, and the first stages of the four pairs are bounded as crossings, since the functional and test clocks of one root are asynchronous in shift mode.
 
 A pattern captures one domain, so paths between domains are never captured in capture mode. The constraints keep the functional bounds on them there, with that reason written beside them. In capture mode the APB domain runs on scan_clk, so the ``apb_*`` budgets are written against scan_clk there.
+
+Clock trees
+~~~~~~~~~~~
+
+Each domain has its own tree below its root multiplexer, built by the flow's tree stage (``flow/cts.tcl``) rather than by the tool's tree builder. The three modes share every tree below the root, and every gate is open in shift.
+
+- Controller A sits at the north-east corner of the clk_smp logic, controller B at the centroid of the clk_est sinks. A ``sg13g2_buf_8`` beside each controller, and one beside the APB switch, takes the port wire.
+- The root multiplexer (``sg13g2_mux2_2``) drives one trunk.
+- Registers and SRAM clock pins that no gate drives are clustered, at most eight within 60 um, under a ``sg13g2_buf_4`` leaf buffer.
+- A clock gate is copied once for each cluster of its registers, at most six within 30 um. Eight registers and 30 um of wire would come to about 35 fF, which gives ``sg13g2_slgcp_1``, the kit's only clock gate size, 151 ps of transition at typical, over the limit. The copies sit at the same depth as the leaf buffers.
+- The level above the leaves takes either leaf buffers or gate copies, never both, so that the two kinds differ by one amount on each branch. Above that, each node drives up to eight children, the fanout limit, grouped by location. The first four levels do not group across an SRAM, since the clock layers cannot cross one upright.
+- Each buffer above the leaves takes the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose slowest transition at its loads stays within 150 ps at the slow corner, sized from the leaves up. A clock net above 150 fF keeps ``sg13g2_buf_16``. This covers the Metal5 trunks, on which the extraction gives more capacitance than any estimate, and a smaller driver would turn that difference into skew.
+- Leaf drivers that the clock reaches more than 0.20 ns before the latest in their domain get a ``sg13g2_buf_2`` in front, at the highest tree buffer whose leaf drivers are all early, in up to eight rounds.
+- Clock nets are routed on Metal4 and Metal5, and the estimates use the wire capacitance of each layer from the project's slow-corner extraction.
+
+The skew budget of 0.6 ns per domain and mode is spent as follows. The padding leaves up to 0.20 ns between leaf drivers, and the registers below one leaf driver lie within 60 um, a few picoseconds apart. So the tree stage aims at 0.30 ns. Routing then adds the difference between estimated and extracted wires. It was 0.19 ns in release 1.0, before the estimates were calibrated, and may be at most 0.08 ns from global route to the final database. That leaves 0.2 ns for the corners and the rounding of padding steps.
+
+The insertion budget of 3.0 ns from the block pin is set by the worst mode, capture, where the clock passes the capture gate and the mode multiplexer before the switch's test side, about 0.46 ns more than in func mode. The tree stage aims at 2.80 ns in every mode, because insertion grew by 0.14 to 0.20 ns from there to the final database in release 1.0.
+
+The clock network may take at most 20.0 mW of the block's 52.0 mW at typical on the workload run. At full activity a ``sg13g2_buf_16`` spends about 18 uW of internal power at 124.8 MHz and a ``sg13g2_buf_4`` about 4 uW, so the buffers above the leaves are kept few and small. The clock gates' copies and the leaf buffers then take the largest parts, since each sees every clock edge. Run c29 measured 15.47 mW for the clock network and 46.66 mW for the block, skew of 0.203 and 0.223 ns, and insertion of at most 2.518 ns on the final database (run record "Release 2.0: clock network power").
 
 Clock domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -466,7 +486,7 @@ Metal1 rails join TopMetal1 straps through via stacks. Metal5 straps are laid on
 Scan and clock gating
 ---------------------
 
-Flops are swapped to sg13g2_sdfrbpq_1 before the grid is built and stitched by location after global placement, into eight chains. No chain crosses a clock domain or ends on a synchronizer's first stage. The controllers' flops are left out, as explained above. Clock gates are sg13g2_slgcp_1 behind ``fce_clock_gate``, with SCE on ``scan_en``. They gate both correlators' accumulators, the FIFO storage and the configuration registers.
+Flops are swapped to sg13g2_sdfrbpq_1 before the grid is built and stitched by location after global placement, into eight chains. No chain crosses a clock domain or ends on a synchronizer's first stage. The controllers' flops are left out, as explained above, and so are the APB switch's, since in a chain its test pair would move the APB root's select while the chains shift. Clock gates are sg13g2_slgcp_1 behind ``fce_clock_gate``, with SCE on ``scan_en``. They gate both correlators' accumulators, the FIFO storage and the configuration registers.
 
 Size
 ----

@@ -186,3 +186,51 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 695,440
      - 42,872 (37 added to 1.0)
      - eco1.rst, controllers_1_1.rst
+   * - b27
+     - 8d9bfd3 with the scan balance fix, working copy
+     - 24
+     - routed, three ECO rounds, GDS; sign-off power only
+     - +1.343 / +0.333 (flow's final report)
+     - 0
+     - +0.050 fast (flow's final report)
+     - 0
+     - not run
+     - not recorded
+     - 42,877
+     - clock_power.rst
+   * - t5, t6
+     - working copies after 8d9bfd3, from b27's placed database
+     - 24
+     - tree stage and global route
+     - +0.833 / +0.147 (t5), +0.684 / +0.174 (t6) at global route
+     - 0
+     - +0.100 fast (t5)
+     - 0
+     - not run
+     - 672,932 (t5)
+     - 42,254 (t5)
+     - clock_power.rst
+   * - c27, e28
+     - 76d6a4c (c27, stopped in the ECO rounds); e28 reran the ECO rounds on c27's routed database with 8bea2e7
+     - 24
+     - routed, ECO rounds, final database; e28 sign-off in part and in full without ``--record``
+     - -0.764 on the capture-mode bound on ``rst_est_n`` (e28 sign-off)
+     - -9.32 (capture bound)
+     - +0.042 fast
+     - 0
+     - DRC and LVS clean (e28)
+     - 675,380
+     - not recorded
+     - clock_power.rst
+   * - c29
+     - 150b22e, clean checkout beside the lock
+     - 24
+     - routed, four ECO rounds, GDS, full sign-off (s29c), release run (s29r), own checks
+     - +0.452 func; +0.246 bound on ``rst_est_n`` into the capture-mode recovery checks (sign-off)
+     - 0
+     - +0.047 fast, capture mode
+     - 0
+     - 0 router markers, 0 antenna, DRC and LVS clean
+     - 675,400
+     - 42,657
+     - clock_power.rst, c29_signoff.txt

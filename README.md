@@ -2,17 +2,17 @@
 
 Fornacite-CE is the clipping-aware STS channel estimator of the 802.15.4z secure-ranging chip. It takes the 499.2 MS/s ADC stream as four complex 4-bit samples per 124.8 MHz clock, correlates the frame's 2,048-pulse STS segment against the secure element's polarities in real time, stores the segment in eight SRAMs, and refines the channel impulse response in up to three passes that lower the weights of clipped samples behind sidelobe artifacts. The CIR and a result record go to the ranging processor and to an APB window. The block is one flat level, `fornacite_ce`, on IHP SG13G2 with ten SRAM macros, three functional clocks (clk_smp, clk_est, pclk), full scan through two on-chip clock controllers, and three modes (func, shift, capture).
 
-<img src="runs/layout_final.png" alt="Final layout of run r25c" width="480">
+<img src="runs/layout_final.png" alt="Final layout of run c29" width="480">
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers and record in [doc/interface.rst](doc/interface.rst), what the chip must provide in [doc/integration.rst](doc/integration.rst), the plan's review in [doc/design_review.rst](doc/design_review.rst), and the run records in [runs/](runs/).
 
 ## Status
 
-The block is not signed off. The mainline now holds release 1.1's design: the glitch-free root switches (specification, "Root switches") are part of the RTL, and the top testbench is the 1.1 bench, which the lock holds. Release 2.0 re-implements this design with its clock network rebuilt for power (specification, "Clocking"); until its sign-off run lands, the figures below are those of releases 1.0 and 1.1.
+The block is not signed off. Release 2.0 is the design of release 1.1, with its glitch-free root switches (specification, "Root switches") now in the RTL, implemented afresh with its clock network rebuilt for power (specification, "Clock trees"). Its sign-off run s29c, from a clean checkout of commit 150b22e with an empty build folder and the lock beside it, ends `SIGNOFF OPEN`: 28 checks pass, the power goal among them, and only the mutant score stands open (25 of 30 caught against a bar of 26), listed in signoff/pending. The release run s29r, started after s29c had ended, ends `SIGNOFF FAIL` on mutants alone, since the release bars hold no pending row open. Only `SIGNOFF PASS` signs the block off.
 
 The block is one level, so its flat timing is its own. Sign-off times the whole flat layout, macros by their Liberty, and no partition view enters it.
 
-RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 changed it once, for the root switches (specification, "Root switches"; design review rows E1 to E6), and that is the RTL of the mainline. A later RTL change needs a reason from a report, a review or a failing test. The outline at 52% starting utilization, a die of 2,204.64 x 1,481.76 um (3,266,747 um²), is a locked goal since the freeze (at most 3,270,000 um²).
+RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 changed it once, for the root switches (design review rows E1 to E6), and that is the RTL of 2.0. A later RTL change needs a reason from a report, a review or a failing test. The outline at 52% starting utilization, a die of 2,204.64 x 1,481.76 um (3,266,747 um²), is a locked goal since the freeze (at most 3,270,000 um²).
 
 ## Releases
 
@@ -20,61 +20,78 @@ RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 ch
 |---|---|---|---|---|
 | 1.0 | the layout of commit 7e24f01 | `make signoff` in a checkout of 7e24f01 | s25c `SIGNOFF OPEN` (28 passed, mutants open); release run s25r `SIGNOFF FAIL` on mutants alone | [runs/release.rst](runs/release.rst) |
 | 1.1 | 1.0 with the root switches, as a functional ECO on 1.0's routed database, from commit ba51626 | `make signoff` in a checkout of ba51626 (rebuilds 1.0, then the ECO) | s26e `SIGNOFF OPEN` (29 passed, mutants open); release run s26r `SIGNOFF FAIL` on mutants and record | [runs/eco1.rst](runs/eco1.rst) |
-| 2.0 | the 1.1 RTL, implemented afresh with its clock network rebuilt for power | `make signoff` on the mainline | not yet run | |
+| 2.0 | the 1.1 RTL implemented afresh, clock network rebuilt for power, commit 150b22e | `make signoff` in a checkout of 150b22e (run c29) | s29c `SIGNOFF OPEN` (28 passed, mutants open); release run s29r `SIGNOFF FAIL` on mutants alone | [runs/clock_power.rst](runs/clock_power.rst) |
 
-The lock now holds the 1.1 top testbench. The release commits of 1.0 and 1.1 carry their own benches (1.0's enters test mode without the entry sequence), so beside the current lock their lock check fails, and only that check: their other results stand as recorded. Release 1.1's ECO tree (patches, ECO scripts, its constraints and its sign-off configuration) lives at its release commit only; the mainline builds the merged design with the flow.
+The lock holds the 1.1 top testbench. The release commits of 1.0 and 1.1 carry their own benches (1.0's enters test mode without the entry sequence), so beside the current lock their lock check fails, and only that check: their other results stand as recorded. Release 1.1's ECO tree (patches, ECO scripts, its constraints and its sign-off configuration) lives at its release commit only.
 
-Release 1.0 chose each root with a plain multiplexer on `scan_mode`, which cuts a pulse when `scan_mode` changes while a functional clock runs, so its integration notes asked the chip to stop its clocks around every change. From 1.1 on, the chip keeps its clocks running and applies the entry and exit sequences of the integration notes.
+From 1.1 on, the chip keeps its clocks running through every change of `scan_mode` and applies the entry and exit sequences of the integration notes. Release 1.0 asked the chip to stop its clocks around each change.
 
-## Targets and results of release 1.0
+## Release 2.0
 
-These are the figures of release 1.0 (runs r25c and s25c on commit 7e24f01). Release 1.1's figures are in [runs/eco1.rst](runs/eco1.rst).
+Run c29 is `make signoff` on a clean checkout of commit 150b22e placed beside the lock, with empty build and home folders and THREADS=8. It rebuilt the layout from synthesis to GDS, ran the sign-off command with `--record` (s29c), then the release run (s29r) beside the own checks. The figures below come from it unless the row says otherwise. The baseline b27, the measurements behind the tree rules and the trials are in [runs/clock_power.rst](runs/clock_power.rst).
 
-| Target | Specification | Measured | Run, commit |
+| Target | Requirement | Measured in 2.0 | 1.1 | Run |
+|---|---|---|---|---|
+| Block power, workload run at typical | at most 52.0 mW (goal) | 46.66 mW | 58.49 mW | s29c power and goals |
+| Clock network | at most 20.0 mW | 15.47 mW | 27.27 mW | s29c power, `make clock-power` |
+| Skew per fast domain and mode | at most 0.6 ns | 0.203 / 0.223 ns (clk_smp / clk_est) | 0.289 / 0.394 ns | c29 `make clocks`, final database |
+| Insertion from the block pin, every mode | at most 3.0 ns | at most 2.518 ns | 2.626 ns | c29 `make clocks` |
+| Skew drift, global route to final database | at most 0.08 ns per domain | -0.004 / +0.014 ns (clk_smp / clk_est) | 0.19 ns (clk_est, 1.0) | c29 `make clocks` |
+| Placed cells, final | fewer than 42,872 | 42,657 | 42,872 | c29 final database, fill cells left out |
+| Setup, slow corner, 5% OCV, every mode | no violation | +0.246 ns, the bound on `rst_est_n` into the capture-mode recovery checks; +0.452 ns in func mode | +0.438 ns | s29c slack |
+| Hold, slow and fast, every mode | no violation | +0.047 ns (capture, fast corner) | +0.054 ns | s29c slack |
+| Clock slew at typical, port register skew | 150 ps; within 3% of the period or 500 ps of the mean arrival | 135 ps; 0.149 ns | 108 ps | s29c clocks |
+
+`make signoff` exits 1 in c29 because the release run fails on mutants, and only there: every own check passed. It took 75 minutes at 8 threads.
+
+<img src="runs/clock_trees.png" alt="Clock trees of run c29" width="480">
+
+The clock trees of c29 ([runs/clock_trees.png](runs/clock_trees.png)): clk_smp red, clk_est blue, pclk green, scan_clk orange, leaf nets paler, gate copies' nets grey; tree buffers marked by size (`sg13g2_buf_2` yellow, `_4` white, `_8` violet, `_16` black).
+
+Skew and insertion from the block pins through the controllers and the root switches, with the SRAM clock pins among the sinks (c29 `make clocks`, slow corner; the final database with extracted parasitics, wire capacitance 12% up):
+
+| Mode | Domain | Clock | Sinks | Skew tree / global route / final (ns) | Insertion tree / global route / final (ns) |
+|---|---|---|---|---|---|
+| func | clk_smp | clk_smp | 2,161 | 0.187 / 0.207 / 0.203 | 1.967 / 2.031 / 1.826 |
+| func | clk_est | clk_est | 2,683 | 0.194 / 0.209 / 0.223 | 2.253 / 2.322 / 2.049 |
+| shift | clk_smp | scan_clk | 2,161 | 0.187 / 0.207 / 0.203 | 2.609 / 2.673 / 2.518 |
+| shift | clk_est | scan_clk | 2,683 | 0.194 / 0.209 / 0.223 | 2.668 / 2.748 / 2.445 |
+| capture | clk_smp | clk_smp | 2,161 | 0.187 / 0.207 / 0.203 | 2.390 / 2.446 / 2.240 |
+| capture | clk_est | clk_est | 2,683 | 0.194 / 0.209 / 0.223 | 2.686 / 2.780 / 2.465 |
+
+The other targets of the specification, all from c29 on commit 150b22e:
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Refinement pass with threshold scan | at most 2,200 clk_est cycles | 2,088 at 24 taps (2,095 at 32, 2,114 at 48) | s25c bench and goals, 7e24f01; other sizes `make check-bench-sizes` on ae31a56 |
-| First-pass CIR written after smp_eos | at most WINDOW_TAPS + 16 clk_smp cycles | 30 at 24 taps (38 at 32, 54 at 48) | s25c `make check-first-pass`, 7e24f01 |
-| Setup at slow corner, 5% OCV, extracted parasitics, every mode | no violation | +0.438 ns (read pipeline, func and capture); +0.364 ns recovery of `rst_est_n` in capture mode | s25c, 7e24f01 |
-| Hold at slow and fast, every mode | no violation | +0.054 ns (SRAM data input, fast corner) | s25c, 7e24f01 |
-| SRAM reads into their capture registers | no violation | at least +0.515 ns (segment bank 1), against +0.014 ns in r24c | r25c `make sram-paths`, 7e24f01 |
-| Clock skew and insertion per fast domain and mode | at most 0.6 ns and 3.0 ns | skew 0.289 ns (clk_smp), 0.394 ns (clk_est); insertion at most 2.341 ns | r25c final database, `make clocks`, 7e24f01 |
-| Clock slew at typical, port register skew | 150 ps; within 3% of the period or 500 ps of the mean arrival (a block with macros) | 106 ps; 0.131 ns (clk_est) | s25c clocks, 7e24f01 |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | s25c electrical, 7e24f01 |
-| Static IR drop | 3% per rail | 0.077% VDD, 0.091% VSS, fed where the chip's TopMetal2 straps cross the block's straps every 150 um | s25c ir, 7e24f01 |
-| Power, workload run at the sign-off periods | none set | 58.46 mW at typical, of which the clock network 27.31 mW (46.7%) | s25c power, 7e24f01; `scripts/clock_power.py` |
-| DRC, LVS, antennas | clean | DRC clean (862 rules), LVS clean, 0 antenna violations, 0 router markers | s25c, 7e24f01 |
-| Outline | die at most 3,270,000 um² (locked goal) | 3,266,747 um² | s25c goals, 7e24f01 |
-| Starting utilization | 52% | 51.89% | r25c `make check-floorplan` (37 of 37), 7e24f01 |
-| Placed cells | about 31,000 (estimate) | 38,607 after placement repair, 42,835 final with clock trees and antenna diodes; 33,283 synthesized | r25c and s25c placement, 7e24f01 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | s25c coverage, 7e24f01 |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 95% (19 of 20) | s25c, 7e24f01, listed in signoff/pending |
-| Scan | 8 chains, none across a domain | 8 chains of 115 to 726 flops shift with 0 errors on the final netlist; crossings check clean | s25c `make check-scan-shift` and crossings, 7e24f01 |
-| Four-state reset | no control output unknown after reset | none unknown from 61 ns after the release with clk_smp running, nor after clk_smp starts when it was stopped through the reset | s25c `make check-reset-x`, 7e24f01 |
-
-Skew and insertion from the block pins through the controllers, with the SRAM clock pins among the sinks, on the final database of r25c (`make clocks`, slow corner, extracted parasitics with the wire capacitance 12% up):
-
-| Mode | Domain | Clock | Sinks | Earliest (ns) | Latest (ns) | Skew (ns) | Insertion (ns) |
-|---|---|---|---|---|---|---|---|
-| func | clk_smp | clk_smp | 2,161 | 1.580 | 1.869 | 0.289 | 1.869 |
-| func | clk_est | clk_est | 2,683 | 1.630 | 2.025 | 0.394 | 2.025 |
-| shift | clk_smp | scan_clk | 2,161 | 1.890 | 2.180 | 0.289 | 2.180 |
-| shift | clk_est | scan_clk | 2,683 | 1.930 | 2.324 | 0.394 | 2.324 |
-| capture | clk_smp | clk_smp | 2,161 | 1.880 | 2.169 | 0.289 | 2.169 |
-| capture | clk_est | clk_est | 2,683 | 1.946 | 2.341 | 0.394 | 2.341 |
-
-The sinks are the register and SRAM clock pins below each controller's root multiplexer. A gate copy's registers count as its sinks, and the gates themselves do not.
+| Refinement pass with threshold scan | at most 2,200 clk_est cycles | 2,088 at 24 taps | s29c bench and goals |
+| First-pass CIR written after smp_eos | at most WINDOW_TAPS + 16 clk_smp cycles | 30 at 24 taps (38 at 32, 54 at 48) | c29 `make check-first-pass` |
+| SRAM reads into their capture registers | no violation | at least +0.520 ns (segment bank 2); write hold at least +0.053 ns | c29 `make sram-paths` |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | s29c electrical |
+| Static IR drop | 3% per rail | 0.079% (0.94 mV), fed where the chip's TopMetal2 straps cross the block's straps every 150 um | s29c ir |
+| DRC, LVS, antennas, routing | clean | DRC clean, LVS clean, 0 antenna violations, 0 router markers | s29c |
+| Outline | die at most 3,270,000 um² (locked goal) | 3,268,881 um² (2,206.08 x 1,481.76 um) | s29c goals |
+| Starting utilization | 52% | 51.91% | c29 `make check-floorplan` (37 of 37) |
+| Coverage | 90% of lines and branches | passes, 5 of 5 items (3 of 509 points left out, with reasons in the report) | s29c coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 95% (19 of 20) | s29c, listed in signoff/pending |
+| Scan | 8 chains, none across a domain | 8 chains of 115 to 726 flops shift with 0 errors on the final netlist, with the entry sequence; crossings 14 of 14 | c29 `make check-scan-shift`, s29c crossings |
+| Four-state reset | no control output or clock root unknown after reset | none, with clk_smp running and with it stopped through the reset | c29 `make check-reset-x` |
+| Unit benches | pass | every unit bench, and the controllers' testbench 22 of 22 runs | c29 `make unit` |
+| Hand-off views | read back against the flat timing | every check of `make check-views` passes | c29 `make views` |
+| GDS | repeatable | two streams of one DEF are equal byte for byte since the GDS is written without timestamps | trial e28 |
 
 ## Open
 
-- Mutants: 25 of 30 caught against a bar of 26 (control 19 of 20), after three attempts. Survivors 1, 17, 19, 31 and control 91 cannot be shown at the ports within the specification, and survivor 11 only moves `sts_ready` by one cycle that the interface note leaves free. signoff/pending gives the cause of each.
-- Release 1.0's root multiplexers switch without synchronization, so with 1.0 a change of `scan_mode` while a functional clock runs can cut a pulse, and its chip must stop the functional clocks around each change. Release 1.1 fixes this with the root switches. The 1.1 ECO added a hold on the chip's tester: `scan_mode` may fall only after scan_clk has been low for 10.5 ns, since a root whose domain is in reset opens at once.
-- clk_est skew still grows from 0.206 ns after global route to 0.394 ns on the final database. The extraction gives the Metal5 clock trunks about 1.8 times the capacitance that the estimates use; calibrating the estimates' layer capacitance is the next flow change ([runs/clock_trees.rst](runs/clock_trees.rst)).
-- The flow's own tree builder could not serve these trees (skew 0.98 and 0.75 ns, insertion 3.48 ns at the tree stage), so the trees remain the flow's own construction.
-- Placed size is 42,835 cells at the smallest window (24 taps), over the planned 31,000. The correlators and the detector are larger than the plan's estimate, and the clock trees add 1,388 clock gate copies and 138 padding buffers ([runs/window_taps.rst](runs/window_taps.rst)).
-- `apb_prdata` for CIR window reads comes from the CIR store B capture register through a 2:1 multiplexer, not straight from one flop as the plan asks of every output, and its earliest clock-to-output lies up to 3.2 ns before the timing model's single arc. Since the SRAM read registers moved beside their pins, its latest clock-to-output is 5.26 ns at the slow corner (2.94 ns in r24c), within the 9.4 ns output budget.
+- Mutants: 25 of 30 caught against a bar of 26 (control 19 of 20), after three attempts. Survivors 1, 10, 17, 19, 32 and control 91 are those of 1.0 under new numbers. signoff/pending gives the cause of each. This keeps the block from `SIGNOFF PASS` and fails the release run.
+- Clock slew at the sinks is 135 ps at typical against 150 ps (108 ps in 1.1), since the gate copies now drive up to six registers and the tree buffers are sized to 150 ps at the slow corner.
+- The worst setup figure is the capture-mode bound of 8.0 ns on `rst_est_n` into the recovery checks, +0.246 ns. The reset distribution is built by placement repair from small buffers, and only the capture ECO round sizes it up. In trial e28, without that round, it missed by 0.764 ns.
+- No clock gate was raised above a subtree. The measured shares (runs/clock_power.rst) name the candidates: the real-time correlator's gate (925 registers, 21%) and the sample FIFO's eight entry gates (2.6%).
+- Exit from test mode with a domain held in reset: the functional gate's enable rises asynchronously to its clock. Delays are not modelled, so whether the first pulse can be cut in a domain held in reset is unknown.
+- The estimate of the gate copies' power reads 3.2 mW against the sign-off figure of 4.6 mW on b27, since their latches see every edge. The tree buffers agree within 0.1 mW.
+- Placed size is 42,657 cells against the plan's estimate of 31,000; the correlators and the detector are larger than planned ([runs/window_taps.rst](runs/window_taps.rst)).
+- `apb_prdata` for CIR window reads comes from the CIR store B capture register through a 2:1 multiplexer, not straight from one flop as the plan asks of every output.
 - A second `rst_smp_n` while an aborted frame's record waits on `res_ready` can lose one ABORTED record (the sequencer keeps one pending start).
-- The bench's threshold-boundary cases use a mostly silent segment, since only there can THR_SCALE put T within one of a tap's power, and only pass 0 sits at the boundary. The resets with clk_smp stopped (run `reset_stopped`) ran on the RTL, in the four-state simulation and in sign-off's gate-level runs on the synthesized and final netlists (s25c gatesim, 24 of 24 items, from three random starts and from all ones).
-- The DRC deck does not check density and does not look inside the kit's SRAMs. Equivalence and the RTL comparison hold scan_en and scan_mode at 0, so the scan paths rest on the project's scan shift check. The abstracts of both releases now leave the keep-out open on Metal1 to Metal3; no chip-level placement or routing was tried with them.
+- The bench's threshold-boundary cases cover pass 0 only.
+- The DRC deck checks neither density nor the SRAMs' interiors, and the release run leaves the kit's extra rules out above 10,000 cells. Equivalence and the RTL comparison hold `scan_en` and `scan_mode` at 0, so the scan paths rest on the project's scan shift check. No chip-level placement or routing was tried with the abstract.
 
 ## Building and testing
 
@@ -89,11 +106,15 @@ It runs the model's tests, the unit benches (the controllers' testbench with the
 | `make cases` | writes tests/cases/ from the reference model (generated files, committed) |
 | `make check` | model tests, unit benches, the bench at other window sizes, first-pass latency |
 | `make placed` | synthesis, floorplan, scan swap, grid, placement, repair (build/flow/) |
-| `make gds` | the whole flow to the final database, netlist and GDS, with the three ECO rounds on the routed database |
-| `make signoff` | `make gds`, then every sign-off check with `--record`, then the release run at the release bars (`--release`, once the recorded run has ended) beside the own checks: first-pass latency, unit benches with the controllers' hand-overs, scan shift with the entry sequence and four-state reset (clk_smp running and stopped) on the final netlist, skew and insertion, floorplan and utilization, views, SRAM paths |
+| `make gds` | the whole flow to the final database, netlist and GDS, with the four ECO rounds on the routed database (func, shift, capture, func) |
+| `make signoff` | `make gds`, then every sign-off check with `--record`, then the release run at the release bars (`--release`, once the recorded run has ended) beside the own checks: first-pass latency, unit benches with the controllers' hand-overs, scan shift with the entry sequence and four-state reset (clk_smp running and stopped) on the final netlist, skew and insertion, floorplan and utilization, views, SRAM paths, clock power by part, wire capacitance per layer |
 | `make views` | hand-off views in build/views/: GDS, abstract LEF, final netlist, Liberty model and SPEF for the slow, typical and fast corners (each from its own session), SDC for each mode; then `make check-views` reads each back and compares the models' arcs with the flat timing |
 | `make clocks` | skew and insertion per fast domain and mode at the tree stage, after global route and on the final database |
 | `make sram-paths` | each SRAM's worst read, write and hold path on the final database |
+| `make gate-activity` | each clock gate's enabled share on the workload run, and the registers behind it |
+| `make clock-power` | clock network power by part: estimates at the tree stage, global route and final, and the sign-off figure from the power check's instance table |
+| `make wire-capacitance` | the extraction's wire capacitance per layer against the estimates', and the clock nets' estimate at global route against their extraction |
+| `make pictures` | pictures of the placed and final layouts and of the clock trees |
 | `make feed-points` | writes the IR feed points of signoff/fornacite_ce.power.toml from the routed layout (generated, committed) |
 
 `make` rebuilds every result under build/ from the committed files, and redoes a stage when the content of its sources changes. build/ may be a link to a cache folder.
