@@ -12,7 +12,7 @@ The block is not signed off. Release 2.0 is the design of release 1.1, with its 
 
 The block is one level, so its flat timing is its own. Sign-off times the whole flat layout, macros by their Liberty, and no partition view enters it.
 
-RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 changed it once, for the root switches (design review rows E1 to E6), and that is the RTL of 2.0. A later RTL change needs a reason from a report, a review or a failing test. The outline at 52% starting utilization, a die of 2,204.64 x 1,481.76 um (3,266,747 um²), is a locked goal since the freeze (at most 3,270,000 um²).
+RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 changed it once, for the root switches (design review rows E1 to E6), and that is the RTL of 2.0. A later RTL change needs a reason from a report, a review or a failing test. The outline at 52% starting utilization is a locked goal since the freeze (at most 3,270,000 um²). In 2.0 the die is 2,206.08 x 1,481.76 um (3,268,881 um²), 1.44 um wider than 1.0's, because the switches' cells now enter the utilization.
 
 ## Releases
 
@@ -37,12 +37,12 @@ Run c29 is `make signoff` on a clean checkout of commit 150b22e placed beside th
 | Skew per fast domain and mode | at most 0.6 ns | 0.203 / 0.223 ns (clk_smp / clk_est) | 0.289 / 0.394 ns | c29 `make clocks`, final database |
 | Insertion from the block pin, every mode | at most 3.0 ns | at most 2.518 ns | 2.626 ns | c29 `make clocks` |
 | Skew drift, global route to final database | at most 0.08 ns per domain | -0.004 / +0.014 ns (clk_smp / clk_est) | 0.19 ns (clk_est, 1.0) | c29 `make clocks` |
-| Placed cells, final | fewer than 42,872 | 42,657 | 42,872 | c29 final database, fill cells left out |
+| Placed cells, final | fewer than 42,872 | 42,657 | 42,872 | s29c placement (fill cells left out) |
 | Setup, slow corner, 5% OCV, every mode | no violation | +0.246 ns, the bound on `rst_est_n` into the capture-mode recovery checks; +0.452 ns in func mode | +0.438 ns | s29c slack |
 | Hold, slow and fast, every mode | no violation | +0.047 ns (capture, fast corner) | +0.054 ns | s29c slack |
 | Clock slew at typical, port register skew | 150 ps; within 3% of the period or 500 ps of the mean arrival | 135 ps; 0.149 ns | 108 ps | s29c clocks |
 
-`make signoff` exits 1 in c29 because the release run fails on mutants, and only there: every own check passed. It took 75 minutes at 8 threads.
+`make signoff` exits 1 in c29 because the release run fails on mutants, and only there: every own check passed. It took 75 minutes at 8 threads. Commits after 150b22e change documents and records only.
 
 <img src="runs/clock_trees.png" alt="Clock trees of run c29" width="480">
 
