@@ -64,3 +64,4 @@ clean:
 -include flow/flow.mk
 -include tb/check.mk
 -include tb/gate.mk
+-include eco/eco.mk
