@@ -298,7 +298,7 @@ A record with CIR_VALID at 0 (SHORT, UNDERRUN, ABORTED or TIMEOUT) has words 1 t
 APB port
 --------
 
-The port is APB3 (AMBA APB Protocol Specification, version 2.0, APB3 transfers with PREADY and PSLVERR). Register accesses take no wait state, and reads of the CIR window take one. The block decodes each transfer in its setup phase, from ``apb_psel``, and answers in the access phase, so ``apb_penable`` is not used. Addresses are byte addresses, and bits 1:0 of ``apb_paddr`` are ignored.
+The port is APB3 (AMBA APB Protocol Specification, version 2.0, APB3 transfers with PREADY and PSLVERR). Register accesses take no wait state, and reads of the CIR window take one. ``apb_prdata`` comes from one register per bit, which takes the register word at a register read's setup phase and CIR store B's output at the end of a CIR read's wait state (release 2.1), and it is defined only while ``apb_pready`` is high. The block decodes each transfer in its setup phase, from ``apb_psel``, and answers in the access phase, so ``apb_penable`` is not used. Addresses are byte addresses, and bits 1:0 of ``apb_paddr`` are ignored.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -343,7 +343,7 @@ The port is APB3 (AMBA APB Protocol Specification, version 2.0, APB3 transfers w
 Fields not named read as 0, and writes to them are ignored. Other addresses read as 0, and writes to them are ignored without error.
 
 - BUSY is the frame-in-flight state, synchronized into pclk. It follows the clk_smp view of the frame, so after a frame that ends while clk_smp is stopped it stays 1 until clk_smp has run for 3 edges.
-- OVERRUN counts dropped segments and stops at 255. Any write to STATUS sets it to 0. A drop that arrives in the same pclk cycle as the clearing write is counted after it, so OVERRUN reads 1.
+- OVERRUN counts dropped segments, and aborted segments whose record was replaced at the limit of waiting starts (Resets), and stops at 255. Any write to STATUS sets it to 0. A drop that arrives in the same pclk cycle as the clearing write is counted after it, so OVERRUN reads 1.
 - LAST_SLOT holds the slot of the newest complete CIR. VALID is 0 until a CIR has been completed since ``presetn``.
 - A CIR read returns tap k of slot s as written for the record that named slot s. Taps k of ``WINDOW_TAPS`` and above read as 0. A slot that has not been written since power-up reads undefined data.
 
@@ -387,7 +387,7 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
    * - Reset alone
      - Effect at the ports
    * - ``rst_smp_n``
-     - The segment in flight is ended. If its frame has not yet started writing its CIR to CIR store B, the record is sent with ABORTED and no CIR. Otherwise the frame completes normally. The polarity FIFO and word count are cleared.
+     - The segment in flight is ended. If its first sample FIFO entry has not yet reached clk_est, the segment leaves no trace: no record, no OVERRUN count, FRAME unchanged. Otherwise, if its frame has not yet started writing its CIR to CIR store B, the record is sent with ABORTED and no CIR, and if it has, the frame completes normally. The polarity FIFO and word count are cleared.
    * - ``rst_est_n``
      - The frame in flight is dropped with no record. ``sts_ready`` and ``res_valid`` are low during the reset, and a record that was being sent is lost. The polarity FIFO and word count are cleared. FRAME restarts at 0.
    * - ``presetn``
@@ -396,5 +396,7 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
 The sample port sees start words from the third clk_smp edge after the release of ``rst_smp_n`` or ``rst_est_n``. After ``rst_smp_n``, EN as seen in clk_smp stays 0 up to the fourth edge, so a segment that starts on the third or fourth edge is ignored and its polarity words are discarded. A start word on the first or second edge is not seen at all, and the secure element must supply no words for it.
 
 After ``rst_smp_n`` alone, a frame that goes on to complete (its CIR store B write had started) is held by clk_est alone. A segment that starts while it is held is dropped there and counted in OVERRUN, and STATUS.BUSY stays 1 until its record has been taken.
+
+Records are never lost to repeated resets (release 2.1). While a record waits on ``res_ready``, segments that start, each after its own ``rst_smp_n``, wait in order and each gives its own record: ABORTED for those that a reset ended, and a normal frame for the newest if no reset ended it. Two ``rst_smp_n`` pulses with no segment start between them give one ABORTED record. Up to four starts wait, the oldest and three behind it. A fifth start takes the place of the newest aborted one, whose record is then missing and counted in OVERRUN instead. The specification (Records across resets) gives the rule.
 
 After a reset of any one domain, the next accepted segment is processed exactly as after a reset of all three.

@@ -340,6 +340,87 @@ In each mode the multiplexer's select is static (0 in func, 1 in shift and captu
 
 A pattern captures one domain, so paths between domains are never captured in capture mode. The constraints keep the functional bounds on them there, with that reason written beside them. In capture mode the APB domain runs on scan_clk, so the ``apb_*`` budgets are written against scan_clk there.
 
+Test exit with a reset held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``scan_mode`` falls while a domain's reset pin is low, the switch clears its functional pair at once (Root switches), so ``func_on`` rises with no relation to the functional clock. If it rises inside the setup window of the functional gate's latch, the first root pulse can be anything from a runt to a full pulse, and it can reach some sinks and not others. The pulses after it are whole. ``scan_en`` may be at either level across the exit and may fall later while the reset is still low. A domain whose reset pin is high at the exit keeps the last chain load until its own reset, so only the domain held in reset is considered here.
+
+Every flop clocked from the three roots has an asynchronous reset that its domain's reset pin asserts. The synchronizer stages are cleared by the pin itself, and the synchronizer output is the pin in test mode and the cleared second stage in functional mode, so it is low on both sides of the exit. A pulse of any shape therefore leaves every flop at its reset value. The one exception in the gates, on ``est_rst_n`` during the edge itself, is described below and leaves no state either.
+
+.. list-table:: Flops on each root, release 2.0 final netlist
+   :header-rows: 1
+
+   * - Root
+     - Flops
+     - Reset nets
+     - Not held by the domain's pin
+   * - clk_smp
+     - 2,160
+     - ``smp_est_rst_n`` 2,093, ``smp_rst_n`` 60, ``smp_pclk_rst_n`` 1, synchronizer stages 6
+     - 0
+   * - clk_est
+     - 2,673
+     - ``est_rst_n`` 2,199, ``est_smp_rst_n`` 459, ``est_pclk_rst_n`` 9, synchronizer stages 6
+     - 0
+   * - pclk
+     - 115
+     - ``pclk_rst_n`` 93, ``pclk_est_rst_n`` 11, ``pclk_smp_rst_n`` 5, synchronizer stages 6
+     - 0
+
+The reset does not hold the clock gate latches and the SRAM arrays. A gate latch (``sg13g2_slgcp_1``) is transparent while its clock is low and takes GATE or SCE. Each GATE below is a function of flops that the reset clears, and SCE is ``scan_en``, which does not change near the exit. The latch input is therefore constant across the cut pulse, a runt leaves the latch holding that input, and every later low phase writes it again. An SRAM port starts an access only with MEN high at a rising clock edge, and the Liberty gives the clock pin at most 1% of an access's internal energy when MEN and WEN are low.
+
+.. list-table:: Sinks that the reset does not hold
+   :header-rows: 1
+
+   * - Root
+     - Group
+     - Count
+     - Why no corrupted value is read
+   * - clk_smp
+     - real-time correlator gate (``u_rt_correlator.u_accumulator_gate``)
+     - 353 latches
+     - GATE is ``accept_event``, the aligner's ``out_valid`` and the first-pass ``busy``, all cleared by ``smp_est_rst_n``. Written again at every low phase.
+   * - clk_smp
+     - configuration copy gate (``u_config_gate``)
+     - 14 latches
+     - GATE is ``accept_event``. Written again at every low phase.
+   * - clk_smp
+     - sample FIFO entry gates (``u_sample_fifo``, 8 entries)
+     - 562 latches
+     - GATE is ``write_valid``, made from ``streaming``, ``short_event`` and the front end's ``pulse_valid``, all cleared by ``smp_est_rst_n``. Written again at every low phase.
+   * - clk_smp
+     - CIR store A write port (``u_cir_ram_a`` port A)
+     - 1 port
+     - MEN is the first-pass ``cir_write``, cleared by ``smp_est_rst_n``. clk_est reads a slot only after the first-pass done toggle that follows the slot's last write, and both slot counters restart at 0 with either fast reset.
+   * - clk_est
+     - refinement correlator gate (``u_ref_correlator.u_accumulator_gate``)
+     - 348 latches
+     - GATE is the sequencer's ``pass_clear`` and ``rotate`` and the aligner's ``out_valid``, all cleared by ``est_rst_n``. Written again at every low phase.
+   * - clk_est
+     - polarity FIFO entry gates (``u_polarity_fifo``, 16 entries)
+     - 205 latches
+     - GATE is ``sts_valid`` and ``sts_ready``, and ``sts_ready`` is the FIFO's ``write_room``, cleared by ``est_smp_rst_n``. Written again at every low phase.
+   * - clk_est
+     - segment and side stores (``u_seg_ram0..3``, ``u_side_ram0..3``)
+     - 8 ports
+     - MEN is the bank enable, made from the store writer's ``entry_valid`` (``est_smp_rst_n``) and the read pipeline's ``reading`` (``est_rst_n``). A pass reads the stores only after ``segment_complete``, so all 2,048 pulses of the segment have been written since the release. The side store bits outside 16:0 and 40:24 are masked in every write and never selected.
+   * - clk_est
+     - CIR store A read port and CIR store B write port
+     - 2 ports
+     - MEN is the sequencer's ``cir_a_read`` or ``cir_b_write``, cleared by ``est_rst_n``.
+   * - pclk
+     - CIR store B read port (``u_cir_ram_b`` port B)
+     - 1 port
+     - MEN is ``cir_read``, which follows ``apb_psel``, ``apb_pwrite`` and ``apb_paddr`` during ``presetn`` because ``apb_pready`` and ``cir_wait`` are cleared. The cut pulse can therefore start a read (B_WEN is tied low). Its data is not captured, because ``cir_pending`` is cleared (in release 2.0 the capture register's load flag, merged with it). LAST_SLOT.VALID is 0 from the release until the sequencer has written all ``WINDOW_TAPS`` taps of a slot and released it, so a slot that a record names after the exit has been written since. Slot contents from before a test are not kept, because the clk_est chains and captures drive ``cir_b_write``.
+
+The APB root has the smallest margin on the low phase before its first edge (Root switches), but it clocks no gate latch, and the argument above does not depend on the width of the first pulse.
+
+The controllers' pulse counters and synchronizers, the switches' flops and the functional gates themselves run on the functional clock ahead of the root gate or on the test clock, so the cut pulse does not reach them. The functional gate's own latch resolves by the next low phase, where it takes ``func_on`` again.
+
+In the release 2.0 netlist the bypass multiplexer of ``u_rst_est`` is mapped to an ``sg13g2_a21oi_2`` and an ``sg13g2_nor2_1`` that both take ``scan_mode``. With the pin and the second stage low, its output is the complement of (``scan_mode`` or not ``scan_mode``), so ``est_rst_n`` can rise for about one gate delay as ``scan_mode`` falls. The other eight synchronizers are mapped so that the pin alone holds their output low. This is a glitch on a reset net, kept as a listed weakness rather than fixed in release 2.1. If a clk_est edge falls inside that pulse, one edge from the reset state can change only the sequencer's ``timer`` and the read pipeline's ``access_first`` (with ``scan_en`` low, when 48 accumulator flops would change too but their gate stays closed), or two bits of ``u_seg_ram1``'s capture register (with ``scan_en`` high). Their outputs reach only D and scan inputs of other clk_est flops, and ``est_rst_n`` clears them again within the same clock phase, so nothing is left.
+
+Method: every RTL module clocked from the three roots was read for the reset of each register and the enable of each gate and SRAM port. The counts come from the release 2.0 final netlist (run c29), in which each flop, gate latch and SRAM clock pin was traced through buffers and gates to its root multiplexer, and each RESET_B through buffers to its source. A three-valued evaluation of that netlist, with one reset pin low, every other input unknown and ``scan_mode`` at 0, at 1 and unknown (for the falling edge), gives the held value of every RESET_B, GATE and MEN. Release 2.1 removes the capture register and adds read data flops on pclk (98 pclk flops), all of them reset by ``pclk_rst_n``, and three sequencer flops reset by ``est_rst_n``, so the tables hold for it with those counts. No delay-annotated simulation is kept. Every case above holds for any pulse shape, and the kit's SRAM models ignore timing violations, so a simulation could not show the remaining physical question of a runt on an SRAM clock pin.
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -428,13 +509,26 @@ All state shared between two domains is reset by either domain's reset, synchron
      - Effect on the frame in flight
    * - ``rst_smp_n``
      - clk_smp domain; state shared with clk_est and pclk
-     - The segment ends. The sequencer sees the shared reset and, unless it has started the CIR store B request, ends the frame with ABORTED.
+     - The segment ends. If its first entry has not yet reached clk_est, it leaves no trace (Records across resets). Otherwise the sequencer sees the shared reset and, unless it has started the CIR store B request, ends the frame with ABORTED.
    * - ``rst_est_n``
      - clk_est domain; state shared with clk_smp and pclk
      - The frame is dropped with no record. The clk_smp side sees its shared reset and ends the segment.
    * - ``presetn``
      - pclk domain; state shared with clk_smp and clk_est
      - Registers return to their reset values. The frame completes. A CIR store B exchange that was cut is repeated.
+
+Records across resets
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 states when a segment is owed a record and keeps every record owed. Release 2.0 could lose one ABORTED record when ``rst_smp_n`` came twice while a record waited on ``res_ready``, because a new segment start overwrote the waiting start that the second reset had aborted.
+
+A segment is owed a record from the clk_est cycle in which the store writer takes its first sample FIFO entry, its first entry having then reached clk_est. A segment that ``rst_smp_n`` ends before that cycle, from its accepted start word until its first entry has crossed the sample FIFO, leaves no trace. It gives no record and no OVERRUN count, FRAME does not advance, STATUS.BUSY falls with the reset as for any ``rst_smp_n``, and its polarity words are discarded with the polarity FIFO. The sequencer never sees it, because the reset clears both ends of the sample FIFO and the store writer.
+
+From that cycle on, a segment gives exactly one record, in segment order, or, at the limit below, one OVERRUN count in its place. Its record has ABORTED set if ``rst_smp_n`` ended the segment before its frame started the CIR store B request.
+
+Segment starts wait for the sequencer while a record waits on ``res_ready``. The oldest waiting start is the one the sequencer takes next, and up to three more wait behind it in a 2-bit count. Every waiting start but the newest was ended by ``rst_smp_n``, because clk_smp accepts a new segment only after a reset has made it forget the last one. The count therefore goes up by one for each segment start that arrives while a start waits, and never for a reset: two ``rst_smp_n`` pulses with no segment start between them end one segment and give one ABORTED record. Each waiting start leaves in turn, as an ABORTED record or, the newest if no reset ended it, as a normal frame.
+
+A segment start that arrives while three starts wait behind the oldest takes the place of the newest of them, which ``rst_smp_n`` has ended. The replaced start gets no record, and STATUS.OVERRUN counts it as a dropped segment. A record can therefore be missing only where OVERRUN counts it. Reaching the limit needs four segment starts, each after its own ``rst_smp_n``, while one record waits on ``res_ready``.
 
 Minimum length
 ~~~~~~~~~~~~~~

@@ -13,7 +13,7 @@ ECO_FINAL_GDS := $(ECO_FLOW_DIR)/eco_final.gds
 ECO_FINAL_NETLIST := $(ECO_FLOW_DIR)/fornacite_ce_eco_final.v
 ECO_CHAIN_REPORT := $(ECO_FLOW_DIR)/reports/scan_chains.rpt
 
-ECO_STAMPED := $(wildcard eco/*.patch eco/*.tcl eco/*.sv eco/*.py tb/*.sv tb/*.sh scripts/*.sh)
+ECO_STAMPED := $(wildcard eco/*.patch eco/*.tcl eco/*.sv eco/*.py tb/*.sv tb/*.sh tb/unit/* scripts/*.sh model/*.py)
 $(shell for f in $(ECO_STAMPED); do s=$(STAMP_DIR)/$$f.md5; mkdir -p $$(dirname $$s); \
   md5sum $$f | cmp -s - $$s 2>/dev/null || md5sum $$f > $$s; done)
 
@@ -22,10 +22,10 @@ $(shell for f in $(ECO_STAMPED); do s=$(STAMP_DIR)/$$f.md5; mkdir -p $$(dirname 
 # PATCHED COPY
 eco-tree: $(ECO_TREE)/patched
 
-$(ECO_TREE)/patched: $(call stamp,eco/rtl.patch eco/tb.patch $(wildcard tb/*.sv tb/*.sh scripts/*.sh)) $(FLOW_RTL) $(FLOW_COMMON) $(call stamp,flow/synth.tcl)
+$(ECO_TREE)/patched: $(call stamp,eco/rtl.patch eco/tb.patch $(wildcard tb/*.sv tb/*.sh tb/unit/* scripts/*.sh model/*.py)) $(FLOW_RTL) $(FLOW_COMMON) $(call stamp,flow/synth.tcl)
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)
-	cp -r rtl tb flow scripts $(ECO_TREE)/
+	cp -r rtl tb flow scripts model tests $(ECO_TREE)/
 	cd $(ECO_TREE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
 	if [ -s eco/tb.patch ]; then cd $(ECO_TREE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/tb.patch; fi
 	touch $@
@@ -131,3 +131,104 @@ $(ECO_FINAL_GDS): $(call stamp,flow/stream.py) $(ECO_FINAL_ODB)
 	  -r flow/stream.py > $(ECO_FLOW_DIR)/logs/eco_stream.log 2>&1; status=$$?; \
 	echo "eco_stream $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(ECO_FLOW_DIR)/logs/runtime.txt; \
 	if [ $$status -ne 0 ]; then tail -40 $(ECO_FLOW_DIR)/logs/eco_stream.log; rm -f $@; exit $$status; fi
+
+# HAND-OFF VIEWS OF 2.1
+# The 2.0 view script writes them from the ECO's final database, one session per view and corner as for 2.0,
+# three at a time.
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+
+.PHONY: eco-views eco-check-views
+eco-views: $(ECO_VIEWS_DIR)/written
+	$(MAKE) --no-print-directory eco-check-views
+
+$(ECO_VIEWS_DIR)/written: $(call stamp,flow/views.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(ECO_FINAL_GDS)
+	rm -rf $(ECO_VIEWS_DIR)
+	mkdir -p $(ECO_VIEWS_DIR)/logs
+	cp $(ECO_FINAL_GDS) $(ECO_VIEWS_DIR)/fornacite_ce.gds
+	cp $(ECO_FINAL_NETLIST) $(ECO_VIEWS_DIR)/fornacite_ce.v
+	@export VIEW_DB=$(ECO_FINAL_ODB) VIEW_DIR=$(ECO_VIEWS_DIR); \
+	status=0; \
+	for group in "abstract extraction" "slow typical fast" "func shift capture"; do \
+	  pids=""; \
+	  for view in $$group; do \
+	    VIEW=$$view $(OPENROAD) -exit -no_init flow/views.tcl > $(ECO_VIEWS_DIR)/logs/$$view.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  if [ $$status -ne 0 ]; then echo "a view session failed, see $(ECO_VIEWS_DIR)/logs"; exit 1; fi; \
+	  case "$$group" in abstract*) \
+	    cp $(ECO_VIEWS_DIR)/extraction/fornacite_ce.spef $(ECO_VIEWS_DIR)/fornacite_ce_typical.spef && \
+	    cp $(ECO_VIEWS_DIR)/extraction/fornacite_ce_slow.spef $(ECO_VIEWS_DIR)/fornacite_ce_slow.spef && \
+	    cp $(ECO_VIEWS_DIR)/extraction/fornacite_ce_fast.spef $(ECO_VIEWS_DIR)/fornacite_ce_fast.spef || exit 1;; \
+	  esac; \
+	done
+	touch $@
+
+eco-check-views:
+	bash scripts/check_views.sh $(ECO_VIEWS_DIR) $(ECO_FINAL_ODB) $(ECO_FINAL_DEF)
+
+# OWN CHECKS ON THE ECO
+# The RTL-level checks run in the patched copy; the gate-level checks on the ECO's final netlist, with the
+# chain report traced from the ECO's final database; the layout checks on the ECO's final database.
+ECO_REPORT_DIR := $(ECO_FLOW_DIR)/reports
+ECO_OWN_CHECKS := eco-first-pass eco-unit eco-check-scan-shift eco-check-reset-x eco-clocks eco-check-floorplan \
+  eco-views eco-sram-paths eco-clock-power
+
+.PHONY: eco-first-pass eco-check-scan-shift eco-check-reset-x eco-clocks eco-check-floorplan eco-sram-paths eco-clock-power
+eco-first-pass: $(ECO_TREE)/patched
+	cd $(ECO_TREE) && tb/run_first_pass_latency.sh && tb/run_first_pass_latency.sh 32 && tb/run_first_pass_latency.sh 48
+
+eco-check-scan-shift: $(ECO_TREE)/patched $(ECO_FINAL_GDS)
+	cd $(ECO_TREE) && scripts/scan_shift_sim.sh $(CURDIR)/$(ECO_FINAL_NETLIST) $(CURDIR)/$(ECO_CHAIN_REPORT)
+
+eco-check-reset-x: $(ECO_TREE)/patched $(ECO_FINAL_GDS)
+	cd $(ECO_TREE) && scripts/reset_x_sim.sh $(CURDIR)/$(ECO_FINAL_NETLIST)
+
+eco-clocks: $(ECO_REPORT_DIR)/clocks_final.rpt
+	@cat $<
+
+$(ECO_REPORT_DIR)/clocks_final.rpt: $(call stamp,scripts/clock_report.tcl) $(FLOW_COMMON) $(ECO_FINAL_GDS)
+	CHECK_DB=$(ECO_FINAL_ODB) CHECK_REPORT=$@.part CLOCK_SCRATCH=eco_clock_report \
+	  $(OPENROAD) -exit -no_init scripts/clock_report.tcl > $(ECO_FLOW_DIR)/logs/clocks_final.log 2>&1 || \
+	  { tail -20 $(ECO_FLOW_DIR)/logs/clocks_final.log; exit 1; }
+	mv $@.part $@
+
+eco-check-floorplan: $(ECO_FINAL_ODB)
+	CHECK_DB=$(ECO_FINAL_ODB) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+eco-sram-paths: $(ECO_FINAL_ODB)
+	CHECK_DB=$(ECO_FINAL_ODB) CHECK_REPORT=$(ECO_REPORT_DIR)/sram_paths.rpt $(OPENROAD) -exit -no_init scripts/sram_paths.tcl \
+	  > $(ECO_FLOW_DIR)/logs/sram_paths.log 2>&1 || (tail -20 $(ECO_FLOW_DIR)/logs/sram_paths.log; exit 1)
+	@cat $(ECO_REPORT_DIR)/sram_paths.rpt
+
+# The clock gates and their workload shares are 2.0's, which the ECO leaves as they were.
+ECO_POWER_TABLE ?= build/signoff/eco_full/power/instances.tsv
+eco-clock-power: $(GATE_ACTIVITY) $(ECO_FINAL_ODB)
+	CHECK_DB=$(ECO_FINAL_ODB) PARASITICS=$(ECO_FLOW_DIR)/final.spef GATE_ACTIVITY=$(GATE_ACTIVITY) \
+	  ESTIMATE_REPORT=$(ECO_REPORT_DIR)/clock_power_final $(OPENROAD) -exit -no_init scripts/clock_power_estimate.tcl \
+	  > $(ECO_FLOW_DIR)/logs/clock_power_final.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/logs/clock_power_final.log; exit 1; }
+	@echo "== estimate, final"
+	python3 scripts/clock_power_estimate.py $(ECO_REPORT_DIR)/clock_power_final | tee $(ECO_REPORT_DIR)/clock_power_final.rpt
+	@echo "== sign-off, $(ECO_POWER_TABLE)"
+	python3 scripts/clock_power.py $(ECO_POWER_TABLE) $(ECO_REPORT_DIR)/clock_power_final.cells | tee $(ECO_REPORT_DIR)/clock_power_signoff.rpt
+
+# SIGN-OFF OF 2.1
+# The ECO's configuration is run whole with its figures recorded, then at the release bars once the recorded
+# run has ended, while the own checks run. Every part runs even when an earlier one fails.
+.PHONY: eco-signoff
+eco-signoff: eco-gds $(ECO_DIR)/synth/fornacite_ce.v
+	@status=0; \
+	$(ECO_SIGNOFF) --record --out build/signoff/eco_full || { echo "ECO signoff run failed"; status=1; }; \
+	mkdir -p build/signoff; \
+	$(ECO_SIGNOFF) --release --out build/signoff/eco_release > build/signoff/eco_release.log 2>&1 & release_run=$$!; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	wait $$release_run || { echo "ECO release run failed"; status=1; }; \
+	tail -45 build/signoff/eco_release.log; \
+	exit $$status
+
+# LAYOUT PICTURE OF 2.1
+eco-picture: $(ECO_REPORT_DIR)/layout_final.png
+
+$(ECO_REPORT_DIR)/layout_final.png: $(call stamp,scripts/layout_picture.py) $(ECO_FINAL_ODB)
+	$(KLAYOUT) -zz $(PICTURE_ARGS) -rd def_file=$(ECO_FINAL_DEF) -rd out=$@ -r scripts/layout_picture.py
