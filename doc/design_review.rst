@@ -187,3 +187,43 @@ The plan for release 2.0, which rebuilds the clock network of the 1.1 design for
      - low
      - The merge is the first commit of 2.0. The README's releases table says that the release commits of 1.0 and 1.1 fail only the lock check beside the current lock.
      - CI on the merge commit; README releases table
+
+Release 2.1 record and read-data fixes
+--------------------------------------
+
+The plan for release 2.1, which fixes the record stream and the APB read data as a functional ECO on release 2.0's routed database, was reviewed in the same way, given the requirements, the plan, and the implemented design with its RTL, documents, records and sign-off configuration. The plan now carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - With ``rtl/`` and ``tb/`` at 2.1, ``make signoff`` builds a 2.1 layout from scratch, not 2.0 and the ECO. Pointed at a rebuilt 2.0 database instead, equivalence, the RTL comparison and gate simulation compare it with 2.1 and fail, and the 2.0 start exists only in the history.
+     - high
+     - The mainline keeps 2.0's RTL, testbench and flow. The RTL and testbench changes are ``eco/rtl.patch`` and ``eco/tb.patch``, applied to a copy under ``build/eco/tree``. The ECO has its own configuration, ``signoff/fornacite_ce_eco2.toml``, whose ``[frozen]`` start is 2.0's final database and whose equivalence, RTL comparison and gate simulation run against the patched copy.
+     - ``make signoff`` on a clean checkout of the 2.1 release commit (run record "Release 2.1"); the ECO's equiv, rtl and gatesim checks
+   * - Q2
+     - A start word is accepted and ``rst_smp_n`` is asserted before the first pulse entry has crossed the sample FIFO. The reset clears both FIFO ends and the store writer, so the sequencer never sees the start and no record is sent, although the reset table promised one.
+     - high
+     - A segment is owed a record once its first entry has reached clk_est. The specification (Records across resets) and the interface note's reset table say that a segment ended before that point leaves no record, no OVERRUN count and no FRAME step.
+     - bench case sweeping ``rst_smp_n`` over every clk_smp cycle from the start word to the sequencer's first read (run record "Release 2.1 bench")
+   * - Q3
+     - Frame 5's ABORTED record waits with ``res_ready`` low and ``rst_smp_n`` pulses again with no segment between. Counting aborts gives two ABORTED records for one segment. The 2.0 loss comes from a new segment start clearing the pending start's abort flag.
+     - high
+     - Starts are counted, not resets: up to three starts wait behind the oldest in a 2-bit count, all but the newest aborted, and a start at the limit replaces the newest aborted one and counts it in OVERRUN.
+     - bench cases with two and three resets, with and without a segment between them, and at the limit (run record "Release 2.1 bench"); equivalence of the ECO netlist with the patched RTL
+   * - Q4
+     - In a netlist without delays a forced half-width pulse clocks what a full pulse clocks, so a comparison with a clean exit matches by construction. A real cut pulse can be a runt that reaches some leaves and not others, and the APB root, with the smallest low-phase margin, was left out.
+     - medium
+     - The specification (Test exit with a reset held) lists, for each of the three roots, every flop, gate latch and SRAM port that the reset does not hold and shows each disabled or rewritten before it is read. No fix was needed. No delay-annotated simulation is kept, since the argument holds for any pulse shape.
+     - specification section, from the RTL and the 2.0 netlist's counts; the glitch on ``est_rst_n`` at the exit is listed as open
+   * - Q5
+     - The read-data fix removes 33 scan flops of the pclk chain, so a rule that repairs only chains gaining flops leaves it open; and 1.1's shift check read the frozen design's chain report.
+     - medium
+     - Each removed flop's chain successor takes the removed flop's scan input, and the new flops join their domain's chain beside a neighbour. The chain report is traced from the ECO's final database.
+     - scan shift check on the ECO's final netlist with its own chain report (``make eco-check-scan-shift``)

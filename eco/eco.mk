@@ -193,7 +193,7 @@ $(ECO_REPORT_DIR)/clocks_final.rpt: $(call stamp,scripts/clock_report.tcl) $(FLO
 	mv $@.part $@
 
 eco-check-floorplan: $(ECO_FINAL_ODB)
-	CHECK_DB=$(ECO_FINAL_ODB) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	CHECK_DB=$(ECO_FINAL_ODB) CHECK_START_DB=$(FLOW_DIR)/2_2_scan.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 eco-sram-paths: $(ECO_FINAL_ODB)
 	CHECK_DB=$(ECO_FINAL_ODB) CHECK_REPORT=$(ECO_REPORT_DIR)/sram_paths.rpt $(OPENROAD) -exit -no_init scripts/sram_paths.tcl \

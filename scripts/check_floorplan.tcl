@@ -397,14 +397,37 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Routed wires, on a routed database: no segment may lie above the top signal layer. Segments on Metal1 are the
+# router's pin access and stand.
+set above {}
+set reached 0
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  if {$reached} {
+    lappend above [$layer getName]
+  }
+  if {[$layer getName] eq $max_signal_layer} {
+    set reached 1
+  }
+}
 set high_wires 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {[lsearch -exact $signal_layers [[$shape getTechLayer] getName]] < 0} {
+  $decoder begin $wire
+  while 1 {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT] \
+        && [lsearch -exact $above [[$decoder getLayer] getName]] >= 0} {
       incr high_wires
     }
   }
