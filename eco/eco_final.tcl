@@ -11,17 +11,26 @@ check_macros
 # gave another size are listed.
 lassign [compare_with_start] comparison start_db
 set start_block [[$start_db getChip] getBlock]
+# Fillers are placed afresh round each change, so their names may come back in another size; they are counted
+# apart.
 set resized {}
+set fillers_resized 0
 foreach inst [$start_block getInsts] {
   set now [$block findInst [$inst getName]]
-  if {$now ne "NULL" && [[$inst getMaster] getName] ne [[$now getMaster] getName]} {
+  if {$now eq "NULL" || [[$inst getMaster] getName] eq [[$now getMaster] getName]} {
+    continue
+  }
+  if {[is_filler $inst] && [is_filler $now]} {
+    incr fillers_resized
+  } else {
     lappend resized [list [$inst getName] [[$inst getMaster] getName] [[$now getMaster] getName]]
   }
 }
 odb::dbDatabase_destroy $start_db
 set moved {}
 foreach name [dict get $comparison moved] {
-  if {[lsearch -exact -index 0 $resized $name] < 0} {
+  set inst [$block findInst $name]
+  if {[lsearch -exact -index 0 $resized $name] < 0 && ![is_filler $inst]} {
     lappend moved $name
   }
 }
@@ -144,6 +153,7 @@ foreach item [lsort -index 0 $resized] {
   lappend lines [format "  %-48s %-18s -> %s" {*}$item]
 }
 lappend lines "fillers of 2.0 removed: [llength [dict get $comparison fillers_removed]]"
+lappend lines "fillers of 2.0 whose names came back in another size: $fillers_resized"
 lappend lines "fillers added: $fillers_added"
 lappend lines "nets added: [llength $new_nets]"
 foreach name [lsort $new_nets] {
