@@ -1,7 +1,7 @@
 Fornacite-CE integration notes
 ==============================
 
-Fornacite-CE is a hard block of one level, ``fornacite_ce``, with its own clock trees, scan chains and power grid. This note lists what the chip around it must provide and what the hand-off views can and cannot tell the chip's tools. Ports, registers and protocols are in the interface note. Figures come from run c29 of release 2.0, its layout, its sign-off run s29c and the read-back of the hand-off views made from it (run record "Release 2.0: clock network power").
+Fornacite-CE is a hard block of one level, ``fornacite_ce``, with its own clock trees, scan chains and power grid. This note lists what the chip around it must provide and what the hand-off views can and cannot tell the chip's tools. Ports, registers and protocols are in the interface note. Figures come from run c30 of release 2.1, the ECO layout built on release 2.0's, its sign-off run e30c and the read-back of the hand-off views made from it (run record "Release 2.1: record and read-data fixes as a functional ECO"), except where a figure names run c29 of release 2.0. The ECO moved no cell of 2.0, so the outline, pins, keep-out, grid and feed points are 2.0's.
 
 Clocks
 ------
@@ -21,6 +21,10 @@ Resets
 clk_smp may be stopped through any reset, since the RF synthesizer stops at frame end and may not have started at power-up. It must stop and start without a shortened pulse. The clk_smp side leaves reset on the second clk_smp edge after both the release and the clock start, and at least 16 rising edges of clk_smp must pass after the clock starts before the edge that samples the first ``smp_sos``. The specification (Resets, Clocks during a reset) gives the effect of each reset with clk_smp stopped. After a frame that ends while clk_smp is stopped, STATUS.BUSY stays 1, and configuration writes return PSLVERR, until clk_smp has run for 3 edges.
 
 A reset of either fast domain also restarts the polarity stream (Secure element, below).
+
+From release 2.1 the ranging processor sees one record for every segment whose first entry reached clk_est, however often ``rst_smp_n`` comes while it holds ``res_ready`` low, or an OVERRUN count in place of a record once four segment starts wait (specification, Records across resets). A segment that ``rst_smp_n`` ends before its first entry reaches clk_est, about nine clk_smp cycles after its start word in the bench, leaves no record and no count.
+
+At an exit from test mode, a domain whose reset pin is held low leaves test mode with every flop at its reset value, whatever the first functional pulse looks like (specification, Test exit with a reset held). A domain whose reset pin is high at the exit keeps the state of the last chain load until its own reset, so the chip resets every domain after a test.
 
 Secure element
 --------------
@@ -227,13 +231,13 @@ Timing views
    * - ``fornacite_ce_{func,shift,capture}.sdc``
      - constraints of each mode, with the port budgets' reference pins resolved on this layout
 
-In the read-back on c29 every clock-to-output, setup and hold arc of the models lies within 1 ps of the flat timing of the same ports (final netlist, the kit's Liberty, the corner's SPEF, the func constraints), against a tolerance of 20 ps. The latest clock-to-output is 5.36 ns at the slow corner, on ``apb_prdata``, whose CIR store B read register sits beside its SRAM about 1 mm from the east edge, against an output budget of 9.4 ns before the pclk edge. The STS and result ports give at most 2.49 and 3.08 ns. What the models leave out:
+In the read-back on c29 every clock-to-output, setup and hold arc of the models lies within 1 ps of the flat timing of the same ports (final netlist, the kit's Liberty, the corner's SPEF, the func constraints), against a tolerance of 20 ps. In release 2.1 each ``apb_prdata`` bit comes from one register beside the port, which takes CIR store B's output at the end of a CIR read's wait state, so its clock-to-output is at most 2.377 ns at the slow corner against an output budget of 9.4 ns before the pclk edge (5.36 ns in 2.0, from CIR store B's capture register about 1 mm from the east edge). The STS and result ports give at most 2.49 and 3.08 ns. What the models leave out:
 
 - On-chip variation. The models carry no derate. Sign-off's 5% on the flat layout adds up to 0.243 ns to a setup requirement, 0.161 ns to a hold requirement and 0.268 ns to a clock-to-output at the slow corner (0.097, 0.066 and 0.093 ns at the fast corner). A derate that the chip applies to the model's delay arcs covers the clock-to-output, but the setup and hold arcs are checks and take no derate, so the chip must add those margins itself.
-- Early clock-to-output. A model has one arc per output, the late one, which the chip's timer also uses for hold. ``apb_prdata`` has two register sources, so its earliest output comes up to 2.90 ns before the model's arc (slow corner, 1.58 ns typical, 0.90 ns fast). The earliest outputs are 2.062, 1.270 and 0.827 ns for the APB port and within 1 ps of the model for the STS and result ports. A hold check on ``apb_prdata`` at the chip must use the earliest figure.
+- Early clock-to-output. A model has one arc per output, the late one, which the chip's timer also uses for hold. Every output now has one register source, so the earliest output of each port lies within 1 ps of its model arc at every corner (c30 read-back). Over the 32 ``apb_prdata`` bits the arcs run from 2.009 to 2.377 ns at the slow corner, 1.241 to 1.450 ns typical and 0.810 to 0.935 ns fast, apart by wire and load only. In release 2.0 the earliest came 2.90 ns before the model's arc, from a second register source.
 - Input slew and mode. Setup and hold arcs are single values at an ideal input edge, and the models are written under the func constraints alone. Shift and capture timing at the ports comes from the mode SDCs and the block's own sign-off.
 - Test and reset ports. ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` are constant in func mode and have no arcs. The resets and ``scan_cap_*`` have arcs, but inside the block they are bounded as asynchronous inputs (8 ns maximum delay), and their arcs were not compared with the flat timing.
-- SRAM models. No output comes from an SRAM, so every clock-to-output rests on the kit's cell Liberty and our extraction. ``apb_psel``, ``apb_pwrite`` and ``apb_paddr[11:9]`` reach the read enables of CIR store B, so part of their setup and hold rests on the kit's SRAM Liberty, as do the block's SRAM read slack (at least +0.520 ns, c29 ``make sram-paths``) and its s29c hold slack of +0.047 ns (fast corner). The kit's fast SRAM Liberty is characterised at -55 C, against -40 C for the cells.
+- SRAM models. No output comes from an SRAM, so every clock-to-output rests on the kit's cell Liberty and our extraction. ``apb_psel``, ``apb_pwrite`` and ``apb_paddr[11:9]`` reach the read enables of CIR store B, so part of their setup and hold rests on the kit's SRAM Liberty, as do the block's SRAM read slack (at least +0.520 ns, c30 ``make eco-sram-paths``) and its e30c hold slack of +0.049 ns (fast corner). The kit's fast SRAM Liberty is characterised at -55 C, against -40 C for the cells.
 
 What sign-off did not check
 ---------------------------

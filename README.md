@@ -8,11 +8,11 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off. Release 2.0 is the design of release 1.1, with its glitch-free root switches (specification, "Root switches") now in the RTL, implemented afresh with its clock network rebuilt for power (specification, "Clock trees"). Its sign-off run s29c, from a clean checkout of commit 150b22e with an empty build folder and the lock beside it, ends `SIGNOFF OPEN`: 28 checks pass, the power goal among them, and only the mutant score stands open (25 of 30 caught against a bar of 26), listed in signoff/pending. The release run s29r, started after s29c had ended, ends `SIGNOFF FAIL` on mutants alone, since the release bars hold no pending row open. Only `SIGNOFF PASS` signs the block off.
+The block is not signed off as a whole. Release 2.1 is release 2.0's layout with two functional fixes made as an ECO on its routed database: no record is lost through repeated `rst_smp_n` (specification, "Records across resets"), and `apb_prdata` comes from one register per bit. Run c30 is `make signoff` on a clean checkout of commit d91ea5b with an empty build folder and the lock beside it. Its ECO sign-off run e30c ends `SIGNOFF PASS_E30C_` and its release run e30r `_E30R_`. The same run rebuilt and re-signed release 2.0: s30c ends `SIGNOFF OPEN` (only the mutant score open, 25 of 30 against a bar of 26, listed in signoff/pending) and the release run s30r `SIGNOFF FAIL` on mutants alone. With the 2.1 bench the mutant score is 26 of 30, so the ECO's configuration has no open row. Only `SIGNOFF PASS` signs a design off.
 
 The block is one level, so its flat timing is its own. Sign-off times the whole flat layout, macros by their Liberty, and no partition view enters it.
 
-RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 changed it once, for the root switches (design review rows E1 to E6), and that is the RTL of 2.0. A later RTL change needs a reason from a report, a review or a failing test. The outline at 52% starting utilization is a locked goal since the freeze (at most 3,270,000 um²). In 2.0 the die is 2,206.08 x 1,481.76 um (3,268,881 um²), 1.44 um wider than 1.0's, because the switches' cells now enter the utilization.
+RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 changed it once, for the root switches (design review rows E1 to E6), and that is the RTL of 2.0. Release 2.1 changes it as a patch (`eco/rtl.patch`) for the record and read-data faults that 2.0 listed (design review rows Q1 to Q5). A later RTL change needs a reason from a report, a review or a failing test. The outline at 52% starting utilization is a locked goal since the freeze (at most 3,270,000 um²). In 2.0 the die is 2,206.08 x 1,481.76 um (3,268,881 um²), 1.44 um wider than 1.0's, because the switches' cells now enter the utilization.
 
 ## Releases
 
@@ -21,10 +21,33 @@ RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 ch
 | 1.0 | the layout of commit 7e24f01 | `make signoff` in a checkout of 7e24f01 | s25c `SIGNOFF OPEN` (28 passed, mutants open); release run s25r `SIGNOFF FAIL` on mutants alone | [runs/release.rst](runs/release.rst) |
 | 1.1 | 1.0 with the root switches, as a functional ECO on 1.0's routed database, from commit ba51626 | `make signoff` in a checkout of ba51626 (rebuilds 1.0, then the ECO) | s26e `SIGNOFF OPEN` (29 passed, mutants open); release run s26r `SIGNOFF FAIL` on mutants and record | [runs/eco1.rst](runs/eco1.rst) |
 | 2.0 | the 1.1 RTL implemented afresh, clock network rebuilt for power, commit 150b22e | `make signoff` in a checkout of 150b22e (run c29) | s29c `SIGNOFF OPEN` (28 passed, mutants open); release run s29r `SIGNOFF FAIL` on mutants alone | [runs/clock_power.rst](runs/clock_power.rst) |
+| 2.1 | 2.0 with the record and read-data fixes, as a functional ECO on 2.0's routed database, commit d91ea5b | `make signoff` in a checkout of d91ea5b (run c30; rebuilds 2.0, then the ECO) | e30c `_E30C_`; release run e30r `_E30R_` (2.0 in the same run: s30c `SIGNOFF OPEN`, s30r `SIGNOFF FAIL` on mutants alone) | [runs/eco2.rst](runs/eco2.rst) |
 
 The lock holds the 1.1 top testbench. The release commits of 1.0 and 1.1 carry their own benches (1.0's enters test mode without the entry sequence), so beside the current lock their lock check fails, and only that check: their other results stand as recorded. Release 1.1's ECO tree (patches, ECO scripts, its constraints and its sign-off configuration) lives at its release commit only.
 
+As for 1.1, the mainline keeps the RTL, testbench and flow of the release that the ECO starts from (2.0), so `make` rebuilds 2.0's layout, and the ECO's patches, scripts and configuration (`eco/`, `signoff/fornacite_ce_eco2.toml`) build 2.1 on it. Release 2.0 is also rebuilt from 150b22e.
+
 From 1.1 on, the chip keeps its clocks running through every change of `scan_mode` and applies the entry and exit sequences of the integration notes. Release 1.0 asked the chip to stop its clocks around each change.
+
+## Release 2.1
+
+Run c30 is `make signoff` on a clean checkout of commit d91ea5b placed beside the lock, with empty build and home folders and THREADS=8. It rebuilt release 2.0 to GDS and signed it off (s30c, s30r), built the ECO on 2.0's final database (`make eco-gds`) and signed it off with `signoff/fornacite_ce_eco2.toml` (e30c with `--record`, then the release run e30r beside the ECO's own checks). The figures below come from it; the 2.0 column is c29. The run record is [runs/eco2.rst](runs/eco2.rst), the bench cases' record [runs/eco2_bench.rst](runs/eco2_bench.rst).
+
+| Target | Requirement | 2.1 (c30) | 2.0 (c29) | Run |
+|---|---|---|---|---|
+| Setup and recovery, slow corner, 5% OCV, every mode | no violation | +0.246 ns (capture bound on `rst_est_n`), +0.452 ns func | +0.246 / +0.452 ns | e30c slack |
+| Hold, slow and fast, every mode | no violation | +0.049 ns (capture, fast) | +0.047 ns | e30c slack |
+| Skew and insertion per fast domain and mode | within 0.02 ns of 2.0, within 0.6 / 3.0 ns | 0.203 / 0.223 ns, at most 2.518 ns | 0.203 / 0.223 ns, 2.518 ns | c30 `make eco-clocks` |
+| `apb_prdata` clock-to-output, slow corner | one register per bit; the views' arc within the read-back tolerance of the earliest and latest | earliest 2.009, latest 2.377 ns over the 32 bits; each bit's earliest within 1 ps of its model arc | 2.062 / 5.358 ns, 2.90 ns apart | c30 `make eco-views` read-back |
+| Block power, workload at typical / clock network | at most 52.0 / 20.0 mW | 46.61 / 15.43 mW | 46.66 / 15.47 mW | e30c power, `make eco-clock-power` |
+| Cells added by the ECO / 2.0 cells moved | at most 150 / none | 126 (sign-off's count; 130 with the antenna diodes in the stage report) / 0 | | e30c frozen and goals |
+| 2.0 cells removed / resized | only those of the changed logic, listed | 198, listed in the configuration's [frozen] table / 0 | | e30c frozen and goals |
+| Refinement pass | at most 2,200 cycles | 2,088 | 2,088 | e30c bench and goals |
+| Port budgets, IR drop, DRC, LVS, antennas, electrical | met | met; IR 0.079% | met | e30c |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | 83.3% (25 of 30) | e30c mutants |
+| Scan | every chain repaired | 8 chains of 98 to 726 flops shift with 0 errors on the ECO's netlist, with a chain report traced from its database | 115 to 726 | c30 `make eco-check-scan-shift` |
+
+The ECO's own checks in c30, all on the ECO's final netlist or database or in the patched copy: first-pass latency, unit benches with the controllers' hand-overs, scan shift, four-state reset with clk_smp running and stopped, six-row skew and insertion, floorplan and scan targets (37 of 37), views with read-back, SRAM paths (CIR store B read +13.709 ns into the read data register), clock power by part. _OWN_
 
 ## Release 2.0
 
@@ -81,17 +104,18 @@ The other targets of the specification, all from c29 on commit 150b22e:
 
 ## Open
 
-- Mutants: 25 of 30 caught against a bar of 26 (control 19 of 20), after three attempts. Survivors 1, 10, 17, 19, 32 and control 91 are those of 1.0 under new numbers. signoff/pending gives the cause of each. This keeps the block from `SIGNOFF PASS` and fails the release run.
-- Clock slew at the sinks is 135 ps at typical against 150 ps (108 ps in 1.1), since the gate copies now drive up to six registers and the tree buffers are sized to 150 ps at the slow corner.
+- Release 2.0 keeps its mutant score of 25 of 30 against a bar of 26 (control 19 of 20), after three attempts, with the 2.0 bench. Survivors 1, 10, 17, 19, 32 and control 91 are those of 1.0 under new numbers; signoff/pending gives the cause of each. This keeps 2.0 from `SIGNOFF PASS` and fails its release run. The 2.1 bench catches survivor 32 as well (e30c: 26 of 30).
+- Test exit with a reset held (specification, "Test exit with a reset held"): every flop of the three roots is held by its domain's reset, and every gate latch and SRAM port that is not is disabled or rewritten before it is read, so no fix was needed. Two things stay open: in 2.0's netlist the bypass multiplexer of `u_rst_est` is mapped so that `est_rst_n` can rise for about one gate delay as `scan_mode` falls with the pin low (the flops that an edge in that pulse could move are cleared again within the same phase; a kit `sg13g2_mux2_1` cell there would remove it), and a runt on an SRAM clock pin is a physical question that no simulation here can settle. No delay-annotated simulation is kept.
+- The bench finds the point from which a segment is owed a record at clk_smp edge 9 after the start word (K = 24) and accepts edges 3 to 16; the upper bound is the bench's margin, not a figure of the specification. Between edge 40 and the last word, resets fall only at words 300, 2,048 and 3,900.
+- The `reset_smp` run now simulates 5.0 ms (its watchdog 6.5 ms), and the bench's 12 runs take about 17 s of simulation.
+- The ECO's new read data flops added 16 loads to a reset net and three to another; 2.0's fanout repair split them with four buffers in the first repair round.
+- Clock slew at the sinks is 135 ps at typical against 150 ps (108 ps in 1.1), since the gate copies drive up to six registers and the tree buffers are sized to 150 ps at the slow corner.
 - The worst setup figure is the capture-mode bound of 8.0 ns on `rst_est_n` into the recovery checks, +0.246 ns. The reset distribution is built by placement repair from small buffers, and only the capture ECO round sizes it up. In trial e28, without that round, it missed by 0.764 ns.
 - No clock gate was raised above a subtree. The measured shares (runs/clock_power.rst) name the candidates: the real-time correlator's gate (925 registers, 21%) and the sample FIFO's eight entry gates (2.6%).
-- Exit from test mode with a domain held in reset: the functional gate's enable rises asynchronously to its clock. Delays are not modelled, so whether the first pulse can be cut in a domain held in reset is unknown.
 - The estimate of the gate copies' power reads 3.2 mW against the sign-off figure of 4.6 mW on b27, since their latches see every edge. The tree buffers agree within 0.1 mW.
-- Placed size is 42,657 cells against the plan's estimate of 31,000; the correlators and the detector are larger than planned ([runs/window_taps.rst](runs/window_taps.rst)).
-- `apb_prdata` for CIR window reads comes from the CIR store B capture register through a 2:1 multiplexer, not straight from one flop as the plan asks of every output.
-- A second `rst_smp_n` while an aborted frame's record waits on `res_ready` can lose one ABORTED record (the sequencer keeps one pending start).
+- Placed size is 42,589 cells in 2.1 (42,657 in 2.0) against the plan's estimate of 31,000; the correlators and the detector are larger than planned ([runs/window_taps.rst](runs/window_taps.rst)).
 - The bench's threshold-boundary cases cover pass 0 only.
-- The DRC deck checks neither density nor the SRAMs' interiors, and the release run leaves the kit's extra rules out above 10,000 cells. Equivalence and the RTL comparison hold `scan_en` and `scan_mode` at 0, so the scan paths rest on the project's scan shift check. No chip-level placement or routing was tried with the abstract.
+- The DRC deck checks neither density nor the SRAMs' interiors, and the release run leaves the kit's extra rules out above 10,000 cells. Equivalence and the RTL comparison hold `scan_en` and `scan_mode` at 0, so the scan paths rest on the project's scan shift check. No chip-level placement or routing was tried with the abstract. CI runs the ECO's unit benches and top bench, not its layout, mutants or gate simulation.
 
 ## Building and testing
 
@@ -99,7 +123,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's tests, the unit benches (the controllers' testbench with the root switches among them), `signoff run signoff/fornacite_ce.toml --only lock,design,bench`, the mutants and coverage, the flow through placement repair on the full design, the floorplan and scan target check, and `signoff run --early` on the placed database. Other targets:
+It runs the model's tests, the unit benches (the controllers' testbench with the root switches among them), `signoff run signoff/fornacite_ce.toml --only lock,design,bench`, the mutants and coverage, the flow through placement repair on the full design, the floorplan and scan target check, `signoff run --early` on the placed database, and the 2.1 ECO's unit benches and top bench on the patched copy (`signoff run signoff/fornacite_ce_eco2.toml --only lock,design,bench`). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -107,7 +131,11 @@ It runs the model's tests, the unit benches (the controllers' testbench with the
 | `make check` | model tests, unit benches, the bench at other window sizes, first-pass latency |
 | `make placed` | synthesis, floorplan, scan swap, grid, placement, repair (build/flow/) |
 | `make gds` | the whole flow to the final database, netlist and GDS, with the four ECO rounds on the routed database (func, shift, capture, func) |
-| `make signoff` | `make gds`, then every sign-off check with `--record`, then the release run at the release bars (`--release`, once the recorded run has ended) beside the own checks: first-pass latency, unit benches with the controllers' hand-overs, scan shift with the entry sequence and four-state reset (clk_smp running and stopped) on the final netlist, skew and insertion, floorplan and utilization, views, SRAM paths, clock power by part, wire capacitance per layer |
+| `make signoff` | `make gds`, then every sign-off check with `--record`, then the release run at the release bars (`--release`, once the recorded run has ended) beside the own checks: first-pass latency, unit benches with the controllers' hand-overs, scan shift with the entry sequence and four-state reset (clk_smp running and stopped) on the final netlist, skew and insertion, floorplan and utilization, views, SRAM paths, clock power by part, wire capacitance per layer; meanwhile the 2.1 ECO is built, and `make eco-signoff` follows |
+| `make eco-tree` | the copy under build/eco/tree with `eco/rtl.patch` and `eco/tb.patch` applied |
+| `make eco-gds` | the 2.1 ECO on 2.0's final database: insertion, reroute, the four repair rounds, final database, netlist, chain report and GDS (build/eco/flow/) |
+| `make eco-signoff` | the ECO's configuration with `--record`, then its release run beside the ECO's own checks (first-pass latency and unit benches in the patched copy; scan shift, four-state reset, clocks, floorplan, views, SRAM paths and clock power on the ECO's final netlist and database) |
+| `make eco-unit`, `make eco-bench`, `make eco-mutants` | unit benches, top bench and mutants on the patched copy |
 | `make views` | hand-off views in build/views/: GDS, abstract LEF, final netlist, Liberty model and SPEF for the slow, typical and fast corners (each from its own session), SDC for each mode; then `make check-views` reads each back and compares the models' arcs with the flat timing |
 | `make clocks` | skew and insertion per fast domain and mode at the tree stage, after global route and on the final database |
 | `make sram-paths` | each SRAM's worst read, write and hold path on the final database |
