@@ -206,17 +206,17 @@ The plan for release 2.1, which fixes the record stream and the APB read data as
      - With ``rtl/`` and ``tb/`` at 2.1, ``make signoff`` builds a 2.1 layout from scratch, not 2.0 and the ECO. Pointed at a rebuilt 2.0 database instead, equivalence, the RTL comparison and gate simulation compare it with 2.1 and fail, and the 2.0 start exists only in the history.
      - high
      - The mainline keeps 2.0's RTL, testbench and flow. The RTL and testbench changes are ``eco/rtl.patch`` and ``eco/tb.patch``, applied to a copy under ``build/eco/tree``. The ECO has its own configuration, ``signoff/fornacite_ce_eco2.toml``, whose ``[frozen]`` start is 2.0's final database and whose equivalence, RTL comparison and gate simulation run against the patched copy.
-     - ``make signoff`` on a clean checkout of the 2.1 release commit (run record "Release 2.1"); the ECO's equiv, rtl and gatesim checks
+     - ``make signoff`` on a clean checkout of the 2.1 release commit (run record "Release 2.1: record and read-data fixes as a functional ECO"); the ECO's equiv, rtl and gatesim checks
    * - Q2
      - A start word is accepted and ``rst_smp_n`` is asserted before the first pulse entry has crossed the sample FIFO. The reset clears both FIFO ends and the store writer, so the sequencer never sees the start and no record is sent, although the reset table promised one.
      - high
      - A segment is owed a record once its first entry has reached clk_est. The specification (Records across resets) and the interface note's reset table say that a segment ended before that point leaves no record, no OVERRUN count and no FRAME step.
-     - bench case sweeping ``rst_smp_n`` over every clk_smp cycle from the start word to the sequencer's first read (run record "Release 2.1 bench")
+     - bench case sweeping ``rst_smp_n`` over every clk_smp cycle from the start word to the sequencer's first read (run record "Release 2.1: testbench cases for the record and read-data fixes")
    * - Q3
      - Frame 5's ABORTED record waits with ``res_ready`` low and ``rst_smp_n`` pulses again with no segment between. Counting aborts gives two ABORTED records for one segment. The 2.0 loss comes from a new segment start clearing the pending start's abort flag.
      - high
      - Starts are counted, not resets: up to three starts wait behind the oldest in a 2-bit count, all but the newest aborted, and a start at the limit replaces the newest aborted one and counts it in OVERRUN.
-     - bench cases with two and three resets, with and without a segment between them, and at the limit (run record "Release 2.1 bench"); equivalence of the ECO netlist with the patched RTL
+     - bench cases with two and three resets, with and without a segment between them, and at the limit (run record "Release 2.1: testbench cases for the record and read-data fixes"); equivalence of the ECO netlist with the patched RTL
    * - Q4
      - In a netlist without delays a forced half-width pulse clocks what a full pulse clocks, so a comparison with a clean exit matches by construction. A real cut pulse can be a runt that reaches some leaves and not others, and the APB root, with the smallest low-phase margin, was left out.
      - medium

@@ -522,13 +522,13 @@ Records across resets
 
 Release 2.1 states when a segment is owed a record and keeps every record owed. Release 2.0 could lose one ABORTED record when ``rst_smp_n`` came twice while a record waited on ``res_ready``, because a new segment start overwrote the waiting start that the second reset had aborted.
 
-A segment is owed a record from the clk_est cycle in which the store writer takes its first sample FIFO entry, its first entry having then reached clk_est. A segment that ``rst_smp_n`` ends before that cycle, from its accepted start word until its first entry has crossed the sample FIFO, leaves no trace. It gives no record and no OVERRUN count, FRAME does not advance, STATUS.BUSY falls with the reset as for any ``rst_smp_n``, and its polarity words are discarded with the polarity FIFO. The sequencer never sees it, because the reset clears both ends of the sample FIFO and the store writer.
+A segment is owed a record from the clk_est cycle in which the store writer takes its first sample FIFO entry, its first entry having then reached clk_est. A segment that ``rst_smp_n`` ends before that cycle, from its accepted start word until its first entry has crossed the sample FIFO, leaves no trace. It gives no record and no OVERRUN count, FRAME does not advance, STATUS.BUSY reads 0 once the reset has crossed into pclk, as after any ``rst_smp_n``, and its polarity words are discarded with the polarity FIFO. The sequencer never sees it, because the reset clears both ends of the sample FIFO and the store writer.
 
 From that cycle on, a segment gives exactly one record, in segment order, or, at the limit below, one OVERRUN count in its place. Its record has ABORTED set if ``rst_smp_n`` ended the segment before its frame started the CIR store B request.
 
 Segment starts wait for the sequencer while a record waits on ``res_ready``. The oldest waiting start is the one the sequencer takes next, and up to three more wait behind it in a 2-bit count. Every waiting start but the newest was ended by ``rst_smp_n``, because clk_smp accepts a new segment only after a reset has made it forget the last one. The count therefore goes up by one for each segment start that arrives while a start waits, and never for a reset: two ``rst_smp_n`` pulses with no segment start between them end one segment and give one ABORTED record. Each waiting start leaves in turn, as an ABORTED record or, the newest if no reset ended it, as a normal frame.
 
-A segment start that arrives while three starts wait behind the oldest takes the place of the newest of them, which ``rst_smp_n`` has ended. The replaced start gets no record, and STATUS.OVERRUN counts it as a dropped segment. A record can therefore be missing only where OVERRUN counts it. Reaching the limit needs four segment starts, each after its own ``rst_smp_n``, while one record waits on ``res_ready``.
+A segment start that arrives while three starts wait behind the oldest takes the place of the newest of them, which ``rst_smp_n`` has ended. The replaced start gets no record, and STATUS.OVERRUN counts it as a dropped segment. A record can therefore be missing only where OVERRUN counts it, and only from the fifth segment start that waits behind one record on ``res_ready``, each start after its own ``rst_smp_n``.
 
 Minimum length
 ~~~~~~~~~~~~~~

@@ -232,3 +232,10 @@ eco-picture: $(ECO_REPORT_DIR)/layout_final.png
 
 $(ECO_REPORT_DIR)/layout_final.png: $(call stamp,scripts/layout_picture.py) $(ECO_FINAL_ODB)
 	$(KLAYOUT) -zz $(PICTURE_ARGS) -rd def_file=$(ECO_FINAL_DEF) -rd out=$@ -r scripts/layout_picture.py
+
+# Picture of the ECO: the region of its changes, added cells blue, removed cells red, the new nets' wires.
+eco-picture: $(ECO_REPORT_DIR)/eco_changes.png
+
+$(ECO_REPORT_DIR)/eco_changes.png: $(call stamp,scripts/eco_picture.py) $(ECO_FINAL_ODB)
+	$(KLAYOUT) -zz $(PICTURE_ARGS) -rd def_file=$(ECO_FINAL_DEF) -rd start_def=$(FINAL_DEF) -rd prefix=eco2_ -rd out=$@ \
+	  -r scripts/eco_picture.py
