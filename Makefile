@@ -38,7 +38,7 @@ early: placed
 # runs every check on 2.0 and records its figures in runs/signoff.csv, then runs again at the release bars, once
 # the recorded run has ended, while the project's own checks run. The ECO is then signed off the same way
 # (eco/eco.mk). Every part runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_OWN_CHECKS := check-first-pass unit check-scan-shift check-reset-x clocks check-floorplan views sram-paths clock-power wire-capacitance
+SIGNOFF_OWN_CHECKS := check-first-pass unit check-scan-shift check-reset-x check-exit-hold clocks check-floorplan views sram-paths clock-power wire-capacitance
 
 signoff: gds
 	@status=0; \

@@ -419,7 +419,7 @@ The controllers' pulse counters and synchronizers, the switches' flops and the f
 
 In the release 2.0 netlist the bypass multiplexer of ``u_rst_est`` is mapped to an ``sg13g2_a21oi_2`` and an ``sg13g2_nor2_1`` that both take ``scan_mode``. With the pin and the second stage low, its output is the complement of (``scan_mode`` or not ``scan_mode``), so ``est_rst_n`` can rise for about one gate delay as ``scan_mode`` falls. The other eight synchronizers are mapped so that the pin alone holds their output low. This is a glitch on a reset net, kept as a listed weakness rather than fixed in release 2.1. If a clk_est edge falls inside that pulse, one edge from the reset state can change only the sequencer's ``timer`` and the read pipeline's ``access_first`` (with ``scan_en`` low, when 48 accumulator flops would change too but their gate stays closed), or two bits of ``u_seg_ram1``'s capture register (with ``scan_en`` high). Their outputs reach only D and scan inputs of other clk_est flops, and ``est_rst_n`` clears them again within the same clock phase, so nothing is left.
 
-Method: every RTL module clocked from the three roots was read for the reset of each register and the enable of each gate and SRAM port. The counts come from the release 2.0 final netlist (run c29), in which each flop, gate latch and SRAM clock pin was traced through buffers and gates to its root multiplexer, and each RESET_B through buffers to its source. A three-valued evaluation of that netlist, with one reset pin low, every other input unknown and ``scan_mode`` at 0, at 1 and unknown (for the falling edge), gives the held value of every RESET_B, GATE and MEN. Release 2.1 removes the capture register and adds read data flops on pclk (98 pclk flops), all of them reset by ``pclk_rst_n``, and three sequencer flops reset by ``est_rst_n``, so the tables hold for it with those counts. No delay-annotated simulation is kept. Every case above holds for any pulse shape, and the kit's SRAM models ignore timing violations, so a simulation could not show the remaining physical question of a runt on an SRAM clock pin.
+Method: every RTL module clocked from the three roots was read for the reset of each register and the enable of each gate and SRAM port. The counts come from the release 2.0 final netlist (run c29), in which each flop, gate latch and SRAM clock pin was traced through buffers and gates to its root multiplexer, and each RESET_B through buffers to its source. A three-valued evaluation of that netlist, with one reset pin low, every other input unknown and ``scan_mode`` at 0, at 1 and unknown (for the falling edge), gives the held value of every RESET_B, GATE and MEN. ``scripts/check_exit_hold.py`` makes that evaluation on a final netlist and fails if any sink of a root is not held at ``scan_mode`` 0 or 1; the falling edge, where ``est_rst_n`` is the one net not held, is reported without failing (``make check-exit-hold``, ``make eco-check-exit-hold``). Release 2.1 removes the capture register and adds read data flops on pclk (98 pclk flops), all of them reset by ``pclk_rst_n``, and three sequencer flops reset by ``est_rst_n``, so the tables hold for it with those counts. No delay-annotated simulation is kept. Every case above holds for any pulse shape, and the kit's SRAM models ignore timing violations, so a simulation could not show the remaining physical question of a runt on an SRAM clock pin.
 
 Clock trees
 ~~~~~~~~~~~

@@ -170,10 +170,10 @@ eco-check-views:
 # The RTL-level checks run in the patched copy; the gate-level checks on the ECO's final netlist, with the
 # chain report traced from the ECO's final database; the layout checks on the ECO's final database.
 ECO_REPORT_DIR := $(ECO_FLOW_DIR)/reports
-ECO_OWN_CHECKS := eco-first-pass eco-unit eco-check-scan-shift eco-check-reset-x eco-clocks eco-check-floorplan \
+ECO_OWN_CHECKS := eco-first-pass eco-unit eco-check-scan-shift eco-check-reset-x eco-check-exit-hold eco-clocks eco-check-floorplan \
   eco-views eco-sram-paths eco-clock-power
 
-.PHONY: eco-first-pass eco-check-scan-shift eco-check-reset-x eco-clocks eco-check-floorplan eco-sram-paths eco-clock-power
+.PHONY: eco-first-pass eco-check-scan-shift eco-check-reset-x eco-check-exit-hold eco-clocks eco-check-floorplan eco-sram-paths eco-clock-power
 eco-first-pass: $(ECO_TREE)/patched
 	cd $(ECO_TREE) && tb/run_first_pass_latency.sh && tb/run_first_pass_latency.sh 32 && tb/run_first_pass_latency.sh 48
 
@@ -182,6 +182,9 @@ eco-check-scan-shift: $(ECO_TREE)/patched $(ECO_FINAL_GDS)
 
 eco-check-reset-x: $(ECO_TREE)/patched $(ECO_FINAL_GDS)
 	cd $(ECO_TREE) && scripts/reset_x_sim.sh $(CURDIR)/$(ECO_FINAL_NETLIST)
+
+eco-check-exit-hold: $(ECO_FINAL_GDS)
+	python3 scripts/check_exit_hold.py $(ECO_FINAL_NETLIST)
 
 eco-clocks: $(ECO_REPORT_DIR)/clocks_final.rpt
 	@cat $<

@@ -151,3 +151,82 @@ Checks seen to fail
    * - Frozen exceptions (``eco/frozen_except.py``)
      - the insertion report cut after 2,000 bytes
      - exits 1: ``0 removed cells read, the report gives None``
+
+Test exit with a reset held, netlist check
+------------------------------------------
+
+``scripts/check_exit_hold.py`` reads a final netlist and traces the clock pin of every flop, gate latch (``sg13g2_slgcp_1``) and SRAM port back to the three root multiplexers. It then evaluates the netlist with 0, 1 and unknown values. One reset pin is held low, ``scan_mode`` is set to 0, to 1 and to unknown (the falling edge), and every other input, ``scan_en`` included, is unknown. A flop whose RESET_B evaluates to 0 is taken as holding Q at 0, and the evaluation is repeated until no more flops are held. At ``scan_mode`` 0 and 1 the check fails if any flop on the root has RESET_B not held low, any gate latch has GATE not held at 0, or any SRAM port has its enable not held low (MEN, or BIST_MEN while BIST_EN is high). The read port of CIR store B follows ``apb_psel`` during ``presetn``, so it is evaluated with ``apb_psel`` at 0 and reported that way. The falling edge is reported but does not fail the check. A parse error, a missing root multiplexer or input port, a cell type without a model, a root with no flops, an SRAM port clocked from outside the roots and a combinational loop all fail the check.
+
+The check was run as follows::
+
+   make check-exit-hold GATE_NETLIST=/var/cache/fornacite_ce/c30_build/flow/fornacite_ce_final.v
+   python3 scripts/check_exit_hold.py /var/cache/fornacite_ce/c30_build/eco/flow/fornacite_ce_eco_final.v
+
+``make eco-check-exit-hold`` runs the same script on the ECO's final netlist in the build tree, which has the same checksum as the c30 ECO netlist. That target was only listed with ``make -n``, which printed the single script command. Both netlists passed (``EXIT HOLD PASS``, exit status 0, about 4 s each).
+
+.. list-table:: Sinks held with the domain's reset pin low, release 2.0 (c30) and release 2.1 (c30 ECO)
+   :header-rows: 1
+
+   * - Root (pin)
+     - ``scan_mode``
+     - Flops 2.0
+     - Flops 2.1
+     - Gate latches 2.0 / 2.1
+     - SRAM ports 2.0 / 2.1
+   * - clk_smp (``rst_smp_n``)
+     - 0 and 1
+     - 2160/2160
+     - 2160/2160
+     - 929/929
+     - 1/1
+   * - clk_smp (``rst_smp_n``)
+     - falling
+     - 2160/2160
+     - 2160/2160
+     - 929/929
+     - 1/1
+   * - clk_est (``rst_est_n``)
+     - 0 and 1
+     - 2673/2673
+     - 2676/2676
+     - 553/553
+     - 10/10
+   * - clk_est (``rst_est_n``)
+     - falling
+     - 474/2673
+     - 474/2676
+     - 205/553
+     - 0/10
+   * - pclk (``presetn``)
+     - 0 and 1
+     - 115/115
+     - 98/98
+     - 0/0
+     - 1/1 (``apb_psel`` 0)
+   * - pclk (``presetn``)
+     - falling
+     - 115/115
+     - 98/98
+     - 0/0
+     - 1/1 (``apb_psel`` 0)
+
+Every unknown on the falling edge comes from one net. The tool printed this for 2.0::
+
+   edge hazard clk_est: est_rst_n is not held while scan_mode falls (2199 flops)
+   edge hazard clk_est: 348 gate enables and 10 SRAM enables not held while scan_mode falls
+
+For 2.1 the same lines list 2202 flops. This is the static hazard of ``u_rst_est``'s bypass multiplexer, described in the specification section on test exit with a reset held. The ECO leaves it as it is. The sinks outside the roots are the same in both releases and are not checked: 20 flops and 8 gate latches on the raw functional clocks, on scan_clk and on the mode multiplexers.
+
+We made a failing case from a copy of the 2.0 netlist in which the RESET_B of ``u_sample_domain.u_first_pass.cir_write_reg`` was moved to a tie-high net (``net1636``). On that copy the check exited with status 1::
+
+   clk_smp  rst_smp_n  0            2159/2160      929/929        0/1
+   FAIL clk_smp scan_mode 0: flop u_sample_domain.u_first_pass.cir_write_reg RESET_B not held low
+   FAIL clk_smp scan_mode 0: SRAM u_cir_ram_a.u_sram port A MEN not held low
+   FAIL clk_smp scan_mode 1: flop u_sample_domain.u_first_pass.cir_write_reg RESET_B not held low
+   FAIL clk_smp scan_mode 1: SRAM u_cir_ram_a.u_sram port A MEN not held low
+   4 failures
+   EXIT HOLD FAIL
+
+Several other inputs made the check fail before evaluation, each with exit status 1 and ``EXIT HOLD FAIL``: a missing file, an empty file, a netlist cut mid-instance, a netlist cut after a complete statement (no ``endmodule``), a renamed cell type (``cell types without a model``) and a renamed root multiplexer.
+
+Neither target is in the list of the sign-off's own checks. The evaluation is zero-delay, so it shows where a reset is not held but not how wide a hazard pulse is. The pulse on ``est_rst_n`` is judged by its fan-out in the specification, not by this check.
