@@ -13,6 +13,13 @@ home folders and THREADS=8. It rebuilt 2.0 from synthesis to GDS, signed it off 
 run s30r), built the ECO on 2.0's final database and signed it off (e30c with ``--record``, release run e30r),
 each beside its own checks. Every figure below comes from c30 unless a row says otherwise; the 2.0 column is c29.
 
+.. image:: eco2_changes.png
+   :width: 100%
+
+The picture (``make eco-picture``, from c30's final DEFs) shows the region of the changes: CIR store B bottom left,
+the APB port at the east edge on the right, the sequencer at the top; cells added blue, cells of 2.0 removed red,
+the new nets' wires by layer.
+
 The patch
 ---------
 

@@ -2,7 +2,7 @@
 
 Fornacite-CE is the clipping-aware STS channel estimator of the 802.15.4z secure-ranging chip. It takes the 499.2 MS/s ADC stream as four complex 4-bit samples per 124.8 MHz clock, correlates the frame's 2,048-pulse STS segment against the secure element's polarities in real time, stores the segment in eight SRAMs, and refines the channel impulse response in up to three passes that lower the weights of clipped samples behind sidelobe artifacts. The CIR and a result record go to the ranging processor and to an APB window. The block is one flat level, `fornacite_ce`, on IHP SG13G2 with ten SRAM macros, three functional clocks (clk_smp, clk_est, pclk), full scan through two on-chip clock controllers, and three modes (func, shift, capture).
 
-<img src="runs/layout_final.png" alt="Final layout of run c29" width="480">
+<img src="runs/layout_eco2.png" alt="Final layout of release 2.1, run c30" width="480">
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers and record in [doc/interface.rst](doc/interface.rst), what the chip must provide in [doc/integration.rst](doc/integration.rst), the plan's review in [doc/design_review.rst](doc/design_review.rst), and the run records in [runs/](runs/).
 
@@ -46,6 +46,10 @@ Run c30 is `make signoff` on a clean checkout of commit d91ea5b placed beside th
 | Port budgets, IR drop, DRC, LVS, antennas, electrical | met | met; IR 0.079% | met | e30c |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | 83.3% (25 of 30) | e30c mutants |
 | Scan | every chain repaired | 8 chains of 98 to 726 flops shift with 0 errors on the ECO's netlist, with a chain report traced from its database | 115 to 726 | c30 `make eco-check-scan-shift` |
+
+<img src="runs/eco2_changes.png" alt="Changes of the 2.1 ECO, run c30" width="640">
+
+The ECO's changes on c30's layout ([runs/eco2_changes.png](runs/eco2_changes.png)): the region round CIR store B (orange, bottom left), the APB port at the east edge (right) and the sequencer (top); cells added blue, cells of 2.0 removed red (the capture register along the macro's pin edge, the output multiplexer and the old next-state gates), wires of the new nets by layer (Metal2 red, Metal3 green, Metal4 ochre, Metal5 violet).
 
 The ECO's own checks in c30, all on the ECO's final netlist or database or in the patched copy: first-pass latency, unit benches with the controllers' hand-overs, scan shift, four-state reset with clk_smp running and stopped, six-row skew and insertion, floorplan and scan targets (37 of 37), views with read-back, SRAM paths (CIR store B read +13.709 ns into the read data register), clock power by part. _OWN_
 
