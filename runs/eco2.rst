@@ -127,6 +127,39 @@ Before and after
      - 670, 670, 664, 672, 717, 717, 726, 98 flops (chain 3 gains the three sequencer flops; chain 7 loses 33 and
        gains 16)
 
+Sign-off in c30
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Verdict
+   * - s30c
+     - ``signoff/fornacite_ce.toml --record`` (2.0)
+     - ``SIGNOFF OPEN``: 28 passed, mutants open (25 of 30), as in c29
+   * - s30r
+     - ``signoff/fornacite_ce.toml --release`` (2.0)
+     - ``SIGNOFF FAIL`` on mutants alone, 29 passed
+   * - e30c
+     - ``signoff/fornacite_ce_eco2.toml --record`` (2.1)
+     - ``SIGNOFF PASS``: 30 passed; rebuilt, levels, faults and record not applicable
+   * - e30r
+     - ``signoff/fornacite_ce_eco2.toml --release`` (2.1), after e30c had ended
+     - ``SIGNOFF PASS``: 31 passed, the record among them; rebuilt, levels and faults not applicable
+
+The check lines are in runs/c30_signoff.txt. Every own check of both configurations passed in c30, and
+``make signoff`` exited 1 only because s30r failed on mutants. The run took 111 minutes at 8 threads.
+
+The ECO's mutants come from the patched RTL. The 2.1 bench catches 26 of 30 (bar 26) and 19 of 20 in control.
+Survivor 32 of 2.0, the squarer's partial product at a folded Q magnitude of 16,384, is caught. Survivors 1, 10,
+17, 19 and control 91 remain, with the causes that signoff/pending gives for 2.0: the first-word mark check is
+redundant (1), bank 2's capture register is reloaded before use (17), the first-pass write enable and the aligner's
+output valid are cleared on the first clk_smp edge while the reset synchronizer still holds their readers (19, 91),
+and a polarity word popped one cycle early at a short end moves ``sts_ready`` by a cycle that the interface leaves
+free (10). No port-visible test is known for them.
+
 New cases on 2.0's RTL
 ----------------------
 

@@ -234,3 +234,27 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 675,400
      - 42,657
      - clock_power.rst, c29_signoff.txt
+   * - c30 (2.0)
+     - d91ea5b, clean checkout beside the lock
+     - 24
+     - release 2.0 rebuilt: routed, four ECO rounds, GDS, full sign-off (s30c), release run (s30r), own checks
+     - +0.452 func; +0.246 capture-mode bound on ``rst_est_n`` (sign-off)
+     - 0
+     - +0.047 fast, capture mode
+     - 0
+     - 0 router markers, 0 antenna, DRC and LVS clean
+     - 675,400
+     - 42,657
+     - c30_signoff.txt
+   * - c30 (2.1)
+     - d91ea5b, the same run
+     - 24
+     - ECO on 2.0's final database: insertion, reroute, four repair rounds, GDS, full sign-off (e30c), release run (e30r), own checks
+     - +0.452 func; +0.246 capture-mode bound on ``rst_est_n`` (sign-off)
+     - 0
+     - +0.049 fast, capture mode
+     - 0
+     - 0 router markers, 0 antenna, DRC and LVS clean
+     - 674,351
+     - 42,589
+     - eco2.rst, c30_signoff.txt

@@ -27,3 +27,17 @@ fornacite_ce_eco1,setup_slack_ns,0.307649
 fornacite_ce_eco1,synth_cells,33291
 fornacite_ce_eco1,timed_endpoints,51217
 fornacite_ce_eco1,wire_length_um,2.81097e+06
+fornacite_ce_eco2,bench_pass_cycles,2088
+fornacite_ce_eco2,cell_area_um2,674351
+fornacite_ce_eco2,core_area_um2,3.18943e+06
+fornacite_ce_eco2,die_area_um2,3.26888e+06
+fornacite_ce_eco2,excepted_endpoints,10822
+fornacite_ce_eco2,exceptions,43
+fornacite_ce_eco2,hold_slack_ns,0.048665
+fornacite_ce_eco2,max_delays_ns,8
+fornacite_ce_eco2,period_ns,8.0128
+fornacite_ce_eco2,power_mw,46.608
+fornacite_ce_eco2,setup_slack_ns,0.246118
+fornacite_ce_eco2,synth_cells,33366
+fornacite_ce_eco2,timed_endpoints,51308
+fornacite_ce_eco2,wire_length_um,2.79057e+06

@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off as a whole. Release 2.1 is release 2.0's layout with two functional fixes made as an ECO on its routed database: no record is lost through repeated `rst_smp_n` (specification, "Records across resets"), and `apb_prdata` comes from one register per bit. Run c30 is `make signoff` on a clean checkout of commit d91ea5b with an empty build folder and the lock beside it. Its ECO sign-off run e30c ends `SIGNOFF PASS_E30C_` and its release run e30r `_E30R_`. The same run rebuilt and re-signed release 2.0: s30c ends `SIGNOFF OPEN` (only the mutant score open, 25 of 30 against a bar of 26, listed in signoff/pending) and the release run s30r `SIGNOFF FAIL` on mutants alone. With the 2.1 bench the mutant score is 26 of 30, so the ECO's configuration has no open row. Only `SIGNOFF PASS` signs a design off.
+Release 2.1 is signed off. It is release 2.0's layout with two functional fixes made as an ECO on its routed database: no record is lost through repeated `rst_smp_n` (specification, "Records across resets"), and `apb_prdata` comes from one register per bit. Run c30 is `make signoff` on a clean checkout of commit d91ea5b with an empty build folder and the lock beside it. Its ECO sign-off run e30c ends `SIGNOFF PASS` (30 checks passed, four not applicable), and its release run e30r, started after e30c had ended, ends `SIGNOFF PASS` (31 passed, the record among them). The same run rebuilt and re-signed release 2.0: s30c ends `SIGNOFF OPEN` (only the mutant score open, 25 of 30 against a bar of 26, listed in signoff/pending) and the release run s30r `SIGNOFF FAIL` on mutants alone. With the 2.1 bench the mutant score is 26 of 30, at the bar, so the ECO's configuration has no open row; survivors 1, 10, 17, 19 and control 91 remain (Open). Release 2.0 on its own is not signed off. Only `SIGNOFF PASS` signs a design off.
 
 The block is one level, so its flat timing is its own. Sign-off times the whole flat layout, macros by their Liberty, and no partition view enters it.
 
@@ -21,7 +21,7 @@ RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 ch
 | 1.0 | the layout of commit 7e24f01 | `make signoff` in a checkout of 7e24f01 | s25c `SIGNOFF OPEN` (28 passed, mutants open); release run s25r `SIGNOFF FAIL` on mutants alone | [runs/release.rst](runs/release.rst) |
 | 1.1 | 1.0 with the root switches, as a functional ECO on 1.0's routed database, from commit ba51626 | `make signoff` in a checkout of ba51626 (rebuilds 1.0, then the ECO) | s26e `SIGNOFF OPEN` (29 passed, mutants open); release run s26r `SIGNOFF FAIL` on mutants and record | [runs/eco1.rst](runs/eco1.rst) |
 | 2.0 | the 1.1 RTL implemented afresh, clock network rebuilt for power, commit 150b22e | `make signoff` in a checkout of 150b22e (run c29) | s29c `SIGNOFF OPEN` (28 passed, mutants open); release run s29r `SIGNOFF FAIL` on mutants alone | [runs/clock_power.rst](runs/clock_power.rst) |
-| 2.1 | 2.0 with the record and read-data fixes, as a functional ECO on 2.0's routed database, commit d91ea5b | `make signoff` in a checkout of d91ea5b (run c30; rebuilds 2.0, then the ECO) | e30c `_E30C_`; release run e30r `_E30R_` (2.0 in the same run: s30c `SIGNOFF OPEN`, s30r `SIGNOFF FAIL` on mutants alone) | [runs/eco2.rst](runs/eco2.rst) |
+| 2.1 | 2.0 with the record and read-data fixes, as a functional ECO on 2.0's routed database, commit d91ea5b | `make signoff` in a checkout of d91ea5b (run c30; rebuilds 2.0, then the ECO) | e30c `SIGNOFF PASS` (30 passed); release run e30r `SIGNOFF PASS` (31 passed) (2.0 in the same run: s30c `SIGNOFF OPEN`, s30r `SIGNOFF FAIL` on mutants alone) | [runs/eco2.rst](runs/eco2.rst) |
 
 The lock holds the 1.1 top testbench. The release commits of 1.0 and 1.1 carry their own benches (1.0's enters test mode without the entry sequence), so beside the current lock their lock check fails, and only that check: their other results stand as recorded. Release 1.1's ECO tree (patches, ECO scripts, its constraints and its sign-off configuration) lives at its release commit only.
 
@@ -51,7 +51,7 @@ Run c30 is `make signoff` on a clean checkout of commit d91ea5b placed beside th
 
 The ECO's changes on c30's layout ([runs/eco2_changes.png](runs/eco2_changes.png)): the region round CIR store B (orange, bottom left), the APB port at the east edge (right) and the sequencer (top); cells added blue, cells of 2.0 removed red (the capture register along the macro's pin edge, the output multiplexer and the old next-state gates), wires of the new nets by layer (Metal2 red, Metal3 green, Metal4 ochre, Metal5 violet).
 
-The ECO's own checks in c30, all on the ECO's final netlist or database or in the patched copy: first-pass latency, unit benches with the controllers' hand-overs, scan shift, four-state reset with clk_smp running and stopped, six-row skew and insertion, floorplan and scan targets (37 of 37), views with read-back, SRAM paths (CIR store B read +13.709 ns into the read data register), clock power by part. _OWN_
+The ECO's own checks in c30, all on the ECO's final netlist or database or in the patched copy: first-pass latency, unit benches with the controllers' hand-overs, scan shift, four-state reset with clk_smp running and stopped, six-row skew and insertion, floorplan and scan targets (37 of 37), views with read-back, SRAM paths (CIR store B read +13.709 ns into the read data register), clock power by part. Every one passed. `make signoff` exits 1 in c30 only because 2.0's release run s30r fails on mutants; it took 111 minutes at 8 threads. The test-exit hold check (`make check-exit-hold`, `make eco-check-exit-hold`) joined the own checks after the release commit; it was run by hand on c30's two final netlists and passed on both (run record "Release 2.1", last section). Commits after d91ea5b change documents, records, pictures and that check only.
 
 ## Release 2.0
 
@@ -108,7 +108,7 @@ The other targets of the specification, all from c29 on commit 150b22e:
 
 ## Open
 
-- Release 2.0 keeps its mutant score of 25 of 30 against a bar of 26 (control 19 of 20), after three attempts, with the 2.0 bench. Survivors 1, 10, 17, 19, 32 and control 91 are those of 1.0 under new numbers; signoff/pending gives the cause of each. This keeps 2.0 from `SIGNOFF PASS` and fails its release run. The 2.1 bench catches survivor 32 as well (e30c: 26 of 30).
+- Release 2.0 keeps its mutant score of 25 of 30 against a bar of 26 (control 19 of 20), after three attempts, with the 2.0 bench. Survivors 1, 10, 17, 19, 32 and control 91 are those of 1.0 under new numbers; signoff/pending gives the cause of each. This keeps 2.0 from `SIGNOFF PASS` and fails its release run. The 2.1 bench catches survivor 32 as well, the squarer's partial product (e30c: 26 of 30, at the bar). Survivors 1, 10, 17, 19 and control 91 remain in 2.1 with the causes of the 2.0 row: four cannot be seen at the ports, and 10 moves `sts_ready` by a cycle that the interface leaves free, so no better test is known for them.
 - Test exit with a reset held (specification, "Test exit with a reset held"): every flop of the three roots is held by its domain's reset, and every gate latch and SRAM port that is not is disabled or rewritten before it is read, so no fix was needed. Two things stay open: in 2.0's netlist the bypass multiplexer of `u_rst_est` is mapped so that `est_rst_n` can rise for about one gate delay as `scan_mode` falls with the pin low (the flops that an edge in that pulse could move are cleared again within the same phase; a kit `sg13g2_mux2_1` cell there would remove it), and a runt on an SRAM clock pin is a physical question that no simulation here can settle. No delay-annotated simulation is kept.
 - The bench finds the point from which a segment is owed a record at clk_smp edge 9 after the start word (K = 24) and accepts edges 3 to 16; the upper bound is the bench's margin, not a figure of the specification. Between edge 40 and the last word, resets fall only at words 300, 2,048 and 3,900.
 - The `reset_smp` run now simulates 5.0 ms (its watchdog 6.5 ms), and the bench's 12 runs take about 17 s of simulation.
