@@ -215,7 +215,7 @@ An entry carries the eight samples of a pulse (64 bits, sample i in bits 8i+7 to
 Memories
 --------
 
-All macros are behind wrappers that tie the BIST inputs off, tie ``A_DLY`` and ``B_DLY`` to 1, and hold the read capture register.
+All macros are behind wrappers that tie the BIST inputs off, tie ``A_DLY`` and ``B_DLY`` to 1, and hold the read capture register. From release 2.1 CIR store B's wrapper has none: its read port's output goes straight to the APB read data register, which takes it at the end of the read's wait state and drives ``apb_prdata``.
 
 .. list-table::
    :header-rows: 1

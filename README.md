@@ -51,7 +51,7 @@ Run c30 is `make signoff` on a clean checkout of commit d91ea5b placed beside th
 
 The ECO's changes on c30's layout ([runs/eco2_changes.png](runs/eco2_changes.png)): the region round CIR store B (orange, bottom left), the APB port at the east edge (right) and the sequencer (top); cells added blue, cells of 2.0 removed red (the capture register along the macro's pin edge, the output multiplexer and the old next-state gates), wires of the new nets by layer (Metal2 red, Metal3 green, Metal4 ochre, Metal5 violet).
 
-The ECO's own checks in c30, all on the ECO's final netlist or database or in the patched copy: first-pass latency, unit benches with the controllers' hand-overs, scan shift, four-state reset with clk_smp running and stopped, six-row skew and insertion, floorplan and scan targets (37 of 37), views with read-back, SRAM paths (CIR store B read +13.709 ns into the read data register), clock power by part. Every one passed. `make signoff` exits 1 in c30 only because 2.0's release run s30r fails on mutants; it took 111 minutes at 8 threads. The test-exit hold check (`make check-exit-hold`, `make eco-check-exit-hold`) joined the own checks after the release commit; it was run by hand on c30's two final netlists and passed on both (run record "Release 2.1", last section). Commits after d91ea5b change documents, records, pictures and that check only.
+The ECO's own checks in c30, all on the ECO's final netlist or database or in the patched copy: first-pass latency, unit benches with the controllers' hand-overs, scan shift, four-state reset with clk_smp running and stopped, six-row skew and insertion, floorplan and scan targets (37 of 37), views with read-back, SRAM paths (CIR store B read +13.709 ns into the read data register), clock power by part. Every one passed. `make signoff` exits 1 in c30 only because 2.0's release run s30r fails on mutants; it took 111 minutes at 8 threads. The test-exit hold check (`make check-exit-hold`, `make eco-check-exit-hold`) joined the own checks after the release commit; it was run by hand on c30's two final netlists and passed on both ([runs/eco2.rst](runs/eco2.rst), last section). Commits after d91ea5b change documents, records, pictures and that check only.
 
 ## Release 2.0
 
@@ -69,7 +69,7 @@ Run c29 is `make signoff` on a clean checkout of commit 150b22e placed beside th
 | Hold, slow and fast, every mode | no violation | +0.047 ns (capture, fast corner) | +0.054 ns | s29c slack |
 | Clock slew at typical, port register skew | 150 ps; within 3% of the period or 500 ps of the mean arrival | 135 ps; 0.149 ns | 108 ps | s29c clocks |
 
-`make signoff` exits 1 in c29 because the release run fails on mutants, and only there: every own check passed. It took 75 minutes at 8 threads. Commits after 150b22e change documents and records only.
+`make signoff` exits 1 in c29 because the release run fails on mutants, and only there: every own check passed. It took 75 minutes at 8 threads. Commits after 150b22e up to c777c85 change documents and records only; release 2.1's commits follow.
 
 <img src="runs/clock_trees.png" alt="Clock trees of run c29" width="480">
 
