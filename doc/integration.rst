@@ -231,7 +231,7 @@ Timing views
    * - ``fornacite_ce_{func,shift,capture}.sdc``
      - constraints of each mode, with the port budgets' reference pins resolved on this layout
 
-In the read-back on c29 every clock-to-output, setup and hold arc of the models lies within 1 ps of the flat timing of the same ports (final netlist, the kit's Liberty, the corner's SPEF, the func constraints), against a tolerance of 20 ps. In release 2.1 each ``apb_prdata`` bit comes from one register beside the port, which takes CIR store B's output at the end of a CIR read's wait state, so its clock-to-output is at most 2.377 ns at the slow corner against an output budget of 9.4 ns before the pclk edge (5.36 ns in 2.0, from CIR store B's capture register about 1 mm from the east edge). The STS and result ports give at most 2.49 and 3.08 ns. What the models leave out:
+In the read-back on c30 (release 2.1's views) every clock-to-output, setup and hold arc of the models lies within 1 ps of the flat timing of the same ports (final netlist, the kit's Liberty, the corner's SPEF, the func constraints), against a tolerance of 20 ps. In release 2.1 each ``apb_prdata`` bit comes from one register beside the port, which takes CIR store B's output at the end of a CIR read's wait state, so its clock-to-output is at most 2.377 ns at the slow corner against an output budget of 9.4 ns before the pclk edge (5.36 ns in 2.0, from CIR store B's capture register about 1 mm from the east edge). The STS and result ports give at most 2.49 and 3.08 ns. What the models leave out:
 
 - On-chip variation. The models carry no derate. Sign-off's 5% on the flat layout adds up to 0.243 ns to a setup requirement, 0.161 ns to a hold requirement and 0.268 ns to a clock-to-output at the slow corner (0.097, 0.066 and 0.093 ns at the fast corner). A derate that the chip applies to the model's delay arcs covers the clock-to-output, but the setup and hold arcs are checks and take no derate, so the chip must add those margins itself.
 - Early clock-to-output. A model has one arc per output, the late one, which the chip's timer also uses for hold. Every output now has one register source, so the earliest output of each port lies within 1 ps of its model arc at every corner (c30 read-back). Over the 32 ``apb_prdata`` bits the arcs run from 2.009 to 2.377 ns at the slow corner, 1.241 to 1.450 ns typical and 0.810 to 0.935 ns fast, apart by wire and load only. In release 2.0 the earliest came 2.90 ns before the model's arc, from a second register source.
