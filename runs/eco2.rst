@@ -149,7 +149,9 @@ Sign-off in c30
      - ``signoff/fornacite_ce_eco2.toml --release`` (2.1), after e30c had ended
      - ``SIGNOFF PASS``: 31 passed, the record among them; rebuilt, levels and faults not applicable
 
-The check lines are in runs/c30_signoff.txt. Every own check of both configurations passed in c30, and
+The check lines are in runs/c30_signoff.txt. CI (``.ci/run``, which runs ``make test`` with the ECO's unit benches and
+top bench) passed on a clean clone of e53dcee with an empty home folder in 16 minutes; the commits after it change
+documents only. Every own check of both configurations passed in c30, and
 ``make signoff`` exited 1 only because s30r failed on mutants. The run took 111 minutes at 8 threads.
 
 The ECO's mutants come from the patched RTL. The 2.1 bench catches 26 of 30 (bar 26) and 19 of 20 in control.
@@ -257,7 +259,7 @@ Every unknown on the falling edge comes from one net. The tool printed this for 
 
 For 2.1 the same lines list 2202 flops. This is the static hazard of ``u_rst_est``'s bypass multiplexer, described in the specification section on test exit with a reset held. The ECO leaves it as it is. The sinks outside the roots are the same in both releases and are not checked: 20 flops and 8 gate latches on the raw functional clocks, on scan_clk and on the mode multiplexers.
 
-We made a failing case from a copy of the 2.0 netlist in which the RESET_B of ``u_sample_domain.u_first_pass.cir_write_reg`` was moved to a tie-high net (``net1636``). On that copy the check exited with status 1::
+A failing case was made from a copy of the 2.0 netlist in which the RESET_B of ``u_sample_domain.u_first_pass.cir_write_reg`` was moved to a tie-high net (``net1636``). On that copy the check exited with status 1::
 
    clk_smp  rst_smp_n  0            2159/2160      929/929        0/1
    FAIL clk_smp scan_mode 0: flop u_sample_domain.u_first_pass.cir_write_reg RESET_B not held low

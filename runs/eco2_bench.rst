@@ -185,7 +185,7 @@ Each of them was shown to fail on a broken copy of the 2.1 RTL under build/h1, b
      - back-to-back reads, 30 of the 32 CIR reads: ``back-to-back read 0 of 800 gives 00000000, expected ffceffd4``
      - every CIR check fails first (242 errors)
 
-The late read data lines were taken from a scratch copy of the bench whose only change prints up to 1,000 errors instead of 40, because the existing CIR checks fill the first 40. We found no read data fault in this design that back-to-back reads show and spaced reads do not, so on this RTL the back-to-back case adds the orders of transfers rather than new detection.
+The late read data lines were taken from a scratch copy of the bench whose only change prints up to 1,000 errors instead of 40, because the existing CIR checks fill the first 40. No read data fault was found in this design that back-to-back reads show and spaced reads do not, so on this RTL the back-to-back case adds the orders of transfers rather than new detection.
 
 Model
 -----
