@@ -59,7 +59,6 @@ module fce_apb_regs #(
   logic        cir_wait;
   logic        cir_error;
   logic        cir_pending;
-  logic        cir_select;
   logic        read_in_progress;
   logic [31:0] register_data;
   logic [31:0] read_data;
@@ -89,8 +88,8 @@ module fce_apb_regs #(
   assign config_error   = register_write & (index == CONFIG || index == THRESHOLD) & config_locked;
 
   // CIR READ
-  // The macro is addressed from the port in the setup phase, so its capture register holds the data one
-  // cycle later and the read needs a single wait state.
+  // The macro is addressed from the port in the setup phase, so its output holds the data one cycle later,
+  // where the read data register takes it, and the read needs a single wait state.
   assign slot_busy  = cir_grant & busy_slot == paddr[9:8];
   assign cir_lookup = respond & ~pwrite & cir_space;
   assign cir_read   = cir_lookup & ~slot_busy & paddr[7:2] < 6'(TAPS);
@@ -104,7 +103,6 @@ module fce_apb_regs #(
       cir_wait    <= 1'b0;
       cir_error   <= 1'b0;
       cir_pending <= 1'b0;
-      cir_select  <= 1'b0;
       read_data   <= '0;
     end else begin
       pready      <= (respond & ~cir_lookup) | cir_wait;
@@ -112,12 +110,17 @@ module fce_apb_regs #(
       cir_wait    <= cir_lookup;
       cir_error   <= cir_lookup & slot_busy;
       cir_pending <= cir_read;
-      cir_select  <= cir_wait & cir_pending;
-      read_data   <= respond & ~pwrite & register_space ? register_data : 32'd0;
+      // The one register behind apb_prdata: CIR store B's word at the end of a CIR read's wait state, the
+      // register word at a register read's setup phase, and 0 otherwise.
+      if (cir_pending) begin
+        read_data <= cir_data;
+      end else begin
+        read_data <= respond & ~pwrite & register_space ? register_data : 32'd0;
+      end
     end
   end
 
-  assign prdata = cir_select ? cir_data : read_data;
+  assign prdata = read_data;
 
   // REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin

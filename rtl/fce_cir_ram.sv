@@ -1,5 +1,7 @@
 // CIR store: one 256x32 two-port SRAM, written on port A and read on port B in another clock domain.
-module fce_cir_ram (
+module fce_cir_ram #(
+  parameter bit CAPTURE = 1'b1      // 0: the macro's output is read_data, and the reader registers it
+) (
   input  logic        write_clk,
   input  logic        write_enable,
   input  logic [7:0]  write_addr,
@@ -53,20 +55,27 @@ module fce_cir_ram (
   );
 
   // CAPTURE REGISTER
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
-      read_pending <= 1'b0;
-    end else begin
-      read_pending <= read_enable;
-    end
-  end
+  generate
+    if (CAPTURE) begin : g_capture
+      always_ff @(posedge read_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+          read_pending <= 1'b0;
+        end else begin
+          read_pending <= read_enable;
+        end
+      end
 
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
-      read_data <= '0;
-    end else if (read_pending) begin
-      read_data <= dout;
+      always_ff @(posedge read_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+          read_data <= '0;
+        end else if (read_pending) begin
+          read_data <= dout;
+        end
+      end
+    end else begin : g_direct
+      assign read_pending = 1'b0;
+      assign read_data    = dout;
     end
-  end
+  endgenerate
 
 endmodule

@@ -67,7 +67,7 @@ module fce_sequencer #(
 
   // status for pclk
   output logic               frame_held,         // a frame that will complete is in hand
-  output logic               drop_toggle         // flips once per segment dropped here
+  output logic               drop_toggle         // flips once per segment dropped here or record lost
 );
 
   typedef enum logic [3:0] {
@@ -129,8 +129,12 @@ module fce_sequencer #(
   logic               discard_late;
   logic               timeout_event;
 
-  logic               start_pending;
-  logic               start_aborted;
+  logic               start_pending;      // the oldest segment start that waits for the sequencer
+  logic               start_aborted;      // the oldest waiting start was ended by rst_smp_n
+  logic [1:0]         starts_behind;      // starts waiting behind the oldest, saturating at 3
+  logic               newest_aborted;     // the newest of those was ended by rst_smp_n
+  logic               accept;
+  logic               lose_start;
   logic               end_pending;
   logic               end_failed;
   logic [1:0]         end_status;
@@ -194,23 +198,47 @@ module fce_sequencer #(
   // frame done toggle, which releases it in clk_smp.
   assign drop_start = segment_start & state != IDLE & ~outcome[ABORTED];
   assign drop_end   = (discarding | drop_start) & (segment_complete | segment_failed);
+  assign accept     = segment_start & ~drop_start;
+
+  // WAITING STARTS
+  // A segment is owed a record once its first entry has reached clk_est (segment_start). Starts wait in
+  // order: the oldest in start_pending and start_aborted, which the frame sequence reads, and up to three
+  // more behind it. Every start but the newest was ended by rst_smp_n, because clk_smp accepts a new segment
+  // only after a reset has made it forget the last one. A start that arrives with three waiting behind the
+  // oldest takes the newest one's place, and the replaced start is counted in OVERRUN in place of its record.
+  assign lose_start = accept & start_pending & ~take & starts_behind == 2'd3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_pending <= 1'b0;
-      start_aborted <= 1'b0;
-      end_pending   <= 1'b0;
-      end_failed    <= 1'b0;
-      end_status    <= '0;
+      start_pending  <= 1'b0;
+      start_aborted  <= 1'b0;
+      starts_behind  <= '0;
+      newest_aborted <= 1'b0;
+      end_pending    <= 1'b0;
+      end_failed     <= 1'b0;
+      end_status     <= '0;
     end else begin
-      if (segment_start & ~drop_start) begin
+      if (take & starts_behind != 2'd0) begin
+        // the next start becomes the oldest
+        start_aborted <= starts_behind == 2'd1 ? newest_aborted : 1'b1;
+      end else if (accept & (~start_pending | take)) begin
         start_pending <= 1'b1;
         start_aborted <= 1'b0;
       end else if (take) begin
         start_pending <= 1'b0;
         start_aborted <= 1'b0;
-      end else if (abort & start_pending) begin
+      end else if (abort & start_pending & starts_behind == 2'd0) begin
         start_aborted <= 1'b1;
+      end
+
+      if (accept & start_pending & ~(take & starts_behind == 2'd0)) begin
+        // a start joins those behind the oldest
+        starts_behind  <= take | starts_behind == 2'd3 ? starts_behind : starts_behind + 2'd1;
+        newest_aborted <= 1'b0;
+      end else if (take & starts_behind != 2'd0) begin
+        starts_behind <= starts_behind - 2'd1;
+      end else if (abort & starts_behind != 2'd0) begin
+        newest_aborted <= 1'b1;
       end
 
       if ((segment_complete | segment_failed) & ~discarding & ~drop_start) begin
@@ -543,7 +571,7 @@ module fce_sequencer #(
   always_ff @(posedge clk or negedge apb_shared_rst_n) begin
     if (!apb_shared_rst_n) begin
       drop_toggle <= 1'b0;
-    end else if (drop_start) begin
+    end else if (drop_start | lose_start) begin
       drop_toggle <= ~drop_toggle;
     end
   end

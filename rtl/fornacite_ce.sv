@@ -371,7 +371,10 @@ module fornacite_ce #(
     .read_data    (cir_a_read_data)
   );
 
-  fce_cir_ram u_cir_ram_b (
+  // CIR store B's output goes straight to the APB read data register, which is the port's only source.
+  fce_cir_ram #(
+    .CAPTURE (1'b0)
+  ) u_cir_ram_b (
     .write_clk    (est_root),
     .write_enable (cir_b_write),
     .write_addr   (cir_b_write_addr),

@@ -23,9 +23,9 @@ RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 ch
 | 2.0 | the 1.1 RTL implemented afresh, clock network rebuilt for power, commit 150b22e | `make signoff` in a checkout of 150b22e (run c29) | s29c `SIGNOFF OPEN` (28 passed, mutants open); release run s29r `SIGNOFF FAIL` on mutants alone | [runs/clock_power.rst](runs/clock_power.rst) |
 | 2.1 | 2.0 with the record and read-data fixes, as a functional ECO on 2.0's routed database, commit d91ea5b | `make signoff` in a checkout of d91ea5b (run c30; rebuilds 2.0, then the ECO) | e30c `SIGNOFF PASS` (30 passed); release run e30r `SIGNOFF PASS` (31 passed) (2.0 in the same run: s30c `SIGNOFF OPEN`, s30r `SIGNOFF FAIL` on mutants alone) | [runs/eco2.rst](runs/eco2.rst) |
 
-The lock holds the 1.1 top testbench. The release commits of 1.0 and 1.1 carry their own benches (1.0's enters test mode without the entry sequence), so beside the current lock their lock check fails, and only that check: their other results stand as recorded. Release 1.1's ECO tree (patches, ECO scripts, its constraints and its sign-off configuration) lives at its release commit only.
+The release commits of 1.0 and 1.1 carry their own benches (1.0's enters test mode without the entry sequence), so beside the current lock their lock check fails, and only that check: their other results stand as recorded. Release 1.1's ECO tree (patches, ECO scripts, its constraints and its sign-off configuration) lives at its release commit only.
 
-As for 1.1, the mainline keeps the RTL, testbench and flow of the release that the ECO starts from (2.0), so `make` rebuilds 2.0's layout, and the ECO's patches, scripts and configuration (`eco/`, `signoff/fornacite_ce_eco2.toml`) build 2.1 on it. Release 2.0 is also rebuilt from 150b22e.
+Release 2.1's RTL and testbench are now the mainline's: `eco/rtl.patch` and `eco/tb.patch` were merged into `rtl/` and `tb/`, and the lock holds the 2.1 top testbench. The mainline configuration, `signoff/fornacite_ce.toml`, signs off a layout built afresh from that RTL (release 3.0, in progress). Release 2.0 is rebuilt from 150b22e, and release 2.1 (2.0 and its ECO, with `eco/` and `signoff/fornacite_ce_eco2.toml`) from d91ea5b. Beside the current lock, the lock check of both fails, since they carry their own benches, and only that check.
 
 From 1.1 on, the chip keeps its clocks running through every change of `scan_mode` and applies the entry and exit sequences of the integration notes. Release 1.0 asked the chip to stop its clocks around each change.
 
@@ -119,7 +119,7 @@ The other targets of the specification, all from c29 on commit 150b22e:
 - The estimate of the gate copies' power reads 3.2 mW against the sign-off figure of 4.6 mW on b27, since their latches see every edge. The tree buffers agree within 0.1 mW.
 - Placed size is 42,589 cells in 2.1 (42,657 in 2.0) against the plan's estimate of 31,000; the correlators and the detector are larger than planned ([runs/window_taps.rst](runs/window_taps.rst)).
 - The bench's threshold-boundary cases cover pass 0 only.
-- The DRC deck checks neither density nor the SRAMs' interiors, and the release run leaves the kit's extra rules out above 10,000 cells. Equivalence and the RTL comparison hold `scan_en` and `scan_mode` at 0, so the scan paths rest on the project's scan shift check. No chip-level placement or routing was tried with the abstract. CI runs the ECO's unit benches and top bench, not its layout, mutants or gate simulation.
+- The DRC deck checks neither density nor the SRAMs' interiors, and the release run leaves the kit's extra rules out above 10,000 cells. Equivalence and the RTL comparison hold `scan_en` and `scan_mode` at 0, so the scan paths rest on the project's scan shift check. No chip-level placement or routing was tried with the abstract. 
 
 ## Building and testing
 
@@ -127,7 +127,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's tests, the unit benches (the controllers' testbench with the root switches among them), `signoff run signoff/fornacite_ce.toml --only lock,design,bench`, the mutants and coverage, the flow through placement repair on the full design, the floorplan and scan target check, `signoff run --early` on the placed database, and the 2.1 ECO's unit benches and top bench on the patched copy (`signoff run signoff/fornacite_ce_eco2.toml --only lock,design,bench`). Other targets:
+It runs the model's tests, the unit benches (the controllers' testbench with the root switches among them), `signoff run signoff/fornacite_ce.toml --only lock,design,bench`, the mutants and coverage, the flow through placement repair on the full design, the floorplan and scan target check, `signoff run --early` on the placed database. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -135,11 +135,7 @@ It runs the model's tests, the unit benches (the controllers' testbench with the
 | `make check` | model tests, unit benches, the bench at other window sizes, first-pass latency |
 | `make placed` | synthesis, floorplan, scan swap, grid, placement, repair (build/flow/) |
 | `make gds` | the whole flow to the final database, netlist and GDS, with the four ECO rounds on the routed database (func, shift, capture, func) |
-| `make signoff` | `make gds`, then every sign-off check with `--record`, then the release run at the release bars (`--release`, once the recorded run has ended) beside the own checks: first-pass latency, unit benches with the controllers' hand-overs, scan shift with the entry sequence and four-state reset (clk_smp running and stopped) on the final netlist, skew and insertion, floorplan and utilization, views, SRAM paths, clock power by part, wire capacitance per layer; meanwhile the 2.1 ECO is built, and `make eco-signoff` follows |
-| `make eco-tree` | the copy under build/eco/tree with `eco/rtl.patch` and `eco/tb.patch` applied |
-| `make eco-gds` | the 2.1 ECO on 2.0's final database: insertion, reroute, the four repair rounds, final database, netlist, chain report and GDS (build/eco/flow/) |
-| `make eco-signoff` | the ECO's configuration with `--record`, then its release run beside the ECO's own checks (first-pass latency and unit benches in the patched copy; scan shift, four-state reset, clocks, floorplan, views, SRAM paths and clock power on the ECO's final netlist and database) |
-| `make eco-unit`, `make eco-bench`, `make eco-mutants` | unit benches, top bench and mutants on the patched copy |
+| `make signoff` | `make gds`, then every sign-off check with `--record`, then the release run at the release bars (`--release`, once the recorded run has ended) beside the own checks: first-pass latency, unit benches with the controllers' hand-overs, scan shift with the entry sequence and four-state reset (clk_smp running and stopped) on the final netlist, skew and insertion, floorplan and utilization, views, SRAM paths, clock power by part, wire capacitance per layer |
 | `make views` | hand-off views in build/views/: GDS, abstract LEF, final netlist, Liberty model and SPEF for the slow, typical and fast corners (each from its own session), SDC for each mode; then `make check-views` reads each back and compares the models' arcs with the flat timing |
 | `make clocks` | skew and insertion per fast domain and mode at the tree stage, after global route and on the final database |
 | `make sram-paths` | each SRAM's worst read, write and hold path on the final database |
