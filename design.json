@@ -15,6 +15,8 @@
     "rtl/fce_outlier_detector.sv",
     "rtl/fce_polarity_reader.sv",
     "rtl/fce_read_pipeline.sv",
+    "rtl/fce_reset_and.sv",
+    "rtl/fce_reset_mux.sv",
     "rtl/fce_reset_sync.sv",
     "rtl/fce_result_port.sv",
     "rtl/fce_root_switch.sv",

@@ -345,7 +345,7 @@ Test exit with a reset held
 
 When ``scan_mode`` falls while a domain's reset pin is low, the switch clears its functional pair at once (Root switches), so ``func_on`` rises with no relation to the functional clock. If it rises inside the setup window of the functional gate's latch, the first root pulse can be anything from a runt to a full pulse, and it can reach some sinks and not others. The pulses after it are whole. ``scan_en`` may be at either level across the exit and may fall later while the reset is still low. A domain whose reset pin is high at the exit keeps the last chain load until its own reset, so only the domain held in reset is considered here.
 
-Every flop clocked from the three roots has an asynchronous reset that its domain's reset pin asserts. The synchronizer stages are cleared by the pin itself, and the synchronizer output is the pin in test mode and the cleared second stage in functional mode, so it is low on both sides of the exit. A pulse of any shape therefore leaves every flop at its reset value. The one exception in the gates, on ``est_rst_n`` during the edge itself, is described below and leaves no state either.
+Every flop clocked from the three roots has an asynchronous reset that its domain's reset pin asserts. The synchronizer stages are cleared by the pin itself, and the synchronizer output is the pin in test mode and the cleared second stage in functional mode, so it is low on both sides of the exit. From release 3.0 it is also low during the edge itself, because the bypass gates each data input by its own select (Resets). A pulse of any shape therefore leaves every flop at its reset value.
 
 .. list-table:: Flops on each root, release 2.0 final netlist
    :header-rows: 1
@@ -417,9 +417,9 @@ The APB root has the smallest margin on the low phase before its first edge (Roo
 
 The controllers' pulse counters and synchronizers, the switches' flops and the functional gates themselves run on the functional clock ahead of the root gate or on the test clock, so the cut pulse does not reach them. The functional gate's own latch resolves by the next low phase, where it takes ``func_on`` again.
 
-In the release 2.0 netlist the bypass multiplexer of ``u_rst_est`` is mapped to an ``sg13g2_a21oi_2`` and an ``sg13g2_nor2_1`` that both take ``scan_mode``. With the pin and the second stage low, its output is the complement of (``scan_mode`` or not ``scan_mode``), so ``est_rst_n`` can rise for about one gate delay as ``scan_mode`` falls. The other eight synchronizers are mapped so that the pin alone holds their output low. This is a glitch on a reset net, kept as a listed weakness rather than fixed in release 2.1. If a clk_est edge falls inside that pulse, one edge from the reset state can change only the sequencer's ``timer`` and the read pipeline's ``access_first`` (with ``scan_en`` low, when 48 accumulator flops would change too but their gate stays closed), or two bits of ``u_seg_ram1``'s capture register (with ``scan_en`` high). Their outputs reach only D and scan inputs of other clk_est flops, and ``est_rst_n`` clears them again within the same clock phase, so nothing is left.
+Releases 2.0 and 2.1 left the bypass multiplexer to synthesis. In their netlists the multiplexer of ``u_rst_est`` was mapped to an ``sg13g2_a21oi_2`` and an ``sg13g2_nor2_1`` that both take ``scan_mode``, so with the pin and the second stage low its output was the complement of (``scan_mode`` or not ``scan_mode``), and ``est_rst_n`` could rise for about one gate delay as ``scan_mode`` fell. Release 3.0 builds the multiplexer from kit cells behind ``fce_reset_mux``, so that no reset net can pulse at the exit, as described in Resets.
 
-Method: every RTL module clocked from the three roots was read for the reset of each register and the enable of each gate and SRAM port. The counts come from the release 2.0 final netlist (run c29), in which each flop, gate latch and SRAM clock pin was traced through buffers and gates to its root multiplexer, and each RESET_B through buffers to its source. A three-valued evaluation of that netlist, with one reset pin low, every other input unknown and ``scan_mode`` at 0, at 1 and unknown (for the falling edge), gives the held value of every RESET_B, GATE and MEN. ``scripts/check_exit_hold.py`` makes that evaluation on a final netlist and fails if any sink of a root is not held at ``scan_mode`` 0 or 1; the falling edge, where ``est_rst_n`` is the one net not held, is reported without failing (``make check-exit-hold``, ``make eco-check-exit-hold``). Release 2.1 removes the capture register and adds read data flops on pclk (98 pclk flops), all of them reset by ``pclk_rst_n``, and three sequencer flops reset by ``est_rst_n``, so the tables hold for it with those counts. No delay-annotated simulation is kept. Every case above holds for any pulse shape, and the kit's SRAM models ignore timing violations, so a simulation could not show the remaining physical question of a runt on an SRAM clock pin.
+Method: every RTL module clocked from the three roots was read for the reset of each register and the enable of each gate and SRAM port. The counts come from the release 2.0 final netlist (run c29), in which each flop, gate latch and SRAM clock pin was traced through buffers and gates to its root multiplexer, and each RESET_B through buffers to its source. A three-valued evaluation of that netlist, with one reset pin low, every other input unknown and ``scan_mode`` at 0, at 1 and unknown (for the falling edge), gives the held value of every RESET_B, GATE and MEN. ``scripts/check_exit_hold.py`` makes that evaluation on a netlist and fails if any sink of a root is not held at ``scan_mode`` 0, 1 or unknown (``make check-exit-hold``). It fails on the release 2.0 netlist, where ``est_rst_n`` is not held while ``scan_mode`` falls, and passes on the release 3.0 netlists. Release 2.1 removes the capture register and adds read data flops on pclk (98 pclk flops), all of them reset by ``pclk_rst_n``, and three sequencer flops reset by ``est_rst_n``, so the tables hold for it with those counts. No delay-annotated simulation is kept. Every case above holds for any pulse shape, and the kit's SRAM models ignore timing violations, so a simulation could not show the remaining physical question of a runt on an SRAM clock pin.
 
 Clock trees
 ~~~~~~~~~~~
@@ -498,6 +498,8 @@ Resets
 ------
 
 Each domain has its own asynchronous reset, released through a two-flop synchronizer (``fce_reset_sync``). In scan mode the synchronizers are bypassed and the tester drives the reset ports.
+
+The bypass is a multiplexer of kit cells (``fce_reset_mux``), ``rst_out_n = (scan_mode & rst_in_n) | (~scan_mode & stage2)``, an ``sg13g2_a22oi_1`` with an inverter on ``scan_mode`` and an inverter at its output. Each data input is gated by its own select. With ``rst_in_n`` low the second stage is cleared, so both product terms stay at 0 and the output stays low whatever ``scan_mode`` does. With ``scan_mode`` at 0 only the second stage reaches the domain's reset pins, so the raw reset reaches only the synchronizer stages in functional mode. A shorter form such as ``rst_in_n & (scan_mode | stage2)`` would pass the raw reset to every reset pin of the domain in functional mode. The AND of two reset pins in front of the six synchronizers of shared state is one kit cell (``fce_reset_and``). Both are instantiated as cells so that synthesis and repair keep their form.
 
 All state shared between two domains is reset by either domain's reset, synchronized into each side, so that a reset of one domain alone never leaves the two ends out of step. This covers both FIFOs, the word count of the STS port, the discard count of the polarity reader, the done and request toggles, the CIR store A slot counters, the CIR store B handshake and the interrupt clear toggle.
 

@@ -19,7 +19,13 @@ module fce_reset_sync (
     end
   end
 
-  // The tester drives the reset port directly in both test modes.
-  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  // The tester drives the reset port directly in both test modes. The multiplexer gates each data input by its
+  // own select, so that the output holds while scan_mode changes with the input held low.
+  fce_reset_mux u_bypass (
+    .scan_mode  (scan_mode),
+    .test_rst_n (rst_in_n),
+    .func_rst_n (stage2),
+    .rst_out_n  (rst_out_n)
+  );
 
 endmodule

@@ -61,6 +61,12 @@ module fornacite_ce #(
   logic pclk_rst_n;
   logic pclk_est_rst_n;
   logic pclk_smp_rst_n;
+  logic rst_smp_est_in_n;
+  logic rst_smp_pclk_in_n;
+  logic rst_est_smp_in_n;
+  logic rst_est_pclk_in_n;
+  logic rst_pclk_est_in_n;
+  logic rst_pclk_smp_in_n;
 
   // configuration and status
   logic        cfg_enable;
@@ -214,6 +220,43 @@ module fornacite_ce #(
   );
 
   // RESETS
+  // A synchronizer of state shared by two domains is reset by either domain's pin.
+  fce_reset_and u_rst_smp_est_and (
+    .rst_a_n   (rst_smp_n),
+    .rst_b_n   (rst_est_n),
+    .rst_out_n (rst_smp_est_in_n)
+  );
+
+  fce_reset_and u_rst_smp_pclk_and (
+    .rst_a_n   (rst_smp_n),
+    .rst_b_n   (presetn),
+    .rst_out_n (rst_smp_pclk_in_n)
+  );
+
+  fce_reset_and u_rst_est_smp_and (
+    .rst_a_n   (rst_est_n),
+    .rst_b_n   (rst_smp_n),
+    .rst_out_n (rst_est_smp_in_n)
+  );
+
+  fce_reset_and u_rst_est_pclk_and (
+    .rst_a_n   (rst_est_n),
+    .rst_b_n   (presetn),
+    .rst_out_n (rst_est_pclk_in_n)
+  );
+
+  fce_reset_and u_rst_pclk_est_and (
+    .rst_a_n   (presetn),
+    .rst_b_n   (rst_est_n),
+    .rst_out_n (rst_pclk_est_in_n)
+  );
+
+  fce_reset_and u_rst_pclk_smp_and (
+    .rst_a_n   (presetn),
+    .rst_b_n   (rst_smp_n),
+    .rst_out_n (rst_pclk_smp_in_n)
+  );
+
   fce_reset_sync u_rst_smp (
     .clk       (smp_root),
     .rst_in_n  (rst_smp_n),
@@ -223,14 +266,14 @@ module fornacite_ce #(
 
   fce_reset_sync u_rst_smp_est (
     .clk       (smp_root),
-    .rst_in_n  (rst_smp_n & rst_est_n),
+    .rst_in_n  (rst_smp_est_in_n),
     .scan_mode (scan_mode),
     .rst_out_n (smp_est_rst_n)
   );
 
   fce_reset_sync u_rst_smp_pclk (
     .clk       (smp_root),
-    .rst_in_n  (rst_smp_n & presetn),
+    .rst_in_n  (rst_smp_pclk_in_n),
     .scan_mode (scan_mode),
     .rst_out_n (smp_pclk_rst_n)
   );
@@ -244,14 +287,14 @@ module fornacite_ce #(
 
   fce_reset_sync u_rst_est_smp (
     .clk       (est_root),
-    .rst_in_n  (rst_est_n & rst_smp_n),
+    .rst_in_n  (rst_est_smp_in_n),
     .scan_mode (scan_mode),
     .rst_out_n (est_smp_rst_n)
   );
 
   fce_reset_sync u_rst_est_pclk (
     .clk       (est_root),
-    .rst_in_n  (rst_est_n & presetn),
+    .rst_in_n  (rst_est_pclk_in_n),
     .scan_mode (scan_mode),
     .rst_out_n (est_pclk_rst_n)
   );
@@ -265,14 +308,14 @@ module fornacite_ce #(
 
   fce_reset_sync u_rst_pclk_est (
     .clk       (pclk_root),
-    .rst_in_n  (presetn & rst_est_n),
+    .rst_in_n  (rst_pclk_est_in_n),
     .scan_mode (scan_mode),
     .rst_out_n (pclk_est_rst_n)
   );
 
   fce_reset_sync u_rst_pclk_smp (
     .clk       (pclk_root),
-    .rst_in_n  (presetn & rst_smp_n),
+    .rst_in_n  (rst_pclk_smp_in_n),
     .scan_mode (scan_mode),
     .rst_out_n (pclk_smp_rst_n)
   );

@@ -372,7 +372,6 @@ def main():
     # HOLD UNDER EACH RESET PIN
     print()
     print(f"{'root':<8} {'reset pin':<10} {'scan_mode':<9} {'flops held':>12} {'gates held':>12} {'SRAM held':>10}")
-    hazards = []
     for root, (mux, pin) in ROOTS.items():
         root_flops = [name for name in flops if flop_root[name] == root]
         root_gates = [name for name in gates if gate_root[name] == root]
@@ -403,23 +402,18 @@ def main():
                       f"{len(root_ports) - len(open_ports)}/{len(root_ports)}"]
             print(f"{root:<8} {pin:<10} {level_name(level):<9} {counts[0]:>12} {counts[1]:>12} {counts[2]:>10}")
 
-            # The falling edge is reported, not failed. Unknown there is a static hazard of about one gate
-            # delay, which is judged by its fan-out and not by this check.
-            if level is None:
-                sources = Counter(reset_source(instances[name][1]["RESET_B"], instances, drivers)
-                                  for name in free_flops)
-                for source, count in sorted(sources.items()):
-                    hazards.append(f"{root}: {source} is not held while scan_mode falls ({count} flops)")
-                if open_gates or open_ports:
-                    hazards.append(f"{root}: {len(open_gates)} gate enables and {len(open_ports)} SRAM enables "
-                                   "not held while scan_mode falls")
-                continue
-            for name in free_flops:
-                failures.append(f"{root} scan_mode {level}: flop {name} RESET_B not held low")
-            for name in open_gates:
-                failures.append(f"{root} scan_mode {level}: gate latch {name} GATE not held at 0")
+            # The falling edge counts like the two levels: with scan_mode unknown, a reset net that is not held
+            # could pulse for a gate delay as scan_mode falls, so each synchronizer's bypass must hold its
+            # output by structure, not by the order in which its gates switch.
+            sources = Counter(reset_source(instances[name][1]["RESET_B"], instances, drivers) for name in free_flops)
+            for source, count in sorted(sources.items()):
+                failures.append(f"{root} scan_mode {level_name(level)}: reset net {source} not held low "
+                                f"({count} flops)")
+            if open_gates:
+                failures.append(f"{root} scan_mode {level_name(level)}: {len(open_gates)} gate latch enables not "
+                                f"held at 0, first {open_gates[0]}")
             for name in open_ports:
-                failures.append(f"{root} scan_mode {level}: SRAM {name} MEN not held low")
+                failures.append(f"{root} scan_mode {level_name(level)}: SRAM {name} MEN not held low")
         for note in sorted(notes):
             print(f"    {note}")
 
@@ -429,8 +423,6 @@ def main():
         outside = Counter(source for source in sources.values() if source not in ROOTS)
         listed = ", ".join(f"{source} {count}" for source, count in sorted(outside.items()))
         print(f"{label} outside the roots: {listed or 'none'}")
-    for line in hazards:
-        print(f"edge hazard {line}")
 
     print()
     for line in failures:

@@ -57,6 +57,11 @@ module = "fce_sequencer"
 text = ["default: state_next = IDLE"]
 reason = "no input leads to an unused state code"
 
+# MUTANTS
+[[mutants.keep]]
+module = "fce_reset_mux"
+reason = "a gate netlist of kit cells whose second product term is redundant by design: with the reset input low the second stage is cleared, so both terms are 0 and the output cannot pulse as scan_mode changes. A mutant there removes only that hazard freedom, which no zero-delay simulation shows, and the proof that would set it aside cuts the kit cells out. The hazard freedom is checked on the netlists by the test-exit hold check"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
