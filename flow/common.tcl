@@ -184,6 +184,130 @@ proc domain_sinks {domain} {
   return $sinks
 }
 
+# RESET NETS
+# The nets that start each reset's distribution: a reset port's net behind its port buffer, and the output of
+# each synchronizer's bypass multiplexer.
+proc is_reset_buffer {inst} {
+  foreach pattern $::reset_buffer_patterns {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc reset_root_nets {} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach port $::reset_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      fail "reset port $port not found"
+    }
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [is_reset_buffer [[lindex $loads 0] getInst]]} {
+      set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    }
+    lappend roots $port $net
+  }
+  foreach sync $::reset_synchronizers {
+    set inst [$block findInst $sync.u_bypass.u_out_inv]
+    if {$inst eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} {
+      fail "output of synchronizer $sync not found"
+    }
+    lappend roots $sync [[$inst findITerm Y] getNet]
+  }
+  return $roots
+}
+
+# The buffers of one reset's distribution and the loads at its ends.
+proc reset_distribution {net} {
+  set buffers {}
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_reset_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend buffers $inst
+        lappend pending [[$inst findITerm X] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+# Buffers of every reset's distribution by cell, written to a report and returned as a dictionary of names.
+proc report_reset_buffers {stage} {
+  set handle [open [file join $::report_dir ${stage}_reset_buffers.rpt] w]
+  set all {}
+  set total 0
+  foreach {label net} [reset_root_nets] {
+    lassign [reset_distribution $net] buffers sinks
+    set counts {}
+    foreach inst $buffers {
+      dict incr counts [[$inst getMaster] getName]
+      dict set all [$inst getName] [[$inst getMaster] getName]
+    }
+    set listed [join [lmap master [lsort [dict keys $counts]] {format "%s %d" $master [dict get $counts $master]}] ", "]
+    puts $handle [format "%-16s sinks %5d buffers %4d  %s" $label [llength $sinks] [llength $buffers] $listed]
+    incr total [llength $buffers]
+  }
+  puts $handle "reset distribution buffers $total"
+  close $handle
+  puts "$stage: reset distribution buffers $total"
+  return $all
+}
+
+# Worst recovery and removal path through each reset's distribution into the registers' reset pins, under the
+# constraints loaded, at the slow and the fast corner. In capture the reset ports' bound of 8.0 ns takes the
+# place of the recovery check.
+proc report_reset_paths {stage} {
+  set reset_pins [get_pins -quiet */RESET_B]
+  if {[llength $reset_pins] == 0} {
+    fail "no register reset pins found"
+  }
+  set file [file join $::report_dir ${stage}_reset_paths.rpt]
+  set handle [open $file w]
+  puts $handle [format "%-16s %-8s %-5s %9s  %s" reset check corner slack_ns startpoint]
+  set worst {}
+  foreach {label net} [reset_root_nets] {
+    foreach {check delay corner} {recovery max slow removal min slow removal min fast} {
+      set paths [find_timing_paths -path_delay $delay -corner $corner -through [get_nets [$net getName]] -to $reset_pins \
+        -group_path_count 1 -sort_by_slack]
+      if {[llength $paths] == 0} {
+        puts $handle [format "%-16s %-8s %-5s %9s" $label $check $corner untimed]
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      puts $handle [format "%-16s %-8s %-5s %9.3f  %s" $label $check $corner $slack [get_full_name [get_property $path startpoint]]]
+      set key "$check $corner"
+      if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+        dict set worst $key [list $slack $label]
+      }
+    }
+  }
+  dict for {key value} $worst {
+    puts $handle [format "worst %-14s %9.3f  %s" $key {*}$value]
+    puts [format "%s reset paths, worst %-14s %9.3f ns (%s)" $stage $key {*}$value]
+  }
+  close $handle
+  sta::redirect_file_append_begin $file
+  foreach {delay corner} {max slow min fast} {
+    report_checks -path_delay $delay -corner $corner -to $reset_pins -group_path_count 1 -digits 3
+  }
+  sta::redirect_file_end
+}
+
 # SUPPLY CONNECTIONS
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -208,6 +208,7 @@ read_scaled_parasitics $stage_in
 report_timing_summary ${stage_out}_before
 report_electrical ${stage_out}_before
 
+set reset_before [report_reset_buffers ${stage_out}_before]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -325,3 +326,27 @@ read_extracted_parasitics ${stage_out}_after
 report_timing_summary ${stage_out}_after
 report_electrical ${stage_out}_after
 report_cell_count $stage_out
+
+# RESET NETS
+# Every change that the round made to a reset distribution is listed.
+set reset_after [report_reset_buffers $stage_out]
+set handle [open [file join $report_dir ${stage_out}_reset_changes.rpt] w]
+set changes {added 0 removed 0 resized 0}
+dict for {name master} $reset_after {
+  if {![dict exists $reset_before $name]} {
+    puts $handle "added $name $master"
+    dict incr changes added
+  } elseif {[dict get $reset_before $name] ne $master} {
+    puts $handle "resized $name [dict get $reset_before $name] -> $master"
+    dict incr changes resized
+  }
+}
+dict for {name master} $reset_before {
+  if {![dict exists $reset_after $name]} {
+    puts $handle "removed $name $master"
+    dict incr changes removed
+  }
+}
+puts $handle "reset distribution changes: [dict get $changes added] added, [dict get $changes resized] resized, [dict get $changes removed] removed"
+close $handle
+puts "$stage_out reset distribution changes: [dict get $changes added] added, [dict get $changes resized] resized, [dict get $changes removed] removed"

@@ -55,7 +55,7 @@ define flow_eco
 	if [ $$status -ne 0 ]; then tail -40 $(FLOW_DIR)/logs/$(3).log; exit $$status; fi
 endef
 
-.PHONY: synth floorplan scan pdn place ties chains repair placed cts balance shift grt fill route final gds views
+.PHONY: synth floorplan scan pdn place ties chains repair placed resets cts balance modes grt fill route final gds views
 .PHONY: eco clocks pictures check-floorplan
 
 synth: $(FLOW_NETLIST)
@@ -67,9 +67,10 @@ ties: $(FLOW_DIR)/3_2_ties.odb
 chains: $(FLOW_DIR)/3_3_chains.odb
 repair: $(FLOW_DIR)/3_4_repair.odb
 placed: $(PLACED_ODB)
+resets: $(FLOW_DIR)/4_0_resets.odb
 cts: $(FLOW_DIR)/4_1_cts.odb
 balance: $(FLOW_DIR)/4_2_balance.odb
-shift: $(FLOW_DIR)/4_3_shift.odb
+modes: $(FLOW_DIR)/4_5_func.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 fill: $(FLOW_DIR)/5_2_fill.odb
 route: $(FLOW_DIR)/5_3_route.odb
@@ -108,20 +109,56 @@ $(FLOW_DIR)/3_3_chains.odb: $(call stamp,flow/chains.tcl) $(FLOW_COMMON) $(FLOW_
 $(FLOW_DIR)/3_4_repair.odb: $(call stamp,flow/repair.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/3_3_chains.odb
 	$(call flow_stage,repair)
 
+# CROSSINGS BEFORE THE TREE STAGE
+# The sign-off command searches crossings in a database, so it reads the placed one, which holds the
+# synthesized netlist with its scan chains, from a folder where that database stands in for the final one.
+# The reset trees and the synchronizers' new places then start from a netlist whose resets pass.
+CROSSINGS_PLACED := $(REPORT_DIR)/crossings_placed.log
+CROSSINGS_TREE := build/crossings_placed/tree
+$(CROSSINGS_PLACED): $(FLOW_DIR)/3_4_repair.odb $(FLOW_SDC) signoff/fornacite_ce.toml
+	rm -rf $(CROSSINGS_TREE) && mkdir -p $(CROSSINGS_TREE)/build/flow $(REPORT_DIR)
+	for item in rtl tb constraints signoff design.json doc model tests; do ln -s $(CURDIR)/$$item $(CROSSINGS_TREE)/$$item; done
+	ln -s $(CURDIR)/$(FLOW_DIR)/3_4_repair.odb $(CROSSINGS_TREE)/build/flow/6_final.odb
+	cd $(CROSSINGS_TREE) && signoff run signoff/fornacite_ce.toml --only crossings --out $(CURDIR)/build/crossings_placed/out > $(CURDIR)/$@.part 2>&1 || { tail -20 $(CURDIR)/$@.part; exit 1; }
+	mv $@.part $@
+	@grep -h "crossings " $@
+
+# CONTROLLERS AND RESET TREES
+$(FLOW_DIR)/4_0_resets.odb: $(call stamp,flow/controllers.tcl flow/resets.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/3_4_repair.odb $(CROSSINGS_PLACED)
+	$(call flow_stage,controllers)
+
 # CLOCK TREES
-$(FLOW_DIR)/4_1_cts.odb: $(call stamp,flow/cts.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/3_4_repair.odb
+$(FLOW_DIR)/4_1_trees.odb: $(call stamp,flow/cts.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_0_resets.odb
 	$(call flow_stage,cts)
+
+$(FLOW_DIR)/4_1_cts.odb: $(call stamp,flow/tree_sizing.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_1_trees.odb
+	$(call flow_stage,tree_sizing)
 
 $(FLOW_DIR)/4_2_balance.odb: $(call stamp,flow/scan_balance.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_1_cts.odb
 	$(call flow_stage,scan_balance)
 
-$(FLOW_DIR)/4_3_shift.odb: $(call stamp,flow/shift_hold.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_2_balance.odb
-	$(call flow_stage,shift_hold)
+# One repair session for each mode, shift, capture and func, before routing.
+define flow_mode
+	@mkdir -p $(FLOW_DIR)/logs
+	@start=$$(date +%s); \
+	MODE_NAME=$(1) MODE_IN=$(2) MODE_OUT=$(3) $(OPENROAD) -exit -no_init flow/modes.tcl > $(FLOW_DIR)/logs/$(3).log 2>&1; status=$$?; \
+	echo "$(3) $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(FLOW_DIR)/logs/runtime.txt; \
+	if [ $$status -ne 0 ]; then tail -40 $(FLOW_DIR)/logs/$(3).log; exit $$status; fi
+endef
+
+$(FLOW_DIR)/4_3_shift.odb: $(call stamp,flow/modes.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_2_balance.odb
+	$(call flow_mode,shift,4_2_balance,4_3_shift)
+
+$(FLOW_DIR)/4_4_capture.odb: $(call stamp,flow/modes.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_3_shift.odb
+	$(call flow_mode,capture,4_3_shift,4_4_capture)
+
+$(FLOW_DIR)/4_5_func.odb: $(call stamp,flow/modes.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_4_capture.odb
+	$(call flow_mode,func,4_4_capture,4_5_func)
 
 # ROUTING
 # The congestion picture is drawn without a display.
 $(FLOW_DIR)/5_1_grt.odb: export QT_QPA_PLATFORM := offscreen
-$(FLOW_DIR)/5_1_grt.odb: $(call stamp,flow/grt.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_3_shift.odb
+$(FLOW_DIR)/5_1_grt.odb: $(call stamp,flow/grt.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_5_func.odb
 	$(call flow_stage,grt)
 
 # Detailed routing starts only once the trees pass skew and insertion on the global routes.
@@ -182,6 +219,33 @@ $(REPORT_DIR)/clocks_final.rpt: $(call stamp,scripts/clock_report.tcl) $(FLOW_CO
 	CHECK_DB=$(FINAL_ODB) CHECK_REPORT=$@.part $(OPENROAD) -exit -no_init scripts/clock_report.tcl
 	mv $@.part $@
 
+# RESET PATHS
+# Recovery and removal through each reset's distribution, in a session for each mode, at global route and on
+# the final database, with the reset buffers by net.
+.PHONY: reset-paths reset-picture reset-buffers
+RESET_MODES := func shift capture
+reset-paths: $(foreach stage,grt final,$(foreach mode,$(RESET_MODES),$(REPORT_DIR)/reset_paths_$(stage)_$(mode).log))
+
+$(REPORT_DIR)/reset_paths_grt_%.log: $(call stamp,scripts/reset_report.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_1_grt.odb
+	CHECK_DB=$(FLOW_DIR)/5_1_grt.odb RESET_STAGE=grt RESET_MODE=$* PARASITICS=global_route \
+	  $(OPENROAD) -exit -no_init scripts/reset_report.tcl > $@.part 2>&1 || { tail -30 $@.part; exit 1; }
+	mv $@.part $@
+	@grep -h "reset paths, worst\|reset distribution\|RESET PATHS" $@
+
+$(REPORT_DIR)/reset_paths_final_%.log: $(call stamp,scripts/reset_report.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FINAL_ODB)
+	CHECK_DB=$(FINAL_ODB) RESET_STAGE=final RESET_MODE=$* PARASITICS=final \
+	  $(OPENROAD) -exit -no_init scripts/reset_report.tcl > $@.part 2>&1 || { tail -30 $@.part; exit 1; }
+	mv $@.part $@
+	@grep -h "reset paths, worst\|reset distribution\|RESET PATHS" $@
+
+# Buffers of each reset net in the final netlist, by cell
+reset-buffers: $(REPORT_DIR)/reset_buffers_final.rpt
+
+$(REPORT_DIR)/reset_buffers_final.rpt: $(call stamp,scripts/reset_buffers.py) $(FINAL_ODB)
+	python3 scripts/reset_buffers.py $(FINAL_NETLIST) $@.part > /dev/null || { tail -5 $@.part; exit 1; }
+	mv $@.part $@
+	@cat $@
+
 # CLOCK POWER
 # Each clock gate's enabled share on the workload run, then the clock network power by part at the tree stage,
 # after global route and on the final database (estimates at typical, scaled by the shares), and the sign-off
@@ -221,7 +285,7 @@ $(REPORT_DIR)/wire_capacitance.rpt: $(call stamp,scripts/wire_capacitance.tcl) $
 	@cat $@
 
 # LAYOUT PICTURES
-pictures: $(REPORT_DIR)/layout_placed.png $(REPORT_DIR)/layout_final.png $(REPORT_DIR)/clock_trees.png
+pictures: $(REPORT_DIR)/layout_placed.png $(REPORT_DIR)/layout_final.png $(REPORT_DIR)/clock_trees.png $(REPORT_DIR)/reset_trees.png
 
 PICTURE_ARGS = -rd lefs="$(call flow_setting,tech_lef cell_lef macro_lefs)" -rd macro_masters="$(call flow_setting,macro_masters)"
 
@@ -233,6 +297,12 @@ $(REPORT_DIR)/layout_final.png: $(call stamp,scripts/layout_picture.py) $(FINAL_
 
 $(REPORT_DIR)/clock_trees.png: $(call stamp,scripts/clock_tree_picture.py) $(FINAL_ODB)
 	$(KLAYOUT) -zz $(PICTURE_ARGS) -rd def_file=$(FLOW_DIR)/6_final.def -rd out=$@ -r scripts/clock_tree_picture.py
+
+reset-picture: $(REPORT_DIR)/reset_trees.png
+
+$(REPORT_DIR)/reset_trees.png: $(call stamp,scripts/reset_tree_picture.py) $(FINAL_ODB)
+	$(KLAYOUT) -zz $(PICTURE_ARGS) -rd def_file=$(FLOW_DIR)/6_final.def -rd out=$@ -r scripts/reset_tree_picture.py > $(REPORT_DIR)/reset_trees.txt
+	@cat $(REPORT_DIR)/reset_trees.txt
 
 # HAND-OFF VIEWS
 # Each corner and each mode is written in a session of its own, since a session with several corners mixes

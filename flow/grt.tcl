@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-load_stage 4_3_shift
+load_stage 4_5_func
 
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -73,4 +73,5 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 report_timing_summary grt
 report_cell_count grt
+report_reset_buffers grt
 save_stage 5_1_grt

@@ -161,6 +161,18 @@ set scan_balance_rounds 12
 set clock_skew_limit 0.6
 set clock_insertion_limit 3.0
 
+# RESET TREES
+set reset_ports {rst_smp_n rst_est_n presetn}
+set reset_synchronizers {u_rst_smp u_rst_smp_est u_rst_smp_pclk u_rst_est u_rst_est_smp u_rst_est_pclk u_rst_pclk u_rst_pclk_est u_rst_pclk_smp}
+set reset_sync_domains {u_rst_smp clk_smp u_rst_smp_est clk_smp u_rst_smp_pclk clk_smp u_rst_est clk_est u_rst_est_smp clk_est u_rst_est_pclk clk_est u_rst_pclk pclk u_rst_pclk_est pclk u_rst_pclk_smp pclk}
+set reset_buffer_patterns {sg13g2_buf_* sg13g2_dlygate*}   ;# cells that a reset net's distribution may hold
+set reset_fanout 8                  ;# loads of a leaf and children of a branch node, the fanout limit
+set reset_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# smallest first; the trunk takes the largest
+set reset_leaf_span 100.0           ;# um, widest leaf cluster; a net within it and the fanout is driven directly
+set reset_sizing_slew 0.30          ;# ns, slowest transition at a tree level's loads, slow corner
+set reset_sync_offset 15.0          ;# um from the sinks' centroid towards the clock root
+set reset_macro_margin 10.0         ;# um kept from an SRAM outline by a tree buffer
+
 # TIMING REPAIR AFTER THE TREE
 set hold_margin 0.1
 set sram_hold_cell sg13g2_dlygate4sd3_1
