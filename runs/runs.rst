@@ -258,3 +258,15 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 674,351
      - 42,589
      - eco2.rst, c30_signoff.txt
+   * - t31 (3.0)
+     - c64bfbe, working checkout
+     - 24
+     - merged 2.1 RTL with the kit-cell bypass; reset trees, repair by mode, tree sizing in its own session; stopped at global route
+     - +0.670 / +0.063 at global route (estimate); +4.883 capture-mode reset bound
+     - 0
+     - +0.101 fast
+     - 0
+     - not routed
+     - 680,141
+     - 42,559
+     - release3.rst

@@ -8,11 +8,11 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-Release 2.1 is signed off. It is release 2.0's layout with two functional fixes made as an ECO on its routed database: no record is lost through repeated `rst_smp_n` (specification, "Records across resets"), and `apb_prdata` comes from one register per bit. Run c30 is `make signoff` on a clean checkout of commit d91ea5b with an empty build folder and the lock beside it. Its ECO sign-off run e30c ends `SIGNOFF PASS` (30 checks passed, four not applicable), and its release run e30r, started after e30c had ended, ends `SIGNOFF PASS` (31 passed, the record among them). The same run rebuilt and re-signed release 2.0: s30c ends `SIGNOFF OPEN` (only the mutant score open, 25 of 30 against a bar of 26, listed in signoff/pending) and the release run s30r `SIGNOFF FAIL` on mutants alone. With the 2.1 bench the mutant score is 26 of 30, at the bar, so the ECO's configuration has no open row; survivors 1, 10, 17, 19 and control 91 remain (Open). Release 2.0 on its own is not signed off. Only `SIGNOFF PASS` signs a design off.
+Release 2.1 (commit d91ea5b, run c30) is the signed-off design. Release 3.0 is in progress on the mainline: 2.1's RTL and testbench are merged, every reset synchronizer's bypass is a kit-cell multiplexer that holds its output while `scan_mode` changes, and the flow builds the reset nets as trees at the tree stage and repairs each mode before routing. Its first build, trial t31, reached global route with no overflow and no timing violation, with the capture-mode reset bound at +4.883 ns before any routed round (2.1: -0.764 ns without its capture round). It has not been routed or signed off ([runs/release3.rst](runs/release3.rst)). Only `SIGNOFF PASS` signs a design off.
 
 The block is one level, so its flat timing is its own. Sign-off times the whole flat layout, macros by their Liberty, and no partition view enters it.
 
-RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 changed it once, for the root switches (design review rows E1 to E6), and that is the RTL of 2.0. Release 2.1 changes it as a patch (`eco/rtl.patch`) for the record and read-data faults that 2.0 listed (design review rows Q1 to Q5). A later RTL change needs a reason from a report, a review or a failing test. The outline at 52% starting utilization is a locked goal since the freeze (at most 3,270,000 um²). In 2.0 the die is 2,206.08 x 1,481.76 um (3,268,881 um²), 1.44 um wider than 1.0's, because the switches' cells now enter the utilization.
+RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 changed it once, for the root switches (design review rows E1 to E6), and that is the RTL of 2.0. Release 2.1 changed it for the record and read-data faults (rows Q1 to Q5), first as a patch and now merged, and release 3.0 for the hazard-free reset bypass (row R1). A later RTL change needs a reason from a report, a review or a failing test. The outline at 52% starting utilization is a locked goal since the freeze (at most 3,270,000 um²).
 
 ## Releases
 
@@ -21,6 +21,7 @@ RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 ch
 | 1.0 | the layout of commit 7e24f01 | `make signoff` in a checkout of 7e24f01 | s25c `SIGNOFF OPEN` (28 passed, mutants open); release run s25r `SIGNOFF FAIL` on mutants alone | [runs/release.rst](runs/release.rst) |
 | 1.1 | 1.0 with the root switches, as a functional ECO on 1.0's routed database, from commit ba51626 | `make signoff` in a checkout of ba51626 (rebuilds 1.0, then the ECO) | s26e `SIGNOFF OPEN` (29 passed, mutants open); release run s26r `SIGNOFF FAIL` on mutants and record | [runs/eco1.rst](runs/eco1.rst) |
 | 2.0 | the 1.1 RTL implemented afresh, clock network rebuilt for power, commit 150b22e | `make signoff` in a checkout of 150b22e (run c29) | s29c `SIGNOFF OPEN` (28 passed, mutants open); release run s29r `SIGNOFF FAIL` on mutants alone | [runs/clock_power.rst](runs/clock_power.rst) |
+| 3.0 | the 2.1 RTL with the kit-cell reset bypass, implemented afresh with reset trees, mainline | `make signoff` on the mainline | not signed off: trial t31 reached global route only | [runs/release3.rst](runs/release3.rst) |
 | 2.1 | 2.0 with the record and read-data fixes, as a functional ECO on 2.0's routed database, commit d91ea5b | `make signoff` in a checkout of d91ea5b (run c30; rebuilds 2.0, then the ECO) | e30c `SIGNOFF PASS` (30 passed); release run e30r `SIGNOFF PASS` (31 passed) (2.0 in the same run: s30c `SIGNOFF OPEN`, s30r `SIGNOFF FAIL` on mutants alone) | [runs/eco2.rst](runs/eco2.rst) |
 
 The release commits of 1.0 and 1.1 carry their own benches (1.0's enters test mode without the entry sequence), so beside the current lock their lock check fails, and only that check: their other results stand as recorded. Release 1.1's ECO tree (patches, ECO scripts, its constraints and its sign-off configuration) lives at its release commit only.
@@ -108,13 +109,17 @@ The other targets of the specification, all from c29 on commit 150b22e:
 
 ## Open
 
-- Release 2.0 keeps its mutant score of 25 of 30 against a bar of 26 (control 19 of 20), after three attempts, with the 2.0 bench. Survivors 1, 10, 17, 19, 32 and control 91 are those of 1.0 under new numbers; signoff/pending gives the cause of each. This keeps 2.0 from `SIGNOFF PASS` and fails its release run. The 2.1 bench catches survivor 32 as well, the squarer's partial product (e30c: 26 of 30, at the bar). Survivors 1, 10, 17, 19 and control 91 remain in 2.1 with the causes of the 2.0 row: four cannot be seen at the ports, and 10 moves `sts_ready` by a cycle that the interface leaves free, so no better test is known for them.
-- Test exit with a reset held (specification, "Test exit with a reset held"): every flop of the three roots is held by its domain's reset, and every gate latch and SRAM port that is not is disabled or rewritten before it is read, so no fix was needed. Two things stay open: in 2.0's netlist the bypass multiplexer of `u_rst_est` is mapped so that `est_rst_n` can rise for about one gate delay as `scan_mode` falls with the pin low (the flops that an edge in that pulse could move are cleared again within the same phase; a kit `sg13g2_mux2_1` cell there would remove it), and a runt on an SRAM clock pin is a physical question that no simulation here can settle. No delay-annotated simulation is kept.
+- Release 3.0 is not signed off. Trial t31 stopped at global route: detailed routing, the rounds on the routed database, the final database, GDS, views, the own checks on the final netlist and `make signoff` were not run on the 3.0 flow, and the counting of reset-net changes in the routed rounds (flow/eco.tcl) has not run yet.
+- The shift-mode session of `scripts/reset_report.tcl` at global route did not finish within 10 minutes (twice, once with one thread) while reading the shift constraints, so `make reset-paths` is not among the own checks of `make signoff`. The shift removal figure stands at +0.310 ns from the flow's shift repair session on the placed database.
+- The tree sizing read stale slews in the session that built the trees, for a cause not found. Sizing in a session of its own met the insertion limit (2.973 ns at global route in capture, against 3.0 ns, and 2.842 ns at the tree stage against the aim of 2.80 ns), but with 147 `sg13g2_buf_16` tree buffers against 23 in 2.0, so clock power has to be measured again.
+- `fce_reset_mux` is kept out of the mutant draw: the mutant drawn there changes no output, and the command's proof cuts kit cells out. The bypass's hazard freedom rests on the test-exit hold check alone.
+- The sign-off crossings check needs a database, so it runs on the placed database before the tree stage, not on the bare synthesized netlist.
+- Release 2.0 alone keeps its mutant score of 25 of 30 with the 2.0 bench. Survivors 1, 10, 17, 19 and control 91 remain with the merged bench, with the causes given in the run record Mutant survivors: four cannot be seen at the ports, and 10 moves `sts_ready` by a cycle that the interface leaves free.
+- Test exit with a reset held (specification, "Test exit with a reset held"): in 2.0 and 2.1 `est_rst_n` could rise for about one gate delay as `scan_mode` fell with the pin low; the 3.0 bypass removes that on the synthesized netlist, and the final netlist is still to be checked. A runt on an SRAM clock pin is a physical question that no simulation here can settle.
 - The bench finds the point from which a segment is owed a record at clk_smp edge 9 after the start word (K = 24) and accepts edges 3 to 16; the upper bound is the bench's margin, not a figure of the specification. Between edge 40 and the last word, resets fall only at words 300, 2,048 and 3,900.
 - The `reset_smp` run now simulates 5.0 ms (its watchdog 6.5 ms), and the bench's 12 runs take about 17 s of simulation.
-- The ECO's new read data flops added 16 loads to a reset net and three to another; 2.0's fanout repair split them with four buffers in the first repair round.
 - Clock slew at the sinks is 135 ps at typical against 150 ps (108 ps in 1.1), since the gate copies drive up to six registers and the tree buffers are sized to 150 ps at the slow corner.
-- The worst setup figure is the capture-mode bound of 8.0 ns on `rst_est_n` into the recovery checks, +0.246 ns. The reset distribution is built by placement repair from small buffers, and only the capture ECO round sizes it up. In trial e28, without that round, it missed by 0.764 ns.
+- In 2.1 the worst setup figure is the capture-mode bound of 8.0 ns on `rst_est_n`, +0.246 ns, met only through the capture round's sizing (-0.764 ns without it, trial e28). The 3.0 trees give +4.883 ns at global route in t31, not yet confirmed on a final database.
 - No clock gate was raised above a subtree. The measured shares (runs/clock_power.rst) name the candidates: the real-time correlator's gate (925 registers, 21%) and the sample FIFO's eight entry gates (2.6%).
 - The estimate of the gate copies' power reads 3.2 mW against the sign-off figure of 4.6 mW on b27, since their latches see every edge. The tree buffers agree within 0.1 mW.
 - Placed size is 42,589 cells in 2.1 (42,657 in 2.0) against the plan's estimate of 31,000; the correlators and the detector are larger than planned ([runs/window_taps.rst](runs/window_taps.rst)).
@@ -137,6 +142,8 @@ It runs the model's tests, the unit benches (the controllers' testbench with the
 | `make gds` | the whole flow to the final database, netlist and GDS, with the four ECO rounds on the routed database (func, shift, capture, func) |
 | `make signoff` | `make gds`, then every sign-off check with `--record`, then the release run at the release bars (`--release`, once the recorded run has ended) beside the own checks: first-pass latency, unit benches with the controllers' hand-overs, scan shift with the entry sequence and four-state reset (clk_smp running and stopped) on the final netlist, skew and insertion, floorplan and utilization, views, SRAM paths, clock power by part, wire capacitance per layer |
 | `make views` | hand-off views in build/views/: GDS, abstract LEF, final netlist, Liberty model and SPEF for the slow, typical and fast corners (each from its own session), SDC for each mode; then `make check-views` reads each back and compares the models' arcs with the flat timing |
+| `make reset-paths` | worst recovery and removal through each reset's distribution, one session a mode, at global route and on the final database, failing below +1.0 ns recovery or 0 ns removal |
+| `make reset-buffers`, `make reset-picture` | the final netlist's reset buffers by net and cell; a picture of the reset trees |
 | `make clocks` | skew and insertion per fast domain and mode at the tree stage, after global route and on the final database |
 | `make sram-paths` | each SRAM's worst read, write and hold path on the final database |
 | `make gate-activity` | each clock gate's enabled share on the workload run, and the registers behind it |
