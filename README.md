@@ -109,7 +109,7 @@ The other targets of the specification, all from c29 on commit 150b22e:
 
 ## Open
 
-- Release 3.0 is not signed off. Trial t31 stopped at global route: detailed routing, the rounds on the routed database, the final database, GDS, views, the own checks on the final netlist and `make signoff` were not run on the 3.0 flow, and the counting of reset-net changes in the routed rounds (flow/eco.tcl) has not run yet.
+- Release 3.0 is not signed off. Trial t31 stopped at global route: detailed routing, the rounds on the routed database, the final database, GDS, views, the own checks on the final netlist and `make signoff` were not run on the 3.0 flow, and the counting of reset-net changes in the routed rounds (flow/eco.tcl) has not run yet. CI (`.ci/run` on a clean clone of c64bfbe, empty HOME) exited 0 in about 17 minutes.
 - The shift-mode session of `scripts/reset_report.tcl` at global route did not finish within 10 minutes (twice, once with one thread) while reading the shift constraints, so `make reset-paths` is not among the own checks of `make signoff`. The shift removal figure stands at +0.310 ns from the flow's shift repair session on the placed database.
 - The tree sizing read stale slews in the session that built the trees, for a cause not found. Sizing in a session of its own met the insertion limit (2.973 ns at global route in capture, against 3.0 ns, and 2.842 ns at the tree stage against the aim of 2.80 ns), but with 147 `sg13g2_buf_16` tree buffers against 23 in 2.0, so clock power has to be measured again.
 - `fce_reset_mux` is kept out of the mutant draw: the mutant drawn there changes no output, and the command's proof cuts kit cells out. The bypass's hazard freedom rests on the test-exit hold check alone.
