@@ -267,9 +267,12 @@ proc report_reset_buffers {stage} {
   return $all
 }
 
-# Worst recovery and removal path through each reset's distribution into the registers' reset pins, under the
-# constraints loaded, at the slow and the fast corner. In capture the reset ports' bound of 8.0 ns takes the
-# place of the recovery check.
+# Worst recovery and removal path into the reset pins at the ends of each reset's distribution, under the
+# constraints loaded, at the slow and the fast corner. A port's row covers the pins that its own distribution
+# reaches (its synchronizers' stages); paths that the bypass opens from a port into a domain's pins are in that
+# synchronizer's row, with the port as startpoint. In capture the reset ports' bound of 8.0 ns takes the place of
+# the recovery check. The paths are found by their end pins: a search filtered by the net (-through) did not end
+# within ten minutes under the shift constraints on a globally routed database, where this one takes seconds.
 proc report_reset_paths {stage} {
   set reset_pins [get_pins -quiet */RESET_B]
   if {[llength $reset_pins] == 0} {
@@ -280,9 +283,18 @@ proc report_reset_paths {stage} {
   puts $handle [format "%-16s %-8s %-5s %9s  %s" reset check corner slack_ns startpoint]
   set worst {}
   foreach {label net} [reset_root_nets] {
+    lassign [reset_distribution $net] buffers sinks
+    set pins {}
+    foreach iterm $sinks {
+      if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+        lappend pins [get_pins [[$iterm getInst] getName]/RESET_B]
+      }
+    }
+    if {[llength $pins] == 0} {
+      fail "the distribution of $label reaches no register reset pin"
+    }
     foreach {check delay corner} {recovery max slow removal min slow removal min fast} {
-      set paths [find_timing_paths -path_delay $delay -corner $corner -through [get_nets [$net getName]] -to $reset_pins \
-        -group_path_count 1 -sort_by_slack]
+      set paths [find_timing_paths -path_delay $delay -corner $corner -to $pins -group_path_count 1 -sort_by_slack]
       if {[llength $paths] == 0} {
         puts $handle [format "%-16s %-8s %-5s %9s" $label $check $corner untimed]
         continue

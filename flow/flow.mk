@@ -238,6 +238,19 @@ $(REPORT_DIR)/reset_paths_final_%.log: $(call stamp,scripts/reset_report.tcl) $(
 	mv $@.part $@
 	@grep -h "reset paths, worst\|reset distribution\|RESET PATHS" $@
 
+# The reset path check seen to fail on a bad input: the globally routed database with every reset tree buffer
+# swapped to sg13g2_buf_1. The target passes only when the check fails there in capture mode.
+.PHONY: reset-paths-demo
+reset-paths-demo: $(call stamp,scripts/reset_tree_downsize.tcl scripts/reset_report.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_1_grt.odb
+	OUT_DB=$(FLOW_DIR)/demo_reset_buf1.odb $(OPENROAD) -exit -no_init scripts/reset_tree_downsize.tcl \
+	  > $(FLOW_DIR)/logs/reset_paths_demo.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/reset_paths_demo.log; exit 1; }
+	if CHECK_DB=$(FLOW_DIR)/demo_reset_buf1.odb RESET_STAGE=demo_buf1 RESET_MODE=capture PARASITICS=global_route \
+	  $(OPENROAD) -exit -no_init scripts/reset_report.tcl >> $(FLOW_DIR)/logs/reset_paths_demo.log 2>&1; then \
+	  echo "the reset path check passed on the downsized trees"; exit 1; fi
+	@grep -q "^FAIL .* recovery slow" $(FLOW_DIR)/logs/reset_paths_demo.log || \
+	  { tail -20 $(FLOW_DIR)/logs/reset_paths_demo.log; echo "the reset path check stopped without a slack failure"; exit 1; }
+	@grep -h "swapped\|reset paths, worst\|^FAIL\|RESET PATHS" $(FLOW_DIR)/logs/reset_paths_demo.log
+
 # Buffers of each reset net in the final netlist, by cell
 reset-buffers: $(REPORT_DIR)/reset_buffers_final.rpt
 

@@ -83,14 +83,21 @@ Worst slack through the reset distribution, slow corner for recovery and the 8.0
      - 
      - 
      - +25.405 ns
-     - not finished
+     - +25.438 ns
    * - shift removal, fast
      - met
      - 
      - +0.310 ns
-     - not finished
+     - +0.196 ns
 
-At global route the shift session of ``scripts/reset_report.tcl`` did not finish within 10 minutes, twice, once with one thread. It stops while reading the shift constraints, before any report, so the shift figures at global route are missing. The same constraints read in 22 to 40 seconds in the flow's shift repair session on the placed database. No delay was needed on the port legs for removal.
+At global route the shift session of ``scripts/reset_report.tcl`` did not finish within 10 minutes, twice, once with one thread. A stack sample of a third attempt showed it inside OpenSTA's filtered arrival search (``Search::findFilteredArrivals``), which each ``find_timing_paths -through`` on a reset net starts. The report now names each distribution's end pins with ``-to`` in place of the net, which needs no filtered search: on the same database the shift session took 10 seconds and gave +25.438 ns of recovery and +0.196 ns of removal at the fast corner (worst ``rst_est_n``), and the func and capture sessions gave the figures of the table unchanged. A port's row now covers its own synchronizers' stages; the paths that the bypass opens from a port into a domain stand in that synchronizer's row, with the port as startpoint. ``make reset-paths`` joined the own checks of ``make signoff``.
+
+The check is seen to fail on a bad input (``make reset-paths-demo``): with every one of the 873 tree buffers swapped to ``sg13g2_buf_1`` on t31's globally routed database, capture reads -0.022 ns on ``u_rst_est`` (started at ``rst_est_n``) against the target of +1.0 ns, and func recovery +1.814 ns::
+
+    FAIL u_rst_est recovery slow -0.022 ns against 1.000
+    RESET PATHS FAIL
+
+No delay was needed on the port legs for removal.
 
 Clock trees
 -----------
