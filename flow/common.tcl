@@ -528,13 +528,30 @@ proc write_extracted_parasitics {name} {
   }
 }
 
+# A SPEF read in which any node or pin is not found fails: OpenSTA drops such a node with a warning, so that the
+# net is timed with part of its wire. A net named like an instance is one cause, since its internal nodes
+# (NET:N) then read as that instance's pins.
+proc read_parasitics_file {args} {
+  sta::redirect_string_begin
+  set status [catch {read_spef {*}$args} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$status} {
+    fail "reading [lindex $args end]: $message"
+  }
+  set lines [regexp -all -inline -line {^.*(not found|STA-1652|STA-16[0-9][0-9]).*$} $text]
+  if {[llength $lines] > 0} {
+    fail "[lindex $args end]: [expr {[llength $lines] / 2}] lines with unread nodes or pins, first: [lindex $lines 0]"
+  }
+}
+
 proc read_scaled_parasitics {name} {
   foreach {corner scale} $::wire_cap_scale {
     set scaled [file join $::build_dir ${name}_$corner.spef]
     if {![file exists $scaled]} {
       fail "no parasitics $scaled"
     }
-    read_spef -corner $corner $scaled
+    read_parasitics_file -corner $corner $scaled
   }
 }
 

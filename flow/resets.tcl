@@ -89,13 +89,15 @@ proc split_groups {items limit {span 0}} {
   return [concat [split_groups [lrange $sorted 0 $first-1] $limit $span] [split_groups [lrange $sorted $first end] $limit $span]]
 }
 
+# A buffer's output net takes the buffer's name with "_net". A net named like an instance makes a SPEF reader
+# take the net's internal nodes (NET:N) for that instance's pins, and a Verilog reader stops on the double name.
 proc reset_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   lassign [free_point $x $y] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $net
   return $inst

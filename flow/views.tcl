@@ -152,7 +152,7 @@ if {[dict exists $corner_libs $view]} {
   }
   set ::timing_view 1
   read_constraints $func_sdc
-  read_spef $spef
+  read_parasitics_file $spef
 
   # The model carries no derate. The integration notes give the margins that sign-off's derates add.
   unset_timing_derate

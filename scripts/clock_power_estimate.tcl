@@ -58,7 +58,7 @@ read_wire_rc
 switch -glob -- $parasitics {
   placement {estimate_parasitics -placement}
   global_route {estimate_parasitics -global_routing}
-  *.spef {read_spef $parasitics}
+  *.spef {read_parasitics_file $parasitics}
   default {fail "PARASITICS is placement, global_route or a SPEF file, not $parasitics"}
 }
 

@@ -66,7 +66,7 @@ if {[catch {
     set build_dir [file join $build_dir scratch]
     file mkdir $build_dir
     write_extracted_parasitics $scratch_name
-    read_spef [file join $build_dir ${scratch_name}_slow.spef]
+    read_parasitics_file [file join $build_dir ${scratch_name}_slow.spef]
     set parasitics "extracted, wire capacitance +12%"
   } else {
     set guided 0

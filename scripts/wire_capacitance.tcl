@@ -76,7 +76,7 @@ if {$route_database ne "" && ![file exists $route_database]} {
 # No constraints are read, so that port loads from the SDC do not enter the pin capacitance.
 read_slow_views
 read_db $database
-read_spef -corner slow $spef
+read_parasitics_file -corner slow $spef
 read_wire_rc
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
