@@ -246,19 +246,19 @@ The plan's section on release 3.0, which merges 2.1 into the mainline and implem
      - With an AND-form bypass, ``rst_out_n = rst_in_n & (scan_mode | stage2)``, and ``scan_mode`` at 0, ``rst_est_n`` reaches 4,774 reset pins of three domains without a synchronizer, and the sign-off crossings entry for resets in func mode fails.
      - high
      - Each bypass is ``(scan_mode & rst_in_n) | (~scan_mode & stage2)`` built from kit cells behind ``fce_reset_mux`` (``sg13g2_a22oi_1`` with an inverter on the select and one at the output), and the AND of two pins is one kit cell behind ``fce_reset_and``. With the input low both product terms stay 0 as ``scan_mode`` changes.
-     - sign-off crossings on the placed database before the tree stage (``make`` target ``build/flow/reports/crossings_placed.log``) and on the final one; the test-exit hold check, which fails on run c30's 2.0 and 2.1 netlists and passes on the 3.0 netlists (``make check-exit-hold``)
+     - sign-off crossings on the placed database before the tree stage (``make`` target ``build/flow/reports/crossings_placed.log``) and on the final one, 14 of 14 both times in run c31; the test-exit hold check (``make check-exit-hold``), which fails on run c30's 2.0 and 2.1 netlists and passes on c31's synthesized and final netlists
    * - R2
      - A fresh build cannot hold skew and insertion within 0.05 ns of 2.1. Build b27 moved insertion by 0.09 ns, and trials t5 and t6 on one placement differed by 0.077 ns.
      - low
-     - Skew and insertion are held to the specification's 0.6 and 3.0 ns and to 2.0's tree-stage aims and drift rule. The first 3.0 build exposed a fault of the tree sizing: in the session that built the trees, the slews read after a resize stayed those of the size before, so most buffers took the smallest size and clk_est insertion rose to 3.195 ns at the tree stage. The sizing, padding and repair now run in a session of their own (flow/tree_sizing.tcl), which gave 2.842 ns.
-     - six-row skew and insertion table at the tree stage, global route and final (``make clocks``)
+     - Skew and insertion are held to the specification's 0.6 and 3.0 ns and to 2.0's tree-stage aims and drift rule. The first 3.0 build exposed a fault of the tree sizing: in the session that built the trees, the slews read after a resize stayed those of the size before, so most buffers took the smallest size and clk_est insertion rose to 3.195 ns at the tree stage. The sizing, padding and repair now run in a session of their own (flow/tree_sizing.tcl), which gave 2.842 ns; the cause in the building session was not found, and the present scripts no longer show it there.
+     - six-row skew and insertion table at the tree stage, global route and final (``make clocks``); run c31: skew at most 0.312 ns, insertion at most 2.842 / 2.973 / 2.729 ns (aim of 2.80 ns at the tree stage missed by 0.042 ns), drift +0.002 and +0.035 ns
    * - R3
      - With eight loads per leaf and eight children per node, the trees need about 710 buffers, against 400 to 500 planned, and the repair buffers that they replace were never counted.
      - low
      - The reset nets' buffers in c30's netlist are counted first (822, ``runs/c30_reset_buffers.txt``). The tree stage removes the repair buffers of each reset net and reports them with the trees' buffers.
-     - cell counts by net class in the run record; ``reset_trees.rpt`` of the tree stage; ``make reset-buffers`` on the final netlist
+     - ``reset_trees.rpt`` of the tree stage (run c31: 873 tree buffers for 807 repair buffers removed); ``make reset-buffers`` on the final netlist (876 with the port buffers, against 822 in c30); placed cells 43,043 against 42,589 + 873 - 807 = 42,655, with the rest by cell class in the run record of release 3.0
    * - R4
      - The shift constraints time the reset ports against scan_clk with their removal check kept, so a tree that cuts the port-to-pin delay to about 0.7 ns leaves an estimated 0.1 to 0.2 ns of removal slack at the fast corner.
      - medium
      - Reset checks are stated by mode: the 8.0 ns bound in capture, recovery and removal against scan_clk in shift, recovery and removal from the synchronizers in func. Removal is budgeted at the fast corner with no violation; delay that it needs would go on the port leg in front of the bypass, not into the trees.
-     - ``make reset-paths``: every reset's recovery and removal in each mode at global route and on the final database, failing below +1.0 ns recovery or 0 ns removal. Run at global route in func and capture; the shift session did not finish there (open), and no final database was built yet
+     - ``make reset-paths``: every reset's recovery and removal in each mode at global route and on the final database, failing below +1.0 ns recovery or 0 ns removal, and seen failing on downsized trees (``make reset-paths-demo``). Run c31: worst removal at the fast corner +0.196 ns (shift) at global route and +0.126 ns on the final database; sign-off +0.153 ns. No delay was needed on the port legs

@@ -222,7 +222,7 @@ $(REPORT_DIR)/clocks_final.rpt: $(call stamp,scripts/clock_report.tcl) $(FLOW_CO
 # RESET PATHS
 # Recovery and removal through each reset's distribution, in a session for each mode, at global route and on
 # the final database, with the reset buffers by net.
-.PHONY: reset-paths reset-picture reset-buffers
+.PHONY: reset-paths reset-picture reset-buffers reset-changes
 RESET_MODES := func shift capture
 reset-paths: $(foreach stage,grt final,$(foreach mode,$(RESET_MODES),$(REPORT_DIR)/reset_paths_$(stage)_$(mode).log))
 
@@ -250,6 +250,13 @@ reset-paths-demo: $(call stamp,scripts/reset_tree_downsize.tcl scripts/reset_rep
 	@grep -q "^FAIL .* recovery slow" $(FLOW_DIR)/logs/reset_paths_demo.log || \
 	  { tail -20 $(FLOW_DIR)/logs/reset_paths_demo.log; echo "the reset path check stopped without a slack failure"; exit 1; }
 	@grep -h "swapped\|reset paths, worst\|^FAIL\|RESET PATHS" $(FLOW_DIR)/logs/reset_paths_demo.log
+
+# Reset distribution buffers added, resized and removed from global route through the routed rounds to the
+# final database, each step against the one before (eco.tcl counts the same in each round).
+.PHONY: reset-changes
+reset-changes: $(call stamp,scripts/reset_distribution_list.tcl) $(FLOW_COMMON) $(FINAL_ODB)
+	scripts/reset_changes.sh $(REPORT_DIR)/reset_changes.rpt $(addprefix $(FLOW_DIR)/,5_1_grt.odb 5_3_route.odb \
+	  5_4_eco_func.odb 5_5_eco_shift.odb 5_6_eco_capture.odb 5_7_eco_last.odb 6_final.odb)
 
 # Buffers of each reset net in the final netlist, by cell
 reset-buffers: $(REPORT_DIR)/reset_buffers_final.rpt

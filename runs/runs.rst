@@ -270,3 +270,27 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 680,141
      - 42,559
      - release3.rst
+   * - t31 (3.0, routed)
+     - 811622b, working checkout, from t31's global route
+     - 24
+     - routed, four ECO rounds (no reset-net change), GDS; preview sign-off run (-j 6) failed on the reset nets named like their buffers (parasitics, and the checks that read the final netlist)
+     - +0.963 / +0.310 after the last round (flow, parasitics partial on the reset nets)
+     - 0
+     - +0.052 fast
+     - 0
+     - DRC, LVS and antenna clean in the preview run
+     - 682,975
+     - 43,043
+     - release3.rst
+   * - c31 (3.0)
+     - 471e943, clean checkout beside the lock
+     - 24
+     - release 3.0 built from synthesis: reset trees, repair by mode, routed, four ECO rounds (no reset-net change), GDS, full sign-off (s31c), release run (s31r), own checks; ``make signoff`` exit 0
+     - +0.198 capture mode, ``sts_valid`` to ``sts_ready_reg/D``; recovery +5.103 (sign-off)
+     - 0
+     - +0.052 fast, shift mode
+     - 0
+     - 0 router markers, 0 antenna, DRC and LVS clean
+     - 682,975
+     - 43,043
+     - release3.rst, c31_signoff.txt, c31_reports.txt

@@ -2,13 +2,13 @@
 
 Fornacite-CE is the clipping-aware STS channel estimator of the 802.15.4z secure-ranging chip. It takes the 499.2 MS/s ADC stream as four complex 4-bit samples per 124.8 MHz clock, correlates the frame's 2,048-pulse STS segment against the secure element's polarities in real time, stores the segment in eight SRAMs, and refines the channel impulse response in up to three passes that lower the weights of clipped samples behind sidelobe artifacts. The CIR and a result record go to the ranging processor and to an APB window. The block is one flat level, `fornacite_ce`, on IHP SG13G2 with ten SRAM macros, three functional clocks (clk_smp, clk_est, pclk), full scan through two on-chip clock controllers, and three modes (func, shift, capture).
 
-<img src="runs/layout_eco2.png" alt="Final layout of release 2.1, run c30" width="480">
+<img src="runs/layout_c31.png" alt="Final layout of release 3.0, run c31" width="480">
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers and record in [doc/interface.rst](doc/interface.rst), what the chip must provide in [doc/integration.rst](doc/integration.rst), the plan's review in [doc/design_review.rst](doc/design_review.rst), and the run records in [runs/](runs/).
 
 ## Status
 
-Release 2.1 (commit d91ea5b, run c30) is the signed-off design. Release 3.0 is in progress on the mainline: 2.1's RTL and testbench are merged, every reset synchronizer's bypass is a kit-cell multiplexer that holds its output while `scan_mode` changes, and the flow builds the reset nets as trees at the tree stage and repairs each mode before routing. Its first build, trial t31, reached global route with no overflow and no timing violation, with the capture-mode reset bound at +4.883 ns before any routed round (2.1: -0.764 ns without its capture round). It has not been routed or signed off ([runs/release3.rst](runs/release3.rst)). Only `SIGNOFF PASS` signs a design off.
+Release 3.0 (commit 471e943, run c31) is the signed-off design. `make signoff` on a clean checkout of that commit ended `SIGNOFF PASS` in the recorded run s31c and in the release run s31r, every own check passed, and it exited 0. Release 3.0 is release 2.1's RTL and testbench merged into the mainline, with every reset synchronizer's bypass a kit-cell multiplexer that holds its output while `scan_mode` changes, implemented afresh with the reset nets built as trees at the tree stage and repaired under each mode before routing. Its capture-mode reset bound reads +4.883 ns at global route and +5.111 ns at sign-off with no change to a reset net in the routed rounds (2.1: +0.246 ns, only through its capture round). Release 2.1 (commit d91ea5b, run c30) stays signed off as the functional ECO on 2.0. Only `SIGNOFF PASS` signs a design off.
 
 The block is one level, so its flat timing is its own. Sign-off times the whole flat layout, macros by their Liberty, and no partition view enters it.
 
@@ -21,14 +21,47 @@ RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 ch
 | 1.0 | the layout of commit 7e24f01 | `make signoff` in a checkout of 7e24f01 | s25c `SIGNOFF OPEN` (28 passed, mutants open); release run s25r `SIGNOFF FAIL` on mutants alone | [runs/release.rst](runs/release.rst) |
 | 1.1 | 1.0 with the root switches, as a functional ECO on 1.0's routed database, from commit ba51626 | `make signoff` in a checkout of ba51626 (rebuilds 1.0, then the ECO) | s26e `SIGNOFF OPEN` (29 passed, mutants open); release run s26r `SIGNOFF FAIL` on mutants and record | [runs/eco1.rst](runs/eco1.rst) |
 | 2.0 | the 1.1 RTL implemented afresh, clock network rebuilt for power, commit 150b22e | `make signoff` in a checkout of 150b22e (run c29) | s29c `SIGNOFF OPEN` (28 passed, mutants open); release run s29r `SIGNOFF FAIL` on mutants alone | [runs/clock_power.rst](runs/clock_power.rst) |
-| 3.0 | the 2.1 RTL with the kit-cell reset bypass, implemented afresh with reset trees, mainline | `make signoff` on the mainline | not signed off: trial t31 reached global route only | [runs/release3.rst](runs/release3.rst) |
 | 2.1 | 2.0 with the record and read-data fixes, as a functional ECO on 2.0's routed database, commit d91ea5b | `make signoff` in a checkout of d91ea5b (run c30; rebuilds 2.0, then the ECO) | e30c `SIGNOFF PASS` (30 passed); release run e30r `SIGNOFF PASS` (31 passed) (2.0 in the same run: s30c `SIGNOFF OPEN`, s30r `SIGNOFF FAIL` on mutants alone) | [runs/eco2.rst](runs/eco2.rst) |
+| 3.0 | the 2.1 RTL with the kit-cell reset bypass, implemented afresh with reset trees and repair by mode, commit 471e943 | `make signoff` in a checkout of 471e943 (run c31) | s31c `SIGNOFF PASS` (29 passed); release run s31r `SIGNOFF PASS` (30 passed) | [runs/release3.rst](runs/release3.rst) |
 
 The release commits of 1.0 and 1.1 carry their own benches (1.0's enters test mode without the entry sequence), so beside the current lock their lock check fails, and only that check: their other results stand as recorded. Release 1.1's ECO tree (patches, ECO scripts, its constraints and its sign-off configuration) lives at its release commit only.
 
-Release 2.1's RTL and testbench are now the mainline's: `eco/rtl.patch` and `eco/tb.patch` were merged into `rtl/` and `tb/`, and the lock holds the 2.1 top testbench. The mainline configuration, `signoff/fornacite_ce.toml`, signs off a layout built afresh from that RTL (release 3.0, in progress). Release 2.0 is rebuilt from 150b22e, and release 2.1 (2.0 and its ECO, with `eco/` and `signoff/fornacite_ce_eco2.toml`) from d91ea5b. Beside the current lock, the lock check of both fails, since they carry their own benches, and only that check.
+Release 2.1's RTL and testbench are now the mainline's: `eco/rtl.patch` and `eco/tb.patch` were merged into `rtl/` and `tb/`, and the lock holds the 2.1 top testbench. The mainline configuration, `signoff/fornacite_ce.toml`, signs off a layout built afresh from that RTL with the kit-cell bypass (release 3.0). Release 2.0 is rebuilt from 150b22e, and release 2.1 (2.0 and its ECO, with `eco/` and `signoff/fornacite_ce_eco2.toml`) from d91ea5b. Beside the current lock, the lock check of both fails, since they carry their own benches, and only that check.
 
 From 1.1 on, the chip keeps its clocks running through every change of `scan_mode` and applies the entry and exit sequences of the integration notes. Release 1.0 asked the chip to stop its clocks around each change.
+
+## Release 3.0
+
+Run c31 is `make signoff` on a clean checkout of commit 471e943 placed beside the lock, with empty build and home folders and THREADS=8. It built the layout from synthesis to GDS, ran the sign-off command with `--record` (s31c), then the release run (s31r) beside the own checks, and exited 0 after 75 minutes. The figures below come from it; the 2.1 column is c30's sign-off run e30c unless the row says otherwise. The run record is [runs/release3.rst](runs/release3.rst), with the check lines in [runs/c31_signoff.txt](runs/c31_signoff.txt) and excerpts of the flow's reports in [runs/c31_reports.txt](runs/c31_reports.txt).
+
+| Target | Requirement | 3.0 (c31) | 2.1 (c30) | Run |
+|---|---|---|---|---|
+| Reset paths, slow corner: capture bound of 8.0 ns, shift and func recovery | at least +1.0 ns at global route before any routed round, and on the final database | global route +4.883 / +25.438 / +4.944 ns; final +5.111 / +25.646 / +5.103 ns; sign-off +5.111 / +25.563 / +5.103 ns | +0.246 ns in capture after the capture round, -0.764 ns without it (trial e28); +20.718 / +1.134 ns | c31 `make reset-paths`, s31c slack |
+| Reset removal, fast corner, shift / func | no violation at global route and on the final database | +0.196 / +0.234 ns at global route, +0.126 / +0.221 ns final, +0.153 / +0.221 ns at sign-off | +0.118 / +0.308 ns | c31 `make reset-paths`, s31c slack |
+| Reset net pulse at the falling edge of `scan_mode` with a reset pin held | none, on the final netlist | none: every flop, gate latch and SRAM of the three roots held | `est_rst_n` (2,202 flops) | c31 `make check-exit-hold` |
+| Reset distribution changes in the routed rounds | every change counted and reported; none needed for the bounds | 0 in each of the four rounds | 3 `est_rst_n` buffers resized in 2.0's capture round; 2 removed by 2.1's ECO and 4 added in its rounds | c31 flow/eco.tcl, `scripts/reset_changes.sh` |
+| Reset buffers by net and size | reported | 873 tree buffers in place of 807 repair buffers; 876 in the final netlist with the three port buffers, none `sg13g2_buf_1`, at most 4 deep | 822, 765 of them `sg13g2_buf_1`, up to 8 deep | c31 reset_trees.rpt, `make reset-buffers` |
+| Setup, every mode and corner, 5% OCV | no violation; the worst path is not a reset path | +0.198 ns, `sts_valid` to `sts_ready_reg/D` in capture mode | +0.246 ns, the capture bound on `rst_est_n` | s31c slack |
+| Hold, slow and fast, every mode | no violation | +0.052 ns (shift, fast) | +0.049 ns | s31c slack |
+| Skew and insertion per fast domain and mode | 0.6 / 3.0 ns; tree stage aims 0.30 / 2.80 ns; drift from global route to final at most 0.08 ns | skew 0.217 / 0.312 ns final; insertion at most 2.842 ns at the tree stage (aim missed by 0.042 ns), 2.973 ns at global route, 2.729 ns final; drift +0.002 / +0.035 ns | 0.203 / 0.223 ns, at most 2.518 ns | c31 `make clocks` |
+| Block power, workload at typical / clock network | at most 52.0 / 20.0 mW | 48.85 / 17.65 mW | 46.61 / 15.43 mW | s31c power, c31 `make clock-power` |
+| Placed cells, final | 2.1's count plus the trees less the replaced repair buffers, both reported | 43,043; 42,589 + 873 - 807 = 42,655, and 388 more from the fresh build ([runs/release3.rst](runs/release3.rst), Before and after) | 42,589 | s31c placement |
+| Die area | at most 3,270,000 um² (locked goal) | 3,267,459 um² (2,205.12 x 1,481.76 um) | 3,268,881 um² | s31c goals |
+| Port budgets, IR drop, DRC, LVS, antennas, electrical, coverage | met | met; IR drop 0.0995% (1.19 mV), 0 DRC violations, clock slew 135.79 ps against 150 ps | met | s31c |
+| Refinement pass / first-pass latency | at most 2,200 cycles / at most window + 16 | 2,088 / 30 of 40 at 24 taps | 2,088 / 30 | s31c goals, c31 `make check-first-pass` |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | 26 of 30, 19 of 20 | s31c mutants |
+| Scan | every chain shifts | 8 chains of 98 to 726 flops, 0 errors on the final netlist | 98 to 726 | c31 `make check-scan-shift` |
+| Hand-off views | read back against the flat timing | every check passes; 269 port arcs within 0.020 ns at each corner | passes | c31 `make views` |
+| `apb_prdata` clock-to-output, slow corner | one register per bit, apart by wire and load only, within the output budget of 9.4 ns | one register per bit; 2.845 to 4.017 ns over the 32 bits, each bit's earliest output up to 0.221 ns before its model arc | 2.009 to 2.377 ns, each within 1 ps | c31 `make views` read-back |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` with `--record` and in the release run, every own check passing, exit 0 | s31c `SIGNOFF PASS` (29 passed), s31r `SIGNOFF PASS` (30 passed), every own check passed, exit 0 | exits 1 (2.0's release run) | c31 |
+
+<img src="runs/reset_trees_c31.png" alt="Reset trees of run c31" width="640">
+
+The reset trees of c31 ([runs/reset_trees_c31.png](runs/reset_trees_c31.png), `make reset-picture`): each reset's nets in its own colour, tree buffers by size, synchronizer flops as diamonds. The clock trees of c31 are in [runs/clock_trees_c31.png](runs/clock_trees_c31.png).
+
+Two faults were found on the way and mended before c31. In trial t31 the reset tree nets carried their buffers' names, so the SPEF readers dropped parts of those nets as unknown pins, and sign-off's netlist reader stopped on the double name: the nets are now named apart (commit 471e943), and a SPEF read with a node or pin not found fails the session. The reset path report's search filtered by net did not end under the shift constraints at global route: it now searches by each distribution's end pins and takes seconds (commit 811622b), and `make reset-paths` is one of the own checks. `make reset-paths-demo` shows that check failing, at -0.022 ns in capture, with every tree buffer swapped to `sg13g2_buf_1`.
+
+Commits after 471e943 change documents, records, pictures and report scripts (`make reset-changes`) only.
 
 ## Release 2.1
 
@@ -109,22 +142,22 @@ The other targets of the specification, all from c29 on commit 150b22e:
 
 ## Open
 
-- Release 3.0 is not signed off. Trial t31 stopped at global route: detailed routing, the rounds on the routed database, the final database, GDS, views, the own checks on the final netlist and `make signoff` were not run on the 3.0 flow, and the counting of reset-net changes in the routed rounds (flow/eco.tcl) has not run yet. CI (`.ci/run` on a clean clone of c64bfbe, empty HOME) exited 0 in about 17 minutes.
-- The shift-mode session of `scripts/reset_report.tcl` at global route did not finish within 10 minutes (twice, once with one thread) while reading the shift constraints, so `make reset-paths` is not among the own checks of `make signoff`. The shift removal figure stands at +0.310 ns from the flow's shift repair session on the placed database.
-- The tree sizing read stale slews in the session that built the trees, for a cause not found. Sizing in a session of its own met the insertion limit (2.973 ns at global route in capture, against 3.0 ns, and 2.842 ns at the tree stage against the aim of 2.80 ns), but with 147 `sg13g2_buf_16` tree buffers against 23 in 2.0, so clock power has to be measured again.
-- `fce_reset_mux` is kept out of the mutant draw: the mutant drawn there changes no output, and the command's proof cuts kit cells out. The bypass's hazard freedom rests on the test-exit hold check alone.
-- The sign-off crossings check needs a database, so it runs on the placed database before the tree stage, not on the bare synthesized netlist.
+- The stale slews of the first t31 attempt's tree sizing (the sizing kept the slews of the size before) have no cause found. The present scripts no longer show them in one session, and the sizing keeps a session of its own. It takes `sg13g2_buf_16` for 147 tree buffers (23 in 2.0), which brings the clock network to 17.65 mW in c31, against 15.43 mW in 2.1 and the limit of 20.0 mW.
+- The tree stage misses its insertion aim of 2.80 ns by 0.042 ns (clk_est, capture mode, 2.842 ns); global route reads 2.973 ns, 0.027 ns under the limit of 3.0 ns, and the final database 2.729 ns.
+- The six level-3 `sg13g2_buf_16` of the `est_rst_n` tree drive their children at up to 0.575 ns of slew at the slow corner, above the sizing aim of 0.30 ns and inside the Liberty limit.
+- The placer put the 32 `apb_prdata` registers beside CIR store B, 160 to 1,030 um from the east edge, where 2.1's ECO had put them beside the port. Their clock-to-output reaches 4.017 ns at the slow corner (2.377 ns in 2.1), inside the output budget of 9.4 ns, and `apb_prdata[7]`'s earliest output comes 0.221 ns before its model arc, which the integration notes give the chip as a hold margin. No placement constraint was tried.
+- `fce_reset_mux` is kept out of the mutant draw: the mutant drawn there changes no output, and the command's proof cuts kit cells out. The bypass's hazard freedom rests on the test-exit hold check alone, which passes on c31's final netlist and fails on c30's.
+- The sign-off crossings check needs a database, so it runs on the placed database before the tree stage and on the final one, not on the bare synthesized netlist.
 - Release 2.0 alone keeps its mutant score of 25 of 30 with the 2.0 bench. Survivors 1, 10, 17, 19 and control 91 remain with the merged bench, with the causes given in the run record Mutant survivors: four cannot be seen at the ports, and 10 moves `sts_ready` by a cycle that the interface leaves free.
-- Test exit with a reset held (specification, "Test exit with a reset held"): in 2.0 and 2.1 `est_rst_n` could rise for about one gate delay as `scan_mode` fell with the pin low; the 3.0 bypass removes that on the synthesized netlist, and the final netlist is still to be checked. A runt on an SRAM clock pin is a physical question that no simulation here can settle.
+- A runt on an SRAM clock pin at a test exit is a physical question that no simulation here can settle.
 - The bench finds the point from which a segment is owed a record at clk_smp edge 9 after the start word (K = 24) and accepts edges 3 to 16; the upper bound is the bench's margin, not a figure of the specification. Between edge 40 and the last word, resets fall only at words 300, 2,048 and 3,900.
 - The `reset_smp` run now simulates 5.0 ms (its watchdog 6.5 ms), and the bench's 12 runs take about 17 s of simulation.
-- Clock slew at the sinks is 135 ps at typical against 150 ps (108 ps in 1.1), since the gate copies drive up to six registers and the tree buffers are sized to 150 ps at the slow corner.
-- In 2.1 the worst setup figure is the capture-mode bound of 8.0 ns on `rst_est_n`, +0.246 ns, met only through the capture round's sizing (-0.764 ns without it, trial e28). The 3.0 trees give +4.883 ns at global route in t31, not yet confirmed on a final database.
+- Clock slew at the sinks is 135.79 ps at typical in c31 against 150 ps (108 ps in 1.1), since the gate copies drive up to six registers and the tree buffers are sized to 150 ps at the slow corner.
 - No clock gate was raised above a subtree. The measured shares (runs/clock_power.rst) name the candidates: the real-time correlator's gate (925 registers, 21%) and the sample FIFO's eight entry gates (2.6%).
-- The estimate of the gate copies' power reads 3.2 mW against the sign-off figure of 4.6 mW on b27, since their latches see every edge. The tree buffers agree within 0.1 mW.
-- Placed size is 42,589 cells in 2.1 (42,657 in 2.0) against the plan's estimate of 31,000; the correlators and the detector are larger than planned ([runs/window_taps.rst](runs/window_taps.rst)).
+- The estimate of the gate copies' power reads 3.29 mW against the sign-off figure of 4.59 mW in c31 (3.2 against 4.6 mW on b27), since their latches see every edge. The tree buffers agree within 0.01 mW.
+- Placed size is 43,043 cells in 3.0 (42,589 in 2.1, 42,657 in 2.0) against the plan's estimate of 31,000; the correlators and the detector are larger than planned ([runs/window_taps.rst](runs/window_taps.rst)).
 - The bench's threshold-boundary cases cover pass 0 only.
-- The DRC deck checks neither density nor the SRAMs' interiors, and the release run leaves the kit's extra rules out above 10,000 cells. Equivalence and the RTL comparison hold `scan_en` and `scan_mode` at 0, so the scan paths rest on the project's scan shift check. No chip-level placement or routing was tried with the abstract. 
+- The DRC deck checks neither density nor the SRAMs' interiors, and the release run leaves the kit's extra rules out above 10,000 cells. Equivalence and the RTL comparison hold `scan_en` and `scan_mode` at 0, so the scan paths rest on the project's scan shift check. No chip-level placement or routing was tried with the abstract.
 
 ## Building and testing
 
@@ -140,16 +173,18 @@ It runs the model's tests, the unit benches (the controllers' testbench with the
 | `make check` | model tests, unit benches, the bench at other window sizes, first-pass latency |
 | `make placed` | synthesis, floorplan, scan swap, grid, placement, repair (build/flow/) |
 | `make gds` | the whole flow to the final database, netlist and GDS, with the four ECO rounds on the routed database (func, shift, capture, func) |
-| `make signoff` | `make gds`, then every sign-off check with `--record`, then the release run at the release bars (`--release`, once the recorded run has ended) beside the own checks: first-pass latency, unit benches with the controllers' hand-overs, scan shift with the entry sequence and four-state reset (clk_smp running and stopped) on the final netlist, skew and insertion, floorplan and utilization, views, SRAM paths, clock power by part, wire capacitance per layer |
+| `make signoff` | `make gds`, then every sign-off check with `--record`, then the release run at the release bars (`--release`, once the recorded run has ended) beside the own checks: first-pass latency, unit benches with the controllers' hand-overs, scan shift with the entry sequence and four-state reset (clk_smp running and stopped) on the final netlist, skew and insertion, floorplan and utilization, views, SRAM paths, clock power by part, wire capacitance per layer, reset paths by mode at global route and on the final database, reset buffers by net and the reset tree picture |
 | `make views` | hand-off views in build/views/: GDS, abstract LEF, final netlist, Liberty model and SPEF for the slow, typical and fast corners (each from its own session), SDC for each mode; then `make check-views` reads each back and compares the models' arcs with the flat timing |
 | `make reset-paths` | worst recovery and removal through each reset's distribution, one session a mode, at global route and on the final database, failing below +1.0 ns recovery or 0 ns removal |
 | `make reset-buffers`, `make reset-picture` | the final netlist's reset buffers by net and cell; a picture of the reset trees |
+| `make reset-paths-demo` | the reset path check on a bad input: the globally routed database with every reset tree buffer swapped to `sg13g2_buf_1`; passes only when the check fails there |
+| `make reset-changes` | reset buffers added, resized and removed at each step from global route to the final database (`scripts/reset_changes.sh`, which also reads other releases' databases) |
 | `make clocks` | skew and insertion per fast domain and mode at the tree stage, after global route and on the final database |
 | `make sram-paths` | each SRAM's worst read, write and hold path on the final database |
 | `make gate-activity` | each clock gate's enabled share on the workload run, and the registers behind it |
 | `make clock-power` | clock network power by part: estimates at the tree stage, global route and final, and the sign-off figure from the power check's instance table |
 | `make wire-capacitance` | the extraction's wire capacitance per layer against the estimates', and the clock nets' estimate at global route against their extraction |
-| `make pictures` | pictures of the placed and final layouts and of the clock trees |
+| `make pictures` | pictures of the placed and final layouts, of the clock trees and of the reset trees |
 | `make feed-points` | writes the IR feed points of signoff/fornacite_ce.power.toml from the routed layout (generated, committed) |
 
 `make` rebuilds every result under build/ from the committed files, and redoes a stage when the content of its sources changes. build/ may be a link to a cache folder.
