@@ -61,7 +61,7 @@ The reset trees of c31 ([runs/reset_trees_c31.png](runs/reset_trees_c31.png), `m
 
 Two faults were found on the way and mended before c31. In trial t31 the reset tree nets carried their buffers' names, so the SPEF readers dropped parts of those nets as unknown pins, and sign-off's netlist reader stopped on the double name: the nets are now named apart (commit 471e943), and a SPEF read with a node or pin not found fails the session. The reset path report's search filtered by net did not end under the shift constraints at global route: it now searches by each distribution's end pins and takes seconds (commit 811622b), and `make reset-paths` is one of the own checks. `make reset-paths-demo` shows that check failing, at -0.022 ns in capture, with every tree buffer swapped to `sg13g2_buf_1`.
 
-Commits after 471e943 change documents, records, pictures and report scripts (`make reset-changes`) only.
+Commits after 471e943 change documents, records, pictures and report scripts (`make reset-changes`) only. `.ci/run` on a clean clone of acb559f with an empty HOME exited 0 in 15 minutes.
 
 ## Release 2.1
 
