@@ -1,9 +1,11 @@
 // Window aligner: turns stored pulses into pulses that start at the window offset, with their group signs.
 module fce_aligner #(
-  parameter int TAPS = 32
+  parameter int TAPS        = 32,
+  parameter bit CLOCK_GATES = 1'b0     // 1: input state and output register behind their own clock gates
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
   input  logic [7:0]           offset,
   input  logic                 in_valid,
   input  logic                 in_first,
@@ -39,6 +41,8 @@ module fce_aligner #(
   logic [63:0]  aligned_data;
   logic [15:0]  aligned_weight;
   logic         aligned_polarity;
+  logic         take_clk;
+  logic         emit_clk;
 
   assign pulse_offset  = offset[7:3];
   assign sample_offset = offset[2:0];
@@ -61,13 +65,35 @@ module fce_aligner #(
   // pulse taken. That holds for the final pulse as well, so one select serves both cases.
   assign aligned_polarity = polarity_history[pulse_offset];
 
+  // CLOCK GATES
+  // The refinement aligner loads on more than half of its edges, so there the registers keep their enables
+  // on the free-running clock.
+  if (CLOCK_GATES) begin : g_gates
+    fce_clock_gate u_take_gate (
+      .clk         (clk),
+      .enable      (take),
+      .test_enable (test_enable),
+      .gated_clk   (take_clk)
+    );
+
+    fce_clock_gate u_emit_gate (
+      .clk         (clk),
+      .enable      (emit),
+      .test_enable (test_enable),
+      .gated_clk   (emit_clk)
+    );
+  end else begin : g_free
+    assign take_clk = clk;
+    assign emit_clk = clk;
+  end
+
   // INPUT STATE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge take_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_data    <= '0;
       previous_weight  <= '0;
       polarity_history <= '0;
-    end else if (take) begin
+    end else if (CLOCK_GATES || take) begin
       previous_data    <= in_data;
       previous_weight  <= in_weight;
       polarity_history <= {polarity_history[30:0], in_polarity};
@@ -107,21 +133,25 @@ module fce_aligner #(
   // The outputs hold between pulses, so the real-time correlator inputs change once per pulse.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid      <= 1'b0;
-      out_last       <= 1'b0;
+      out_valid <= 1'b0;
+      out_last  <= 1'b0;
+    end else begin
+      out_valid <= emit;
+      out_last  <= emit & final_pending;
+    end
+  end
+
+  always_ff @(posedge emit_clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_data       <= '0;
       out_weight     <= '0;
       out_sign_valid <= '0;
       out_negative   <= '0;
-    end else begin
-      out_valid <= emit;
-      out_last  <= emit & final_pending;
-      if (emit) begin
-        out_data       <= aligned_data;
-        out_weight     <= aligned_weight;
-        out_sign_valid <= first_output ? GROUPS'(1) : {out_sign_valid[GROUPS-2:0], 1'b1};
-        out_negative   <= {out_negative[GROUPS-2:0], aligned_polarity};
-      end
+    end else if (CLOCK_GATES || emit) begin
+      out_data       <= aligned_data;
+      out_weight     <= aligned_weight;
+      out_sign_valid <= first_output ? GROUPS'(1) : {out_sign_valid[GROUPS-2:0], 1'b1};
+      out_negative   <= {out_negative[GROUPS-2:0], aligned_polarity};
     end
   end
 

@@ -8,6 +8,7 @@ module fce_cir_ram #(
   input  logic [31:0] write_data,
   input  logic        read_clk,
   input  logic        read_rst_n,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [7:0]  read_addr,
   output logic [31:0] read_data
@@ -57,6 +58,8 @@ module fce_cir_ram #(
   // CAPTURE REGISTER
   generate
     if (CAPTURE) begin : g_capture
+      logic capture_clk;
+
       always_ff @(posedge read_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
           read_pending <= 1'b0;
@@ -65,10 +68,17 @@ module fce_cir_ram #(
         end
       end
 
-      always_ff @(posedge read_clk or negedge read_rst_n) begin
+      fce_clock_gate u_capture_gate (
+        .clk         (read_clk),
+        .enable      (read_pending),
+        .test_enable (test_enable),
+        .gated_clk   (capture_clk)
+      );
+
+      always_ff @(posedge capture_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
           read_data <= '0;
-        end else if (read_pending) begin
+        end else begin
           read_data <= dout;
         end
       end

@@ -1,7 +1,10 @@
 // Weighted energy of a pass: the sum of m(w)^2 * (I^2 + Q^2) over every sample.
-module fce_energy (
+module fce_energy #(
+  parameter bit CLOCK_GATE = 1'b0       // 1: the accumulator behind its own clock gate
+) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        clear,
   input  logic        valid,
   input  logic [63:0] data,
@@ -13,6 +16,7 @@ module fce_energy (
   logic [14:0] pulse_energy;
   logic [14:0] pulse_energy_reg;
   logic        pulse_valid;
+  logic        energy_clk;
 
   // SAMPLE ENERGY
   function automatic logic [6:0] square(input logic [3:0] value);
@@ -67,13 +71,26 @@ module fce_energy (
   end
 
   // ACCUMULATOR
+  // The refinement pass adds on more than half of its edges, so that instance keeps the enable on the
+  // free-running clock.
+  if (CLOCK_GATE) begin : g_gate
+    fce_clock_gate u_energy_gate (
+      .clk         (clk),
+      .enable      (clear | pulse_valid),
+      .test_enable (test_enable),
+      .gated_clk   (energy_clk)
+    );
+  end else begin : g_free
+    assign energy_clk = clk;
+  end
+
   // A pulse taken in the cycle of a clear counts toward the new sum, and the one still in flight is dropped.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge energy_clk or negedge rst_n) begin
     if (!rst_n) begin
       energy <= '0;
     end else if (clear) begin
       energy <= '0;
-    end else if (pulse_valid) begin
+    end else if (CLOCK_GATE || pulse_valid) begin
       energy <= energy + 26'(pulse_energy_reg);
     end
   end

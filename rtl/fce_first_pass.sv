@@ -4,6 +4,7 @@ module fce_first_pass #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               aligned_last,    // last aligned pulse enters the correlator
   input  logic signed [17:0] tap0_i,
   input  logic signed [17:0] tap0_q,
@@ -21,6 +22,7 @@ module fce_first_pass #(
   logic              last_write;
   logic signed [15:0] rounded_i;
   logic signed [15:0] rounded_q;
+  logic              write_clk;
 
   // ROUNDING
   fce_tap_round u_round_i (
@@ -44,15 +46,26 @@ module fce_first_pass #(
     if (!rst_n) begin
       busy      <= 1'b0;
       cir_write <= 1'b0;
-      tap_index <= 6'd0;
     end else begin
       busy      <= aligned_last | (busy & ~(cir_write & tap_index == 6'(TAPS - 2)));
       cir_write <= busy;
-      if (last_write) begin
-        tap_index <= 6'd0;
-      end else if (cir_write) begin
-        tap_index <= tap_index + 6'd1;
-      end
+    end
+  end
+
+  fce_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (cir_write),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_index <= 6'd0;
+    end else if (last_write) begin
+      tap_index <= 6'd0;
+    end else begin
+      tap_index <= tap_index + 6'd1;
     end
   end
 

@@ -2,6 +2,7 @@
 module fce_front_end (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        word_valid,
   input  logic        word_first,
   input  logic        word_last,
@@ -25,6 +26,8 @@ module fce_front_end (
   logic [7:0]  clip;
   logic        clip_after;
   logic [9:0]  clip_row;                // sample -1 to 8 around the pulse
+  logic        take_clk;
+  logic        emit_clk;
 
   // CLIP FLAGS
   function automatic logic clipped(input logic [7:0] sample);
@@ -44,17 +47,25 @@ module fce_front_end (
   assign take = word_valid & (word_first | ~flush);
   assign emit = ~flush & (final_pending | (take & ~word_first & ~upper_next & complete));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  fce_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
     if (!rst_n) begin
-      assembly <= '0;
-    end else if (take) begin
-      assembly <= {word_data, assembly[63:32]};
+      assembly   <= '0;
+      upper_next <= 1'b0;
+    end else begin
+      assembly   <= {word_data, assembly[63:32]};
+      upper_next <= word_first | ~upper_next;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      upper_next    <= 1'b0;
       complete      <= 1'b0;
       final_pending <= 1'b0;
       first_pending <= 1'b0;
@@ -72,7 +83,6 @@ module fce_front_end (
       end
 
       if (take) begin
-        upper_next <= word_first | ~upper_next;
         if (word_first) begin
           complete      <= 1'b0;
           first_pending <= 1'b1;
@@ -88,21 +98,32 @@ module fce_front_end (
   // OUTPUT REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pulse_valid  <= 1'b0;
-      pulse_first  <= 1'b0;
-      pulse_last   <= 1'b0;
-      pulse_data   <= '0;
-      pulse_weight <= '0;
+      pulse_valid <= 1'b0;
+      pulse_first <= 1'b0;
+      pulse_last  <= 1'b0;
     end else begin
       pulse_valid <= emit;
       pulse_first <= emit & first_pending;
       pulse_last  <= emit & final_pending;
-      if (emit) begin
-        pulse_data <= assembly;
-        for (int i = 0; i < 8; i++) begin
-          pulse_weight[2*i+1] <= ~clip_row[i+1];
-          pulse_weight[2*i]   <= ~(clip_row[i] | clip_row[i+2]);
-        end
+    end
+  end
+
+  fce_clock_gate u_emit_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (test_enable),
+    .gated_clk   (emit_clk)
+  );
+
+  always_ff @(posedge emit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_data   <= '0;
+      pulse_weight <= '0;
+    end else begin
+      pulse_data <= assembly;
+      for (int i = 0; i < 8; i++) begin
+        pulse_weight[2*i+1] <= ~clip_row[i+1];
+        pulse_weight[2*i]   <= ~(clip_row[i] | clip_row[i+2]);
       end
     end
   end

@@ -4,6 +4,7 @@ module fce_outlier_detector #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               frame_start,
   input  logic               scan_start,
   input  logic [25:0]        energy,
@@ -229,40 +230,81 @@ module fce_outlier_detector #(
   logic [5:0]      first_index;
   logic [TAPS-1:0] over_mask;           // tap k in bit k once the scan is complete
   logic            scan_end;
+  logic            strongest_clk;
+  logic            first_clk;
+  logic            over_clk;
 
   assign over     = power > threshold;
   assign stronger = power > strongest_power;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tap_index       <= '0;
-      strongest_index <= '0;
-      strongest_power <= '0;
-      first_index     <= '0;
-      first_valid     <= 1'b0;
-      over_mask       <= '0;
-      scan_end        <= 1'b0;
+      tap_index <= '0;
+      scan_end  <= 1'b0;
     end else if (scan_start) begin
-      tap_index       <= '0;
-      strongest_index <= '0;
-      strongest_power <= '0;
-      first_index     <= '0;
-      first_valid     <= 1'b0;
-      scan_end        <= 1'b0;
+      tap_index <= '0;
+      scan_end  <= 1'b0;
     end else begin
       scan_end <= power_valid && tap_index == 6'(TAPS - 1);
       if (power_valid) begin
         tap_index <= tap_index + 6'd1;
-        over_mask <= {over, over_mask[TAPS-1:1]};
-        if (stronger) begin
-          strongest_index <= tap_index;
-          strongest_power <= power;
-        end
-        if (over && !first_valid) begin
-          first_index <= tap_index;
-          first_valid <= 1'b1;
-        end
       end
+    end
+  end
+
+  fce_clock_gate u_strongest_gate (
+    .clk         (clk),
+    .enable      (scan_start | (power_valid & stronger)),
+    .test_enable (test_enable),
+    .gated_clk   (strongest_clk)
+  );
+
+  always_ff @(posedge strongest_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strongest_index <= '0;
+      strongest_power <= '0;
+    end else if (scan_start) begin
+      strongest_index <= '0;
+      strongest_power <= '0;
+    end else begin
+      strongest_index <= tap_index;
+      strongest_power <= power;
+    end
+  end
+
+  fce_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (scan_start | (power_valid & over & ~first_valid)),
+    .test_enable (test_enable),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_index <= '0;
+      first_valid <= 1'b0;
+    end else if (scan_start) begin
+      first_index <= '0;
+      first_valid <= 1'b0;
+    end else begin
+      first_index <= tap_index;
+      first_valid <= 1'b1;
+    end
+  end
+
+  // The mask is not cleared at a scan start, since every scan shifts in all of its taps.
+  fce_clock_gate u_over_gate (
+    .clk         (clk),
+    .enable      (~scan_start & power_valid),
+    .test_enable (test_enable),
+    .gated_clk   (over_clk)
+  );
+
+  always_ff @(posedge over_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      over_mask <= '0;
+    end else begin
+      over_mask <= {over, over_mask[TAPS-1:1]};
     end
   end
 
@@ -277,6 +319,7 @@ module fce_outlier_detector #(
   logic [1:0]      residue_count [8];   // new hits at tap k mod 8, saturated
   logic [1:0]      position_count [8];  // the same, by sample position
   logic [15:0]     raised;
+  logic            hits_clk;
 
   for (genvar k = 0; k < TAPS; k++) begin : g_near
     assign near_strongest[k] = (strongest_index == 6'(k)) | (strongest_index == 6'(k + 1)) | (strongest_index + 6'd1 == 6'(k));
@@ -314,22 +357,33 @@ module fce_outlier_detector #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hit_set   <= '0;
-      reduction <= '0;
-      done      <= 1'b0;
-      new_hits  <= 1'b0;
+      done     <= 1'b0;
+      new_hits <= 1'b0;
     end else begin
       done <= scan_end;
-      if (frame_start) begin
-        hit_set   <= '0;
-        reduction <= '0;
-      end else if (scan_end) begin
-        hit_set   <= hit_set | hit;
-        reduction <= raised;
-      end
       if (scan_end) begin
         new_hits <= |new_hit;
       end
+    end
+  end
+
+  fce_clock_gate u_hits_gate (
+    .clk         (clk),
+    .enable      (frame_start | scan_end),
+    .test_enable (test_enable),
+    .gated_clk   (hits_clk)
+  );
+
+  always_ff @(posedge hits_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_set   <= '0;
+      reduction <= '0;
+    end else if (frame_start) begin
+      hit_set   <= '0;
+      reduction <= '0;
+    end else begin
+      hit_set   <= hit_set | hit;
+      reduction <= raised;
     end
   end
 

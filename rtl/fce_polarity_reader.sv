@@ -2,6 +2,7 @@
 module fce_polarity_reader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        segment_start,     // start word of any segment
   input  logic        read_start,        // with segment_start: accepted and still open
   input  logic        early_end,         // accepted segment ended early
@@ -27,6 +28,9 @@ module fce_polarity_reader (
   logic        discarding_next;
   logic        owed_next;
   logic [2:0]  backlog_next;
+  logic        hold_load;
+  logic        hold_clk;
+  logic        pop_clk;
 
   // POP
   assign read_pop = reading & fifo_valid & (~hold_valid | (pulse_taken & pulse_index == 4'd15));
@@ -62,14 +66,25 @@ module fce_polarity_reader (
       reading    <= 1'b0;
       discarding <= 1'b0;
       backlog    <= 3'd0;
-      word_index <= 7'd0;
     end else begin
       reading    <= reading_next;
       discarding <= discarding_next;
       backlog    <= backlog_next;
-      if (fifo_pop) begin
-        word_index <= word_index + 7'd1;
-      end
+    end
+  end
+
+  fce_clock_gate u_pop_gate (
+    .clk         (clk),
+    .enable      (fifo_pop),
+    .test_enable (test_enable),
+    .gated_clk   (pop_clk)
+  );
+
+  always_ff @(posedge pop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_index <= 7'd0;
+    end else begin
+      word_index <= word_index + 7'd1;
     end
   end
 
@@ -77,7 +92,6 @@ module fce_polarity_reader (
   // Word j is loaded before pulse 16j, so the polarity is a flop output when the pulse arrives.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold        <= 16'd0;
       hold_valid  <= 1'b0;
       pulse_index <= 4'd0;
     end else if (early_end) begin
@@ -85,16 +99,34 @@ module fce_polarity_reader (
       pulse_index <= 4'd0;
     end else begin
       if (pulse_taken) begin
-        hold        <= hold >> 1;
         pulse_index <= pulse_index + 4'd1;
         if (pulse_index == 4'd15) begin
           hold_valid <= 1'b0;
         end
       end
       if (read_pop && mark_ok) begin
-        hold       <= fifo_data[15:0];
         hold_valid <= 1'b1;
       end
+    end
+  end
+
+  // A new word replaces the shift when both come in one cycle.
+  assign hold_load = ~early_end & (pulse_taken | (read_pop & mark_ok));
+
+  fce_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= 16'd0;
+    end else if (read_pop && mark_ok) begin
+      hold <= fifo_data[15:0];
+    end else begin
+      hold <= hold >> 1;
     end
   end
 

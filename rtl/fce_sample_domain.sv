@@ -107,6 +107,7 @@ module fce_sample_domain #(
   fce_polarity_reader u_polarity_reader (
     .clk            (clk),
     .rst_n          (shared_rst_n),
+    .test_enable    (test_enable),
     .segment_start  (segment_start),
     .read_start     (read_start),
     .early_end      (flush),
@@ -122,6 +123,7 @@ module fce_sample_domain #(
   fce_front_end u_front_end (
     .clk          (clk),
     .rst_n        (shared_rst_n),
+    .test_enable  (test_enable),
     .word_valid   (word_valid),
     .word_first   (word_first),
     .word_last    (word_last),
@@ -135,10 +137,12 @@ module fce_sample_domain #(
   );
 
   fce_aligner #(
-    .TAPS (TAPS)
+    .TAPS        (TAPS),
+    .CLOCK_GATES (1'b1)
   ) u_aligner (
     .clk            (clk),
     .rst_n          (shared_rst_n),
+    .test_enable    (test_enable),
     .offset         (frame_win_start),
     .in_valid       (pulse_write),
     .in_first       (pulse_first),
@@ -178,6 +182,7 @@ module fce_sample_domain #(
   ) u_first_pass (
     .clk               (clk),
     .rst_n             (shared_rst_n),
+    .test_enable       (test_enable),
     .aligned_last      (aligned_valid & aligned_last),
     .tap0_i            (tap0_i),
     .tap0_q            (tap0_q),

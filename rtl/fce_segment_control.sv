@@ -60,6 +60,7 @@ module fce_segment_control (
   logic        underrun;
   logic        end_write;
   logic        config_clk;
+  logic        count_clk;
 
   // CROSSINGS
   fce_sync u_enable_sync (
@@ -92,15 +93,26 @@ module fce_segment_control (
 
   always_ff @(posedge clk or negedge shared_rst_n) begin
     if (!shared_rst_n) begin
-      active     <= 1'b0;
-      word_count <= 12'd0;
+      active <= 1'b0;
     end else begin
       active <= (start_accepted & ~smp_eos) | (open & ~(smp_valid & (smp_sos | smp_eos | at_end)));
-      if (start_accepted) begin
-        word_count <= 12'd1;
-      end else if (segment_word) begin
-        word_count <= word_count + 12'd1;
-      end
+    end
+  end
+
+  fce_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (start_accepted | segment_word),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge shared_rst_n) begin
+    if (!shared_rst_n) begin
+      word_count <= 12'd0;
+    end else if (start_accepted) begin
+      word_count <= 12'd1;
+    end else begin
+      word_count <= word_count + 12'd1;
     end
   end
 

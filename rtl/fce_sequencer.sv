@@ -6,6 +6,7 @@ module fce_sequencer #(
   input  logic               rst_n,              // rst_est_n
   input  logic               smp_shared_rst_n,   // rst_est_n and rst_smp_n
   input  logic               apb_shared_rst_n,   // rst_est_n and presetn
+  input  logic               test_enable,
 
   // frame configuration, held in clk_smp from the start word to the frame end
   input  logic [7:0]         frame_win_start,
@@ -143,6 +144,7 @@ module fce_sequencer #(
   logic               drop_start;
   logic               drop_end;
   logic               discarding;
+  logic               config_clk;
 
   // CROSSINGS
   // A shared reset is seen through its own synchronizer, because the flops it clears cannot report it.
@@ -177,12 +179,19 @@ module fce_sequencer #(
   assign abort = ~smp_running;
 
   // FRAME CONFIGURATION
-  always_ff @(posedge clk or negedge rst_n) begin
+  fce_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (segment_start),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       win_start  <= '0;
       pass_limit <= '0;
       thr_scale  <= '0;
-    end else if (segment_start) begin
+    end else begin
       win_start  <= frame_win_start;
       pass_limit <= frame_pass_limit;
       thr_scale  <= frame_thr_scale;

@@ -2,6 +2,7 @@
 module fce_side_ram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -12,6 +13,7 @@ module fce_side_ram (
 
   logic [47:0] dout;
   logic        read_pending;
+  logic        capture_clk;
 
   RM_IHPSG13_1P_256x48_c2_bm_bist u_sram (
     .A_CLK       (clk),
@@ -42,10 +44,17 @@ module fce_side_ram (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  fce_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
-    end else if (read_pending) begin
+    end else begin
       rdata <= dout;
     end
   end

@@ -2,6 +2,7 @@
 module fce_store_writer (
   input  logic        clk,
   input  logic        rst_n,            // rst_est_n and rst_smp_n, synchronized
+  input  logic        test_enable,
   input  logic        fifo_valid,
   input  logic [84:0] fifo_data,
   output logic        fifo_pop,
@@ -21,6 +22,7 @@ module fce_store_writer (
   logic        entry_first;
   logic        entry_last;
   logic [1:0]  entry_status;
+  logic        entry_clk;
 
   // The writer never stalls and takes every entry as soon as it shows.
   assign fifo_pop = fifo_valid;
@@ -34,7 +36,14 @@ module fce_store_writer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  fce_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (fifo_valid),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       store_data     <= '0;
       store_weight   <= '0;
@@ -42,7 +51,7 @@ module fce_store_writer (
       entry_first    <= 1'b0;
       entry_last     <= 1'b0;
       entry_status   <= '0;
-    end else if (fifo_valid) begin
+    end else begin
       store_data     <= fifo_data[63:0];
       store_weight   <= fifo_data[79:64];
       store_polarity <= fifo_data[80];
@@ -53,10 +62,10 @@ module fce_store_writer (
   end
 
   // PULSE COUNT
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       store_pulse <= '0;
-    end else if (fifo_valid) begin
+    end else begin
       store_pulse <= fifo_data[81] ? 11'd0 : store_pulse + 11'd1;
     end
   end
@@ -71,14 +80,17 @@ module fce_store_writer (
   assign segment_status   = entry_status;
 
   // PASS-0 ENERGY
-  fce_energy u_energy (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .clear  (segment_start),
-    .valid  (store_write),
-    .data   (store_data),
-    .weight (store_weight),
-    .energy (energy)
+  fce_energy #(
+    .CLOCK_GATE (1'b1)
+  ) u_energy (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .clear       (segment_start),
+    .valid       (store_write),
+    .data        (store_data),
+    .weight      (store_weight),
+    .energy      (energy)
   );
 
 endmodule

@@ -409,6 +409,7 @@ module fornacite_ce #(
     .write_data   (cir_a_write_data),
     .read_clk     (est_root),
     .read_rst_n   (est_rst_n),
+    .test_enable  (scan_en),
     .read_enable  (cir_a_read),
     .read_addr    (cir_a_read_addr),
     .read_data    (cir_a_read_data)
@@ -424,6 +425,7 @@ module fornacite_ce #(
     .write_data   (tap_word),
     .read_clk     (pclk_root),
     .read_rst_n   (pclk_rst_n),
+    .test_enable  (scan_en),
     .read_enable  (cir_b_read),
     .read_addr    (cir_b_read_addr),
     .read_data    (cir_b_read_data)
@@ -433,6 +435,7 @@ module fornacite_ce #(
   fce_store_writer u_store_writer (
     .clk              (est_root),
     .rst_n            (est_smp_rst_n),
+    .test_enable      (scan_en),
     .fifo_valid       (entry_valid),
     .fifo_data        (entry_data),
     .fifo_pop         (entry_pop),
@@ -449,87 +452,95 @@ module fornacite_ce #(
   );
 
   fce_seg_ram u_seg_ram0 (
-    .clk    (est_root),
-    .rst_n  (est_rst_n),
-    .enable (bank_enable[0]),
-    .write  (bank_write),
-    .addr   (segment_addr),
-    .wdata  (segment_wdata),
-    .rdata  (segment_rdata[0])
+    .clk         (est_root),
+    .rst_n       (est_rst_n),
+    .test_enable (scan_en),
+    .enable      (bank_enable[0]),
+    .write       (bank_write),
+    .addr        (segment_addr),
+    .wdata       (segment_wdata),
+    .rdata       (segment_rdata[0])
   );
 
   fce_seg_ram u_seg_ram1 (
-    .clk    (est_root),
-    .rst_n  (est_rst_n),
-    .enable (bank_enable[1]),
-    .write  (bank_write),
-    .addr   (segment_addr),
-    .wdata  (segment_wdata),
-    .rdata  (segment_rdata[1])
+    .clk         (est_root),
+    .rst_n       (est_rst_n),
+    .test_enable (scan_en),
+    .enable      (bank_enable[1]),
+    .write       (bank_write),
+    .addr        (segment_addr),
+    .wdata       (segment_wdata),
+    .rdata       (segment_rdata[1])
   );
 
   fce_seg_ram u_seg_ram2 (
-    .clk    (est_root),
-    .rst_n  (est_rst_n),
-    .enable (bank_enable[2]),
-    .write  (bank_write),
-    .addr   (segment_addr),
-    .wdata  (segment_wdata),
-    .rdata  (segment_rdata[2])
+    .clk         (est_root),
+    .rst_n       (est_rst_n),
+    .test_enable (scan_en),
+    .enable      (bank_enable[2]),
+    .write       (bank_write),
+    .addr        (segment_addr),
+    .wdata       (segment_wdata),
+    .rdata       (segment_rdata[2])
   );
 
   fce_seg_ram u_seg_ram3 (
-    .clk    (est_root),
-    .rst_n  (est_rst_n),
-    .enable (bank_enable[3]),
-    .write  (bank_write),
-    .addr   (segment_addr),
-    .wdata  (segment_wdata),
-    .rdata  (segment_rdata[3])
+    .clk         (est_root),
+    .rst_n       (est_rst_n),
+    .test_enable (scan_en),
+    .enable      (bank_enable[3]),
+    .write       (bank_write),
+    .addr        (segment_addr),
+    .wdata       (segment_wdata),
+    .rdata       (segment_rdata[3])
   );
 
   fce_side_ram u_side_ram0 (
-    .clk    (est_root),
-    .rst_n  (est_rst_n),
-    .enable (bank_enable[0]),
-    .write  (bank_write),
-    .addr   (side_addr),
-    .wdata  (side_wdata),
-    .wmask  (side_wmask),
-    .rdata  (side_rdata[0])
+    .clk         (est_root),
+    .rst_n       (est_rst_n),
+    .test_enable (scan_en),
+    .enable      (bank_enable[0]),
+    .write       (bank_write),
+    .addr        (side_addr),
+    .wdata       (side_wdata),
+    .wmask       (side_wmask),
+    .rdata       (side_rdata[0])
   );
 
   fce_side_ram u_side_ram1 (
-    .clk    (est_root),
-    .rst_n  (est_rst_n),
-    .enable (bank_enable[1]),
-    .write  (bank_write),
-    .addr   (side_addr),
-    .wdata  (side_wdata),
-    .wmask  (side_wmask),
-    .rdata  (side_rdata[1])
+    .clk         (est_root),
+    .rst_n       (est_rst_n),
+    .test_enable (scan_en),
+    .enable      (bank_enable[1]),
+    .write       (bank_write),
+    .addr        (side_addr),
+    .wdata       (side_wdata),
+    .wmask       (side_wmask),
+    .rdata       (side_rdata[1])
   );
 
   fce_side_ram u_side_ram2 (
-    .clk    (est_root),
-    .rst_n  (est_rst_n),
-    .enable (bank_enable[2]),
-    .write  (bank_write),
-    .addr   (side_addr),
-    .wdata  (side_wdata),
-    .wmask  (side_wmask),
-    .rdata  (side_rdata[2])
+    .clk         (est_root),
+    .rst_n       (est_rst_n),
+    .test_enable (scan_en),
+    .enable      (bank_enable[2]),
+    .write       (bank_write),
+    .addr        (side_addr),
+    .wdata       (side_wdata),
+    .wmask       (side_wmask),
+    .rdata       (side_rdata[2])
   );
 
   fce_side_ram u_side_ram3 (
-    .clk    (est_root),
-    .rst_n  (est_rst_n),
-    .enable (bank_enable[3]),
-    .write  (bank_write),
-    .addr   (side_addr),
-    .wdata  (side_wdata),
-    .wmask  (side_wmask),
-    .rdata  (side_rdata[3])
+    .clk         (est_root),
+    .rst_n       (est_rst_n),
+    .test_enable (scan_en),
+    .enable      (bank_enable[3]),
+    .write       (bank_write),
+    .addr        (side_addr),
+    .wdata       (side_wdata),
+    .wmask       (side_wmask),
+    .rdata       (side_rdata[3])
   );
 
   // REFINEMENT DATAPATH
@@ -566,6 +577,7 @@ module fornacite_ce #(
   ) u_ref_aligner (
     .clk            (est_root),
     .rst_n          (est_rst_n),
+    .test_enable    (scan_en),
     .offset         (win_start),
     .in_valid       (broadcast_valid),
     .in_first       (broadcast_first),
@@ -600,13 +612,14 @@ module fornacite_ce #(
   );
 
   fce_energy u_ref_energy (
-    .clk    (est_root),
-    .rst_n  (est_rst_n),
-    .clear  (pass_clear),
-    .valid  (broadcast_valid),
-    .data   (broadcast_data),
-    .weight (broadcast_weight),
-    .energy (pass_energy)
+    .clk         (est_root),
+    .rst_n       (est_rst_n),
+    .test_enable (scan_en),
+    .clear       (pass_clear),
+    .valid       (broadcast_valid),
+    .data        (broadcast_data),
+    .weight      (broadcast_weight),
+    .energy      (pass_energy)
   );
 
   fce_outlier_detector #(
@@ -614,6 +627,7 @@ module fornacite_ce #(
   ) u_detector (
     .clk             (est_root),
     .rst_n           (est_rst_n),
+    .test_enable     (scan_en),
     .frame_start     (detector_clear),
     .scan_start      (scan_start),
     .energy          (scan_energy),
@@ -640,6 +654,7 @@ module fornacite_ce #(
     .rst_n             (est_rst_n),
     .smp_shared_rst_n  (est_smp_rst_n),
     .apb_shared_rst_n  (est_pclk_rst_n),
+    .test_enable       (scan_en),
     .frame_win_start   (frame_win_start),
     .frame_pass_limit  (frame_pass_limit),
     .frame_thr_scale   (frame_thr_scale),

@@ -14,7 +14,7 @@ TB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
 TB_RUNS := $(shell python3 -c 'import json; print(" ".join(p.lstrip("+").replace(" +", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 TB_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-.PHONY: check-bench-sizes check-first-pass
+.PHONY: check-bench-sizes check-first-pass rtl-compare rtl-compare-demo
 
 # WINDOW_TAPS 24 is the default build, which the sign-off bench covers
 check-bench-sizes: check-bench-k32 check-bench-k48
@@ -41,3 +41,12 @@ check-first-pass:
 	tb/run_first_pass_latency.sh
 	tb/run_first_pass_latency.sh 32
 	tb/run_first_pass_latency.sh 48
+
+# LOCKSTEP COMPARISON WITH RELEASE 3.0
+RTL_COMPARE_REFERENCE ?= 471e943
+
+rtl-compare:
+	REFERENCE=$(RTL_COMPARE_REFERENCE) scripts/rtl_compare.sh
+
+rtl-compare-demo:
+	REFERENCE=$(RTL_COMPARE_REFERENCE) scripts/rtl_compare.sh --demo

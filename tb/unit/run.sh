@@ -71,14 +71,14 @@ bench() {
 }
 
 # UNITS
-bench fce_front_end - fce_front_end
+bench fce_front_end - fce_front_end fce_clock_gate
 bench fce_tap_round - fce_tap_round
 bench fce_weight_reduction - fce_weight_reduction
-bench fce_energy - fce_energy
+bench fce_energy - fce_energy fce_clock_gate
 for taps in 24 48; do
-  bench fce_aligner "$taps" fce_aligner
+  bench fce_aligner "$taps" fce_aligner fce_clock_gate
   bench fce_correlator "$taps" fce_aligner fce_correlator fce_tap_round fce_clock_gate
-  bench fce_outlier_detector "$taps" fce_outlier_detector
+  bench fce_outlier_detector "$taps" fce_outlier_detector fce_clock_gate
 done
 
 echo "$passed passed, $failed failed"

@@ -73,7 +73,7 @@ if [ -x "$BUILD/fce_async_fifo_tb/obj/Vfce_async_fifo_tb" ]; then
 fi
 
 # SEGMENT FRAMING
-check fce_polarity_reader_tb "$RTL/fce_polarity_reader.sv"
+check fce_polarity_reader_tb $WRAPPERS "$RTL/fce_polarity_reader.sv"
 check fce_segment_control_tb $WRAPPERS "$RTL/fce_segment_control.sv"
 
 # FULL SEGMENTS
