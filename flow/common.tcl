@@ -320,6 +320,43 @@ proc report_reset_paths {stage} {
   sta::redirect_file_end
 }
 
+# RAISED GATE ENABLES
+# A raised gate captures its enable at its own clock pin, earlier than its registers by the depth of its tree.
+proc report_raised_gates {stage} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $::clock_raised_gates {
+      if {[string match $pattern [$inst getName]]} {
+        lappend pins [get_pins [$inst getName]/GATE]
+      }
+    }
+  }
+  if {[llength $pins] != $::clock_raised_gate_count} {
+    fail "[llength $pins] raised gates found, expected $::clock_raised_gate_count"
+  }
+  set file [file join $::report_dir ${stage}_raised_gates.rpt]
+  set handle [open $file w]
+  puts $handle [format "%-56s %9s  %s" gate slack_ns startpoint]
+  set worst ""
+  foreach pin $pins {
+    set paths [find_timing_paths -path_delay max -corner slow -to $pin -group_path_count 1]
+    if {[llength $paths] == 0} {
+      puts $handle [format "%-56s %9s" [get_full_name $pin] untimed]
+      set worst untimed
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    puts $handle [format "%-56s %9.3f  %s" [get_full_name $pin] $slack [get_full_name [get_property $path startpoint]]]
+    if {$worst ne "untimed" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  puts $handle "worst $worst"
+  close $handle
+  puts "$stage raised gate enables, worst setup slack at the slow corner: $worst"
+}
+
 # SUPPLY CONNECTIONS
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power

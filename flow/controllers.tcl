@@ -143,6 +143,53 @@ set pclk_y [expr {round(([tcl::mathfunc::min {*}$pclk_ys] + [tcl::mathfunc::max 
 insert_buffer -net [get_nets pclk] -buffer_cell $port_clock_buffer \
   -location [list [expr {double($pclk_x) / $dbu}] [expr {double($pclk_y) / $dbu}]] -buffer_name pclk_port_buffer
 
+# READ DATA REGISTERS
+# The placer put the apb_prdata registers beside CIR store B, up to a millimetre from their pins, so each one
+# moves into a strip along the east edge beside its own pin. The strip is found from the pins themselves.
+set read_pins {}
+foreach bterm [$block getBTerms] {
+  if {[string match $read_data_ports [$bterm getName]]} {
+    lappend read_pins $bterm
+  }
+}
+if {[llength $read_pins] != $read_data_width} {
+  fail "[llength $read_pins] ports match $read_data_ports, expected $read_data_width"
+}
+set pin_ys [lmap bterm $read_pins {[$bterm getBBox] yCenter}]
+set core [$block getCoreArea]
+set region_x0 [expr {[$core xMax] - round($read_data_region_width * $dbu)}]
+set region_y0 [expr {[tcl::mathfunc::min {*}$pin_ys] - round($read_data_region_margin * $dbu)}]
+set region_y1 [expr {[tcl::mathfunc::max {*}$pin_ys] + round($read_data_region_margin * $dbu)}]
+puts [format "read data region %.1f %.1f to %.1f %.1f um" [expr {double($region_x0) / $dbu}] [expr {double($region_y0) / $dbu}] \
+  [expr {double([$core xMax]) / $dbu}] [expr {double($region_y1) / $dbu}]]
+set read_registers 0
+set read_data_registers {}
+foreach bterm $read_pins {
+  # Through the output buffer that repair put at the pin, if there is one.
+  set driver [driver_of [$bterm getNet]]
+  if {$driver ne "" && ![[[$driver getInst] getMaster] isSequential]} {
+    set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+  }
+  if {$driver eq "" || ![[[$driver getInst] getMaster] isSequential]} {
+    fail "no register drives [$bterm getName]"
+  }
+  set register [$driver getInst]
+  lappend read_data_registers $register
+  set x [expr {$region_x0 + ($read_registers % 2) * round(0.5 * $read_data_region_width * $dbu)}]
+  set y [expr {[[$bterm getBBox] yCenter]}]
+  $register setLocation $x $y
+  $register setPlacementStatus PLACED
+  incr read_registers
+}
+detailed_placement
+foreach register $read_data_registers {
+  lassign [$register getLocation] x y
+  if {$x < $region_x0 || $y < $region_y0 || $y > $region_y1} {
+    fail "[$register getName] legalized outside the read data region, at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um"
+  }
+}
+puts "read data registers placed in the region: $read_registers"
+
 # RESET TREES
 # Built before the clock trees, so that the synchronizers that move to their sinks are clocked where they stand.
 source [file join [file dirname [info script]] resets.tcl]

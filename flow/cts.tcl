@@ -114,7 +114,20 @@ proc split_by_location {members limit {span 0} {macro_aware 0}} {
 set gate_master [[ord::get_db] findMaster $clock_gate_master]
 set cluster_span [expr {round($cts_cluster_span * $dbu)}]
 set gate_span [expr {round($clock_gate_span * $dbu)}]
+proc raised_gate {name} {
+  foreach pattern $::clock_raised_gates {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# RAISED GATES
+# A gate that passes few edges is not copied. It stays whole at its registers' centroid, above a buffer and a
+# small tree of its own, so the copies' clock pins no longer take every edge.
 set clones 0
+set raised_gates {}
 foreach gate [$block getInsts] {
   if {[$gate getMaster] ne $gate_master || [string match u_occ_* [$gate getName]]
       || [string match u_pclk_switch.* [$gate getName]]} {
@@ -127,6 +140,16 @@ foreach gate [$block getInsts] {
       lassign [[$iterm getInst] getLocation] x y
       lappend members [list $iterm $x $y]
     }
+  }
+  if {[raised_gate [$gate getName]]} {
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    lassign [outside_macros [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}] \
+      [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    lappend raised_gates $gate
+    continue
   }
   set groups [split_by_location $members $clock_gate_fanout $gate_span 1]
   if {[llength $groups] == 1} {
@@ -160,7 +183,10 @@ foreach gate [$block getInsts] {
     incr index
   }
 }
-puts "clock gate copies added: $clones"
+puts "clock gate copies added: $clones, gates raised: [llength $raised_gates]"
+if {[llength $raised_gates] != $clock_raised_gate_count} {
+  fail "[llength $raised_gates] gates match clock_raised_gates, expected $clock_raised_gate_count"
+}
 connect_supplies
 
 detailed_placement
@@ -209,18 +235,67 @@ proc add_level {nodes master prefix level limit span} {
   return $drivers
 }
 
+# A raised gate's registers take leaf clusters and branch levels until one buffer can drive what is left. The
+# gate then stands one level above that buffer, so that the gate and the buffer take the place of two levels
+# and its registers lie as many cells deep as the others.
+proc raised_tree {gate prefix} {
+  set net [[$gate findITerm GCLK] getNet]
+  set members {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend members [list $iterm $x $y]
+    }
+  }
+  set nodes [add_level $members $::cts_leaf_buffer $prefix 1 $::cts_cluster_size [expr {round($::cts_cluster_span * [[ord::get_db_block] getDefUnits])}]]
+  set level 2
+  while {[llength $nodes] > $::cts_branch_fanout} {
+    set nodes [add_level $nodes $::cts_buffer $prefix $level $::cts_branch_fanout 0]
+    incr level
+  }
+  # One buffer under the gate, even where its loads lie on both sides of an SRAM.
+  set block [ord::get_db_block]
+  set xs [lmap node $nodes {lindex $node 1}]
+  set ys [lmap node $nodes {lindex $node 2}]
+  lassign [outside_macros [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+    [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]] x y
+  set name ${prefix}_level${level}_0
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::cts_buffer] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  foreach node $nodes {
+    [lindex $node 0] disconnect
+    [lindex $node 0] connect $output
+  }
+  [$buffer findITerm A] connect $net
+  return [expr {$level + 1}]
+}
+
 set leaf_drivers {}
+set raised_index 0
 foreach {domain root} $scan_roots {
   set root_net [[[[domain_root $domain] getInst] findITerm X] getNet]
   set leaves {}
   set gates {}
+  set raised {}
   foreach iterm [$root_net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
-    if {[$inst getMaster] eq $gate_master} {
+    if {[$inst getMaster] eq $gate_master && [lsearch -exact $raised_gates $inst] >= 0} {
+      set gate_level [raised_tree $inst ${domain}_raised${raised_index}_tree]
+      dict lappend raised $gate_level [list $iterm $x $y]
+      puts "[$inst getName] raised to level $gate_level"
+      incr raised_index
+    } elseif {[$inst getMaster] eq $gate_master} {
       lappend gates [list $iterm $x $y]
     } else {
       lassign [$iterm getAvgXY] found pin_x pin_y
@@ -240,7 +315,19 @@ foreach {domain root} $scan_roots {
     set nodes [concat $nodes [add_level $gates $cts_buffer ${domain}_gate_tree 2 $cts_branch_fanout 0]]
   }
   set level 3
-  while {[llength $nodes] > 1} {
+  while {[llength $nodes] > 1 || [llength [dict keys $raised]] > 0} {
+    foreach gate_level [dict keys $raised] {
+      if {$gate_level <= $level - 1} {
+        set nodes [concat $nodes [dict get $raised $gate_level]]
+        dict unset raised $gate_level
+      }
+    }
+    if {[llength $nodes] == 1 && [llength [dict keys $raised]] > 0} {
+      # The tree is shorter than a raised gate's branch, so its top node waits one level for the gate.
+      set nodes [add_level $nodes $cts_buffer ${domain}_tree $level $cts_branch_fanout 0]
+      incr level
+      continue
+    }
     set nodes [add_level $nodes $cts_buffer ${domain}_tree $level $cts_branch_fanout 0]
     incr level
   }

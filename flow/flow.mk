@@ -238,6 +238,41 @@ $(REPORT_DIR)/reset_paths_final_%.log: $(call stamp,scripts/reset_report.tcl) $(
 	mv $@.part $@
 	@grep -h "reset paths, worst\|reset distribution\|RESET PATHS" $@
 
+# POWER SPLIT
+# The sign-off power check's instance table, split by unit and kind. It exists once make signoff's recorded run
+# has ended.
+.PHONY: power-split
+power-split: $(FINAL_NETLIST)
+	python3 scripts/power_split.py --instances build/signoff/full/power/instances.tsv --netlist $(FINAL_NETLIST) \
+	  --report build/signoff/full/report.json --output $(REPORT_DIR)/power_split.txt --tsv $(REPORT_DIR)/power_split.tsv
+	@sed -n '/^REGISTERS AND SRAMS/,/^$$/p' $(REPORT_DIR)/power_split.txt
+
+# RAISED GATES
+.PHONY: raised-gates
+raised-gates: $(foreach stage,cts grt,$(foreach mode,func capture,$(REPORT_DIR)/raised_gates_$(stage)_$(mode).log))
+
+$(REPORT_DIR)/raised_gates_cts_%.log: $(call stamp,scripts/raised_gate_report.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_1_cts.odb
+	CHECK_DB=$(FLOW_DIR)/4_1_cts.odb GATE_STAGE=cts GATE_MODE=$* PARASITICS=placement \
+	  $(OPENROAD) -exit -no_init scripts/raised_gate_report.tcl > $@.part 2>&1 || { tail -30 $@.part; exit 1; }
+	mv $@.part $@
+	@grep -h "RAISED GATES" $@
+
+$(REPORT_DIR)/raised_gates_grt_%.log: $(call stamp,scripts/raised_gate_report.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_1_grt.odb
+	CHECK_DB=$(FLOW_DIR)/5_1_grt.odb GATE_STAGE=grt GATE_MODE=$* PARASITICS=global_routing \
+	  $(OPENROAD) -exit -no_init scripts/raised_gate_report.tcl > $@.part 2>&1 || { tail -30 $@.part; exit 1; }
+	mv $@.part $@
+	@grep -h "RAISED GATES" $@
+
+# The raised gate check seen to fail on a bad input: the globally routed database with one raised gate's enable
+# pin unconnected. The target passes only when the check fails there.
+.PHONY: raised-gates-demo
+raised-gates-demo: $(call stamp,scripts/raised_gate_break.tcl scripts/raised_gate_report.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_1_grt.odb
+	CHECK_DB=$(FLOW_DIR)/5_1_grt.odb OUT_DB=$(FLOW_DIR)/demo_raised_gate.odb $(OPENROAD) -exit -no_init scripts/raised_gate_break.tcl
+	if CHECK_DB=$(FLOW_DIR)/demo_raised_gate.odb GATE_STAGE=demo GATE_MODE=func PARASITICS=global_routing \
+	  $(OPENROAD) -exit -no_init scripts/raised_gate_report.tcl > $(REPORT_DIR)/raised_gates_demo.log 2>&1; then \
+	  echo "raised gate check passed on a broken enable"; exit 1; fi
+	@grep -h "FAIL" $(REPORT_DIR)/raised_gates_demo.log
+
 # The reset path check seen to fail on a bad input: the globally routed database with every reset tree buffer
 # swapped to sg13g2_buf_1. The target passes only when the check fails there in capture mode.
 .PHONY: reset-paths-demo

@@ -74,4 +74,5 @@ estimate_parasitics -global_routing
 report_timing_summary grt
 report_cell_count grt
 report_reset_buffers grt
+report_raised_gates grt_func
 save_stage 5_1_grt

@@ -27,6 +27,9 @@ connect_supplies
 estimate_parasitics -placement
 report_timing_summary $mode
 report_reset_paths $mode
+if {$mode ne "shift"} {
+  report_raised_gates ${mode}_tree
+}
 report_reset_buffers $::env(MODE_OUT)
 report_cell_count $mode
 save_stage $::env(MODE_OUT)

@@ -186,11 +186,26 @@ foreach {label net} $reset_roots {
   }
   set prefix "reset_[string map {. _} $label]"
   set level 0
-  while {$level == 0 || [llength $nodes] > $reset_fanout} {
+  set branch_span [expr {round($reset_branch_span * $dbu)}]
+  # A branch net that spans the die has a slew that no buffer size mends (0.573 ns behind sg13g2_buf_16 on
+  # 1,797 um), so the branch levels are also split by span. A level in which no two nodes lie within the span
+  # would only add a buffer per node, so the span doubles instead.
+  while {1} {
+    if {$level > 0 && [llength $nodes] <= $reset_fanout && [tcl::mathfunc::max {*}[spread $nodes]] <= $branch_span} {
+      break
+    }
+    set groups [split_groups $nodes $reset_fanout [expr {$level == 0 ? $span : $branch_span}]]
+    if {$level > 0 && [llength $groups] == [llength $nodes]} {
+      set branch_span [expr {2 * $branch_span}]
+      continue
+    }
+    if {$level > 0 && [llength $groups] == 1} {
+      break
+    }
     incr level
     set next {}
     set index 0
-    foreach group [split_groups $nodes $reset_fanout [expr {$level == 1 ? $span : 0}]] {
+    foreach group $groups {
       lassign [centroid $group] x y
       set name "${prefix}_level${level}_$index"
       set inst [reset_buffer $name [lindex $reset_buffer_sizes 0] $x $y $net]
@@ -255,7 +270,9 @@ for {set level 1} {$level <= $depth} {incr level} {
         replace_cell [$inst getName] $size
       }
     }
+    # A full delay update, since the slews read after a batch of replacements can be those of the size before.
     estimate_parasitics -placement
+    sta::find_delays
     set left {}
     foreach key $undecided {
       set slew [level_slew [dict get $reset_tree_buffers $key]]

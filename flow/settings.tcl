@@ -134,7 +134,16 @@ set repair_max_utilization 80
 set clock_gate_master sg13g2_slgcp_1
 set clock_gate_fanout 6             ;# registers on one clock gate copy: eight give sg13g2_slgcp_1 151 ps at typical
 set controller_fanin_levels 4      ;# gates that feed only a controller move with it
+set read_data_ports apb_prdata*
+set read_data_width 32
+set read_data_region_width 40.0     ;# um, strip along the east edge that takes the read data registers
+set read_data_region_margin 10.0    ;# um past the first and last read data pin
 set clock_gate_span 30.0            ;# widest gate copy cluster, um: 60 gave 27 fF of wire and 164 ps of typical slew
+# Gates enabled on under 10% of the workload's edges (sample FIFO entries 2.6%, polarity FIFO entries 0.09%,
+# configuration 0.01%)
+set clock_raised_gates {u_sample_fifo.g_entry*.u_entry_gate.u_cell u_polarity_fifo.g_entry*.u_entry_gate.u_cell
+  u_sample_domain.u_segment_control.u_config_gate.u_cell}
+set clock_raised_gate_count 25
 set port_clock_buffer sg13g2_buf_8
 set root_mux_master sg13g2_mux2_2
 set root_select_pins {u_occ_smp.u_root_mux.u_cell/S u_occ_est.u_root_mux.u_cell/S u_pclk_mux.u_cell/S}
@@ -150,9 +159,11 @@ set cts_sizing_slew 0.150           ;# ns, slowest transition at a tree buffer's
 set cts_trunk_load 0.150            ;# pF, a tree net above this keeps the largest size
 set cts_sizing_scope buffer         ;# buffer: each buffer its own size; level: one size per level and domain
 set cts_size_leaves 0               ;# the leaf buffers keep cts_leaf_buffer, as fast as the gate copies beside them
+set cts_late_band 0.10              ;# ns below a domain's latest leaf driver whose parent grows
+set cts_late_rounds 3
 set skew_padding_buffer sg13g2_buf_2
 set skew_padding_band 0.20          ;# ns below the latest leaf driver that needs no padding
-set skew_padding_rounds 8
+set skew_padding_rounds 16
 set scan_clock_port scan_clk
 set scan_clock_entries {clk_smp {u_occ_smp.*} clk_est {u_occ_est.*} pclk {u_pclk_switch.* u_pclk_mux.*}}   ;# cells where scan_clk enters each domain
 set scan_balance_buffer sg13g2_buf_2 ;# about 0.1 ns a step on the scan_clk branches
@@ -169,6 +180,7 @@ set reset_buffer_patterns {sg13g2_buf_* sg13g2_dlygate*}   ;# cells that a reset
 set reset_fanout 8                  ;# loads of a leaf and children of a branch node, the fanout limit
 set reset_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# smallest first; the trunk takes the largest
 set reset_leaf_span 100.0           ;# um, widest leaf cluster; a net within it and the fanout is driven directly
+set reset_branch_span 400.0         ;# um, widest group of a branch level; doubled where no two nodes lie within it
 set reset_sizing_slew 0.30          ;# ns, slowest transition at a tree level's loads, slow corner
 set reset_sync_offset 15.0          ;# um from the sinks' centroid towards the clock root
 set reset_macro_margin 10.0         ;# um kept from an SRAM outline by a tree buffer

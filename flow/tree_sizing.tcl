@@ -3,15 +3,23 @@ load_stage 4_1_trees
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# The trees are sized in a session of their own. In the session that built them, the slews read after each
-# resize stayed those of the size before (0.063 ns behind an sg13g2_buf_2 that drives 91 fF, against 0.299 ns
-# read in a new session), so every buffer took the smallest size and clk_est gained a level.
+# The trees are sized in a session of their own, apart from the one that built them.
 read_constraints $func_sdc
 read_wire_rc
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# RAISED GATES
+set raised_gates {}
+foreach inst [$block getInsts] {
+  foreach pattern $clock_raised_gates {
+    if {[string match $pattern [$inst getName]]} {
+      lappend raised_gates $inst
+    }
+  }
+}
 
 # LEAF DRIVERS
 # The leaf buffers and the gate copies below each domain's tree.
@@ -21,7 +29,8 @@ foreach {domain root} $scan_roots {
   set drivers {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match "${domain}_tree_level1_*" $name] && ![string match *_pad* $name]} {
+    if {([string match "${domain}_tree_level1_*" $name] || [string match "${domain}_raised*_tree_level1_*" $name])
+        && ![string match *_pad* $name]} {
       lappend drivers $inst
     } elseif {[$inst getMaster] eq $gate_master} {
       set driver [driver_of [[$inst findITerm CLK] getNet]]
@@ -80,7 +89,15 @@ proc load_capacitance {inst} {
 }
 
 # replace_cell leaves the resized nets without parasitics until the next estimate, so each level is tried one
-# size at a time for all its undecided buffers, with one estimate per try.
+# size at a time for all its undecided buffers, with one estimate per try. After a batch of replacements the
+# slews read at the pins came only partly updated: the clk_est gate tree's level-2 buffers read 0.240 ns at
+# their loads behind sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8 alike, where a new session reads 0.137 ns
+# behind sg13g2_buf_4, and so took sg13g2_buf_16. Every estimate is therefore followed by a full delay update.
+proc update_delays {} {
+  estimate_parasitics -placement
+  sta::find_delays
+}
+
 proc size_tree_buffers {} {
   set sizes $::cts_buffer_sizes
   set largest [lindex $sizes end]
@@ -96,7 +113,7 @@ proc size_tree_buffers {} {
     set trunks {}
     foreach level [lsort -integer [dict keys $levels]] {
       set undecided {}
-      estimate_parasitics -placement
+      update_delays
       foreach inst [dict get $levels $level] {
         if {[load_capacitance $inst] > $::cts_trunk_load} {
           replace_cell [$inst getName] $largest
@@ -113,7 +130,7 @@ proc size_tree_buffers {} {
         foreach inst $undecided {
           replace_cell [$inst getName] $size
         }
-        estimate_parasitics -placement
+        update_delays
         set left {}
         foreach inst $undecided {
           if {$size eq $largest || [worst_load_slew $inst] <= $::cts_sizing_slew} {
@@ -138,7 +155,7 @@ proc size_tree_buffers {} {
         }
       }
     }
-    estimate_parasitics -placement
+    update_delays
     set counts {}
     dict for {name size} $chosen {
       dict incr counts $size
@@ -149,6 +166,46 @@ proc size_tree_buffers {} {
 
 if {[llength $cts_buffer_sizes] > 1} {
   size_tree_buffers
+}
+
+# LATE BRANCHES
+# The smallest sizes that meet the slew aim leave a domain's latest branches up to 0.1 ns behind the rest (clk_est
+# gate copies behind an sg13g2_buf_4 at level 2), and padding can only delay the others. The parent of every
+# leaf driver within cts_late_band of its domain's latest therefore grows one size a round.
+for {set round 0} {$round < $cts_late_rounds} {incr round} {
+  update_delays
+  set grow {}
+  dict for {domain drivers} $leaf_drivers {
+    set arrivals {}
+    foreach inst $drivers {
+      set output [expr {[$inst getMaster] eq $gate_master ? "GCLK" : "X"}]
+      lappend arrivals [list $inst [get_property [get_pins "[$inst getName]/$output"] arrival_max_rise]]
+    }
+    set latest [tcl::mathfunc::max {*}[lmap item $arrivals {lindex $item 1}]]
+    foreach item $arrivals {
+      lassign $item inst arrival
+      if {$latest - $arrival > $cts_late_band} {
+        continue
+      }
+      set input [$inst findITerm [expr {[$inst getMaster] eq $gate_master ? "CLK" : "A"}]]
+      set driver [driver_of [$input getNet]]
+      if {$driver eq "" || [tree_level [$driver getInst]] < 2} {
+        continue
+      }
+      set parent [$driver getInst]
+      set index [lsearch -exact $cts_buffer_sizes [[$parent getMaster] getName]]
+      if {$index >= 0 && $index < [llength $cts_buffer_sizes] - 1} {
+        dict set grow [$parent getName] [lindex $cts_buffer_sizes [expr {$index + 1}]]
+      }
+    }
+  }
+  if {[dict size $grow] == 0} {
+    break
+  }
+  dict for {name size} $grow {
+    replace_cell $name $size
+  }
+  puts "late branch round [expr {$round + 1}]: [dict size $grow] buffers grown one size"
 }
 
 # SKEW PADDING
@@ -165,9 +222,12 @@ dict for {domain drivers} $leaf_drivers {
   foreach inst $drivers {
     set chain {}
     set node $inst
+    # A raised gate's branch reaches the domain's tree through the gate. Stopping there would count the whole tree
+    # as early whenever a raised branch is the latest, and pad its top without end.
     while {1} {
       set driver [driver_of [[clock_input $node] getNet]]
-      if {$driver eq "" || ![string match *_tree_level* [[$driver getInst] getName]]} {
+      if {$driver eq "" || !([string match *_tree_level* [[$driver getInst] getName]]
+          || [lsearch -exact $raised_gates [$driver getInst]] >= 0)} {
         break
       }
       set node [$driver getInst]
@@ -181,7 +241,7 @@ dict for {domain drivers} $leaf_drivers {
 set pad_master [[ord::get_db] findMaster $skew_padding_buffer]
 set pads 0
 for {set round 0} {$round < $skew_padding_rounds} {incr round} {
-  estimate_parasitics -placement
+  update_delays
   set early {}
   dict for {domain drivers} $leaf_drivers {
     set arrivals {}
@@ -270,5 +330,6 @@ report_timing_summary cts
 report_clock_skew -setup -digits 3
 report_cell_count cts
 report_reset_paths cts
+report_raised_gates cts_func
 report_reset_buffers cts
 save_stage 4_1_cts
