@@ -21,6 +21,7 @@ module fce_front_end_tb;
   fce_front_end u_dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (1'b0),
     .word_valid   (word_valid),
     .word_first   (word_first),
     .word_last    (word_last),
@@ -55,6 +56,7 @@ module fce_front_end_tb;
   int          due_count = 0;
   int          received = 0;
   int          errors = 0;
+  int          dropped = 0;
   int          cycle = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -128,7 +130,7 @@ module fce_front_end_tb;
     rst_n = 1'b1;
     word_index = 0;
 
-    // F is a flush in a cycle of its own, X a flush in the cycle of the next first word
+    // F is a flush in a cycle of its own, X a flush in the cycle of the next word
     flush_with_word = 1'b0;
     while ($fscanf(fd, "%s", tag) == 1) begin
       @(negedge clk);
@@ -154,6 +156,12 @@ module fce_front_end_tb;
       word_first = first;
       word_last  = last;
       word_data  = data;
+
+      // A word other than a first word is dropped in a flush cycle, so it completes no pulse.
+      if (flush && !first) begin
+        dropped++;
+        continue;
+      end
       word_index = first ? 0 : word_index + 1;
 
       // the word is taken at the next rising edge, cycle + 1
@@ -177,7 +185,11 @@ module fce_front_end_tb;
       $display("ERROR %0d pulses received, %0d due, %0d expected", received, due_count, expected_count);
       errors++;
     end
-    $display("%0d pulses checked", received);
+    if (dropped == 0) begin
+      $display("ERROR no word came with a flush");
+      errors++;
+    end
+    $display("%0d pulses checked, %0d words dropped with a flush", received, dropped);
     if (errors == 0) begin
       $display("UNIT PASS fce_front_end");
     end else begin

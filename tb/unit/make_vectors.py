@@ -39,25 +39,37 @@ def front_end(rng, out):
     stimulus = []
     expected = []
     # Segments in order: full, short with a flush in a cycle of its own, full, one pulse short,
-    # short with the flush in the cycle of the next first word, and full with heavy clipping.
+    # short with the flush in the cycle of the next first word, two cut by a flush in the cycle of
+    # their own last word sent ("D"), and full with heavy clipping.
+    # The word sent with the flush must be dropped. Word 1,283 is the one that arrives with a
+    # polarity underrun at pulse 640, and word 4,095 carries word_last, so taking it would add a
+    # last pulse.
     plans = [(model.SEGMENT_WORDS, 0.05, "F"), (1001, 0.2, "F"), (model.SEGMENT_WORDS, 0.1, "F"),
-             (2, 0.5, "F"), (300, 0.1, "X"), (model.SEGMENT_WORDS, 0.6, "F")]
+             (2, 0.5, "F"), (300, 0.1, "X"), (1284, 0.2, "D"), (model.SEGMENT_WORDS, 0.3, "D"),
+             (model.SEGMENT_WORDS, 0.6, "F")]
     for words, clip_rate, flush in plans:
         in_phase, quadrature = random_samples(rng, 4 * words, clip_rate)
         data = model.pack_samples(in_phase, quadrature)
         for index, word in enumerate(data):
             last = index == model.SEGMENT_WORDS - 1
+            if flush == "D" and index == words - 1:
+                stimulus.append("X")
             stimulus.append(f"W {int(index == 0)} {int(last)} {int(word):08x}")
-        if words < model.SEGMENT_WORDS:
-            stimulus.append(flush)
-            emitted = (words - 1) // 2         # pulses whose right neighbour arrived
-        else:
-            emitted = model.SEGMENT_PULSES
 
+        taken = words - 1 if flush == "D" else words
+        if taken == model.SEGMENT_WORDS:
+            emitted = model.SEGMENT_PULSES
+        else:
+            if flush != "D":
+                stimulus.append(flush)
+            emitted = (taken - 1) // 2         # pulses whose right neighbour was taken
+
+        in_phase = in_phase[:4 * taken]
+        quadrature = quadrature[:4 * taken]
         weights = model.front_end_weights(model.clip_flags(in_phase, quadrature))
         packed = sample_bytes(in_phase, quadrature)
-        data_words = pulse_words(packed[:8 * (4 * words // 8)], 8)
-        weight_words = pulse_words(weights[:8 * (4 * words // 8)], 2)
+        data_words = pulse_words(packed[:8 * (4 * taken // 8)], 8)
+        weight_words = pulse_words(weights[:8 * (4 * taken // 8)], 2)
         for pulse in range(emitted):
             expected.append(f"E {int(pulse == 0)} {int(pulse == model.SEGMENT_PULSES - 1)} "
                             f"{data_words[pulse]:016x} {weight_words[pulse]:04x}")
