@@ -262,3 +262,33 @@ The plan's section on release 3.0, which merges 2.1 into the mainline and implem
      - medium
      - Reset checks are stated by mode: the 8.0 ns bound in capture, recovery and removal against scan_clk in shift, recovery and removal from the synchronizers in func. Removal is budgeted at the fast corner with no violation; delay that it needs would go on the port leg in front of the bypass, not into the trees.
      - ``make reset-paths``: every reset's recovery and removal in each mode at global route and on the final database, failing below +1.0 ns recovery or 0 ns removal, and seen failing on downsized trees (``make reset-paths-demo``). Run c31: worst removal at the fast corner +0.196 ns (shift) at global route and +0.126 ns on the final database; sign-off +0.153 ns. No delay was needed on the port legs
+
+Release 3.1 power recovery
+--------------------------
+
+The plan's section on release 3.1 was reviewed once against the requirements and the plan. The rows are numbered S1 to S3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The gating estimate counted six registers per gate copy where 3.0 gets 1.9 (1,480 copies for 2,828 gated registers, since the 30 um copy span binds before the fanout of six). 1,000 new gated registers at a third of the edges would save 2.67 mW but take about 523 copies at 3.1 uW, so a spread group that loads on more than about 40% of the edges loses power.
+     - high
+     - Each candidate group is costed with the copies that it gets in 3.0's placement under the copy rule of the tree stage, and is gated only where n x 4 uW x (1 - s) is at least 1.5 times the copies' cost, the net is at least 15 uW and the enable keeps 1.4 ns of slack. The block target is 45.5 mW.
+     - the candidate table in the run record "Release 3.1: register clock gating candidates" (63 groups; the copy count gives 3.0's 1,480 exactly; 24 groups of 1,065 registers gated, 2.17 mW net estimated), committed before the RTL change; sign-off power by part in runs/power_split_c31.txt and runs/power_split_c32.txt (run c32: 40.846 mW, registers and SRAMs 22.495 mW against 26.294 mW)
+   * - S2
+     - A raised gate that replaces one buffer adds its own delay to the branch, about 0.26 ns at the slow corner, which would take clk_est past its insertion budget or pad every other sink.
+     - medium
+     - The gate is fed from one level above the buffer that it drives, so that the gate and the buffer take the place of two levels. The clk_smp gates were raised first (trial t32), the polarity FIFO's clk_est gates only after the sizing had brought clk_est to 2.755 ns at the tree stage (trial t33).
+     - six-row skew and insertion table at the tree stage, global route and final (``make clocks``); raised gate enables in func and capture at the tree stage and global route (``make raised-gates``, seen failing on c32's global route with one enable unconnected, ``make raised-gates-demo``). Run c32: capture insertion 2.778 / 2.831 / 2.657 ns, skew at most 0.195 / 0.205 / 0.318 ns, worst raised gate enable +0.885 ns at global route (capture)
+   * - S3
+     - The budgets let the plan's own changes fail unseen: a tree stage at the 2.80 ns aim that grows to global route as 3.0 did and drifts 0.08 ns ends at 3.011 ns with every aim met; the clock network limit of 20.0 mW passes unchanged sizing; a control-mutant bar of 14 of 20 lets five of 3.0's kills lapse.
+     - medium
+     - Insertion at most 2.80 ns at the tree stage, 2.92 ns at global route and 3.0 ns final; tree and padding buffers at most 10.8 mW; mutants at least 3.0's 26 of 30 and 19 of 20.
+     - ``make clocks`` and ``make clock-power``, sign-off mutants. Run c32: insertion within all three aims (above); tree, port and padding buffers 9.50 mW at sign-off (7.600 and 1.896 mW, runs/power_split_c32.txt); mutants 26 of 30, and 18 of 20 in control, with the new survivor 109 caught by a front-end unit case and shown to change no port of the top bench; the 19 of 20 target is missed

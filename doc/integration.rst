@@ -1,17 +1,17 @@
 Fornacite-CE integration notes
 ==============================
 
-Fornacite-CE is a hard block of one level, ``fornacite_ce``, with its own clock trees, scan chains and power grid. This note lists what the chip around it must provide and what the hand-off views can and cannot tell the chip's tools. Ports, registers and protocols are in the interface note. Figures come from run c31 of release 3.0, its sign-off run s31c and the read-back of the hand-off views made from it (run record "Release 3.0: planned reset network (trial t31, run c31)"), except where a figure names another run. Release 3.0 is release 2.1's RTL implemented afresh, so its outline, pins, keep-out, grid and feed points are its own; the outline is 0.96 um narrower than 2.0's and 2.1's.
+Fornacite-CE is a hard block of one level, ``fornacite_ce``, with its own clock trees, scan chains and power grid. This note lists what the chip around it must provide and what the hand-off views can and cannot tell the chip's tools. Ports, registers and protocols are in the interface note. Figures come from run c32 of release 3.1, its sign-off run s32c and the read-back of the hand-off views made from it (run record "Release 3.1: power recovery (trials t32 and t33, run c32)"), except where a figure names another run. Release 3.1 is release 3.0's RTL with 24 more clock gates, implemented afresh. Its synthesized area is smaller, so its outline is 11.04 um narrower and 7.56 um lower than 3.0's, and its pins, keep-out position and grid are its own. The ports, registers and behaviour are those of 3.0, and every output matches 3.0's RTL cycle by cycle on the bench (``make rtl-compare``).
 
 Clocks
 ------
 
-- clk_smp (124.8 MHz) comes from the RF synthesizer divided by 4 and enters on the west edge. It must keep running for at least ``WINDOW_TAPS`` + 24 cycles (48 at the built 24 taps) after the sample word that ends a segment, because the first-pass CIR is written into CIR store A in that time. In c31 the last tap is written 30 cycles after that word (``make check-first-pass``), so the run-on leaves 18 cycles of margin. If clk_smp stops earlier but after the last pulse has reached clk_est, the frame ends 256 clk_est cycles later with the TIMEOUT flag. If it stops before that, the frame stays in flight until a reset.
+- clk_smp (124.8 MHz) comes from the RF synthesizer divided by 4 and enters on the west edge. It must keep running for at least ``WINDOW_TAPS`` + 24 cycles (48 at the built 24 taps) after the sample word that ends a segment, because the first-pass CIR is written into CIR store A in that time. In c32 the last tap is written 30 cycles after that word (``make check-first-pass``), so the run-on leaves 18 cycles of margin. If clk_smp stops earlier but after the last pulse has reached clk_est, the frame ends 256 clk_est cycles later with the TIMEOUT flag. If it stops before that, the frame stays in flight until a reset.
 - clk_est (120 MHz, system PLL) enters on the north edge and must run whenever results are expected.
 - pclk (48 MHz) enters on the east edge.
 - scan_clk (25 MHz) enters at the west end of the north edge and is used only in the test modes.
 
-The three functional clocks are asynchronous to each other. Each block pin is the reference for the block's clock insertion and skew (at most 3.0 ns and 0.6 ns for each fast domain in every mode). On the c31 final database the skew is 0.217 ns for clk_smp and 0.312 ns for clk_est, and the insertion is at most 2.729 ns (clk_est, capture mode).
+The three functional clocks are asynchronous to each other. Each block pin is the reference for the block's clock insertion and skew (at most 3.0 ns and 0.6 ns for each fast domain in every mode). On the c32 final database the skew is 0.258 ns for clk_smp and 0.318 ns for clk_est, and the insertion is at most 2.657 ns (clk_smp, capture mode).
 
 Resets
 ------
@@ -24,7 +24,7 @@ A reset of either fast domain also restarts the polarity stream (Secure element,
 
 From release 2.1 the ranging processor sees one record for every segment whose first entry reached clk_est, however often ``rst_smp_n`` comes while it holds ``res_ready`` low, or an OVERRUN count in place of a record once four segment starts wait (specification, Records across resets). A segment that ``rst_smp_n`` ends before its first entry reaches clk_est, about nine clk_smp cycles after its start word in the bench, leaves no record and no count.
 
-At an exit from test mode, a domain whose reset pin is held low leaves test mode with every flop at its reset value, whatever the first functional pulse looks like (specification, Test exit with a reset held). From release 3.0 each synchronizer's bypass is a kit-cell multiplexer whose inputs are each gated by their own select, so no reset net pulses as ``scan_mode`` falls with its pin held low; the test-exit hold check passes on c31's final netlist and fails on 2.0's and 2.1's (``est_rst_n``). A domain whose reset pin is high at the exit keeps the state of the last chain load until its own reset, so the chip resets every domain after a test.
+At an exit from test mode, a domain whose reset pin is held low leaves test mode with every flop at its reset value, whatever the first functional pulse looks like (specification, Test exit with a reset held). From release 3.0 each synchronizer's bypass is a kit-cell multiplexer whose inputs are each gated by their own select, so no reset net pulses as ``scan_mode`` falls with its pin held low; the test-exit hold check passes on c31's and c32's final netlists and fails on 2.0's and 2.1's (``est_rst_n``). A domain whose reset pin is high at the exit keeps the state of the last chain load until its own reset, so the chip resets every domain after a test.
 
 Secure element
 --------------
@@ -131,7 +131,7 @@ The functional clocks must run while the chains shift, because each controller c
 One capture pattern runs as follows, after the entry sequence below:
 
 #. With ``scan_en`` high, set ``scan_cap_smp`` and ``scan_cap_est`` for the pattern: one of them for a fast-domain pattern, neither for an APB pattern.
-#. Shift the chains with scan_clk. The longest chain has 726 flops (c31 scan shift check), so a full load takes 726 cycles (29.0 us).
+#. Shift the chains with scan_clk. The longest chain has 726 flops (c32 scan shift check), so a full load takes 726 cycles (29.0 us).
 #. Hold scan_clk low and drop ``scan_en``.
 #. The chosen controller passes the third and fourth rising edges of its functional clock after ``scan_en`` falls, one functional period apart, as launch and capture. In an APB pattern the tester gives one scan_clk pulse instead.
 #. With scan_clk low, raise ``scan_en`` and shift the result out while the next pattern shifts in.
@@ -187,9 +187,9 @@ A pattern captures one domain, so paths between domains are never captured, and 
 Outline and keep-out
 --------------------
 
-The block is a rectangle of 2,205.12 x 1,481.76 um (3.267 mm², core 2,184.96 x 1,459.08 um) in c31. The chip's process monitor goes in the keep-out that the block leaves for it, 150 x 150 um from x = 1,027.56 to 1,177.56 um and y = 11.34 to 161.34 um in block coordinates, centred on the south edge. The block has no cells within 20 um of it and no routing on Metal1 to Metal3 in it or its halo (1,007.56 to 1,197.56 by 11.34 to 181.34 um). The views check finds no device and nothing from Metal1 to Metal3 in it in the c31 GDS. Four TopMetal1 grid straps (two VDD, two VSS) cross it.
+The block is a rectangle of 2,194.08 x 1,474.20 um (3.235 mm², core 2,173.92 x 1,451.52 um) in c32. The chip's process monitor goes in the keep-out that the block leaves for it, 150 x 150 um from x = 1,022.04 to 1,172.04 um and y = 11.34 to 161.34 um in block coordinates, centred on the south edge. The block has no cells within 20 um of it and no routing on Metal1 to Metal3 in it or its halo (1,002.04 to 1,192.04 by 11.34 to 181.34 um). The views check finds no device and nothing from Metal1 to Metal3 in it in the c32 GDS. Four TopMetal1 grid straps (two VDD, two VSS) cross it.
 
-The abstract LEF obstructs Metal1 to TopMetal1 over the outline above y = 10.71 um, except on Metal1 to Metal3 over the keep-out with its halo and the strip below it down to the south edge (1,007.56 to 1,197.56 by 0 to 181.34 um in c31). The chip can therefore place the monitor there and reach it from the south on those layers. Metal4 and above stay obstructed over the keep-out, because the grid's TopMetal1 straps cross it. The views check confirms the opening and that the layout holds nothing from Metal1 to Metal3 in the strip (run record "Hand-off views"). Abstracts written before this change, including the first one of release 1.0, obstructed the keep-out on every layer.
+The abstract LEF obstructs Metal1 to TopMetal1 over the outline above y = 10.71 um, except on Metal1 to Metal3 over the keep-out with its halo and the strip below it down to the south edge (1,002.04 to 1,192.04 by 0 to 181.34 um in c32). The chip can therefore place the monitor there and reach it from the south on those layers. Metal4 and above stay obstructed over the keep-out, because the grid's TopMetal1 straps cross it. The views check confirms the opening and that the layout holds nothing from Metal1 to Metal3 in the strip (run record "Hand-off views"). Abstracts written before this change, including the first one of release 1.0, obstructed the keep-out on every layer.
 
 Layers and pins
 ---------------
@@ -204,9 +204,9 @@ Power feed and IR drop
 
 The block has one supply pair, VDD and VSS at 1.2 V. Its grid has Metal1 rails along the rows and TopMetal1 straps as above. Over each SRAM, Metal5 straps every 20 um join the SRAM's Metal4 supply pins to the TopMetal1 straps. Metal5 outside the SRAMs carries signals.
 
-The chip feeds the block from TopMetal2. The block's IR-drop analysis assumes horizontal TopMetal2 straps, one VDD and one VSS strap in every 150 um of height, VSS 75 um above VDD, each joined by TopVia2 to every TopMetal1 strap of its net that it crosses. Those crossings are the analysis's feed points, and the project's feed-point script derives them from the routed layout (10 rows of 29 points on VDD and 9 rows of 29 on VSS, written from r25c's layout; the script run on c31's final DEF writes the same file, and s31c fed the grid at all of them). A chip grid with a wider pitch must be checked again.
+The chip feeds the block from TopMetal2. The block's IR-drop analysis assumes horizontal TopMetal2 straps, one VDD and one VSS strap in every 150 um of height, VSS 75 um above VDD, each joined by TopVia2 to every TopMetal1 strap of its net that it crosses. Those crossings are the analysis's feed points, and the project's feed-point script derives them from the routed layout (10 rows of 29 points on VDD and 9 rows of 29 on VSS, written from r25c's layout; the script run on c32's final DEF writes the same file, and s32c fed the grid at all of them). A chip grid with a wider pitch must be checked again.
 
-With those feed points, s31c gives a static drop of 0.0995% on VDD (1.19 mV) and 0.095% on VSS (1.14 mV) at 48.85 mW (typical corner, workload run, about 41 mA). Static drops add across the levels, so the chip's drop to the feed points comes on top of the block's. The specification gives the block 3% per rail. If the chip's own limit is also 3% per rail at the cells, the chip's grid may drop at most 2.90% (34.8 mV) on VDD and 2.90% (34.8 mV) on VSS to the feed points.
+With those feed points, s32c gives a static drop of 0.072% on VDD (0.86 mV) and 0.078% on VSS (0.93 mV) at 40.85 mW (typical corner, workload run, about 34 mA). Static drops add across the levels, so the chip's drop to the feed points comes on top of the block's. The specification gives the block 3% per rail. If the chip's own limit is also 3% per rail at the cells, the chip's grid may drop at most 2.92% (35.1 mV) on VDD and 2.92% (35.0 mV) on VSS to the feed points.
 
 Timing views
 ------------
@@ -231,18 +231,18 @@ Timing views
    * - ``fornacite_ce_{func,shift,capture}.sdc``
      - constraints of each mode, with the port budgets' reference pins resolved on this layout
 
-In the read-back on c31 (release 3.0's views) every clock-to-output, setup and hold arc of the models lies within 1 ps of the flat timing of the same ports (final netlist, the kit's Liberty, the corner's SPEF, the func constraints), against a tolerance of 20 ps. Each ``apb_prdata`` bit comes from one register, which takes CIR store B's output at the end of a CIR read's wait state. In release 3.0 the placer put those 32 registers beside CIR store B, most in the row along its top edge, 160 to 1,030 um from the east edge, so their clock-to-output is at most 4.017 ns at the slow corner (``apb_prdata[7]``), against an output budget of 9.4 ns before the pclk edge (2.377 ns in 2.1, whose ECO put them beside the port; 5.36 ns in 2.0). The STS and result ports give at most 2.71 and 3.22 ns. What the models leave out:
+In the read-back on c32 (release 3.1's views) every clock-to-output, setup and hold arc of the models lies within 1 ps of the flat timing of the same ports (final netlist, the kit's Liberty, the corner's SPEF, the func constraints), against a tolerance of 20 ps. Each ``apb_prdata`` bit comes from one register, which takes CIR store B's output at the end of a CIR read's wait state. In release 3.1 those 32 registers sit in a strip beside their pins on the east edge, so their clock-to-output is at most 3.186 ns at the slow corner (``apb_prdata[27]``), against an output budget of 9.4 ns before the pclk edge (4.017 ns in 3.0, whose placer put them beside CIR store B; 2.377 ns in 2.1). Most of it is pclk's insertion to the strip and the delay cells that the shift-mode repair put on the bits. The STS and result ports give at most 2.65 and 3.00 ns. What the models leave out:
 
-- On-chip variation. The models carry no derate. Sign-off's 5% on the flat layout adds up to 0.263 ns to a setup requirement, 0.185 ns to a hold requirement and 0.201 ns to a clock-to-output at the slow corner (0.107, 0.073 and 0.077 ns at the fast corner; c31 read-back). A derate that the chip applies to the model's delay arcs covers the clock-to-output, but the setup and hold arcs are checks and take no derate, so the chip must add those margins itself.
-- Early clock-to-output. A model has one arc per output, the late one, which the chip's timer also uses for hold. Every output has one register source, so each port's earliest output differs from its model arc by that register's rise and fall and its wire only. In the c31 read-back the largest gap is ``apb_prdata[7]``'s, whose earliest output comes 0.221 ns before its model arc at the slow corner (0.165 ns typical, 0.083 ns fast); the result ports' largest is 0.059 ns. Over the 32 ``apb_prdata`` bits the arcs run from 2.845 to 4.017 ns at the slow corner, 1.763 to 2.446 ns typical and 1.147 to 1.545 ns fast. A chip hold check on ``apb_prdata`` should allow those gaps. In 2.1 each bit's earliest output lay within 1 ps of its arc, and in 2.0 the earliest came 2.90 ns before the model's arc, from a second register source.
+- On-chip variation. The models carry no derate. Sign-off's 5% on the flat layout adds up to 0.388 ns to a setup requirement, 0.186 ns to a hold requirement and 0.159 ns to a clock-to-output at the slow corner (0.140, 0.078 and 0.066 ns at the fast corner; c32 read-back). A derate that the chip applies to the model's delay arcs covers the clock-to-output, but the setup and hold arcs are checks and take no derate, so the chip must add those margins itself.
+- Early clock-to-output. A model has one arc per output, the late one, which the chip's timer also uses for hold. Every output has one register source, so each port's earliest output differs from its model arc by that register's rise and fall and its wire only. In the c32 read-back the largest gap is ``apb_prdata[31]``'s, whose earliest output comes 0.039 ns before its model arc at the slow corner (0.025 ns typical, 0.012 ns fast), and every ``apb_prdata`` bit's gap lies between 0.021 and 0.039 ns at the slow corner; the result ports' largest is 0.055 ns. Over the 32 ``apb_prdata`` bits the arcs run from 2.708 to 3.186 ns at the slow corner, 1.678 to 1.987 ns typical and 1.096 to 1.312 ns fast. A chip hold check on these outputs should allow those gaps. In 3.0 the largest ``apb_prdata`` gap was 0.221 ns, in 2.1 each bit's earliest output lay within 1 ps of its arc, and in 2.0 the earliest came 2.90 ns before the model's arc, from a second register source.
 - Input slew and mode. Setup and hold arcs are single values at an ideal input edge, and the models are written under the func constraints alone. Shift and capture timing at the ports comes from the mode SDCs and the block's own sign-off.
 - Test and reset ports. ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` are constant in func mode and have no arcs. The resets and ``scan_cap_*`` have arcs, but inside the block they are bounded as asynchronous inputs (8 ns maximum delay), and their arcs were not compared with the flat timing.
-- SRAM models. No output comes from an SRAM, so every clock-to-output rests on the kit's cell Liberty and our extraction. ``apb_psel``, ``apb_pwrite`` and ``apb_paddr[11:9]`` reach the read enables of CIR store B, so part of their setup and hold rests on the kit's SRAM Liberty, as do the block's SRAM read slack (at least +0.624 ns, c31 ``make sram-paths``) and its s31c hold slack of +0.052 ns (fast corner). The kit's fast SRAM Liberty is characterised at -55 C, against -40 C for the cells.
+- SRAM models. No output comes from an SRAM, so every clock-to-output rests on the kit's cell Liberty and our extraction. ``apb_psel``, ``apb_pwrite`` and ``apb_paddr[11:9]`` reach the read enables of CIR store B, so part of their setup and hold rests on the kit's SRAM Liberty, as do the block's SRAM read slack (at least +0.746 ns, c32 ``make sram-paths``) and its s32c hold slack of +0.049 ns (fast corner). The kit's fast SRAM Liberty is characterised at -55 C, against -40 C for the cells.
 
 What sign-off did not check
 ---------------------------
 
 - The DRC deck checks neither metal density nor the interiors of the kit's SRAMs. The chip must run density and fill with the block in place.
-- Equivalence and the RTL comparison hold ``scan_en`` and ``scan_mode`` at 0 and leave the scan outputs out, so the scan paths rest on the project's scan shift check (c31: 8 chains of 98 to 726 flops shifted with 0 errors on the final netlist).
+- Equivalence and the RTL comparison hold ``scan_en`` and ``scan_mode`` at 0 and leave the scan outputs out, so the scan paths rest on the project's scan shift check (c32: 8 chains of 98 to 726 flops shifted with 0 errors on the final netlist).
 - IR drop is static only, and the power figure has no glitch power.
 - Sign-off times each mode on its own. The hand-overs between modes rest on the controllers' testbench and the rules above.

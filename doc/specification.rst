@@ -430,9 +430,11 @@ Each domain has its own tree below its root multiplexer, built by the flow's tre
 - The root multiplexer (``sg13g2_mux2_2``) drives one trunk.
 - Registers and SRAM clock pins that no gate drives are clustered, at most eight within 60 um, under a ``sg13g2_buf_4`` leaf buffer.
 - A clock gate is copied once for each cluster of its registers, at most six within 30 um. Eight registers and 30 um of wire would come to about 35 fF, which gives ``sg13g2_slgcp_1``, the kit's only clock gate size, 151 ps of transition at typical, over the limit. The copies sit at the same depth as the leaf buffers.
+- A gate that passes under 10% of its edges on the workload is not copied, since each copy's clock pin takes every edge. The sample FIFO's eight entry gates, the polarity FIFO's sixteen and the configuration gate are raised. Each stays one ``sg13g2_slgcp_1`` at its registers' centroid and drives one buffer above leaf clusters and branch levels of its own. The gate is fed from one level above that buffer, so that the gate and the buffer take the place of two levels. A raised gate's enable is captured at the gate, earlier than at its registers by the depth of its tree, and must keep +0.3 ns of setup at global route in func and capture.
 - The level above the leaves takes either leaf buffers or gate copies, never both, so that the two kinds differ by one amount on each branch. Above that, each node drives up to eight children, the fanout limit, grouped by location. The first four levels do not group across an SRAM, since the clock layers cannot cross one upright.
-- Each buffer above the leaves takes the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose slowest transition at its loads stays within 150 ps at the slow corner, sized from the leaves up. A clock net above 150 fF keeps ``sg13g2_buf_16``. This covers the Metal5 trunks, on which the extraction gives more capacitance than any estimate, and a smaller driver would turn that difference into skew.
-- Leaf drivers that the clock reaches more than 0.20 ns before the latest in their domain get a ``sg13g2_buf_2`` in front, at the highest tree buffer whose leaf drivers are all early, in up to eight rounds.
+- Each buffer above the leaves takes the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose slowest transition at its loads stays within 150 ps at the slow corner, sized from the leaves up. A clock net above 150 fF keeps ``sg13g2_buf_16``. This covers the Metal5 trunks, on which the extraction gives more capacitance than any estimate, and a smaller driver would turn that difference into skew. The transitions are read after a full delay update, because after a batch of resizes the incremental update left some of them at the size before.
+- The parent of every leaf driver within 0.10 ns of its domain's latest then grows one size, in up to three rounds, so that the smallest sizes do not set the insertion.
+- Leaf drivers that the clock reaches more than 0.20 ns before the latest in their domain get a ``sg13g2_buf_2`` in front, at the highest tree buffer or raised gate whose leaf drivers are all early, in up to sixteen rounds.
 - Clock nets are routed on Metal4 and Metal5, and the estimates use the wire capacitance of each layer from the project's slow-corner extraction.
 
 The skew budget of 0.6 ns per domain and mode is spent as follows. The padding leaves up to 0.20 ns between leaf drivers, and the registers below one leaf driver lie within 60 um, a few picoseconds apart. So the tree stage aims at 0.30 ns. Routing then adds the difference between estimated and extracted wires. It was 0.19 ns in release 1.0, before the estimates were calibrated, and may be at most 0.08 ns from global route to the final database. That leaves 0.2 ns for the corners and the rounding of padding steps.
@@ -582,7 +584,7 @@ Metal1 rails join TopMetal1 straps through via stacks. Metal5 straps are laid on
 Scan and clock gating
 ---------------------
 
-Flops are swapped to sg13g2_sdfrbpq_1 before the grid is built and stitched by location after global placement, into eight chains. No chain crosses a clock domain or ends on a synchronizer's first stage. The controllers' flops are left out, as explained above, and so are the APB switch's, since in a chain its test pair would move the APB root's select while the chains shift. Clock gates are sg13g2_slgcp_1 behind ``fce_clock_gate``, with SCE on ``scan_en``. They gate both correlators' accumulators, the FIFO storage and the configuration registers.
+Flops are swapped to sg13g2_sdfrbpq_1 before the grid is built and stitched by location after global placement, into eight chains. No chain crosses a clock domain or ends on a synchronizer's first stage. The controllers' flops are left out, as explained above, and so are the APB switch's, since in a chain its test pair would move the APB root's select while the chains shift. Clock gates are sg13g2_slgcp_1 behind ``fce_clock_gate``, with SCE on ``scan_en``. They gate both correlators' accumulators, the FIFO storage and the configuration registers. Release 3.1 adds 24 gates on groups of registers that load on under about a third of the edges: the real-time aligner's input state and output, the front end's assembly and output, the capture registers of the segment, side and CIR A stores, the store writer's entry, the pass-0 energy, the polarity reader's hold and word index, the first pass's tap index, four groups of the outlier detector, the sequencer's segment parameters and the segment control's word count. Each gate's enable is the group's own load condition, so the registers load on the same cycles as before. The refinement aligner and energy keep their enables on the free-running clock, since they load on over half of the edges.
 
 Size
 ----

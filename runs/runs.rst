@@ -294,3 +294,39 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 682,975
      - 43,043
      - release3.rst, c31_signoff.txt, c31_reports.txt
+   * - t32 (3.1)
+     - working checkout, commits 0a91801 and 50cbdf7 before their final edits
+     - 24
+     - gated RTL, tree sizing with full delay updates, nine raised gates, read data strip, reset branch span; GDS; power-only sign-off run on the final database (41.729 mW)
+     - +1.124 / +0.052 at global route (estimate); +1.460 / +0.309 final (flow)
+     - 0
+     - +0.053 fast (final, flow)
+     - 0
+     - 0 router markers, 0 antenna (flow)
+     - 656,425 at global route
+     - 40,439 at global route
+     - release31.rst
+   * - t33 (3.1)
+     - working checkout, from t32's reset stage
+     - 24
+     - the polarity FIFO's sixteen gates raised as well; stopped at global route
+     - +1.126 / +0.047 at global route (estimate)
+     - 0
+     - +0.100 fast
+     - 0
+     - not routed
+     - 653,460
+     - 40,422
+     - release31.rst
+   * - c32 (3.1)
+     - 50cbdf7, clean checkout beside the lock
+     - 24
+     - release 3.1 built from synthesis, routed, four ECO rounds, GDS, full sign-off (s32c), release run (s32r), own checks; ``make signoff`` exit 0 in 83 min 28 s
+     - +0.464 capture mode (sign-off)
+     - 0
+     - +0.049 fast, shift mode
+     - 0
+     - 0 router markers, 0 antenna, DRC and LVS clean
+     - 656,976
+     - 41,002
+     - release31.rst, c32_signoff.txt, c32_reports.txt

@@ -2,17 +2,17 @@
 
 Fornacite-CE is the clipping-aware STS channel estimator of the 802.15.4z secure-ranging chip. It takes the 499.2 MS/s ADC stream as four complex 4-bit samples per 124.8 MHz clock, correlates the frame's 2,048-pulse STS segment against the secure element's polarities in real time, stores the segment in eight SRAMs, and refines the channel impulse response in up to three passes that lower the weights of clipped samples behind sidelobe artifacts. The CIR and a result record go to the ranging processor and to an APB window. The block is one flat level, `fornacite_ce`, on IHP SG13G2 with ten SRAM macros, three functional clocks (clk_smp, clk_est, pclk), full scan through two on-chip clock controllers, and three modes (func, shift, capture).
 
-<img src="runs/layout_c31.png" alt="Final layout of release 3.0, run c31" width="480">
+<img src="runs/layout_c32.png" alt="Final layout of release 3.1, run c32" width="480">
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers and record in [doc/interface.rst](doc/interface.rst), what the chip must provide in [doc/integration.rst](doc/integration.rst), the plan's review in [doc/design_review.rst](doc/design_review.rst), and the run records in [runs/](runs/).
 
 ## Status
 
-Release 3.0 (commit 471e943, run c31) is the signed-off design. `make signoff` on a clean checkout of that commit ended `SIGNOFF PASS` in the recorded run s31c and in the release run s31r, every own check passed, and it exited 0. Release 3.0 is release 2.1's RTL and testbench merged into the mainline, with every reset synchronizer's bypass a kit-cell multiplexer that holds its output while `scan_mode` changes, implemented afresh with the reset nets built as trees at the tree stage and repaired under each mode before routing. Its capture-mode reset bound reads +4.883 ns at global route and +5.111 ns at sign-off with no change to a reset net in the routed rounds (2.1: +0.246 ns, only through its capture round). Release 2.1 (commit d91ea5b, run c30) stays signed off as the functional ECO on 2.0. Only `SIGNOFF PASS` signs a design off.
+Release 3.1 (commit 50cbdf7, run c32) is the signed-off design. `make signoff` on a clean checkout of that commit ended `SIGNOFF PASS` in the recorded run s32c and in the release run s32r, every own check passed, and it exited 0. Release 3.1 is release 3.0 with 24 clock gates added in the RTL on the register groups that the power report named, implemented afresh with mended tree sizing, 25 raised clock gates, the `apb_prdata` registers beside their pins and reset branch levels split by span. It takes 40.85 mW on the workload at typical, against 48.85 mW in 3.0, with the function, the testbench and every limit unchanged. Three targets of the release are missed and listed under Release 3.1: the `apb_prdata` clock-to-output, the control mutant score of 19 of 20 and, beside them, the specification's skew drift allowance. Release 3.0 (commit 471e943, run c31) stays signed off and buildable from its commit. Only `SIGNOFF PASS` signs a design off.
 
 The block is one level, so its flat timing is its own. Sign-off times the whole flat layout, macros by their Liberty, and no partition view enters it.
 
-RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 changed it once, for the root switches (design review rows E1 to E6), and that is the RTL of 2.0. Release 2.1 changed it for the record and read-data faults (rows Q1 to Q5), first as a patch and now merged, and release 3.0 for the hazard-free reset bypass (row R1). A later RTL change needs a reason from a report, a review or a failing test. The outline at 52% starting utilization is a locked goal since the freeze (at most 3,270,000 um²).
+RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 changed it once, for the root switches (design review rows E1 to E6), and that is the RTL of 2.0. Release 2.1 changed it for the record and read-data faults (rows Q1 to Q5), first as a patch and now merged, release 3.0 for the hazard-free reset bypass (row R1), and release 3.1 added clock gates for power, the reason being the sign-off power report (rows S1 to S3). A later RTL change needs a reason from a report, a review or a failing test. The outline at 52% starting utilization is a locked goal since the freeze (at most 3,270,000 um²).
 
 ## Releases
 
@@ -23,12 +23,45 @@ RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 ch
 | 2.0 | the 1.1 RTL implemented afresh, clock network rebuilt for power, commit 150b22e | `make signoff` in a checkout of 150b22e (run c29) | s29c `SIGNOFF OPEN` (28 passed, mutants open); release run s29r `SIGNOFF FAIL` on mutants alone | [runs/clock_power.rst](runs/clock_power.rst) |
 | 2.1 | 2.0 with the record and read-data fixes, as a functional ECO on 2.0's routed database, commit d91ea5b | `make signoff` in a checkout of d91ea5b (run c30; rebuilds 2.0, then the ECO) | e30c `SIGNOFF PASS` (30 passed); release run e30r `SIGNOFF PASS` (31 passed) (2.0 in the same run: s30c `SIGNOFF OPEN`, s30r `SIGNOFF FAIL` on mutants alone) | [runs/eco2.rst](runs/eco2.rst) |
 | 3.0 | the 2.1 RTL with the kit-cell reset bypass, implemented afresh with reset trees and repair by mode, commit 471e943 | `make signoff` in a checkout of 471e943 (run c31) | s31c `SIGNOFF PASS` (29 passed); release run s31r `SIGNOFF PASS` (30 passed) | [runs/release3.rst](runs/release3.rst) |
+| 3.1 | the 3.0 RTL with 24 clock gates for power, implemented afresh with mended tree sizing, raised gates and the read data registers beside their pins, commit 50cbdf7 | `make signoff` in a checkout of 50cbdf7 (run c32) | s32c `SIGNOFF PASS` (29 passed); release run s32r `SIGNOFF PASS` (30 passed) | [runs/release31.rst](runs/release31.rst) |
 
 The release commits of 1.0 and 1.1 carry their own benches (1.0's enters test mode without the entry sequence), so beside the current lock their lock check fails, and only that check: their other results stand as recorded. Release 1.1's ECO tree (patches, ECO scripts, its constraints and its sign-off configuration) lives at its release commit only.
 
-Release 2.1's RTL and testbench are now the mainline's: `eco/rtl.patch` and `eco/tb.patch` were merged into `rtl/` and `tb/`, and the lock holds the 2.1 top testbench. The mainline configuration, `signoff/fornacite_ce.toml`, signs off a layout built afresh from that RTL with the kit-cell bypass (release 3.0). Release 2.0 is rebuilt from 150b22e, and release 2.1 (2.0 and its ECO, with `eco/` and `signoff/fornacite_ce_eco2.toml`) from d91ea5b. Beside the current lock, the lock check of both fails, since they carry their own benches, and only that check.
+Release 2.1's RTL and testbench are now the mainline's: `eco/rtl.patch` and `eco/tb.patch` were merged into `rtl/` and `tb/`, and the lock holds the 2.1 top testbench. The mainline configuration, `signoff/fornacite_ce.toml`, signs off a layout built afresh from the mainline RTL (release 3.1; release 3.0 from 471e943). Release 2.0 is rebuilt from 150b22e, and release 2.1 (2.0 and its ECO, with `eco/` and `signoff/fornacite_ce_eco2.toml`) from d91ea5b. Beside the current lock, the lock check of both fails, since they carry their own benches, and only that check.
 
 From 1.1 on, the chip keeps its clocks running through every change of `scan_mode` and applies the entry and exit sequences of the integration notes. Release 1.0 asked the chip to stop its clocks around each change.
+
+## Release 3.1
+
+Run c32 is `make signoff` on a clean checkout of commit 50cbdf7 placed beside the lock, with empty build and home folders and THREADS=8. It built the layout from synthesis to GDS, ran the sign-off command with `--record` (s32c), then the release run (s32r) beside the own checks, and exited 0 after 83 minutes. The figures below come from it; the 3.0 column is c31's. The run record is [runs/release31.rst](runs/release31.rst), with the check lines in [runs/c32_signoff.txt](runs/c32_signoff.txt), excerpts of the flow's reports in [runs/c32_reports.txt](runs/c32_reports.txt), the power split of both releases in [runs/power_split_c31.txt](runs/power_split_c31.txt) and [runs/power_split_c32.txt](runs/power_split_c32.txt), and the gating candidates in [runs/gating_candidates.rst](runs/gating_candidates.rst).
+
+| Target | Requirement | 3.1 (c32) | 3.0 (c31) | Run |
+|---|---|---|---|---|
+| Block power, workload at typical | at most 45.5 mW, split by part | 40.85 mW: SRAMs 10.30, registers 12.19, gates and copies 4.45, tree and port buffers 7.60, padding 1.90, other logic 4.36 mW | 48.85 mW: 10.30, 15.99, 4.59, 11.48, 1.53, 4.91 mW | s32c power, `make power-split` |
+| Tree and padding buffers | at most 10.8 mW, the clock network by part with the gate copies | 9.50 mW (7.60 with the port buffers, 1.90 padding); 1,176 gates and copies, 4.45 mW; clock network 13.99 mW | 13.01 mW; 1,480, 4.59 mW; 17.65 mW | s32c power, `make clock-power` |
+| Registers and SRAMs by unit and kind | reported before and after | 22.50 mW; 3,893 gated (6.76 mW), 1,061 ungated (5.44 mW) | 26.29 mW; 2,828 (5.03 mW), 2,126 (10.97 mW) | `make power-split` |
+| Setup and hold, every mode and corner | no violation; every new or raised gate's enable at least +0.3 ns at global route in func and capture | +0.464 ns (capture) / +0.049 ns (shift, fast); raised gate enables +0.931 / +0.885 ns | +0.198 / +0.052 ns | s32c slack, c32 `make raised-gates` |
+| Skew per fast domain and mode | at most 0.30 ns at the tree stage, 0.6 ns at every stage | 0.195 / 0.190 ns tree stage, 0.182 / 0.205 ns global route, 0.258 / 0.318 ns final | 0.193 / 0.227, 0.215 / 0.277, 0.217 / 0.312 ns | c32 `make clocks` |
+| Insertion, worst mode | at most 2.80 ns tree stage, 2.92 ns global route, 3.0 ns final | 2.778 / 2.831 / 2.657 ns | 2.842 / 2.973 / 2.729 ns | c32 `make clocks` |
+| Reset paths and removal | at least +1.0 ns at global route and final; no removal violation at the fast corner | capture +2.595 / +2.915 ns; removal +0.387 ns (shift) and +0.226 ns (func), final | +4.883 / +5.111 ns; +0.126 / +0.221 ns | c32 `make reset-paths` |
+| `apb_prdata` clock-to-output, slow corner | at most 2.5 ns on every bit; the views' arcs within the read-back tolerance of each bit's earliest and latest | **missed**: 2.708 to 3.186 ns; each bit's earliest 0.021 to 0.039 ns before its arc (tolerance 0.020 ns) | 2.845 to 4.017 ns; up to 0.221 ns | c32 `make views` read-back |
+| `est_rst_n` tree slew | at most 0.30 ns at every level | 0.293 ns worst (`u_rst_est`) | 0.575 ns | c32 reset_trees.rpt |
+| Refinement pass / first-pass latency | unchanged | 2,088 cycles / 30 of 40 | 2,088 / 30 | s32c goals, `make check-first-pass` |
+| RTL against 3.0 | every output port equal in every cycle of every bench run | 12 runs, 3,584,001 clock edges, 0 mismatches | | c32 `make rtl-compare` |
+| Placed cells, final | reported by class against 3.0 | 41,002 (run record, Before and after) | 43,043 | s32c placement |
+| Die area | at most 3,270,000 um² | 3,234,513 um² (2,194.08 x 1,474.20 um) | 3,267,459 um² | s32c goals |
+| Port budgets, IR drop, DRC, LVS, antennas, electrical, coverage | met | met; IR drop 0.0778% (0.93 mV), 0 DRC violations, clock slew 136.52 ps against 150 ps | met | s32c |
+| Mutants | at least 26 of 30 and 19 of 20 | 26 of 30; **18 of 20 in control, missed**: new survivor 109 changes no port of the top bench and is caught by the front-end unit bench | 26 of 30, 19 of 20 | s32c mutants |
+| Scan | every chain shifts | 8 chains of 98 to 726 flops, 0 errors | 98 to 726 | c32 `make check-scan-shift` |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` both runs, every own check, exit 0 | s32c `SIGNOFF PASS` (29 passed), s32r `SIGNOFF PASS` (30 passed), every own check passed, exit 0 | the same | c32 |
+
+<img src="runs/clock_trees_c32.png" alt="Clock trees of run c32" width="640">
+
+The clock trees of c32 ([runs/clock_trees_c32.png](runs/clock_trees_c32.png)): clock wires by domain, tree buffers by size, gate cells. The reset trees are in [runs/reset_trees_c32.png](runs/reset_trees_c32.png).
+
+The tree sizing fault of 3.0 was found by repeating its session on c31's database with a line per buffer and try: after a batch of resizes and a new estimate, the clk_est gate tree read the same slew at its loads for `sg13g2_buf_2`, `_4` and `_8` (0.240 ns) and took `sg13g2_buf_16`, while a new session reads 0.138 ns behind `sg13g2_buf_4`. A full delay update after every estimate mends it. The three misses are the `apb_prdata` clock-to-output (one attempt; pclk's root switch and multiplexer lie 1.2 mm from the APB edge, and the shift-mode round puts a delay cell on 31 of the 32 bits against the output hold at the mean scan_clk arrival), the control mutants (109 is caught only by a unit bench, since the locked top bench cannot reach it), and clk_est's skew drift of +0.113 ns from global route to final against the specification's allowance of 0.08 ns. Each stands in signoff/pending with its figure.
+
+Commit 09ecf46, after the release commit, adds the front-end unit case for mutant 109; later commits change documents, records and pictures only.
 
 ## Release 3.0
 
@@ -142,20 +175,22 @@ The other targets of the specification, all from c29 on commit 150b22e:
 
 ## Open
 
-- The stale slews of the first t31 attempt's tree sizing (the sizing kept the slews of the size before) have no cause found. The present scripts no longer show them in one session, and the sizing keeps a session of its own. It takes `sg13g2_buf_16` for 147 tree buffers (23 in 2.0), which brings the clock network to 17.65 mW in c31, against 15.43 mW in 2.1 and the limit of 20.0 mW.
-- The tree stage misses its insertion aim of 2.80 ns by 0.042 ns (clk_est, capture mode, 2.842 ns); global route reads 2.973 ns, 0.027 ns under the limit of 3.0 ns, and the final database 2.729 ns.
-- The six level-3 `sg13g2_buf_16` of the `est_rst_n` tree drive their children at up to 0.575 ns of slew at the slow corner, above the sizing aim of 0.30 ns and inside the Liberty limit.
-- The placer put the 32 `apb_prdata` registers beside CIR store B, 160 to 1,030 um from the east edge, where 2.1's ECO had put them beside the port. Their clock-to-output reaches 4.017 ns at the slow corner (2.377 ns in 2.1), inside the output budget of 9.4 ns, and `apb_prdata[7]`'s earliest output comes 0.221 ns before its model arc, which the integration notes give the chip as a hold margin. No placement constraint was tried.
-- `fce_reset_mux` is kept out of the mutant draw: the mutant drawn there changes no output, and the command's proof cuts kit cells out. The bypass's hazard freedom rests on the test-exit hold check alone, which passes on c31's final netlist and fails on c30's.
+- `apb_prdata` clock-to-output: 2.708 to 3.186 ns at the slow corner in c32 against the 3.1 target of 2.5 ns, and each bit's earliest output 0.021 to 0.039 ns before its model arc against the read-back tolerance of 0.020 ns. The registers now sit beside their pins (4.017 ns worst in 3.0). pclk reaches them about 2.4 ns after its pin, because the APB root switch and multiplexer lie near the middle of the die, and the shift-mode ECO round puts a `sg13g2_dlygate4sd3_1` (0.66 ns) on 31 of the 32 bits against the outputs' 0 ns minimum delay at the mean scan_clk arrival. One attempt was made; the next one must move the pclk root to the APB edge. The output budget of 9.4 ns before the next pclk edge holds, with at least 9.499 ns of slack.
+- Control mutants: 18 of 20 in c32 against 3.0's 19 of 20. The new survivor 109 (`take = word_valid` in the front end) changes no port in any of the 12 runs of the locked top bench, because only a last word arriving in a flush cycle shows and segment control never sends one. The front-end unit bench catches it (commit 09ecf46). The full draw gives 26 of 30 with 3.0's survivors 1, 10, 17 and 19 (now 18), and control 91 is now 92; their causes are in the run record Mutant survivors.
+- clk_est skew grew by 0.113 ns and clk_smp's by 0.076 ns from global route to the final database in c32 (0.205 to 0.318 ns), against the 0.08 ns that the specification's skew budget allows. The limit of 0.6 ns holds. `make clocks` does not check the drift.
+- The tree sizing takes the smallest size that meets 150 ps at the loads, and the late-branch rounds then grow the parents of each domain's latest leaf drivers; in c32 that left 65 `sg13g2_buf_16` at level 2 (2.0: 9, 3.0: 120). The sizing session of 2.0 was not repeated.
+- `u_rst_smp`'s reset trunk drives its loads at 0.316 ns at the slow corner, above the 0.30 ns sizing aim; every other level of every tree meets it.
+- The detector's threshold product (56 registers, 139.7 uW estimated net) was left ungated because its slack figure includes a data path; its enable alone was not timed. The real-time correlator's gate (925 registers, 21% of the edges) is copied, not raised.
+- `make rtl-compare` needs the repository's history (commit 471e943), so it runs in `make signoff` and not in CI.
+- `fce_reset_mux` is kept out of the mutant draw: the mutant drawn there changes no output, and the command's proof cuts kit cells out. The bypass's hazard freedom rests on the test-exit hold check alone, which passes on c32's final netlist and fails on c30's.
 - The sign-off crossings check needs a database, so it runs on the placed database before the tree stage and on the final one, not on the bare synthesized netlist.
-- Release 2.0 alone keeps its mutant score of 25 of 30 with the 2.0 bench. Survivors 1, 10, 17, 19 and control 91 remain with the merged bench, with the causes given in the run record Mutant survivors: four cannot be seen at the ports, and 10 moves `sts_ready` by a cycle that the interface leaves free.
+- Release 2.0 alone keeps its mutant score of 25 of 30 with the 2.0 bench.
 - A runt on an SRAM clock pin at a test exit is a physical question that no simulation here can settle.
 - The bench finds the point from which a segment is owed a record at clk_smp edge 9 after the start word (K = 24) and accepts edges 3 to 16; the upper bound is the bench's margin, not a figure of the specification. Between edge 40 and the last word, resets fall only at words 300, 2,048 and 3,900.
 - The `reset_smp` run now simulates 5.0 ms (its watchdog 6.5 ms), and the bench's 12 runs take about 17 s of simulation.
-- Clock slew at the sinks is 135.79 ps at typical in c31 against 150 ps (108 ps in 1.1), since the gate copies drive up to six registers and the tree buffers are sized to 150 ps at the slow corner.
-- No clock gate was raised above a subtree. The measured shares (runs/clock_power.rst) name the candidates: the real-time correlator's gate (925 registers, 21%) and the sample FIFO's eight entry gates (2.6%).
-- The estimate of the gate copies' power reads 3.29 mW against the sign-off figure of 4.59 mW in c31 (3.2 against 4.6 mW on b27), since their latches see every edge. The tree buffers agree within 0.01 mW.
-- Placed size is 43,043 cells in 3.0 (42,589 in 2.1, 42,657 in 2.0) against the plan's estimate of 31,000; the correlators and the detector are larger than planned ([runs/window_taps.rst](runs/window_taps.rst)).
+- Clock slew at the sinks is 136.52 ps at typical in c32 against 150 ps (108 ps in 1.1), since the gate copies drive up to six registers and the tree buffers are sized to 150 ps at the slow corner.
+- The estimate of the gate cells' power reads 3.70 mW against the sign-off figure of 4.45 mW in c32 (3.29 against 4.59 mW in c31), since their latches see every edge. The tree buffers agree within 0.01 mW.
+- Placed size is 41,002 cells in 3.1 (43,043 in 3.0, 42,589 in 2.1) against the plan's estimate of 31,000; the correlators and the detector are larger than planned ([runs/window_taps.rst](runs/window_taps.rst)).
 - The bench's threshold-boundary cases cover pass 0 only.
 - The DRC deck checks neither density nor the SRAMs' interiors, and the release run leaves the kit's extra rules out above 10,000 cells. Equivalence and the RTL comparison hold `scan_en` and `scan_mode` at 0, so the scan paths rest on the project's scan shift check. No chip-level placement or routing was tried with the abstract.
 
@@ -173,12 +208,15 @@ It runs the model's tests, the unit benches (the controllers' testbench with the
 | `make check` | model tests, unit benches, the bench at other window sizes, first-pass latency |
 | `make placed` | synthesis, floorplan, scan swap, grid, placement, repair (build/flow/) |
 | `make gds` | the whole flow to the final database, netlist and GDS, with the four ECO rounds on the routed database (func, shift, capture, func) |
-| `make signoff` | `make gds`, then every sign-off check with `--record`, then the release run at the release bars (`--release`, once the recorded run has ended) beside the own checks: first-pass latency, unit benches with the controllers' hand-overs, scan shift with the entry sequence and four-state reset (clk_smp running and stopped) on the final netlist, skew and insertion, floorplan and utilization, views, SRAM paths, clock power by part, wire capacitance per layer, reset paths by mode at global route and on the final database, reset buffers by net and the reset tree picture |
+| `make signoff` | `make gds`, then every sign-off check with `--record`, then the release run at the release bars (`--release`, once the recorded run has ended) beside the own checks: first-pass latency, unit benches with the controllers' hand-overs, scan shift with the entry sequence and four-state reset (clk_smp running and stopped) on the final netlist, skew and insertion, floorplan and utilization, views, SRAM paths, clock power by part, wire capacitance per layer, reset paths by mode at global route and on the final database, reset buffers by net, the reset tree picture, raised gate enables, the power split by unit and kind, and the lockstep comparison with 3.0's RTL |
 | `make views` | hand-off views in build/views/: GDS, abstract LEF, final netlist, Liberty model and SPEF for the slow, typical and fast corners (each from its own session), SDC for each mode; then `make check-views` reads each back and compares the models' arcs with the flat timing |
 | `make reset-paths` | worst recovery and removal through each reset's distribution, one session a mode, at global route and on the final database, failing below +1.0 ns recovery or 0 ns removal |
 | `make reset-buffers`, `make reset-picture` | the final netlist's reset buffers by net and cell; a picture of the reset trees |
 | `make reset-paths-demo` | the reset path check on a bad input: the globally routed database with every reset tree buffer swapped to `sg13g2_buf_1`; passes only when the check fails there |
 | `make reset-changes` | reset buffers added, resized and removed at each step from global route to the final database (`scripts/reset_changes.sh`, which also reads other releases' databases) |
+| `make raised-gates` | each raised clock gate's enable setup in func and capture at the tree stage and at global route, failing below +0.3 ns at global route or on an untimed enable; `make raised-gates-demo` shows it failing with one enable unconnected |
+| `make power-split` | the sign-off power check's instance table by unit and kind: SRAMs by instance, gated and ungated registers by domain, gate copies by gate, tree and padding buffers (`scripts/power_split.py`, exact to the report total) |
+| `make rtl-compare` | every bench run with release 3.0's RTL (commit 471e943, modules renamed) bound beside the design on the same inputs, every output port compared at every clock edge; `make rtl-compare-demo` shows it failing on a reference with one changed load condition |
 | `make clocks` | skew and insertion per fast domain and mode at the tree stage, after global route and on the final database |
 | `make sram-paths` | each SRAM's worst read, write and hold path on the final database |
 | `make gate-activity` | each clock gate's enabled share on the workload run, and the registers behind it |
