@@ -61,7 +61,7 @@ The clock trees of c32 ([runs/clock_trees_c32.png](runs/clock_trees_c32.png)): c
 
 The tree sizing fault of 3.0 was found by repeating its session on c31's database with a line per buffer and try: after a batch of resizes and a new estimate, the clk_est gate tree read the same slew at its loads for `sg13g2_buf_2`, `_4` and `_8` (0.240 ns) and took `sg13g2_buf_16`, while a new session reads 0.138 ns behind `sg13g2_buf_4`. A full delay update after every estimate mends it. The three misses are the `apb_prdata` clock-to-output (one attempt; pclk's root switch and multiplexer lie 1.2 mm from the APB edge, and the shift-mode round puts a delay cell on 31 of the 32 bits against the output hold at the mean scan_clk arrival), the control mutants (109 is caught only by a unit bench, since the locked top bench cannot reach it), and clk_est's skew drift of +0.113 ns from global route to final against the specification's allowance of 0.08 ns. Each stands in signoff/pending with its figure.
 
-Commit 09ecf46, after the release commit, adds the front-end unit case for mutant 109; later commits change documents, records and pictures only.
+Commit 09ecf46, after the release commit, adds the front-end unit case for mutant 109; later commits change documents, records, pictures, the pending list and one report script (`scripts/cell_classes.py`) only. `.ci/run` on a clean clone of e9be373 with an empty HOME exited 0 in 18 minutes.
 
 ## Release 3.0
 
