@@ -52,7 +52,7 @@ The controllers stage finds the 32 ``apb_prdata`` pins, takes the strip of 40 um
     0.664    3.407 v hold15635/X (sg13g2_dlygate4sd3_1)
     0.159    3.566 v output13660/X (sg13g2_buf_2)
 
-The pclk root switch and multiplexer sit near the middle of the die (x = 958 um in t32), 1.2 mm from the pclk pin and from these registers, so pclk reaches them about 2.4 ns after its pin (2.371 ns at bit 0 in c32). The shift-mode ECO round put a ``sg13g2_dlygate4sd3_1`` on 31 of the 32 bits (c32), against the outputs' minimum delay of 0 ns at the mean scan_clk arrival. In func mode the same bit keeps +0.141 ns of hold at the fast corner without it (t32). A next attempt has to bring the pclk root to the APB edge and meet the shift-mode output hold with a smaller step than one delay cell.
+The pclk root switch and multiplexer sit near the middle of the die (x = 958 um in t32), 1.2 mm from the pclk pin and from these registers, so pclk reaches them about 2.4 ns after its pin (2.371 ns at bit 0 in c32). The shift-mode ECO round put a ``sg13g2_dlygate4sd3_1`` on 31 of the 32 bits (c32), against the outputs' minimum delay of 0 ns at the mean scan_clk arrival. In func mode the same bit keeps +0.141 ns of hold at the fast corner without it (t32). In shift mode at the fast corner on c32's final database, scan_clk reaches ``apb_prdata[0]_reg`` at 0.880 ns, 0.139 ns before the mean scan_clk arrival that the outputs' minimum delay refers to (1.019 ns, at ``u_detector.reduction[12]_reg``). With 0.05 ns of uncertainty and the round's 0.05 ns margin, the register's own 0.19 ns to the pin is not enough, so the round adds the delay cell; ``apb_prdata[31]``, the one bit without it, keeps +0.063 ns. A next attempt has to bring the pclk root to the APB edge, so that func insertion falls, and keep these registers at the mean scan_clk arrival in shift, so that no delay cell is needed.
 
 Each reset tree's branch levels are now split at 400 um as well as at eight children, and a level in which no two nodes lie within the span doubles the span instead of adding a buffer per node. In 3.0 ``u_rst_est``'s level-3 buffer drove 1,797 um of net and 495 fF, which no size could bring under the 0.30 ns aim (0.573 ns behind ``sg13g2_buf_16``). In c32 every level of ``u_rst_est`` reads at most 0.293 ns. The deeper trees (``u_rst_est`` has 7 levels and a trunk, against 3 and a trunk) cost recovery slack: +2.595 ns in capture at global route against +4.883 ns, still above the 1.0 ns target. One other trunk, ``u_rst_smp``'s, reads 0.316 ns.
 
