@@ -117,32 +117,6 @@ set smp_y [lindex $ys $corner_index]
 move_cells u_occ_smp.* $smp_x $smp_y
 puts [format "controller A at %.1f %.1f" [expr {double($smp_x) / $dbu}] [expr {double($smp_y) / $dbu}]]
 
-# Each fast clock port drives its controller's own flops as well as the multiplexers, so a buffer beside the
-# controller takes the long port wire and gives those flops a driven clock.
-foreach {port x y} [list clk_smp $smp_x $smp_y clk_est $est_x $est_y] {
-  insert_buffer -net [get_nets $port] -buffer_cell $port_clock_buffer \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${port}_port_buffer
-}
-
-# pclk reaches the APB root switch's functional flops and gate, and sign-off wants a buffer at every switching
-# clock port, so a buffer beside the switch takes the port wire as well.
-set pclk_xs {}
-set pclk_ys {}
-foreach iterm [[$block findNet pclk] getITerms] {
-  if {[$iterm isInputSignal]} {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend pclk_xs $x
-    lappend pclk_ys $y
-  }
-}
-if {[llength $pclk_xs] == 0} {
-  fail "pclk drives no cell"
-}
-set pclk_x [expr {round(([tcl::mathfunc::min {*}$pclk_xs] + [tcl::mathfunc::max {*}$pclk_xs]) / 2.0)}]
-set pclk_y [expr {round(([tcl::mathfunc::min {*}$pclk_ys] + [tcl::mathfunc::max {*}$pclk_ys]) / 2.0)}]
-insert_buffer -net [get_nets pclk] -buffer_cell $port_clock_buffer \
-  -location [list [expr {double($pclk_x) / $dbu}] [expr {double($pclk_y) / $dbu}]] -buffer_name pclk_port_buffer
-
 # READ DATA REGISTERS
 # The placer put the apb_prdata registers beside CIR store B, up to a millimetre from their pins, so each one
 # moves into a strip along the east edge beside its own pin. The strip is found from the pins themselves.
@@ -189,6 +163,42 @@ foreach register $read_data_registers {
   }
 }
 puts "read data registers placed in the region: $read_registers"
+
+# APB ROOT
+# The APB switch and the pclk multiplexer go to the median of the pclk sinks, most of which lie along the east
+# edge. Left to the placer they sat near the die's middle, 1.2 mm from the pclk pin and the read data registers.
+lassign [sink_locations pclk] xs ys
+set pclk_root_x [lindex $xs [expr {[llength $xs] / 2}]]
+set pclk_root_y [lindex $ys [expr {[llength $ys] / 2}]]
+move_cells u_pclk_switch.* $pclk_root_x $pclk_root_y
+move_cells u_pclk_mux.* $pclk_root_x $pclk_root_y
+puts [format "APB root at %.1f %.1f" [expr {double($pclk_root_x) / $dbu}] [expr {double($pclk_root_y) / $dbu}]]
+
+# Each fast clock port drives its controller's own flops as well as the multiplexers, so a buffer beside the
+# controller takes the long port wire and gives those flops a driven clock.
+foreach {port x y} [list clk_smp $smp_x $smp_y clk_est $est_x $est_y] {
+  insert_buffer -net [get_nets $port] -buffer_cell $port_clock_buffer \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${port}_port_buffer
+}
+
+# pclk reaches the APB root switch's functional flops and gate, and sign-off wants a buffer at every switching
+# clock port, so a buffer beside the switch takes the port wire as well.
+set pclk_xs {}
+set pclk_ys {}
+foreach iterm [[$block findNet pclk] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend pclk_xs $x
+    lappend pclk_ys $y
+  }
+}
+if {[llength $pclk_xs] == 0} {
+  fail "pclk drives no cell"
+}
+set pclk_x [expr {round(([tcl::mathfunc::min {*}$pclk_xs] + [tcl::mathfunc::max {*}$pclk_xs]) / 2.0)}]
+set pclk_y [expr {round(([tcl::mathfunc::min {*}$pclk_ys] + [tcl::mathfunc::max {*}$pclk_ys]) / 2.0)}]
+insert_buffer -net [get_nets pclk] -buffer_cell $port_clock_buffer \
+  -location [list [expr {double($pclk_x) / $dbu}] [expr {double($pclk_y) / $dbu}]] -buffer_name pclk_port_buffer
 
 # RESET TREES
 # Built before the clock trees, so that the synchronizers that move to their sinks are clocked where they stand.

@@ -177,10 +177,21 @@ Cells by class on the final netlists (``scripts/cell_classes.py``):
     tie cells                            371     373       +2
     total without fill                 43043   41002
 
+Trial t34: pclk root at the APB edge
+------------------------------------
+
+After c32, trial t34 took c32's placed database through the flow again in a checkout of the mainline with one change to the controllers stage (commit after 42077c4): the read data registers are moved first, and the APB root switch and the pclk multiplexer then go, with their private fan-in, to the median of the pclk sinks (2,037.1, 425.1 um), instead of where the placer left them near the die's middle. The shift balance then pads pclk's scan_clk branch up to the other domains' mean (9 rounds). Figures of t34, flow reports only, not signed off:
+
+- ``apb_prdata`` clock-to-output at the slow corner with sign-off's 5% derate: 2.128 to 2.293 ns over the 32 bits on the final database (c32: 3.139 to 3.641 ns on the same measure). pclk reaches ``apb_prdata[0]_reg`` 1.430 ns after its pin, against 2.371 ns.
+- No delay cell on any bit: at global route the shift-mode output hold reads +0.179 ns worst at the fast corner without one.
+- Insertion at most 2.762 ns at the tree stage and 2.826 ns at global route (shift 2.711 and 2.779 ns); skew at most 0.199 ns at global route.
+
+The views were not written or read back for t34, and no sign-off run was made on it. Release 3.1 stays the c32 layout of 50cbdf7; the change needs a clean ``make signoff``.
+
 Open
 ----
 
-- ``apb_prdata`` clock-to-output: 2.708 to 3.186 ns against 2.5 ns, and each bit's earliest output 0.021 to 0.039 ns before its arc, against the read-back tolerance of 0.020 ns. One attempt was made (registers beside the pins). The cause and the next step are in the section above.
+- ``apb_prdata`` clock-to-output: 2.708 to 3.186 ns against 2.5 ns in c32, and each bit's earliest output 0.021 to 0.039 ns before its arc, against the read-back tolerance of 0.020 ns. The second attempt, trial t34 (pclk root at the APB edge), reads 2.128 to 2.293 ns with derates on its final database, but has no sign-off run yet.
 - Control mutants 18 of 20 against 3.0's 19 of 20: survivor 109 is caught by the front-end unit bench but changes no port of the locked top bench.
 - clk_est skew grew by 0.113 ns from global route to the final database (0.205 to 0.318 ns), past the 0.08 ns drift that the specification's skew budget allows for; clk_smp grew by 0.076 ns. The final latest sink is segment store 3's SRAM clock pin (``u_seg_ram3.u_sram/A_CLK``), the earliest a new gated capture register of side store 3 (``u_side_ram3.rdata[15]_reg``). The skew limit of 0.6 ns holds. The drift is not a check of ``make clocks``.
 - ``u_rst_smp``'s trunk reads 0.316 ns against the 0.30 ns aim (not a target of this release).

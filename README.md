@@ -61,7 +61,7 @@ The clock trees of c32 ([runs/clock_trees_c32.png](runs/clock_trees_c32.png)): c
 
 The tree sizing fault of 3.0 was found by repeating its session on c31's database with a line per buffer and try: after a batch of resizes and a new estimate, the clk_est gate tree read the same slew at its loads for `sg13g2_buf_2`, `_4` and `_8` (0.240 ns) and took `sg13g2_buf_16`, while a new session reads 0.138 ns behind `sg13g2_buf_4`. A full delay update after every estimate mends it. The three misses are the `apb_prdata` clock-to-output (one attempt; pclk's root switch and multiplexer lie 1.2 mm from the APB edge, and the shift-mode round puts a delay cell on 31 of the 32 bits against the output hold at the mean scan_clk arrival), the control mutants (109 is caught only by a unit bench, since the locked top bench cannot reach it), and clk_est's skew drift of +0.113 ns from global route to final against the specification's allowance of 0.08 ns. Each stands in signoff/pending with its figure.
 
-Commit 09ecf46, after the release commit, adds the front-end unit case for mutant 109; later commits change documents, records, pictures, the pending list and one report script (`scripts/cell_classes.py`) only. `.ci/run` on a clean clone of e9be373 with an empty HOME exited 0 in 18 minutes.
+Commit 09ecf46, after the release commit, adds the front-end unit case for mutant 109; later commits change documents, records, pictures, the pending list and one report script (`scripts/cell_classes.py`), and the last flow commit moves the APB root in the controllers stage (trial t34), which no clean `make signoff` has run yet; release 3.1 is rebuilt from 50cbdf7. `.ci/run` on a clean clone of e9be373 with an empty HOME exited 0 in 18 minutes.
 
 ## Release 3.0
 
@@ -175,7 +175,7 @@ The other targets of the specification, all from c29 on commit 150b22e:
 
 ## Open
 
-- `apb_prdata` clock-to-output: 2.708 to 3.186 ns at the slow corner in c32 against the 3.1 target of 2.5 ns, and each bit's earliest output 0.021 to 0.039 ns before its model arc against the read-back tolerance of 0.020 ns. The registers now sit beside their pins (4.017 ns worst in 3.0). pclk reaches them about 2.4 ns after its pin, because the APB root switch and multiplexer lie near the middle of the die, and the shift-mode ECO round puts a `sg13g2_dlygate4sd3_1` (0.66 ns) on 31 of the 32 bits against the outputs' 0 ns minimum delay at the mean scan_clk arrival. One attempt was made; the next one must move the pclk root to the APB edge. The output budget of 9.4 ns before the next pclk edge holds, with at least 9.499 ns of slack.
+- `apb_prdata` clock-to-output: 2.708 to 3.186 ns at the slow corner in c32 against the 3.1 target of 2.5 ns, and each bit's earliest output 0.021 to 0.039 ns before its model arc against the read-back tolerance of 0.020 ns. The registers now sit beside their pins (4.017 ns worst in 3.0). pclk reaches them about 2.4 ns after its pin, because the APB root switch and multiplexer lie near the middle of the die, and the shift-mode ECO round puts a `sg13g2_dlygate4sd3_1` (0.66 ns) on 31 of the 32 bits against the outputs' 0 ns minimum delay at the mean scan_clk arrival. The output budget of 9.4 ns before the next pclk edge holds, with at least 9.499 ns of slack. A second attempt is on the mainline after the release: the controllers stage puts the APB root switch and pclk multiplexer at the median of the pclk sinks. Trial t34 with it reads 2.128 to 2.293 ns (5% derate, flow timing of the final database) with no delay cell on any bit, but the views and a sign-off run of it were not made (run record, Trial t34).
 - Control mutants: 18 of 20 in c32 against 3.0's 19 of 20. The new survivor 109 (`take = word_valid` in the front end) changes no port in any of the 12 runs of the locked top bench, because only a last word arriving in a flush cycle shows and segment control never sends one. The front-end unit bench catches it (commit 09ecf46). The full draw gives 26 of 30 with 3.0's survivors 1, 10, 17 and 19 (now 18), and control 91 is now 92; their causes are in the run record Mutant survivors.
 - clk_est skew grew by 0.113 ns and clk_smp's by 0.076 ns from global route to the final database in c32 (0.205 to 0.318 ns), against the 0.08 ns that the specification's skew budget allows. The limit of 0.6 ns holds. `make clocks` does not check the drift.
 - The tree sizing takes the smallest size that meets 150 ps at the loads, and the late-branch rounds then grow the parents of each domain's latest leaf drivers; in c32 that left 65 `sg13g2_buf_16` at level 2 (2.0: 9, 3.0: 120). The sizing session of 2.0 was not repeated.
