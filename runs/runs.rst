@@ -330,3 +330,15 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 656,976
      - 41,002
      - release31.rst, c32_signoff.txt, c32_reports.txt
+   * - t34 (3.1, APB root)
+     - e071898's controllers stage, working checkout, from c32's placed database
+     - 24
+     - APB root switch and pclk multiplexer at the median of the pclk sinks; routed, four ECO rounds, GDS; no sign-off run
+     - +1.621 / +0.439 final (flow)
+     - 0
+     - +0.052 fast (final, flow)
+     - 0
+     - not run
+     - not run
+     - not run
+     - release31.rst
