@@ -217,6 +217,106 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# CLOCK TRIM
+# The skew padding was set on estimated wires. A branch whose extracted arrival lies more than clock_trim_skew
+# after the earliest sink of its domain loses the padding buffer nearest above it, where every sink below that
+# buffer stays at or after the earliest. Only the first func round trims, on the routed database.
+set trim_nets {}
+if {$mode eq "func" && $stage_in eq "5_3_route"} {
+  proc pin_arrival {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      fail "clock trim: the timer has no pin $name"
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      fail "clock trim: no arrival at $name"
+    }
+    return $arrival
+  }
+
+  proc trimmed {reduction sink} {
+    return [expr {[dict exists $reduction $sink] ? [dict get $reduction $sink] : 0.0}]
+  }
+
+  foreach domain {clk_smp clk_est} {
+    set arrivals {}
+    set pads {}
+    set below {}
+    foreach iterm [domain_sinks $domain] {
+      set sink "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      dict set arrivals $sink [pin_arrival $sink]
+      set chain {}
+      set net [$iterm getNet]
+      for {set depth 0} {$depth < 64 && [set driver [driver_of $net]] ne ""} {incr depth} {
+        set inst [$driver getInst]
+        if {[regexp {_pad\d+$} [$inst getName]]} {
+          lappend chain [$inst getName]
+          dict lappend below [$inst getName] $sink
+        }
+        set input [$inst findITerm [expr {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+          break
+        }
+        set net [$input getNet]
+      }
+      dict set pads $sink $chain
+    }
+    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+    set aim [expr {$earliest + $clock_trim_skew}]
+    set reduction {}
+    set removed {}
+    foreach {sink arrival} [lsort -real -decreasing -stride 2 -index 1 $arrivals] {
+      if {$arrival - [trimmed $reduction $sink] <= $aim} {
+        continue
+      }
+      foreach name [dict get $pads $sink] {
+        if {[dict exists $removed $name]} {
+          continue
+        }
+        set delay [expr {[pin_arrival $name/X] - [pin_arrival $name/A]}]
+        set fits 1
+        foreach other [dict get $below $name] {
+          if {[dict get $arrivals $other] - [trimmed $reduction $other] - $delay < $earliest} {
+            set fits 0
+            break
+          }
+        }
+        if {$fits} {
+          dict set removed $name $delay
+          foreach other [dict get $below $name] {
+            dict set reduction $other [expr {[trimmed $reduction $other] + $delay}]
+          }
+          break
+        }
+      }
+    }
+    set late 0
+    dict for {sink arrival} $arrivals {
+      incr late [expr {$arrival > $aim}]
+    }
+    puts [format "clock trim %s: earliest %.3f ns, aim %.3f ns, %d sinks later, %d padding buffers removed" $domain \
+      $earliest $aim $late [dict size $removed]]
+
+    # The buffer's loads move to its input net, which is routed again.
+    dict for {name delay} $removed {
+      set pad [$block findInst $name]
+      set input [[$pad findITerm A] getNet]
+      set output [[$pad findITerm X] getNet]
+      set loads [lsearch -all -inline -not -exact [$output getITerms] [$pad findITerm X]]
+      puts [format "clock trim %s: removed %s (%.3f ns), %d loads, %d sinks below" $domain $name $delay [llength $loads] \
+        [llength [dict get $below $name]]]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output
+      lappend trim_nets [$input getName]
+    }
+  }
+}
+
 # REPAIR
 # Setup is repaired by sizing alone, since a new buffer would split a net whose extracted parasitics stay on
 # the driver's side. Larger gates load their drivers more, so the electrical repair follows.
@@ -284,6 +384,13 @@ foreach inst $changed {
       odb::dbWire_destroy $wire
     }
   }
+}
+foreach name $trim_nets {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  dict set rerouted $name 1
 }
 puts "eco: [dict size $rerouted] nets routed again"
 global_route -end_incremental -verbose

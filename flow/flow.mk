@@ -205,7 +205,23 @@ $(FINAL_GDS): $(call stamp,flow/stream.py) $(FINAL_ODB)
 
 # CLOCK REPORTS
 # Skew and insertion per fast domain and mode, at the tree stage, after global route and on the final database.
+# The stage aims are the specification's skew budget and the release 3.1 insertion aims.
 clocks: $(REPORT_DIR)/clocks_cts.rpt $(REPORT_DIR)/clocks_grt.rpt $(REPORT_DIR)/clocks_final.rpt
+	python3 scripts/check_clock_stages.py $^ --tree-skew 0.30 --tree-insertion 2.80 --route-insertion 2.92 --drift 0.08 \
+	  | tee $(REPORT_DIR)/clock_stages.rpt; exit $${PIPESTATUS[0]}
+
+# The stage check must fail on a final report without one row and on one whose final skews are 0.5 ns higher.
+.PHONY: clocks-demo
+clocks-demo: $(REPORT_DIR)/clocks_cts.rpt $(REPORT_DIR)/clocks_grt.rpt $(REPORT_DIR)/clocks_final.rpt
+	grep -v '^func  *clk_est ' $(word 3,$^) > $(REPORT_DIR)/clocks_demo_missing.rpt
+	awk 'NF == 9 && $$1 ~ /^(func|shift|capture)$$/ {$$7 = sprintf("%.3f", $$7 + 0.5)} {print}' $(word 3,$^) \
+	  > $(REPORT_DIR)/clocks_demo_drift.rpt
+	@for bad in missing drift; do \
+	  if python3 scripts/check_clock_stages.py $(word 1,$^) $(word 2,$^) $(REPORT_DIR)/clocks_demo_$$bad.rpt \
+	    --tree-skew 0.30 --tree-insertion 2.80 --route-insertion 2.92 --drift 0.08; then \
+	    echo "the clock stage check passed the $$bad report"; exit 1; \
+	  fi; \
+	done; echo "the clock stage check failed both bad reports"
 
 $(REPORT_DIR)/clocks_cts.rpt: $(call stamp,scripts/clock_report.tcl) $(FLOW_COMMON) $(FLOW_DIR)/4_2_balance.odb
 	CHECK_DB=$(FLOW_DIR)/4_2_balance.odb CHECK_REPORT=$@.part $(OPENROAD) -exit -no_init scripts/clock_report.tcl

@@ -201,6 +201,7 @@ set antenna_margin_step 30         ;# added to the margin in each later antenna 
 set eco_electrical_rounds 3
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+set clock_trim_skew 0.27           ;# ns: the trees' 0.19 ns at global route and the 0.08 ns that routing may add
 set eco_drive_buffer sg13g2_buf_8   ;# beside a gate, flop or SRAM output that drives a long net
 set eco_load_buffer sg13g2_buf_4    ;# beside a load that a long net still reaches too slowly
 
