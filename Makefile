@@ -52,11 +52,11 @@ signoff: gds
 	exit $$status
 
 # OWN CHECKS
-check: model-test unit check-bench-sizes check-first-pass
+check: model-test unit check-bench-sizes check-first-pass formal-take
 
 # CI ENTRY
 # Coverage joined at RTL freeze.
-test: model-test unit bench mutants coverage check-bench-sizes check-first-pass placed check-floorplan early
+test: model-test unit bench mutants coverage check-bench-sizes check-first-pass formal-take placed check-floorplan early
 
 clean:
 	rm -rf build/*

@@ -50,3 +50,17 @@ rtl-compare:
 
 rtl-compare-demo:
 	REFERENCE=$(RTL_COMPARE_REFERENCE) scripts/rtl_compare.sh --demo
+
+# MUTANT 109 IN THE DESIGN
+# Unbounded proofs that the front end and its mutant give equal outputs under segment control, and that the
+# sequencer's frame done toggle keeps the relation that the first proof assumes.
+.PHONY: formal-take formal-take-demo
+formal-take:
+	tb/formal/run.sh
+
+# Each of the four broken copies must end in a failed proof, not in an error.
+formal-take-demo:
+	@mkdir -p build/formal
+	tb/formal/run.sh --demo | tee build/formal/demo.log; \
+	caught=$$(grep -c '^FORMAL FAIL .* DONE (FAIL' build/formal/demo.log); \
+	test "$$caught" -eq 4 || { echo "$$caught of 4 broken copies failed their proofs"; exit 1; }
