@@ -274,6 +274,11 @@ proc raised_tree {gate prefix} {
     [lindex $node 0] connect $output
   }
   [$buffer findITerm A] connect $net
+
+  # The gate goes beside its buffer. Left at its registers' centroid, a gate of spread registers drove the wire
+  # to the buffer itself (281 um for segment control's configuration gate), and that wire's extracted delay
+  # exceeded its estimate.
+  $gate setLocation $x $y
   return [expr {$level + 1}]
 }
 
@@ -292,6 +297,7 @@ foreach {domain root} $scan_roots {
     lassign [$inst getLocation] x y
     if {[$inst getMaster] eq $gate_master && [lsearch -exact $raised_gates $inst] >= 0} {
       set gate_level [raised_tree $inst ${domain}_raised${raised_index}_tree]
+      lassign [$inst getLocation] x y
       dict lappend raised $gate_level [list $iterm $x $y]
       puts "[$inst getName] raised to level $gate_level"
       incr raised_index

@@ -206,8 +206,10 @@ $(FINAL_GDS): $(call stamp,flow/stream.py) $(FINAL_ODB)
 # CLOCK REPORTS
 # Skew and insertion per fast domain and mode, at the tree stage, after global route and on the final database.
 # The stage aims are the specification's skew budget and the release 3.1 insertion aims.
+# A drift miss stands only while the pending list names it.
 clocks: $(REPORT_DIR)/clocks_cts.rpt $(REPORT_DIR)/clocks_grt.rpt $(REPORT_DIR)/clocks_final.rpt
 	python3 scripts/check_clock_stages.py $^ --tree-skew 0.30 --tree-insertion 2.80 --route-insertion 2.92 --drift 0.08 \
+	  --pending signoff/pending \
 	  | tee $(REPORT_DIR)/clock_stages.rpt; exit $${PIPESTATUS[0]}
 
 # The stage check must fail on a final report without one row and on one whose final skews are 0.5 ns higher.

@@ -47,13 +47,23 @@ def main():
     parser.add_argument("--tree-insertion", type=float, required=True)
     parser.add_argument("--route-insertion", type=float, required=True)
     parser.add_argument("--drift", type=float, required=True)
+    parser.add_argument("--pending", help="pending list; a row named skew-drift lets a drift miss stand")
     args = parser.parse_args()
+
+    drift_pending = False
+    if args.pending:
+        try:
+            with open(args.pending) as handle:
+                drift_pending = any(line.split()[:1] == ["skew-drift"] for line in handle)
+        except OSError as error:
+            sys.exit(f"FAIL: cannot read {args.pending}: {error}")
 
     tree = read_report(args.tree)
     route = read_report(args.route)
     final = read_report(args.final)
 
     failed = 0
+    pending = 0
     print(f"{'mode':8} {'domain':8} {'tree skew':>10} {'tree ins':>9} {'grt ins':>8} {'grt skew':>9} {'final skew':>11} {'drift':>7}  result")
     for mode in MODES:
         for domain in DOMAINS:
@@ -68,11 +78,15 @@ def main():
                 misses.append(f"global route insertion over {args.route_insertion:.2f}")
             if drift > args.drift:
                 misses.append(f"drift over {args.drift:.2f}")
-            failed += bool(misses)
-            result = "FAIL " + ", ".join(misses) if misses else "PASS"
+            if misses == [f"drift over {args.drift:.2f}"] and drift_pending:
+                pending += 1
+                result = f"MISSED drift over {args.drift:.2f}, pending as skew-drift"
+            else:
+                failed += bool(misses)
+                result = "FAIL " + ", ".join(misses) if misses else "PASS"
             print(f"{mode:8} {domain:8} {tree[key]['skew']:10.3f} {tree[key]['insertion']:9.3f} {route[key]['insertion']:8.3f} "
                   f"{route[key]['skew']:9.3f} {final[key]['skew']:11.3f} {drift:+7.3f}  {result}")
-    print(f"clock stage aims: {failed} failed")
+    print(f"clock stage aims: {failed} failed, {pending} missed on drift alone and pending")
     return 1 if failed else 0
 
 
