@@ -286,9 +286,9 @@ The plan's section on release 3.1 was reviewed once against the requirements and
      - A raised gate that replaces one buffer adds its own delay to the branch, about 0.26 ns at the slow corner, which would take clk_est past its insertion budget or pad every other sink.
      - medium
      - The gate is fed from one level above the buffer that it drives, so that the gate and the buffer take the place of two levels. The clk_smp gates were raised first (trial t32), the polarity FIFO's clk_est gates only after the sizing had brought clk_est to 2.755 ns at the tree stage (trial t33).
-     - six-row skew and insertion table at the tree stage, global route and final (``make clocks``); raised gate enables in func and capture at the tree stage and global route (``make raised-gates``, seen failing on c32's global route with one enable unconnected, ``make raised-gates-demo``). Run c32: capture insertion 2.778 / 2.831 / 2.657 ns, skew at most 0.195 / 0.205 / 0.318 ns, worst raised gate enable +0.885 ns at global route (capture)
+     - six-row skew and insertion table at the tree stage, global route and final (``make clocks``); raised gate enables in func and capture at the tree stage and global route (``make raised-gates``, seen failing on c32's global route with one enable unconnected, ``make raised-gates-demo``). Run c32: capture insertion 2.778 / 2.831 / 2.657 ns, skew at most 0.195 / 0.205 / 0.318 ns, worst raised gate enable +0.885 ns at global route (capture). Run c37 showed the configuration gate 281 um from its buffer, driving that wire at 0.561 ns of slew, with clk_smp's skew drifting +0.145 ns to the final database; each raised gate now stands beside its buffer (commit 9b44a2d). Run c38: insertion 2.754 / 2.838 / 2.662 ns, skew at most 0.195 / 0.206 / 0.250 ns, drift +0.044 / +0.045 ns, worst raised gate enable +0.793 ns at global route (capture)
    * - S3
      - The budgets let the plan's own changes fail unseen: a tree stage at the 2.80 ns aim that grows to global route as 3.0 did and drifts 0.08 ns ends at 3.011 ns with every aim met; the clock network limit of 20.0 mW passes unchanged sizing; a control-mutant bar of 14 of 20 lets five of 3.0's kills lapse.
      - medium
      - Insertion at most 2.80 ns at the tree stage, 2.92 ns at global route and 3.0 ns final; tree and padding buffers at most 10.8 mW; mutants at least 3.0's 26 of 30 and 19 of 20.
-     - ``make clocks`` and ``make clock-power``, sign-off mutants. Run c32: insertion within all three aims (above); tree, port and padding buffers 9.50 mW at sign-off (7.600 and 1.896 mW, runs/power_split_c32.txt); mutants 26 of 30, and 18 of 20 in control, with the new survivor 109 caught by a front-end unit case and shown to change no port of the top bench; the 19 of 20 target is missed
+     - ``make clocks`` and ``make clock-power``, sign-off mutants. Run c32: insertion within all three aims (above); tree, port and padding buffers 9.50 mW at sign-off (7.600 and 1.896 mW, runs/power_split_c32.txt); mutants 26 of 30, and 18 of 20 in control, with the new survivor 109 caught by a front-end unit case and shown to change no port of the top bench; the 19 of 20 target is missed. Since commit 6ad70c2 ``make clocks`` also fails on the stage aims and on a drift over 0.08 ns (``make clocks-demo``). Run c38: every stage aim and the drift met; tree and padding buffers 9.01 mW; 18 of 20 in control, with 109 proved equivalent in the design by ``make formal-take`` under one unproved premise on the sample FIFO

@@ -342,3 +342,63 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - not run
      - not run
      - release31.rst
+   * - c35 (3.1, APB root)
+     - e06eaa9, clean checkout beside the lock, THREADS=4
+     - 24
+     - stopped three times before an end: by a machine replacement, once during its recorded sign-off run, and once after c38's final database had met the drift aim; no figures kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - release311.rst
+   * - t36 (3.1, clock trim)
+     - working checkout, from c32's routed database
+     - 24
+     - first func ECO round with the clock trim (removed two clk_est padding buffers); stopped by a machine replacement before its final database
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - release311.rst
+   * - c37 (3.1.1 candidate)
+     - 6ad70c2, clean checkout beside the lock
+     - 24
+     - APB root and clock trim, built from synthesis, routed, four ECO rounds, GDS, full sign-off (s37c ``SIGNOFF PASS``, 29 passed); ``make clocks`` failed on clk_smp's drift (+0.145 ns); stopped during the release run
+     - +0.378 capture mode (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 657,223
+     - 41,007
+     - release311.rst
+   * - t38 (3.1.1)
+     - working checkout with 9b44a2d's tree stage, from c37's placed database, THREADS=4
+     - 24
+     - raised gates beside their buffers; tree stage to global route
+     - +1.099 / +0.058 (global route)
+     - 0
+     - +0.100 fast (global route)
+     - 0
+     - not routed
+     - not kept
+     - not kept
+     - release311.rst
+   * - c38 (3.1.1)
+     - 9b44a2d, clean checkout beside the lock
+     - 24
+     - release 3.1.1 built from synthesis, routed, four ECO rounds with the clock trim, GDS, full sign-off (s38c), release run (s38r), own checks; ``make signoff`` exit 0 in 100 min
+     - +0.450 capture mode (sign-off)
+     - 0
+     - +0.048 fast
+     - 0
+     - 0 router markers, 0 antenna, DRC and LVS clean
+     - 654,418
+     - 40,579
+     - release311.rst, c38_signoff.txt, c38_reports.txt

@@ -2,13 +2,13 @@
 
 Fornacite-CE is the clipping-aware STS channel estimator of the 802.15.4z secure-ranging chip. It takes the 499.2 MS/s ADC stream as four complex 4-bit samples per 124.8 MHz clock, correlates the frame's 2,048-pulse STS segment against the secure element's polarities in real time, stores the segment in eight SRAMs, and refines the channel impulse response in up to three passes that lower the weights of clipped samples behind sidelobe artifacts. The CIR and a result record go to the ranging processor and to an APB window. The block is one flat level, `fornacite_ce`, on IHP SG13G2 with ten SRAM macros, three functional clocks (clk_smp, clk_est, pclk), full scan through two on-chip clock controllers, and three modes (func, shift, capture).
 
-<img src="runs/layout_c32.png" alt="Final layout of release 3.1, run c32" width="480">
+<img src="runs/layout_c38.png" alt="Final layout of release 3.1.1, run c38" width="480">
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers and record in [doc/interface.rst](doc/interface.rst), what the chip must provide in [doc/integration.rst](doc/integration.rst), the plan's review in [doc/design_review.rst](doc/design_review.rst), and the run records in [runs/](runs/).
 
 ## Status
 
-Release 3.1 (commit 50cbdf7, run c32) is the signed-off design. `make signoff` on a clean checkout of that commit ended `SIGNOFF PASS` in the recorded run s32c and in the release run s32r, every own check passed, and it exited 0. Release 3.1 is release 3.0 with 24 clock gates added in the RTL on the register groups that the power report named, implemented afresh with mended tree sizing, 25 raised clock gates, the `apb_prdata` registers beside their pins and reset branch levels split by span. It takes 40.85 mW on the workload at typical, against 48.85 mW in 3.0, with the function, the testbench and every limit unchanged. Three targets of the release are missed and listed under Release 3.1: the `apb_prdata` clock-to-output, the control mutant score of 19 of 20 and, beside them, the specification's skew drift allowance. Release 3.0 (commit 471e943, run c31) stays signed off and buildable from its commit. Only `SIGNOFF PASS` signs a design off.
+Release 3.1.1 (commit 9b44a2d, run c38) is the signed-off design. `make signoff` on a clean checkout of that commit ended `SIGNOFF PASS` in the recorded run s38c and in the release run s38r, every own check passed, and it exited 0. Release 3.1.1 is release 3.1 with three changes to the flow and none to the RTL, the testbench or the limits: the APB root switch and pclk multiplexer stand at the median of the pclk sinks, each raised clock gate stands beside the buffer that it drives, and the first func ECO round removes skew padding that the extracted parasitics show to be too long. It takes 40.32 mW on the workload at typical (3.1: 40.85 mW), meets the `apb_prdata` clock-to-output and the skew drift that 3.1 missed, and leaves two targets of the 3.1 issue missed, each in signoff/pending: the read-back tolerance on one `apb_prdata` bit and the control mutant score of 19 of 20. Release 3.1 (commit 50cbdf7, run c32) and release 3.0 (commit 471e943, run c31) stay signed off and buildable from their commits. Only `SIGNOFF PASS` signs a design off.
 
 The block is one level, so its flat timing is its own. Sign-off times the whole flat layout, macros by their Liberty, and no partition view enters it.
 
@@ -24,12 +24,43 @@ RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 ch
 | 2.1 | 2.0 with the record and read-data fixes, as a functional ECO on 2.0's routed database, commit d91ea5b | `make signoff` in a checkout of d91ea5b (run c30; rebuilds 2.0, then the ECO) | e30c `SIGNOFF PASS` (30 passed); release run e30r `SIGNOFF PASS` (31 passed) (2.0 in the same run: s30c `SIGNOFF OPEN`, s30r `SIGNOFF FAIL` on mutants alone) | [runs/eco2.rst](runs/eco2.rst) |
 | 3.0 | the 2.1 RTL with the kit-cell reset bypass, implemented afresh with reset trees and repair by mode, commit 471e943 | `make signoff` in a checkout of 471e943 (run c31) | s31c `SIGNOFF PASS` (29 passed); release run s31r `SIGNOFF PASS` (30 passed) | [runs/release3.rst](runs/release3.rst) |
 | 3.1 | the 3.0 RTL with 24 clock gates for power, implemented afresh with mended tree sizing, raised gates and the read data registers beside their pins, commit 50cbdf7 | `make signoff` in a checkout of 50cbdf7 (run c32) | s32c `SIGNOFF PASS` (29 passed); release run s32r `SIGNOFF PASS` (30 passed) | [runs/release31.rst](runs/release31.rst) |
+| 3.1.1 | the 3.1 RTL with the APB root at the pclk sinks, raised gates beside their buffers and the post-route clock trim, commit 9b44a2d | `make signoff` in a checkout of 9b44a2d (run c38) | s38c `SIGNOFF PASS` (29 passed); release run s38r `SIGNOFF PASS` (30 passed) | [runs/release311.rst](runs/release311.rst) |
 
 The release commits of 1.0 and 1.1 carry their own benches (1.0's enters test mode without the entry sequence), so beside the current lock their lock check fails, and only that check: their other results stand as recorded. Release 1.1's ECO tree (patches, ECO scripts, its constraints and its sign-off configuration) lives at its release commit only.
 
-Release 2.1's RTL and testbench are now the mainline's: `eco/rtl.patch` and `eco/tb.patch` were merged into `rtl/` and `tb/`, and the lock holds the 2.1 top testbench. The mainline configuration, `signoff/fornacite_ce.toml`, signs off a layout built afresh from the mainline RTL (release 3.1; release 3.0 from 471e943). Release 2.0 is rebuilt from 150b22e, and release 2.1 (2.0 and its ECO, with `eco/` and `signoff/fornacite_ce_eco2.toml`) from d91ea5b. Beside the current lock, the lock check of both fails, since they carry their own benches, and only that check.
+Release 2.1's RTL and testbench are now the mainline's: `eco/rtl.patch` and `eco/tb.patch` were merged into `rtl/` and `tb/`, and the lock holds the 2.1 top testbench. The mainline configuration, `signoff/fornacite_ce.toml`, signs off a layout built afresh from the mainline RTL (release 3.1.1; release 3.1 from 50cbdf7, release 3.0 from 471e943). Release 2.0 is rebuilt from 150b22e, and release 2.1 (2.0 and its ECO, with `eco/` and `signoff/fornacite_ce_eco2.toml`) from d91ea5b. Beside the current lock, the lock check of both fails, since they carry their own benches, and only that check.
 
 From 1.1 on, the chip keeps its clocks running through every change of `scan_mode` and applies the entry and exit sequences of the integration notes. Release 1.0 asked the chip to stop its clocks around each change.
+
+## Release 3.1.1
+
+Run c38 is `make signoff` on a clean checkout of commit 9b44a2d placed beside the lock, with empty build and home folders and THREADS=8. It built the layout from synthesis to GDS, ran the sign-off command with `--record` (s38c), then the release run (s38r) beside the own checks, and exited 0 after 100 minutes. The figures below come from it; the 3.1 column is c32's. The run record is [runs/release311.rst](runs/release311.rst), with the check lines in [runs/c38_signoff.txt](runs/c38_signoff.txt), excerpts of the flow's reports in [runs/c38_reports.txt](runs/c38_reports.txt) and the power split in [runs/power_split_c38.txt](runs/power_split_c38.txt).
+
+| Target | Requirement | 3.1.1 (c38) | 3.1 (c32) | Run |
+|---|---|---|---|---|
+| `apb_prdata` clock-to-output, slow corner | at most 2.5 ns on every bit; the views' arcs within the read-back tolerance of each bit's earliest and latest | 1.736 to 2.046 ns; each bit's latest within 0.001 ns of its arc, earliest within 0.011 ns on 31 bits, **0.038 ns on `apb_prdata[31]`, missed** (tolerance 0.020 ns) | 2.708 to 3.186 ns; earliest 0.021 to 0.039 ns | c38 `make views` read-back |
+| Skew per fast domain and mode | at most 0.30 ns at the tree stage, 0.6 ns at every stage; drift from global route to final at most 0.08 ns | 0.195 / 0.191 ns tree stage, 0.206 / 0.205 ns global route, 0.250 / 0.250 ns final; drift +0.044 / +0.045 ns | 0.195 / 0.190, 0.182 / 0.205, 0.258 / 0.318 ns; drift +0.076 / +0.113 ns | c38 `make clocks` |
+| Insertion, worst mode | at most 2.80 ns tree stage, 2.92 ns global route, 3.0 ns final | 2.754 / 2.838 / 2.662 ns (shift, clk_smp) | 2.778 / 2.831 / 2.657 ns | c38 `make clocks` |
+| Block power, workload at typical | at most 45.5 mW, split by part | 40.32 mW: SRAMs 10.30, registers 12.20, gates and copies 4.45, tree and port buffers 8.52, padding 0.49, other logic 4.34 mW | 40.85 mW: 10.30, 12.19, 4.45, 7.60, 1.90, 4.36 mW | s38c power, `make power-split` |
+| Tree and padding buffers | at most 10.8 mW | 9.01 mW (314 padding buffers); clock network 13.49 mW | 9.50 mW (615); 13.99 mW | s38c power, `make clock-power` |
+| Setup and hold, every mode and corner | no violation; every raised gate's enable at least +0.3 ns at global route in func and capture | +0.450 ns (capture) / +0.048 ns (fast); raised gate enables +0.840 / +0.793 ns at global route (func / capture) | +0.464 / +0.049 ns; +0.931 / +0.885 ns | s38c slack, c38 `make raised-gates` |
+| Reset paths and removal | at least +1.0 ns at global route and final; no removal violation at the fast corner | capture +2.803 / +3.191 ns; removal +0.304 ns (shift) and +0.230 ns (func), final | +2.595 / +2.915 ns; +0.387 / +0.226 ns | c38 `make reset-paths` |
+| `est_rst_n` tree slew | at most 0.30 ns at every level | 0.293 ns worst (`u_rst_est`) | 0.293 ns | c38 reset_trees.rpt |
+| Refinement pass / first-pass latency | unchanged | 2,088 cycles / 30 of 40 | 2,088 / 30 | s38c goals, `make check-first-pass` |
+| RTL against 3.0 | every output port equal in every cycle | 12 runs, 3,584,001 clock edges, 0 mismatches | the same | c38 `make rtl-compare` |
+| Placed cells / die | reported / at most 3,270,000 um² | 40,579 / 3,234,513 um² (2,194.08 x 1,474.20 um) | 41,002 / 3,234,513 um² | s38c placement and goals |
+| Port budgets, IR drop, DRC, LVS, antennas, electrical, coverage | met | met; IR drop 0.0808% (0.97 mV), 0 DRC violations, clock slew 136.11 ps against 150 ps | met | s38c |
+| Mutants | at least 26 of 30 and 19 of 20 | 26 of 30; **18 of 20 in control, missed**: survivor 109 is proved equivalent in the design (`make formal-take`, one unproved premise) | 26 of 30, 18 of 20 | s38c mutants |
+| Scan | every chain shifts | 8 chains of 98 to 726 flops, 0 errors | the same | c38 `make check-scan-shift` |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` both runs, every own check, exit 0 | s38c `SIGNOFF PASS` (29 passed), s38r `SIGNOFF PASS` (30 passed), every own check passed, exit 0 | the same | c38 |
+
+<img src="runs/clock_trees_c38.png" alt="Clock trees of run c38" width="640">
+
+The clock trees of c38 ([runs/clock_trees_c38.png](runs/clock_trees_c38.png)): clock wires by domain, tree buffers by size, gate cells.
+
+Two builds led here. Run c37 (commit 6ad70c2) added the APB root move and the post-route clock trim. Its recorded sign-off passed, clk_est's drift fell to +0.043 ns, and the read data clock-to-output fell to at most 2.102 ns, but clk_smp's drift rose to +0.145 ns and the new stage check in `make clocks` failed. The cause was segment control's raised configuration gate, which stood 281 um from the buffer that it drives and drove that wire at 0.561 ns of slew, so its branch followed the estimate least. With each raised gate beside its buffer (trial t38, then c38), clk_smp's tree stage insertion fell by 0.262 ns in func mode, its padding shrank, and both drifts are under 0.08 ns. `apb_prdata[31]` still misses the read-back tolerance, because its register also drives the scan input of `u_apb_regs.last_slot[0]_reg` outside the strip beside the pins.
+
+Commits after 9b44a2d change the pending list, the recorded figures, documents, records and pictures only. `.ci/run` on a clean clone of 7fb81f1 with an empty HOME exited 0 in CI_MINUTES minutes.
 
 ## Release 3.1
 
@@ -61,7 +92,7 @@ The clock trees of c32 ([runs/clock_trees_c32.png](runs/clock_trees_c32.png)): c
 
 The tree sizing fault of 3.0 was found by repeating its session on c31's database with a line per buffer and try: after a batch of resizes and a new estimate, the clk_est gate tree read the same slew at its loads for `sg13g2_buf_2`, `_4` and `_8` (0.240 ns) and took `sg13g2_buf_16`, while a new session reads 0.138 ns behind `sg13g2_buf_4`. A full delay update after every estimate mends it. The three misses are the `apb_prdata` clock-to-output (one attempt; pclk's root switch and multiplexer lie 1.2 mm from the APB edge, and the shift-mode round puts a delay cell on 31 of the 32 bits against the output hold at the mean scan_clk arrival), the control mutants (109 is caught only by a unit bench, since the locked top bench cannot reach it), and clk_est's skew drift of +0.113 ns from global route to final against the specification's allowance of 0.08 ns. Each stands in signoff/pending with its figure.
 
-Commit 09ecf46, after the release commit, adds the front-end unit case for mutant 109; later commits change documents, records, pictures, the pending list and one report script (`scripts/cell_classes.py`), and the last flow commit moves the APB root in the controllers stage (trial t34), which no clean `make signoff` has run yet; release 3.1 is rebuilt from 50cbdf7. `.ci/run` on a clean clone of e9be373 with an empty HOME exited 0 in 18 minutes.
+Commit 09ecf46, after the release commit, adds the front-end unit case for mutant 109; later commits change documents, records, pictures, the pending list and one report script (`scripts/cell_classes.py`), and commit e071898 moves the APB root in the controllers stage (trial t34), which release 3.1.1 carries; release 3.1 is rebuilt from 50cbdf7. `.ci/run` on a clean clone of e9be373 with an empty HOME exited 0 in 18 minutes.
 
 ## Release 3.0
 
@@ -175,22 +206,22 @@ The other targets of the specification, all from c29 on commit 150b22e:
 
 ## Open
 
-- `apb_prdata` clock-to-output: 2.708 to 3.186 ns at the slow corner in c32 against the 3.1 target of 2.5 ns, and each bit's earliest output 0.021 to 0.039 ns before its model arc against the read-back tolerance of 0.020 ns. The registers now sit beside their pins (4.017 ns worst in 3.0). pclk reaches them about 2.4 ns after its pin, because the APB root switch and multiplexer lie near the middle of the die, and the shift-mode ECO round puts a `sg13g2_dlygate4sd3_1` (0.66 ns) on 31 of the 32 bits against the outputs' 0 ns minimum delay at the mean scan_clk arrival. The output budget of 9.4 ns before the next pclk edge holds, with at least 9.499 ns of slack. A second attempt is on the mainline after the release: the controllers stage puts the APB root switch and pclk multiplexer at the median of the pclk sinks. Trial t34 with it reads 2.128 to 2.293 ns (5% derate, flow timing of the final database) with no delay cell on any bit, but the views and a sign-off run of it were not made (run record, Trial t34).
-- Control mutants: 18 of 20 in c32 against 3.0's 19 of 20. The new survivor 109 (`take = word_valid` in the front end) changes no port in any of the 12 runs of the locked top bench, because only a last word arriving in a flush cycle shows and segment control never sends one. The front-end unit bench catches it (commit 09ecf46). The full draw gives 26 of 30 with 3.0's survivors 1, 10, 17 and 19 (now 18), and control 91 is now 92; their causes are in the run record Mutant survivors.
-- clk_est skew grew by 0.113 ns and clk_smp's by 0.076 ns from global route to the final database in c32 (0.205 to 0.318 ns), against the 0.08 ns that the specification's skew budget allows. The limit of 0.6 ns holds. `make clocks` does not check the drift.
-- The tree sizing takes the smallest size that meets 150 ps at the loads, and the late-branch rounds then grow the parents of each domain's latest leaf drivers; in c32 that left 65 `sg13g2_buf_16` at level 2 (2.0: 9, 3.0: 120). The sizing session of 2.0 was not repeated.
+- `apb_prdata` read-back tolerance: in c38 `apb_prdata[31]`'s earliest output comes 0.038 ns before its model arc at the slow corner (0.011 ns fast), against the 0.020 ns tolerance of the 3.1 target; the other 31 bits lie within 0.011 ns. Its register also drives the scan input of `u_apb_regs.last_slot[0]_reg`, outside the strip beside the pins, and that load separates its rise from its fall. A chip hold check on this output should allow the gap. The clock-to-output itself is met (1.736 to 2.046 ns against 2.5 ns, c38; 2.708 to 3.186 ns in c32). A scan order that ends the strip's chain segment next to the strip was not tried.
+- Control mutants: 18 of 20 in c38, as in c32, against 3.0's 19 of 20. Survivor 109 (`take = word_valid` in the front end) changes no port of the locked top bench. `make formal-take` proves it equivalent in the design, unbounded, with segment control, the polarity reader, the sequencer, the sample FIFO and the store writer in its cuts. The proof assumes that the sample FIFO is never written while full, which is not proved here, and that each reset is held for at least five clk_est edges. The front-end unit bench catches the mutant too (commit 09ecf46). The other survivors are 3.0's, with their causes in the 3.1 run record, Mutant survivors.
+- The tree sizing takes the smallest size that meets 150 ps at the loads, and the late-branch rounds then grow the parents of each domain's latest leaf drivers; in c38 that left 110 `sg13g2_buf_16` at level 2 (c32: 65, 2.0: 9, 3.0: 120). The sizing session of 2.0 was not repeated.
 - `u_rst_smp`'s reset trunk drives its loads at 0.316 ns at the slow corner, above the 0.30 ns sizing aim; every other level of every tree meets it.
 - The detector's threshold product (56 registers, 139.7 uW estimated net) was left ungated because its slack figure includes a data path; its enable alone was not timed. The real-time correlator's gate (925 registers, 21% of the edges) is copied, not raised.
 - `make rtl-compare` needs the repository's history (commit 471e943), so it runs in `make signoff` and not in CI.
-- `fce_reset_mux` is kept out of the mutant draw: the mutant drawn there changes no output, and the command's proof cuts kit cells out. The bypass's hazard freedom rests on the test-exit hold check alone, which passes on c32's final netlist and fails on c30's.
+- The post-route clock trim removes padding only. A late branch without padding above it cannot be trimmed, and no padding is added on the routed database.
+- `fce_reset_mux` is kept out of the mutant draw: the mutant drawn there changes no output, and the command's proof cuts kit cells out. The bypass's hazard freedom rests on the test-exit hold check alone, which passes on c38's and c32's final netlists and fails on c30's.
 - The sign-off crossings check needs a database, so it runs on the placed database before the tree stage and on the final one, not on the bare synthesized netlist.
 - Release 2.0 alone keeps its mutant score of 25 of 30 with the 2.0 bench.
 - A runt on an SRAM clock pin at a test exit is a physical question that no simulation here can settle.
 - The bench finds the point from which a segment is owed a record at clk_smp edge 9 after the start word (K = 24) and accepts edges 3 to 16; the upper bound is the bench's margin, not a figure of the specification. Between edge 40 and the last word, resets fall only at words 300, 2,048 and 3,900.
 - The `reset_smp` run now simulates 5.0 ms (its watchdog 6.5 ms), and the bench's 12 runs take about 17 s of simulation.
-- Clock slew at the sinks is 136.52 ps at typical in c32 against 150 ps (108 ps in 1.1), since the gate copies drive up to six registers and the tree buffers are sized to 150 ps at the slow corner.
-- The estimate of the gate cells' power reads 3.70 mW against the sign-off figure of 4.45 mW in c32 (3.29 against 4.59 mW in c31), since their latches see every edge. The tree buffers agree within 0.01 mW.
-- Placed size is 41,002 cells in 3.1 (43,043 in 3.0, 42,589 in 2.1) against the plan's estimate of 31,000; the correlators and the detector are larger than planned ([runs/window_taps.rst](runs/window_taps.rst)).
+- Clock slew at the sinks is 136.11 ps at typical in c38 (136.52 ps in c32) against 150 ps (108 ps in 1.1), since the gate copies drive up to six registers and the tree buffers are sized to 150 ps at the slow corner.
+- The estimate of the gate cells' power reads 3.70 mW against the sign-off figure of 4.45 mW in c38, as in c32 (3.29 against 4.59 mW in c31), since their latches see every edge. The tree buffers agree within 0.01 mW.
+- Placed size is 40,579 cells in 3.1.1 (41,002 in 3.1, 43,043 in 3.0, 42,589 in 2.1) against the plan's estimate of 31,000; the correlators and the detector are larger than planned ([runs/window_taps.rst](runs/window_taps.rst)).
 - The bench's threshold-boundary cases cover pass 0 only.
 - The DRC deck checks neither density nor the SRAMs' interiors, and the release run leaves the kit's extra rules out above 10,000 cells. Equivalence and the RTL comparison hold `scan_en` and `scan_mode` at 0, so the scan paths rest on the project's scan shift check. No chip-level placement or routing was tried with the abstract.
 
@@ -200,12 +231,12 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's tests, the unit benches (the controllers' testbench with the root switches among them), `signoff run signoff/fornacite_ce.toml --only lock,design,bench`, the mutants and coverage, the flow through placement repair on the full design, the floorplan and scan target check, `signoff run --early` on the placed database. Other targets:
+It runs the model's tests, the unit benches (the controllers' testbench with the root switches among them), `signoff run signoff/fornacite_ce.toml --only lock,design,bench`, the formal proofs for control mutant 109, the mutants and coverage, the flow through placement repair on the full design, the floorplan and scan target check, `signoff run --early` on the placed database. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make cases` | writes tests/cases/ from the reference model (generated files, committed) |
-| `make check` | model tests, unit benches, the bench at other window sizes, first-pass latency |
+| `make check` | model tests, unit benches, the bench at other window sizes, first-pass latency, the mutant 109 proofs |
 | `make placed` | synthesis, floorplan, scan swap, grid, placement, repair (build/flow/) |
 | `make gds` | the whole flow to the final database, netlist and GDS, with the four ECO rounds on the routed database (func, shift, capture, func) |
 | `make signoff` | `make gds`, then every sign-off check with `--record`, then the release run at the release bars (`--release`, once the recorded run has ended) beside the own checks: first-pass latency, unit benches with the controllers' hand-overs, scan shift with the entry sequence and four-state reset (clk_smp running and stopped) on the final netlist, skew and insertion, floorplan and utilization, views, SRAM paths, clock power by part, wire capacitance per layer, reset paths by mode at global route and on the final database, reset buffers by net, the reset tree picture, raised gate enables, the power split by unit and kind, and the lockstep comparison with 3.0's RTL |
@@ -217,7 +248,8 @@ It runs the model's tests, the unit benches (the controllers' testbench with the
 | `make raised-gates` | each raised clock gate's enable setup in func and capture at the tree stage and at global route, failing below +0.3 ns at global route or on an untimed enable; `make raised-gates-demo` shows it failing with one enable unconnected |
 | `make power-split` | the sign-off power check's instance table by unit and kind: SRAMs by instance, gated and ungated registers by domain, gate copies by gate, tree and padding buffers (`scripts/power_split.py`, exact to the report total) |
 | `make rtl-compare` | every bench run with release 3.0's RTL (commit 471e943, modules renamed) bound beside the design on the same inputs, every output port compared at every clock edge; `make rtl-compare-demo` shows it failing on a reference with one changed load condition |
-| `make clocks` | skew and insertion per fast domain and mode at the tree stage, after global route and on the final database |
+| `make clocks` | skew and insertion per fast domain and mode at the tree stage, after global route and on the final database, failing on a tree-stage skew over 0.30 ns, an insertion over 2.80 ns at the tree stage or 2.92 ns at global route, or a drift over 0.08 ns from global route to final (a drift miss stands only while signoff/pending names skew-drift); `make clocks-demo` shows it failing on a report without a row and on one with every final skew 0.5 ns higher |
+| `make formal-take` | unbounded proofs (SymbiYosys) that control mutant 109 gives the front end's outputs in every cycle within segment control, and that the sequencer's frame done toggle keeps the relation that this assumes; `make formal-take-demo` runs them on four broken copies and passes only when each proof fails |
 | `make sram-paths` | each SRAM's worst read, write and hold path on the final database |
 | `make gate-activity` | each clock gate's enabled share on the workload run, and the registers behind it |
 | `make clock-power` | clock network power by part: estimates at the tree stage, global route and final, and the sign-off figure from the power check's instance table |
@@ -227,4 +259,4 @@ It runs the model's tests, the unit benches (the controllers' testbench with the
 
 `make` rebuilds every result under build/ from the committed files, and redoes a stage when the content of its sources changes. build/ may be a link to a cache folder.
 
-Tools: the installed `signoff` command is the project's sign-off and is required; only its SIGNOFF PASS signs the block off. The flow uses Yosys (with read_slang), OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with numpy and pytest, and the IHP SG13G2 PDK under `$PDK_ROOT` with the OpenROAD flow platform files under `$FLOW_HOME`.
+Tools: the installed `signoff` command is the project's sign-off and is required; only its SIGNOFF PASS signs the block off. The flow uses Yosys (with read_slang), OpenROAD, KLayout, Verilator, Icarus Verilog, SymbiYosys with ABC and Yices (the formal proofs), Python 3 with numpy and pytest, and the IHP SG13G2 PDK under `$PDK_ROOT` with the OpenROAD flow platform files under `$FLOW_HOME`.
