@@ -155,6 +155,31 @@ foreach bterm $read_pins {
   $register setPlacementStatus PLACED
   incr read_registers
 }
+
+# A register's output that also feeds a scan input outside the strip takes that load behind a buffer beside it,
+# since the far load split the output's rise from its fall (apb_prdata[31], 0.038 ns at the slow corner in c38)
+# and the hand-off model carries one arc per output.
+set scan_buffers 0
+foreach register $read_data_registers {
+  set output [$register findITerm Q]
+  set far {}
+  foreach iterm [[$output getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$iterm eq $output || [lsearch -exact $read_data_registers $inst] >= 0 || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    lappend far "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  lassign [$register getLocation] x y
+  insert_buffer -net [sta::find_net [[$output getNet] getName]] -load_pins [lmap name $far {sta::find_pin $name}] -buffer_cell $read_data_scan_buffer \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name read_data_scan_buffer$scan_buffers \
+    -net_name read_data_scan_net$scan_buffers
+  incr scan_buffers
+}
+puts "read data scan loads behind a buffer: $scan_buffers"
 detailed_placement
 foreach register $read_data_registers {
   lassign [$register getLocation] x y

@@ -137,6 +137,7 @@ set controller_fanin_levels 4      ;# gates that feed only a controller move wit
 set read_data_ports apb_prdata*
 set read_data_width 32
 set read_data_region_width 40.0     ;# um, strip along the east edge that takes the read data registers
+set read_data_scan_buffer sg13g2_buf_1 ;# between a read data register and a scan input outside the strip
 set read_data_region_margin 10.0    ;# um past the first and last read data pin
 set clock_gate_span 30.0            ;# widest gate copy cluster, um: 60 gave 27 fF of wire and 164 ps of typical slew
 # Gates enabled on under 10% of the workload's edges (sample FIFO entries 2.6%, polarity FIFO entries 0.09%,
