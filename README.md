@@ -60,7 +60,7 @@ The clock trees of c38 ([runs/clock_trees_c38.png](runs/clock_trees_c38.png)): c
 
 Two builds led here. Run c37 (commit 6ad70c2) added the APB root move and the post-route clock trim. Its recorded sign-off passed, clk_est's drift fell to +0.043 ns, and the read data clock-to-output fell to at most 2.102 ns, but clk_smp's drift rose to +0.145 ns and the new stage check in `make clocks` failed. The cause was segment control's raised configuration gate, which stood 281 um from the buffer that it drives and drove that wire at 0.561 ns of slew, so its branch followed the estimate least. With each raised gate beside its buffer (trial t38, then c38), clk_smp's tree stage insertion fell by 0.262 ns in func mode, its padding shrank, and both drifts are under 0.08 ns. `apb_prdata[31]` still misses the read-back tolerance, because its register also drives the scan input of `u_apb_regs.last_slot[0]_reg` outside the strip beside the pins.
 
-Commits after 9b44a2d change the pending list, the recorded figures, documents, records and pictures only. `.ci/run` on a clean clone of 7fb81f1 with an empty HOME exited 0 in CI_MINUTES minutes.
+Commits after 9b44a2d change the pending list, the recorded figures, documents, records and pictures only. `.ci/run` on a clean clone of 7fb81f1 with an empty HOME exited 0 in 30 minutes, with a flow run beside it.
 
 ## Release 3.1
 
