@@ -1,12 +1,13 @@
-Release 3.1.1: read data clock and skew drift (trial t34, run c37)
-==================================================================
+Releases 3.1.1 and 3.1.2: read data clock and skew drift (runs c37 to c39)
+==========================================================================
 
 Release 3.1.1 is release 3.1 with two flow changes aimed at targets that 3.1 missed. The RTL, the testbench, the constraints and every limit are unchanged. The controllers stage puts the APB root switch and the pclk multiplexer at the median of the pclk sinks (second attempt on the ``apb_prdata`` clock-to-output), and the first func ECO round on the routed database removes skew padding that extraction shows to be too long (third attempt on the skew drift). Two builds made the figures below:
 
 - Trial t34, in a checkout of the mainline with the APB root change only, from c32's placed database to GDS at THREADS=4 (flow reports only).
 - Run c37: ``make signoff`` on a clean checkout of commit 6ad70c2 (APB root and clock trim) beside the lock, with empty build and home folders and THREADS=8. Its recorded sign-off run s37c ended ``SIGNOFF PASS`` (29 passed), and ``make clocks`` failed on clk_smp's drift. It was stopped during the release run and the other own checks, once the cause below was found.
 - Trial t38: c37's database before the tree stage, taken to global route at THREADS=4 in a checkout with the raised gate placement below.
-- Run c38, the release run: ``make signoff`` on a clean checkout of commit 9b44a2d beside the lock, with empty build and home folders and THREADS=8.
+- Run c38, the release run of 3.1.1: ``make signoff`` on a clean checkout of commit 9b44a2d beside the lock, with empty build and home folders and THREADS=8.
+- Run c39, the release run of 3.1.2: the same on commit 47890e4, which adds the read data scan buffer below.
 
 Figures marked c32 come from release 3.1's run, t34, c37 and t38 from those builds, all others from c38.
 
@@ -179,11 +180,15 @@ Sign-off figures are s38c's and s32c's, at the slow corner unless stated. Power 
 
 The tree buffers take 0.92 mW more and the padding 1.41 mW less, 314 padding buffers against 615. clk_smp's latest branch at the tree stage is 0.26 ns earlier than in c37 (t38), so less padding was needed to meet it. Why the sizing and late-branch rounds took 45 more ``sg13g2_buf_16`` at level 2 was not traced.
 
+Run c39: read data scan load
+----------------------------
+
+In c38 ``apb_prdata[31]`` alone missed the read-back tolerance. Its register drives the output buffer at its pin and, as the last bit of the strip's scan segment, the scan input of ``u_apb_regs.last_slot[0]_reg`` outside the strip. That load put the bit's earliest output 0.038 ns before its model arc at the slow corner (0.025 ns typical), while the other bits, whose scan loads are their neighbours in the strip, lay within 0.011 ns. The controllers stage now puts an ``sg13g2_buf_1`` beside a read data register for any flop input outside the strip (commit 47890e4; one buffer, ``read_data_scan_buffer0``). c39 is ``make signoff`` of that commit from a clean checkout. Every bit's latest output lies within 0.001 ns of its arc and its earliest within 0.007 ns at the slow corner (0.003 ns fast), the arcs run from 1.732 to 1.917 ns, and the clock stage check passes with drifts of +0.025 ns (clk_smp) and +0.050 ns (clk_est). s39c and s39r ended ``SIGNOFF PASS`` with setup +0.454 ns, hold +0.051 ns and 40.306 mW.
+
 Open
 ----
 
-- ``apb_prdata[31]``'s earliest output 0.038 ns before its arc, against the 0.020 ns tolerance. Ending the strip's scan segment next to the strip, or a buffer on the scan connection beside the register, was not tried.
 - Control mutants 18 of 20 against 3.0's 19 of 20. Mutant 109 is proved equivalent in the design, given that the sample FIFO is never written while full, which stays unproved, and given resets of at least five clk_est edges.
 - The trim only removes padding. A late branch without padding, as the configuration branch was in c37, is left as it is.
 
-What was run: c37 to its recorded sign-off run and the clock checks, the per-sink arrival dumps and clock path reports on c37's global-route and final databases, the leaf buffer swaps on c37's final database in scratch sessions, t38 to global route, c38 to the end, ``make clocks-demo`` on c38's reports, and ``make formal-take`` and ``make formal-take-demo`` in the working checkout. Not run: c35 to any end, a second clean build of 9b44a2d, any chip-level timing.
+What was run: c37 to its recorded sign-off run, c39 to the end and the clock checks, the per-sink arrival dumps and clock path reports on c37's global-route and final databases, the leaf buffer swaps on c37's final database in scratch sessions, t38 to global route, c38 to the end, ``make clocks-demo`` on c38's reports, and ``make formal-take`` and ``make formal-take-demo`` in the working checkout. Not run: c35 to any end, a second clean build of 9b44a2d or 47890e4, a ``.ci/run`` on 47890e4 or later, any chip-level timing.

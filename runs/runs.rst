@@ -402,3 +402,15 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 654,418
      - 40,579
      - release311.rst, c38_signoff.txt, c38_reports.txt
+   * - c39 (3.1.2)
+     - 47890e4, clean checkout beside the lock
+     - 24
+     - release 3.1.2 (read data scan load behind a buffer) built from synthesis, routed, four ECO rounds with the clock trim, GDS, full sign-off (s39c), release run (s39r), own checks
+     - +0.454 capture mode (sign-off)
+     - 0
+     - +0.051 fast
+     - 0
+     - 0 router markers, 0 antenna, DRC and LVS clean
+     - 654,568
+     - 40,623
+     - release311.rst, c39_signoff.txt

@@ -2,13 +2,13 @@
 
 Fornacite-CE is the clipping-aware STS channel estimator of the 802.15.4z secure-ranging chip. It takes the 499.2 MS/s ADC stream as four complex 4-bit samples per 124.8 MHz clock, correlates the frame's 2,048-pulse STS segment against the secure element's polarities in real time, stores the segment in eight SRAMs, and refines the channel impulse response in up to three passes that lower the weights of clipped samples behind sidelobe artifacts. The CIR and a result record go to the ranging processor and to an APB window. The block is one flat level, `fornacite_ce`, on IHP SG13G2 with ten SRAM macros, three functional clocks (clk_smp, clk_est, pclk), full scan through two on-chip clock controllers, and three modes (func, shift, capture).
 
-<img src="runs/layout_c38.png" alt="Final layout of release 3.1.1, run c38" width="480">
+<img src="runs/layout_c39.png" alt="Final layout of release 3.1.2, run c39" width="480">
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers and record in [doc/interface.rst](doc/interface.rst), what the chip must provide in [doc/integration.rst](doc/integration.rst), the plan's review in [doc/design_review.rst](doc/design_review.rst), and the run records in [runs/](runs/).
 
 ## Status
 
-Release 3.1.1 (commit 9b44a2d, run c38) is the signed-off design. `make signoff` on a clean checkout of that commit ended `SIGNOFF PASS` in the recorded run s38c and in the release run s38r, every own check passed, and it exited 0. Release 3.1.1 is release 3.1 with three changes to the flow and none to the RTL, the testbench or the limits: the APB root switch and pclk multiplexer stand at the median of the pclk sinks, each raised clock gate stands beside the buffer that it drives, and the first func ECO round removes skew padding that the extracted parasitics show to be too long. It takes 40.32 mW on the workload at typical (3.1: 40.85 mW), meets the `apb_prdata` clock-to-output and the skew drift that 3.1 missed, and leaves two targets of the 3.1 issue missed, each in signoff/pending: the read-back tolerance on one `apb_prdata` bit and the control mutant score of 19 of 20. Release 3.1 (commit 50cbdf7, run c32) and release 3.0 (commit 471e943, run c31) stay signed off and buildable from their commits. Only `SIGNOFF PASS` signs a design off.
+Release 3.1.2 (commit 47890e4, run c39) is the signed-off design. `make signoff` on a clean checkout of that commit ended `SIGNOFF PASS` in the recorded run s39c and in the release run s39r, every own check passed, and it exited 0. Release 3.1.2 is release 3.1 with four changes to the flow and none to the RTL, the testbench or the limits: the APB root switch and pclk multiplexer stand at the median of the pclk sinks, a buffer takes a read data register's scan load outside the strip, each raised clock gate stands beside the buffer that it drives, and the first func ECO round removes skew padding that the extracted parasitics show to be too long. It takes 40.31 mW on the workload at typical (3.1: 40.85 mW) and meets the `apb_prdata` clock-to-output with its read-back tolerance and the skew drift that 3.1 missed. One target of the 3.1 issue stays missed and stands in signoff/pending: the control mutant score of 19 of 20. Release 3.1.1 (commit 9b44a2d, run c38), release 3.1 (commit 50cbdf7, run c32) and release 3.0 (commit 471e943, run c31) stay signed off and buildable from their commits. Only `SIGNOFF PASS` signs a design off.
 
 The block is one level, so its flat timing is its own. Sign-off times the whole flat layout, macros by their Liberty, and no partition view enters it.
 
@@ -25,12 +25,31 @@ RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 ch
 | 3.0 | the 2.1 RTL with the kit-cell reset bypass, implemented afresh with reset trees and repair by mode, commit 471e943 | `make signoff` in a checkout of 471e943 (run c31) | s31c `SIGNOFF PASS` (29 passed); release run s31r `SIGNOFF PASS` (30 passed) | [runs/release3.rst](runs/release3.rst) |
 | 3.1 | the 3.0 RTL with 24 clock gates for power, implemented afresh with mended tree sizing, raised gates and the read data registers beside their pins, commit 50cbdf7 | `make signoff` in a checkout of 50cbdf7 (run c32) | s32c `SIGNOFF PASS` (29 passed); release run s32r `SIGNOFF PASS` (30 passed) | [runs/release31.rst](runs/release31.rst) |
 | 3.1.1 | the 3.1 RTL with the APB root at the pclk sinks, raised gates beside their buffers and the post-route clock trim, commit 9b44a2d | `make signoff` in a checkout of 9b44a2d (run c38) | s38c `SIGNOFF PASS` (29 passed); release run s38r `SIGNOFF PASS` (30 passed) | [runs/release311.rst](runs/release311.rst) |
+| 3.1.2 | 3.1.1 with the read data scan load behind a buffer, commit 47890e4 | `make signoff` in a checkout of 47890e4 (run c39) | s39c `SIGNOFF PASS` (29 passed); release run s39r `SIGNOFF PASS` (30 passed) | [runs/release311.rst](runs/release311.rst) |
 
 The release commits of 1.0 and 1.1 carry their own benches (1.0's enters test mode without the entry sequence), so beside the current lock their lock check fails, and only that check: their other results stand as recorded. Release 1.1's ECO tree (patches, ECO scripts, its constraints and its sign-off configuration) lives at its release commit only.
 
-Release 2.1's RTL and testbench are now the mainline's: `eco/rtl.patch` and `eco/tb.patch` were merged into `rtl/` and `tb/`, and the lock holds the 2.1 top testbench. The mainline configuration, `signoff/fornacite_ce.toml`, signs off a layout built afresh from the mainline RTL (release 3.1.1; release 3.1 from 50cbdf7, release 3.0 from 471e943). Release 2.0 is rebuilt from 150b22e, and release 2.1 (2.0 and its ECO, with `eco/` and `signoff/fornacite_ce_eco2.toml`) from d91ea5b. Beside the current lock, the lock check of both fails, since they carry their own benches, and only that check.
+Release 2.1's RTL and testbench are now the mainline's: `eco/rtl.patch` and `eco/tb.patch` were merged into `rtl/` and `tb/`, and the lock holds the 2.1 top testbench. The mainline configuration, `signoff/fornacite_ce.toml`, signs off a layout built afresh from the mainline RTL (release 3.1.2; release 3.1.1 from 9b44a2d, release 3.1 from 50cbdf7, release 3.0 from 471e943). Release 2.0 is rebuilt from 150b22e, and release 2.1 (2.0 and its ECO, with `eco/` and `signoff/fornacite_ce_eco2.toml`) from d91ea5b. Beside the current lock, the lock check of both fails, since they carry their own benches, and only that check.
 
 From 1.1 on, the chip keeps its clocks running through every change of `scan_mode` and applies the entry and exit sequences of the integration notes. Release 1.0 asked the chip to stop its clocks around each change.
+
+## Release 3.1.2
+
+Run c39 is `make signoff` on a clean checkout of commit 47890e4 placed beside the lock, with empty build and home folders and THREADS=8. It built the layout from synthesis to GDS, ran the sign-off command with `--record` (s39c), then the release run (s39r) beside the own checks, and exited 0 after 102 minutes. Release 3.1.2 differs from 3.1.1 in the controllers stage alone: `apb_prdata[31]`'s register also drove the scan input of `u_apb_regs.last_slot[0]_reg` outside the strip beside the pins, and an `sg13g2_buf_1` beside the register now takes that load. The figures below come from c39; the 3.1.1 column is c38's, whose table below gives every other target. The check lines are in [runs/c39_signoff.txt](runs/c39_signoff.txt).
+
+| Target | Requirement | 3.1.2 (c39) | 3.1.1 (c38) | Run |
+|---|---|---|---|---|
+| `apb_prdata` clock-to-output, slow corner | at most 2.5 ns on every bit; the views' arcs within the read-back tolerance of each bit's earliest and latest | 1.732 to 1.917 ns; each bit's latest within 0.001 ns of its arc and earliest within 0.007 ns (0.003 ns fast) | 1.736 to 2.046 ns; earliest 0.038 ns before the arc on `apb_prdata[31]` | c39 `make views` read-back |
+| Skew per fast domain and mode, drift | at most 0.30 ns at the tree stage, 0.6 ns at every stage; drift at most 0.08 ns | 0.206 / 0.206 ns global route, 0.231 / 0.256 ns final; drift +0.025 / +0.050 ns | 0.206 / 0.205, 0.250 / 0.250 ns; +0.044 / +0.045 ns | c39 `make clocks` |
+| Insertion, worst mode | at most 2.80 / 2.92 / 3.0 ns | 2.754 / 2.838 / 2.631 ns (shift, clk_smp) | 2.754 / 2.838 / 2.662 ns | c39 `make clocks` |
+| Block power / clock network, workload at typical | at most 45.5 mW | 40.31 / 13.47 mW | 40.32 / 13.49 mW | s39c power |
+| Setup and hold, every mode and corner | no violation; raised gate enables at least +0.3 ns at global route | +0.454 ns (capture) / +0.051 ns (fast); raised gate enables +0.840 ns at global route (func) | +0.450 / +0.048 ns; +0.840 ns | s39c slack, c39 `make raised-gates` |
+| `est_rst_n` tree slew | at most 0.30 ns at every level | 0.293 ns worst | 0.293 ns | c39 reset_trees.rpt |
+| Placed cells, IR drop, clock slew | reported; met | 40,623; 0.0783% (0.94 mV); 137.60 ps against 150 ps | 40,579; 0.0808%; 136.11 ps | s39c |
+| Mutants | at least 26 of 30 and 19 of 20 | 26 of 30; **18 of 20 in control, missed** | the same | s39c mutants |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` both runs, every own check, exit 0 | s39c `SIGNOFF PASS` (29 passed), s39r `SIGNOFF PASS` (30 passed), every own check passed, exit 0 | the same | c39 |
+
+Commits after 47890e4 change documents, records, the pending list, the recorded figures and pictures only. The last `.ci/run` was on a clean clone of 7fb81f1, before the controllers change, which `make test` does not reach (it ends at placement repair).
 
 ## Release 3.1.1
 
@@ -60,7 +79,7 @@ The clock trees of c38 ([runs/clock_trees_c38.png](runs/clock_trees_c38.png)): c
 
 Two builds led here. Run c37 (commit 6ad70c2) added the APB root move and the post-route clock trim. Its recorded sign-off passed, clk_est's drift fell to +0.043 ns, and the read data clock-to-output fell to at most 2.102 ns, but clk_smp's drift rose to +0.145 ns and the new stage check in `make clocks` failed. The cause was segment control's raised configuration gate, which stood 281 um from the buffer that it drives and drove that wire at 0.561 ns of slew, so its branch followed the estimate least. With each raised gate beside its buffer (trial t38, then c38), clk_smp's tree stage insertion fell by 0.262 ns in func mode, its padding shrank, and both drifts are under 0.08 ns. `apb_prdata[31]` still misses the read-back tolerance, because its register also drives the scan input of `u_apb_regs.last_slot[0]_reg` outside the strip beside the pins.
 
-Commits after 9b44a2d change the pending list, the recorded figures, documents, records and pictures only. `.ci/run` on a clean clone of 7fb81f1 with an empty HOME exited 0 in 30 minutes, with a flow run beside it.
+Commits after 9b44a2d up to 3f45aba change the pending list, the recorded figures, documents, records and pictures only. `.ci/run` on a clean clone of 7fb81f1 with an empty HOME exited 0 in 30 minutes, with a flow run beside it.
 
 ## Release 3.1
 
@@ -206,8 +225,7 @@ The other targets of the specification, all from c29 on commit 150b22e:
 
 ## Open
 
-- `apb_prdata` read-back tolerance: in c38 `apb_prdata[31]`'s earliest output comes 0.038 ns before its model arc at the slow corner (0.011 ns fast), against the 0.020 ns tolerance of the 3.1 target; the other 31 bits lie within 0.011 ns. Its register also drives the scan input of `u_apb_regs.last_slot[0]_reg`, outside the strip beside the pins, and that load separates its rise from its fall. A chip hold check on this output should allow the gap. The clock-to-output itself is met (1.736 to 2.046 ns against 2.5 ns, c38; 2.708 to 3.186 ns in c32). A scan order that ends the strip's chain segment next to the strip was not tried.
-- Control mutants: 18 of 20 in c38, as in c32, against 3.0's 19 of 20. Survivor 109 (`take = word_valid` in the front end) changes no port of the locked top bench. `make formal-take` proves it equivalent in the design, unbounded, with segment control, the polarity reader, the sequencer, the sample FIFO and the store writer in its cuts. The proof assumes that the sample FIFO is never written while full, which is not proved here, and that each reset is held for at least five clk_est edges. The front-end unit bench catches the mutant too (commit 09ecf46). The other survivors are 3.0's, with their causes in the 3.1 run record, Mutant survivors.
+- Control mutants: 18 of 20 in c39, c38 and c32, against 3.0's 19 of 20. Survivor 109 (`take = word_valid` in the front end) changes no port of the locked top bench. `make formal-take` proves it equivalent in the design, unbounded, with segment control, the polarity reader, the sequencer, the sample FIFO and the store writer in its cuts. The proof assumes that the sample FIFO is never written while full, which is not proved here, and that each reset is held for at least five clk_est edges. The front-end unit bench catches the mutant too (commit 09ecf46). The other survivors are 3.0's, with their causes in the 3.1 run record, Mutant survivors.
 - The tree sizing takes the smallest size that meets 150 ps at the loads, and the late-branch rounds then grow the parents of each domain's latest leaf drivers; in c38 that left 110 `sg13g2_buf_16` at level 2 (c32: 65, 2.0: 9, 3.0: 120). The sizing session of 2.0 was not repeated.
 - `u_rst_smp`'s reset trunk drives its loads at 0.316 ns at the slow corner, above the 0.30 ns sizing aim; every other level of every tree meets it.
 - The detector's threshold product (56 registers, 139.7 uW estimated net) was left ungated because its slack figure includes a data path; its enable alone was not timed. The real-time correlator's gate (925 registers, 21% of the edges) is copied, not raised.
