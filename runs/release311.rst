@@ -191,4 +191,4 @@ Open
 - Control mutants 18 of 20 against 3.0's 19 of 20. Mutant 109 is proved equivalent in the design, given that the sample FIFO is never written while full, which stays unproved, and given resets of at least five clk_est edges.
 - The trim only removes padding. A late branch without padding, as the configuration branch was in c37, is left as it is.
 
-What was run: c37 to its recorded sign-off run, c39 to the end and the clock checks, the per-sink arrival dumps and clock path reports on c37's global-route and final databases, the leaf buffer swaps on c37's final database in scratch sessions, t38 to global route, c38 to the end, ``make clocks-demo`` on c38's reports, and ``make formal-take`` and ``make formal-take-demo`` in the working checkout. Not run: c35 to any end, a second clean build of 9b44a2d or 47890e4, a ``.ci/run`` on 47890e4 or later, any chip-level timing.
+What was run: c37 to its recorded sign-off run, c39 to the end and the clock checks, the per-sink arrival dumps and clock path reports on c37's global-route and final databases, the leaf buffer swaps on c37's final database in scratch sessions, t38 to global route, c38 to the end, ``make clocks-demo`` on c38's reports, and ``make formal-take`` and ``make formal-take-demo`` in the working checkout. Not run: c35 to any end, a second clean build of 9b44a2d or 47890e4, any chip-level timing.

@@ -49,7 +49,7 @@ Run c39 is `make signoff` on a clean checkout of commit 47890e4 placed beside th
 | Mutants | at least 26 of 30 and 19 of 20 | 26 of 30; **18 of 20 in control, missed** | the same | s39c mutants |
 | `make signoff` from a clean checkout | `SIGNOFF PASS` both runs, every own check, exit 0 | s39c `SIGNOFF PASS` (29 passed), s39r `SIGNOFF PASS` (30 passed), every own check passed, exit 0 | the same | c39 |
 
-Commits after 47890e4 change documents, records, the pending list, the recorded figures and pictures only. The last `.ci/run` was on a clean clone of 7fb81f1, before the controllers change, which `make test` does not reach (it ends at placement repair).
+Commits after 47890e4 change documents, records, the pending list, the recorded figures and pictures only. `.ci/run` on a clean clone of b3a26fb with an empty HOME exited 0 in 24 minutes.
 
 ## Release 3.1.1
 
