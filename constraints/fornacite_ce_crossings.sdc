@@ -22,9 +22,9 @@ set_max_delay -ignore_clock_latency 8.0 -from [get_cells {u_polarity_fifo.storag
 set_false_path -hold -from [get_cells {u_polarity_fifo.storage*}] -to [get_clocks clk_smp]
 
 # FRAME HANDSHAKE
-# First-pass done toggle into clk_est and frame done toggle back into clk_smp.
-set_max_delay -ignore_clock_latency 8.0 -to [get_pins {u_sequencer.u_first_pass_sync.stage1*/D u_sample_domain.u_segment_control.u_done_sync.stage1*/D}]
-set_false_path -hold -to [get_pins {u_sequencer.u_first_pass_sync.stage1*/D u_sample_domain.u_segment_control.u_done_sync.stage1*/D}]
+# First-pass done toggle into clk_est, frame done toggle and kept frame level back into clk_smp.
+set_max_delay -ignore_clock_latency 8.0 -to [get_pins {u_sequencer.u_first_pass_sync.stage1*/D u_sample_domain.u_segment_control.u_done_sync.stage1*/D u_sample_domain.u_segment_control.u_kept_sync.stage1*/D}]
+set_false_path -hold -to [get_pins {u_sequencer.u_first_pass_sync.stage1*/D u_sample_domain.u_segment_control.u_done_sync.stage1*/D u_sample_domain.u_segment_control.u_kept_sync.stage1*/D}]
 
 # The segment's configuration copy is held from its start word until the frame ends, and the sequencer
 # reads it when the first entry of the segment arrives through the sample FIFO.
@@ -36,18 +36,20 @@ set_false_path -hold -from [get_cells {u_sample_domain.u_segment_control.frame_*
 set_max_delay -ignore_clock_latency 8.0 -to [get_pins {u_sample_domain.u_segment_control.u_enable_sync.stage1*/D}]
 set_false_path -hold -to [get_pins {u_sample_domain.u_segment_control.u_enable_sync.stage1*/D}]
 
-# CONFIG and THRESHOLD can be written only while EN is 0 and no frame is busy, and the sample side copies
-# them only at a segment start, with the synchronized EN set.
+# CONFIG and THRESHOLD can be written only while EN is 0 and no frame is busy, and the sample side loads its
+# copy only while the synchronized EN is 0 and no frame is in flight. The copy has settled before EN reads 1
+# and holds from then on, presetn included, since presetn clears EN with the registers.
 set_max_delay -ignore_clock_latency 8.0 -from [get_cells {u_apb_regs.win_start* u_apb_regs.pass_limit* u_apb_regs.thr_scale*}] -to [get_cells {u_sample_domain.u_segment_control.frame_*}]
 set_false_path -hold -from [get_cells {u_apb_regs.win_start* u_apb_regs.pass_limit* u_apb_regs.thr_scale*}] -to [get_cells {u_sample_domain.u_segment_control.frame_*}]
 
 # STATUS, clk_smp to pclk
-# Frame busy level and overrun toggle.
+# Frame busy level and the Gray-coded overrun count. The bound keeps the count's bits within one clk_smp period
+# of each other.
 set_max_delay -ignore_clock_latency 8.0 -to [get_pins {u_apb_regs.u_busy_sync.stage1*/D u_apb_regs.u_overrun_sync.stage1*/D}]
 set_false_path -hold -to [get_pins {u_apb_regs.u_busy_sync.stage1*/D u_apb_regs.u_overrun_sync.stage1*/D}]
 
 # STATUS, clk_est to pclk
-# Frame held level and the toggle of segments dropped on the estimator side.
+# Frame held level and the Gray-coded count of starts replaced on the estimator side.
 set_max_delay -ignore_clock_latency 8.0 -to [get_pins {u_apb_regs.u_held_sync.stage1*/D u_apb_regs.u_drop_sync.stage1*/D}]
 set_false_path -hold -to [get_pins {u_apb_regs.u_held_sync.stage1*/D u_apb_regs.u_drop_sync.stage1*/D}]
 

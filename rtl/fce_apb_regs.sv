@@ -26,9 +26,9 @@ module fce_apb_regs #(
 
   // status
   input  logic        frame_busy,         // clk_smp
-  input  logic        overrun_toggle,     // clk_smp
+  input  logic [2:0]  overrun_count,      // clk_smp, Gray
   input  logic        frame_held,         // clk_est
-  input  logic        drop_toggle,        // clk_est
+  input  logic [2:0]  drop_count,         // clk_est, Gray
 
   // CIR store B
   input  logic        cir_request,        // clk_est
@@ -46,6 +46,10 @@ module fce_apb_regs #(
   localparam logic [2:0] LAST_SLOT = 3'd4;
   localparam logic [2:0] IRQ_CLEAR = 3'd5;
   localparam logic [2:0] PARAMS    = 3'd6;
+
+  function automatic logic [2:0] gray_to_binary(logic [2:0] gray);
+    return {gray[2], ^gray[2:1], ^gray};
+  endfunction
 
   logic        respond;
   logic        register_space;
@@ -65,11 +69,13 @@ module fce_apb_regs #(
   logic        busy_synced;
   logic        held_synced;
   logic        busy;
-  logic        overrun_synced;
-  logic        overrun_seen;
-  logic        drop_synced;
-  logic        drop_seen;
-  logic [1:0]  overrun_events;
+  logic [2:0]  overrun_synced;
+  logic [2:0]  overrun_seen;
+  logic [2:0]  drop_synced;
+  logic [2:0]  drop_seen;
+  logic [2:0]  overrun_new;
+  logic [2:0]  drop_new;
+  logic [3:0]  overrun_events;
   logic [8:0]  overrun_sum;
   logic [7:0]  overrun;
   logic        request_synced;
@@ -190,23 +196,29 @@ module fce_apb_regs #(
 
   assign busy = busy_synced | held_synced;
 
-  fce_sync u_overrun_sync (
+  // Segments dropped in clk_smp and starts replaced in clk_est arrive as Gray-coded counts, and each pclk
+  // cycle adds what the counts have moved since the last one.
+  fce_sync #(
+    .WIDTH (3)
+  ) u_overrun_sync (
     .clk   (clk),
     .rst_n (smp_shared_rst_n),
-    .d     (overrun_toggle),
+    .d     (overrun_count),
     .q     (overrun_synced)
   );
 
-  fce_sync u_drop_sync (
+  fce_sync #(
+    .WIDTH (3)
+  ) u_drop_sync (
     .clk   (clk),
     .rst_n (est_shared_rst_n),
-    .d     (drop_toggle),
+    .d     (drop_count),
     .q     (drop_synced)
   );
 
   always_ff @(posedge clk or negedge smp_shared_rst_n) begin
     if (!smp_shared_rst_n) begin
-      overrun_seen <= 1'b0;
+      overrun_seen <= '0;
     end else begin
       overrun_seen <= overrun_synced;
     end
@@ -214,22 +226,23 @@ module fce_apb_regs #(
 
   always_ff @(posedge clk or negedge est_shared_rst_n) begin
     if (!est_shared_rst_n) begin
-      drop_seen <= 1'b0;
+      drop_seen <= '0;
     end else begin
       drop_seen <= drop_synced;
     end
   end
 
-  // Segments are dropped in clk_smp, or in clk_est after a reset of clk_smp alone.
-  assign overrun_events = {1'b0, overrun_synced ^ overrun_seen} + {1'b0, drop_synced ^ drop_seen};
-  assign overrun_sum    = {1'b0, overrun} + {7'd0, overrun_events};
+  assign overrun_new    = gray_to_binary(overrun_synced) - gray_to_binary(overrun_seen);
+  assign drop_new       = gray_to_binary(drop_synced) - gray_to_binary(drop_seen);
+  assign overrun_events = {1'b0, overrun_new} + {1'b0, drop_new};
+  assign overrun_sum    = {1'b0, overrun} + {5'd0, overrun_events};
 
   // A drop in the cycle of a clearing write counts after the clear.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun <= '0;
     end else if (register_write && index == STATUS) begin
-      overrun <= {6'd0, overrun_events};
+      overrun <= {4'd0, overrun_events};
     end else begin
       overrun <= overrun_sum[8] ? 8'd255 : overrun_sum[7:0];
     end

@@ -18,7 +18,8 @@ module fce_segment_control (
   output logic [15:0] frame_thr_scale,
   output logic        frame_busy,
   input  logic        frame_done_toggle,
-  output logic        overrun_toggle,
+  input  logic        frame_kept,         // clk_est
+  output logic [2:0]  overrun_count,      // Gray
   input  logic        writer_idle,
   output logic        word_valid,
   output logic        word_first,
@@ -41,6 +42,7 @@ module fce_segment_control (
 );
 
   logic        enable_synced;
+  logic        kept_synced;
   logic        done_synced;
   logic        done_seen;
   logic        done_event;
@@ -61,6 +63,8 @@ module fce_segment_control (
   logic        end_write;
   logic        config_clk;
   logic        count_clk;
+  logic [2:0]  overrun_binary;
+  logic [2:0]  overrun_next;
 
   // CROSSINGS
   fce_sync u_enable_sync (
@@ -77,13 +81,21 @@ module fce_segment_control (
     .q     (done_synced)
   );
 
+  fce_sync u_kept_sync (
+    .clk   (clk),
+    .rst_n (shared_rst_n),
+    .d     (frame_kept),
+    .q     (kept_synced)
+  );
+
   assign done_event = done_synced ^ done_seen;
 
   // START DECISION
-  // The decision is taken on the port inputs, so every event below leaves a register.
+  // The decision is taken on the port inputs, so every event below leaves a register. A frame that clk_est
+  // kept through rst_smp_n still needs its first-pass CIR, so no segment is accepted while it is held.
   assign start          = smp_valid & smp_sos;
-  assign start_accepted = start & enable_synced & ~frame_busy & writer_idle;
-  assign start_dropped  = start & enable_synced & ~(~frame_busy & writer_idle);
+  assign start_accepted = start & enable_synced & ~frame_busy & ~kept_synced & writer_idle;
+  assign start_dropped  = start & enable_synced & ~(~frame_busy & ~kept_synced & writer_idle);
 
   // WORD COUNT
   assign open         = active & ~underrun;
@@ -157,18 +169,26 @@ module fce_segment_control (
     end
   end
 
+  // OVERRUN COUNT
+  // Drops can come on every cycle, faster than pclk samples, so they cross as a Gray-coded count.
+  assign overrun_binary = {overrun_count[2], ^overrun_count[2:1], ^overrun_count};
+  assign overrun_next   = overrun_binary + 3'd1;
+
   always_ff @(posedge clk or negedge pclk_shared_rst_n) begin
     if (!pclk_shared_rst_n) begin
-      overrun_toggle <= 1'b0;
+      overrun_count <= '0;
     end else if (start_dropped) begin
-      overrun_toggle <= ~overrun_toggle;
+      overrun_count <= overrun_next ^ (overrun_next >> 1);
     end
   end
 
   // CONFIGURATION COPY
+  // The copy follows CONFIG and THRESHOLD only while EN reads 0 here and no frame is in flight. presetn clears
+  // those registers and EN together, so the copy has stopped loading before a start word can be accepted, and
+  // a start word in the cycles before EN reads 0 keeps the configuration that EN was set with.
   fce_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (accept_event),
+    .enable      (~enable_synced & ~frame_busy),
     .test_enable (test_enable),
     .gated_clk   (config_clk)
   );

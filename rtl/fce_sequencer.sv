@@ -68,7 +68,8 @@ module fce_sequencer #(
 
   // status for pclk
   output logic               frame_held,         // a frame that will complete is in hand
-  output logic               drop_toggle         // flips once per segment dropped here or record lost
+  output logic               frame_kept,         // held through rst_smp_n, for clk_smp
+  output logic [2:0]         drop_count          // Gray, starts replaced at the limit of waiting starts
 );
 
   typedef enum logic [3:0] {
@@ -141,10 +142,9 @@ module fce_sequencer #(
   logic [1:0]         end_status;
   logic               take;
   logic               abort;
-  logic               drop_start;
-  logic               drop_end;
-  logic               discarding;
   logic               config_clk;
+  logic [2:0]         drop_binary;
+  logic [2:0]         drop_next;
 
   // CROSSINGS
   // A shared reset is seen through its own synchronizer, because the flops it clears cannot report it.
@@ -200,14 +200,8 @@ module fce_sequencer #(
 
   // SEGMENT EVENTS
   // Events are held, because a segment can start while the record of an aborted frame still waits.
-  assign take = state == IDLE & start_pending;
-
-  // After a reset of clk_smp alone, clk_smp no longer knows of a frame that goes on to complete here and
-  // can accept a new segment. Such a segment is dropped here and counted as an overrun. Its end flips the
-  // frame done toggle, which releases it in clk_smp.
-  assign drop_start = segment_start & state != IDLE & ~outcome[ABORTED];
-  assign drop_end   = (discarding | drop_start) & (segment_complete | segment_failed);
-  assign accept     = segment_start & ~drop_start;
+  assign take   = state == IDLE & start_pending;
+  assign accept = segment_start;
 
   // WAITING STARTS
   // A segment is owed a record once its first entry has reached clk_est (segment_start). Starts wait in
@@ -250,11 +244,11 @@ module fce_sequencer #(
         newest_aborted <= 1'b1;
       end
 
-      if ((segment_complete | segment_failed) & ~discarding & ~drop_start) begin
+      if (segment_complete | segment_failed) begin
         end_pending <= 1'b1;
         end_failed  <= segment_failed;
         end_status  <= segment_status;
-      end else if ((segment_start & ~drop_start) | abort | (state == SEGMENT)) begin
+      end else if (segment_start | abort | (state == SEGMENT)) begin
         end_pending <= 1'b0;
       end
     end
@@ -271,14 +265,12 @@ module fce_sequencer #(
       first_pass_seen <= 1'b0;
       slot_a          <= '0;
       discard_late    <= 1'b0;
-      discarding      <= 1'b0;
     end else begin
       if (first_pass_take | (first_pass_pending & discard_late)) begin
         first_pass_seen <= first_pass_synced;
         slot_a          <= slot_a + 2'd1;
       end
-      discard_late <= timeout_event | (drop_end & segment_complete) | (discard_late & ~first_pass_pending);
-      discarding   <= (drop_start | discarding) & ~drop_end;
+      discard_late <= timeout_event | (discard_late & ~first_pass_pending);
     end
   end
 
@@ -563,7 +555,7 @@ module fce_sequencer #(
   always_ff @(posedge clk or negedge smp_shared_rst_n) begin
     if (!smp_shared_rst_n) begin
       frame_done_toggle <= 1'b0;
-    end else if ((record_valid && record_taken && notify) || drop_end) begin
+    end else if (record_valid && record_taken && notify) begin
       frame_done_toggle <= ~frame_done_toggle;
     end
   end
@@ -577,11 +569,30 @@ module fce_sequencer #(
     end
   end
 
+  // KEPT FRAME FOR CLK_SMP
+  // A frame that rst_smp_n reaches after its CIR store B request, or with its record already decided,
+  // completes here while clk_smp has forgotten it. clk_smp must accept no segment until its record is taken,
+  // since a new first pass would rewrite the CIR store A slot that the frame may still read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_kept <= 1'b0;
+    end else if (record_valid && record_taken) begin
+      frame_kept <= 1'b0;
+    end else if (abort && state inside {REQUEST, WRITE, WRITE_DRAIN, RELEASE, CONFIRM, RETRY, RECORD} &&
+                 !outcome[ABORTED]) begin
+      frame_kept <= 1'b1;
+    end
+  end
+
+  // DROP COUNT
+  assign drop_binary = {drop_count[2], ^drop_count[2:1], ^drop_count};
+  assign drop_next   = drop_binary + 3'd1;
+
   always_ff @(posedge clk or negedge apb_shared_rst_n) begin
     if (!apb_shared_rst_n) begin
-      drop_toggle <= 1'b0;
-    end else if (drop_start | lose_start) begin
-      drop_toggle <= ~drop_toggle;
+      drop_count <= '0;
+    end else if (lose_start) begin
+      drop_count <= drop_next ^ (drop_next >> 1);
     end
   end
 

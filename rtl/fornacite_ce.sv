@@ -81,8 +81,9 @@ module fornacite_ce #(
   logic        frame_busy;
   logic        frame_done_toggle;
   logic        frame_held;
-  logic        drop_toggle;
-  logic        overrun_toggle;
+  logic        frame_kept;
+  logic [2:0]  drop_count;
+  logic [2:0]  overrun_count;
   logic        first_pass_toggle;
 
   // polarity path
@@ -342,7 +343,8 @@ module fornacite_ce #(
     .frame_thr_scale   (frame_thr_scale),
     .frame_busy        (frame_busy),
     .frame_done_toggle (frame_done_toggle),
-    .overrun_toggle    (overrun_toggle),
+    .frame_kept        (frame_kept),
+    .overrun_count     (overrun_count),
     .pol_valid         (pol_valid),
     .pol_data          (pol_data),
     .pol_pop           (pol_pop),
@@ -700,7 +702,8 @@ module fornacite_ce #(
     .record_taken      (record_taken),
     .frame_done_toggle (frame_done_toggle),
     .frame_held        (frame_held),
-    .drop_toggle       (drop_toggle)
+    .frame_kept        (frame_kept),
+    .drop_count        (drop_count)
   );
 
   fce_result_port u_result_port (
@@ -741,9 +744,9 @@ module fornacite_ce #(
     .pass_limit       (cfg_pass_limit),
     .thr_scale        (cfg_thr_scale),
     .frame_busy       (frame_busy),
-    .overrun_toggle   (overrun_toggle),
+    .overrun_count    (overrun_count),
     .frame_held       (frame_held),
-    .drop_toggle      (drop_toggle),
+    .drop_count       (drop_count),
     .cir_request      (cir_b_request),
     .cir_slot         (cir_b_slot),
     .cir_grant        (cir_b_grant),

@@ -128,7 +128,7 @@ bind fornacite_ce load_enable_window load_enable_window (
 
 // SEGMENT CONTROL
 `LOAD_GROUP(fce_segment_control, clk, load_word_count, 1'b1, "word_count", (start_accepted | segment_word), word_count)
-`LOAD_GROUP(fce_segment_control, clk, load_overrun, 1'b1, "overrun_toggle", start_dropped, overrun_toggle)
+`LOAD_GROUP(fce_segment_control, clk, load_overrun, 1'b1, "overrun_count", start_dropped, overrun_count)
 
 // POLARITY READER
 // hold[0] is named after the parent's polarity wire in the netlist.
@@ -180,8 +180,8 @@ bind fornacite_ce load_enable_window load_enable_window (
 `LOAD_GROUP(fce_sequencer, clk, load_cir_b_slot, 1'b1, "cir_b_slot", (record_valid && record_taken && cir_valid), cir_b_slot)
 `LOAD_GROUP(fce_sequencer, clk, load_issue_count, 1'b1, "issue_count", (state_next != state || state == SCAN || state == WRITE), issue_count)
 `LOAD_GROUP(fce_sequencer, clk, load_write_index, 1'b1, "write_index", (state == REQUEST || (deliver & writing)), write_index)
-`LOAD_GROUP(fce_sequencer, clk, load_end_status, 1'b1, "end_failed end_status", ((segment_complete | segment_failed) & ~discarding & ~drop_start), ({end_failed, end_status}))
-`LOAD_GROUP(fce_sequencer, clk, load_end_pending, 1'b1, "end_pending", ((segment_complete | segment_failed) & ~discarding & ~drop_start | (segment_start & ~drop_start) | abort | (state == SEGMENT)), end_pending)
+`LOAD_GROUP(fce_sequencer, clk, load_end_status, 1'b1, "end_failed end_status", (segment_complete | segment_failed), ({end_failed, end_status}))
+`LOAD_GROUP(fce_sequencer, clk, load_end_pending, 1'b1, "end_pending", (segment_complete | segment_failed | segment_start | abort | (state == SEGMENT)), end_pending)
 `LOAD_GROUP(fce_sequencer, clk, load_slot_a, 1'b1, "first_pass_seen slot_a", (first_pass_take | (first_pass_pending & discard_late)), ({first_pass_seen, slot_a}))
 `LOAD_GROUP(fce_sequencer, clk, load_frame_slot_a, 1'b1, "frame_slot_a", first_pass_take, frame_slot_a)
 `LOAD_GROUP(fce_sequencer, clk, load_outcome_status, 1'b1, "outcome[2] outcome[3]", (take | (state == SEGMENT && !abort && end_pending && end_failed)), outcome[UNDERRUN:SHORT])
@@ -194,5 +194,5 @@ bind fornacite_ce load_enable_window load_enable_window (
 `LOAD_GROUP(fce_sequencer, clk, load_notify, 1'b1, "notify", (take | abort), notify)
 `LOAD_GROUP(fce_sequencer, clk, load_aligned_done, 1'b1, "aligned_done", (pass_clear | aligned_last), aligned_done)
 `LOAD_GROUP(fce_sequencer, clk, load_write_cut, 1'b1, "write_cut", (state == REQUEST || ((state == WRITE || state == WRITE_DRAIN) && !apb_running)), write_cut)
-`LOAD_GROUP(fce_sequencer, clk, load_done_toggle, 1'b1, "frame_done_toggle", ((record_valid && record_taken && notify) || drop_end), frame_done_toggle)
-`LOAD_GROUP(fce_sequencer, clk, load_drop_toggle, 1'b1, "drop_toggle", (drop_start | lose_start), drop_toggle)
+`LOAD_GROUP(fce_sequencer, clk, load_done_toggle, 1'b1, "frame_done_toggle", (record_valid && record_taken && notify), frame_done_toggle)
+`LOAD_GROUP(fce_sequencer, clk, load_drop_count, 1'b1, "drop_count", lose_start, drop_count)

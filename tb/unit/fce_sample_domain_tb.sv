@@ -23,7 +23,7 @@ module fce_sample_domain_tb #(
   logic [15:0] frame_thr_scale;
   logic        frame_busy;
   logic        frame_done_toggle = 1'b0;
-  logic        overrun_toggle;
+  logic [2:0]  overrun_count;
   logic        pol_valid;
   logic [16:0] pol_data;
   logic        pol_pop;
@@ -75,7 +75,8 @@ module fce_sample_domain_tb #(
     .frame_thr_scale   (frame_thr_scale),
     .frame_busy        (frame_busy),
     .frame_done_toggle (frame_done_toggle),
-    .overrun_toggle    (overrun_toggle),
+    .frame_kept        (1'b0),
+    .overrun_count     (overrun_count),
     .pol_valid         (pol_valid),
     .pol_data          (pol_data),
     .pol_pop           (pol_pop),
@@ -239,7 +240,11 @@ module fce_sample_domain_tb #(
   task automatic run_case(input int index);
     bit toggle;
     int latency;
+    // the window is written with EN at 0, as the APB port requires
+    cfg_enable = 1'b0;
+    repeat (6) smp_cycle_end();
     cfg_win_start = windows[index];
+    cfg_enable    = 1'b1;
     repeat (20) smp_cycle_end();
     entry_case  = index;
     entry_count = 0;
@@ -283,7 +288,7 @@ module fce_sample_domain_tb #(
   end
 
   initial begin
-    bit overrun;
+    logic [2:0] overrun;
 
     if (cases < 1 || cases > MAX_CASES) begin
       $display("UNIT FAIL fce_sample_domain (no +cases=N)");
@@ -314,11 +319,11 @@ module fce_sample_domain_tb #(
       queue_polarity(index);
       run_case(index);
       if (index == 1) begin
-        overrun = overrun_toggle;
+        overrun = overrun_count;
         queue_polarity(-1);
         send_words(-1, 4096);
         repeat (4) smp_cycle_end();
-        if (overrun_toggle == overrun) begin
+        if (overrun_count == overrun) begin
           $display("ERROR segment during a frame was not dropped");
           errors++;
         end

@@ -22,7 +22,8 @@ module fce_segment_control_tb;
   logic [15:0] frame_thr_scale;
   logic        frame_busy;
   logic        frame_done_toggle = 1'b0;
-  logic        overrun_toggle;
+  logic        frame_kept = 1'b0;
+  logic [2:0]  overrun_count;
   logic        writer_idle = 1'b1;
   logic        word_valid;
   logic        word_first;
@@ -66,7 +67,8 @@ module fce_segment_control_tb;
     .frame_thr_scale   (frame_thr_scale),
     .frame_busy        (frame_busy),
     .frame_done_toggle (frame_done_toggle),
-    .overrun_toggle    (overrun_toggle),
+    .frame_kept        (frame_kept),
+    .overrun_count     (overrun_count),
     .writer_idle       (writer_idle),
     .word_valid        (word_valid),
     .word_first        (word_first),
@@ -163,7 +165,11 @@ module fce_segment_control_tb;
   int          overruns;
   logic [84:0] entries [$];
   logic [31:0] port_previous;
-  logic        overrun_previous = 1'b0;
+  logic [2:0]  overrun_previous = 3'd0;
+
+  function automatic int gray_value(input logic [2:0] gray);
+    return {gray[2], ^gray[2:1], ^gray};
+  endfunction
 
   task automatic clear_monitor();
     words_seen    = 0;
@@ -202,8 +208,13 @@ module fce_segment_control_tb;
     if (segment_start) starts++;
     if (read_start) read_starts++;
     if (flush) flushes++;
-    if (overrun_toggle !== overrun_previous) overruns++;
-    overrun_previous = overrun_toggle;
+    // the count is Gray-coded, so it moves by one bit per drop
+    if ($countones(overrun_count ^ overrun_previous) > 1) begin
+      $display("ERROR overrun count moved from %b to %b", overrun_previous, overrun_count);
+      errors++;
+    end
+    overruns += (gray_value(overrun_count) - gray_value(overrun_previous)) & 7;
+    overrun_previous = overrun_count;
   end
 
   // SAMPLE PORT
@@ -346,7 +357,6 @@ module fce_segment_control_tb;
     check_entries(2048, 1'b0, 2'b00);
 
     $display("segment while a frame is in flight");
-    cfg_win_start = 8'd7;
     clear_monitor();
     send_segment(300, 1'b1, 0);
     idle(4);
@@ -354,8 +364,16 @@ module fce_segment_control_tb;
     check("clears", clears, 0);
     check("words", words_seen, 0);
     check("entries", entries.size(), 0);
+
+    // a new configuration is written with EN at 0, and the frame in flight keeps its copy
+    cfg_enable    = 1'b0;
+    cfg_win_start = 8'd7;
+    idle(4);
     check("window start kept", frame_win_start, 201);
     finish_frame();
+    check("window start follows", frame_win_start, 7);
+    cfg_enable = 1'b1;
+    idle(4);
 
     $display("segment with gaps");
     clear_monitor();
@@ -465,6 +483,54 @@ module fce_segment_control_tb;
       end
     end
     finish_frame();
+
+    $display("drops on consecutive cycles");
+    clear_monitor();
+    port_word(1'b1, 1'b1);
+    idle(4);
+    check("clears", clears, 1);
+    repeat (5) port_word(1'b1, 1'b1);
+    idle(4);
+    check("overruns", overruns, 5);
+    for (int drop = 0; drop < 6; drop++) begin
+      port_word(1'b1, 1'b1);
+      idle(1);
+    end
+    idle(4);
+    check("overruns", overruns, 11);
+    finish_frame();
+
+    $display("frame kept by the estimator");
+    clear_monitor();
+    frame_kept = 1'b1;
+    idle(3);
+    send_segment(100, 1'b1, 0);
+    port_word(1'b1, 1'b1);
+    idle(4);
+    check("overruns", overruns, 2);
+    check("clears", clears, 0);
+    check("busy", frame_busy, 0);
+    frame_kept = 1'b0;
+    idle(3);
+    port_word(1'b1, 1'b1);
+    idle(4);
+    check("clears", clears, 1);
+    check("overruns", overruns, 2);
+    finish_frame();
+
+    $display("EN cleared as a start word arrives");
+    cfg_win_start = 8'd99;
+    idle(4);
+    check("window start held", frame_win_start, 7);
+    clear_monitor();
+    #1 cfg_enable    = 1'b0;
+    cfg_win_start = 8'd0;
+    port_word(1'b1, 1'b1);
+    idle(4);
+    check("clears", clears, 1);
+    check("window start of the frame", frame_win_start, 7);
+    finish_frame();
+    check("window start follows", frame_win_start, 0);
 
     $display("disabled again");
     cfg_enable = 1'b0;
