@@ -52,11 +52,11 @@ signoff: gds
 	exit $$status
 
 # OWN CHECKS
-check: model-test unit check-bench-sizes check-first-pass formal-take
+check: model-test unit check-bench-sizes check-first-pass formal-take check-reset-drop
 
 # CI ENTRY
 # Coverage joined at RTL freeze.
-test: model-test unit bench mutants coverage check-bench-sizes check-first-pass formal-take placed check-floorplan early
+test: model-test unit bench mutants coverage check-bench-sizes check-first-pass formal-take check-reset-drop placed check-floorplan early
 
 clean:
 	rm -rf build/*
@@ -64,3 +64,4 @@ clean:
 -include flow/flow.mk
 -include tb/check.mk
 -include tb/gate.mk
+-include tb/reset_drop.mk

@@ -14,6 +14,7 @@ module fce_take_proof (
   input  logic [1:0]  cfg_pass_limit,
   input  logic [15:0] cfg_thr_scale,
   input  logic        frame_done_toggle,
+  input  logic        frame_kept,
   input  logic        writer_idle,
   input  logic        pol_valid,
   input  logic [16:0] pol_data
@@ -42,7 +43,7 @@ module fce_take_proof (
   logic [1:0]  frame_pass_limit;
   logic [15:0] frame_thr_scale;
   logic        frame_busy;
-  logic        overrun_toggle;
+  logic [2:0]  overrun_count;
   logic        mutant_valid;
   logic        mutant_first;
   logic        mutant_last;
@@ -78,7 +79,8 @@ module fce_take_proof (
     .frame_thr_scale   (frame_thr_scale),
     .frame_busy        (frame_busy),
     .frame_done_toggle (frame_done_toggle),
-    .overrun_toggle    (overrun_toggle),
+    .frame_kept        (frame_kept),
+    .overrun_count     (overrun_count),
     .writer_idle       (writer_idle),
     .word_valid        (word_valid),
     .word_first        (word_first),

@@ -53,7 +53,8 @@ module fce_toggle_proof (
   logic [15:0] frame_thr_scale;
   logic        frame_busy;
   logic        frame_done_toggle;
-  logic        overrun_toggle;
+  logic        frame_kept;
+  logic [2:0]  overrun_count;
   logic        word_valid;
   logic        word_first;
   logic        word_last;
@@ -165,7 +166,8 @@ module fce_toggle_proof (
     .frame_thr_scale   (frame_thr_scale),
     .frame_busy        (frame_busy),
     .frame_done_toggle (frame_done_toggle),
-    .overrun_toggle    (overrun_toggle),
+    .frame_kept        (frame_kept),
+    .overrun_count     (overrun_count),
     .writer_idle       (writer_idle),
     .word_valid        (word_valid),
     .word_first        (word_first),
@@ -278,7 +280,8 @@ module fce_toggle_proof (
     .record_taken      (record_taken),
     .frame_done_toggle (frame_done_toggle),
     .frame_held        (),
-    .drop_toggle       ()
+    .frame_kept        (frame_kept),
+    .drop_count        ()
   );
 
   // ENVIRONMENT
@@ -402,7 +405,7 @@ module fce_toggle_proof (
     end
     if (!rst_smp_n && smp_rst_edges >= 3'd3) begin
       assert (!u_sequencer.notify | u_sequencer.state == 4'd1);
-      assert (!u_sequencer.end_pending & ~u_sequencer.discarding);
+      assert (!u_sequencer.end_pending);
       assert (starts_clean | u_sequencer.state != 4'd0);
     end
     if (!rst_smp_n && smp_rst_edges >= 3'd4) begin
@@ -410,11 +413,11 @@ module fce_toggle_proof (
       assert (u_sequencer.starts_behind == 2'd0 | u_sequencer.newest_aborted);
     end
     if (!rst_smp_n && smp_rst_edges >= 3'd5 || rst_smp_n && rst_est_n && !est_smp_rst_n) begin
-      assert (!u_sequencer.notify & ~u_sequencer.end_pending & starts_clean & ~u_sequencer.discarding);
+      assert (!u_sequencer.notify & ~u_sequencer.end_pending & starts_clean);
       assert (!u_sequencer.u_smp_reset_sync.stage1 & ~u_sequencer.smp_running);
     end
     if ((est_smp_rst_n || u_rst_est_smp.stage1) && !u_sequencer.smp_running) begin
-      assert (!u_sequencer.notify & ~u_sequencer.end_pending & starts_clean & ~u_sequencer.discarding);
+      assert (!u_sequencer.notify & ~u_sequencer.end_pending & starts_clean);
     end
 
     // sample FIFO
@@ -472,11 +475,23 @@ module fce_toggle_proof (
     if (u_sequencer.notify && u_sequencer.state != 4'd0) begin
       assert (!u_sequencer.start_pending & ~u_sequencer.outcome[4]);
     end
-    if (u_sequencer.discarding) begin
-      assert (!u_sequencer.start_pending & ~u_sequencer.end_pending & ~start_owed & ~first_ahead);
+
+    // kept frame: held through rst_smp_n, and clk_smp accepts nothing until its record is taken
+    assert (u_sequencer.frame_kept == (u_sequencer.state >= 4'd7 & ~u_sequencer.notify & ~u_sequencer.outcome[4]));
+    if (u_sequencer.frame_kept) begin
+      assert (!u_segment_control.streaming & ~u_segment_control.active & ~u_segment_control.frame_busy);
+      assert (fifo_count == 4'd0 & ~u_sample_fifo.read_valid & ~u_store_writer.entry_valid);
+      assert (!u_sequencer.start_pending & ~u_sequencer.end_pending & ~done_owed);
+    end
+    if (u_sequencer.frame_kept) begin
+      assert (u_rst_smp.stage1 == u_rst_smp_est.stage1 & u_rst_smp.stage2 == u_rst_smp_est.stage2);
+    end
+    if (u_sequencer.frame_kept && smp_est_rst_n) begin
+      assert (u_segment_control.u_kept_sync.stage1 | ~u_segment_control.u_enable_sync.stage1 & ~u_segment_control.u_enable_sync.stage2);
+      assert (u_segment_control.u_kept_sync.stage2 | ~u_segment_control.u_enable_sync.stage2);
     end
     if (frame_owed) begin
-      assert (!u_sequencer.start_pending & u_sequencer.starts_behind == 2'd0 & ~u_sequencer.discarding);
+      assert (!u_sequencer.start_pending & u_sequencer.starts_behind == 2'd0);
     end
     assert (!(start_owed & first_ahead));
 
@@ -492,19 +507,19 @@ module fce_toggle_proof (
       assert (!fifo_end & ~writer_end & ~frame_owed & ~end_owed);
     end
     if (u_segment_control.streaming && u_segment_control.sent || done_owed && frame_done_toggle == toggle_seen) begin
-      assert (first_ahead | start_owed | u_sequencer.discarding);
+      assert (first_ahead | start_owed);
     end
     if (u_segment_control.streaming && !u_segment_control.sent) begin
       assert (fifo_count == 4'd0 & ~u_sample_fifo.read_valid & ~u_store_writer.entry_valid);
-      assert (!est_smp_rst_n | ~start_owed & ~u_sequencer.discarding);
+      assert (!est_smp_rst_n | ~start_owed);
     end
     if (!u_segment_control.streaming && !done_owed) begin
       assert (fifo_count == 4'd0 & ~u_sample_fifo.read_valid & ~u_store_writer.entry_valid);
-      assert (!est_smp_rst_n | ~start_owed & ~u_sequencer.discarding);
+      assert (!est_smp_rst_n | ~start_owed);
     end
     if (frame_done_toggle != toggle_seen) begin
       assert (fifo_count == 4'd0 & ~u_sample_fifo.read_valid & ~u_store_writer.entry_valid);
-      assert (!start_owed & ~flip_ahead & ~u_sequencer.discarding);
+      assert (!start_owed & ~flip_ahead);
     end
   end
 `endif

@@ -43,7 +43,7 @@ if [ "${1:-}" = "--demo" ]; then
   done
 
   # The sequencer also flips frame done for an aborted record, after clk_smp has already forgotten the frame.
-  sed -e 's/end else if ((record_valid \&\& record_taken \&\& notify) || drop_end) begin/end else if ((record_valid \&\& record_taken) || drop_end) begin/' \
+  sed -e 's/end else if (record_valid \&\& record_taken \&\& notify) begin/end else if (record_valid \&\& record_taken) begin/' \
       "$ROOT/rtl/fce_sequencer.sv" > "$BUILD/demo/fce_sequencer.sv"
   changed=$(diff "$ROOT/rtl/fce_sequencer.sv" "$BUILD/demo/fce_sequencer.sv" | grep -c '^>')
   if [ "$changed" -ne 1 ]; then
