@@ -22,7 +22,7 @@ clk_smp may be stopped through any reset, since the RF synthesizer stops at fram
 
 A reset of either fast domain also restarts the polarity stream (Secure element, below).
 
-From release 2.1 the ranging processor sees one record for every segment whose first entry reached clk_est, however often ``rst_smp_n`` comes while it holds ``res_ready`` low, or an OVERRUN count in place of a record once four segment starts wait (specification, Records across resets). A segment that ``rst_smp_n`` ends before its first entry reaches clk_est, about nine clk_smp cycles after its start word in the bench, leaves no record and no count.
+However often ``rst_smp_n`` comes, the ranging processor sees one record for every segment whose first entry reached clk_est, or an OVERRUN count in place of a record once four segment starts wait (specification, Records across resets). While it holds ``res_ready`` low, segment starts wait behind an ABORTED record, each after its own ``rst_smp_n``, and each gives its own record. A frame that ``rst_smp_n`` reaches after its CIR store B request, or after its record without a CIR has been decided, is held and completes with its own flags. A segment that starts behind a held frame is dropped and counted in OVERRUN, and gives no record. A segment that ``rst_smp_n`` ends before its first entry reaches clk_est, about nine clk_smp cycles after its start word in the bench, leaves no record and no count.
 
 At an exit from test mode, a domain whose reset pin is held low leaves test mode with every flop at its reset value, whatever the first functional pulse looks like (specification, Test exit with a reset held). From release 3.0 each synchronizer's bypass is a kit-cell multiplexer whose inputs are each gated by their own select, so no reset net pulses as ``scan_mode`` falls with its pin held low; the test-exit hold check passes on c31's and c32's final netlists and fails on 2.0's and 2.1's (``est_rst_n``). A domain whose reset pin is high at the exit keeps the state of the last chain load until its own reset, so the chip resets every domain after a test.
 

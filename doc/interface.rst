@@ -200,10 +200,10 @@ A segment is the words from one with ``smp_sos`` up to the first one with ``smp_
 At the start word the block decides, once, what to do with the segment:
 
 - ``CTRL.EN`` is 0 (as seen in clk_smp): the segment is ignored.
-- ``CTRL.EN`` is 1 and a frame is in flight: the segment is dropped whole and ``STATUS.OVERRUN`` counts it.
+- ``CTRL.EN`` is 1 and a frame is in flight, a held frame included (Resets): the segment is dropped whole and ``STATUS.OVERRUN`` counts it.
 - Otherwise the segment is accepted. It becomes the frame in flight, and ``CONFIG`` and ``THRESHOLD`` are copied for it.
 
-A frame stays in flight from its start word until its last result word has been taken on the result port, or until it is ended by a reset. So holding ``res_ready`` low keeps the frame in flight, and later segments are dropped as overruns. The last result word is taken at least 8,000 clk_est cycles after the start word with three refinement passes, so segments that come back to back at the sample rate (every 4,096 words) are accepted every other time at most.
+A frame stays in flight from its start word until its last result word has been taken on the result port, or until it is ended by a reset. So holding ``res_ready`` low keeps the frame in flight, and later segments are dropped as overruns. With three refinement passes the last result word is taken at least 10,000 clk_est cycles after the start word (about 3,938 for the 4,096 words and 2,064 + ``WINDOW_TAPS`` for each pass, specification Rates and budgets), so segments that come back to back at the sample rate (every 4,096 words) are accepted every third time at most. clk_smp sees the end of a frame within 4 of its cycles after the clk_est edge that takes the last result word, so a start word from the fifth clk_smp edge after that edge is not dropped for it.
 
 ``clk_smp`` must keep running for ``WINDOW_TAPS`` + 24 cycles after the word that ends a segment, because the first-pass CIR is written in those cycles (see the integration notes). If clk_smp stops after the last pulse has been stored in clk_est but before the first-pass CIR is complete, the frame ends 256 clk_est cycles after that pulse was stored, with TIMEOUT. If it stops earlier still, the frame stays in flight until a reset.
 
@@ -212,7 +212,7 @@ STS polarity port
 
 A transfer takes place on each clk_est edge with ``sts_valid`` and ``sts_ready`` both high. Word j (0 to 127) of a segment carries the polarities of pulses 16j to 16j+15, pulse 16j+i in bit i. A bit of 0 is a positive pulse and 1 a negative one, whose eight samples are negated.
 
-The block consumes exactly 128 words for every segment that the sample port delivers, whether it is accepted, dropped or ignored. Words are kept in a 16-word FIFO, so the secure element can run up to 16 words ahead. Word j of an accepted segment must have been transferred at least 16 clk_est cycles before the sample word that starts pulse 16j reaches the block. A word that is late, or a word 0 that is not the first of its segment, ends the segment as a polarity underrun (UNDERRUN flag, no CIR). The words of an ignored, dropped or ended segment are discarded as they arrive, until 128 words of that segment have been taken. The block keeps count of at most seven segments whose words are still owed. If the secure element falls further behind than that, the alignment is lost until the next fast-domain reset.
+The block consumes exactly 128 words for every segment that the sample port delivers, whether it is accepted, dropped or ignored. Words are kept in a 16-word FIFO, so the secure element can run up to 16 words ahead. Word j of an accepted segment must have been transferred at least 16 clk_est cycles before the sample word that starts pulse 16j reaches the block. With less lead the outcome is free, and the segment either completes normally or ends as a polarity underrun (UNDERRUN flag, no CIR). A word 0 that is not the first of its segment also ends the segment as a polarity underrun. The words of an ignored, dropped or ended segment are discarded as they arrive, until 128 words of that segment have been taken. The block keeps count of at most seven segments whose words are still owed. If the secure element falls further behind than that, the alignment is lost until the next fast-domain reset.
 
 The block counts words per segment and marks word 0 of each. Either fast-domain reset (``rst_smp_n`` or ``rst_est_n``) clears the count and the FIFO, and the secure element must then restart at word 0 of the next segment to start. ``sts_ready`` is low while either of these resets is asserted and for the synchronizer release that follows it, and while the FIFO is full.
 
@@ -235,13 +235,13 @@ Each frame gives one record of four words. A word is transferred on a clk_est ed
      - 0
    * - 17:16
      - SLOT
-     - CIR store B slot that holds the CIR; 0 when CIR_VALID is 0
+     - CIR store B slot that holds the CIR, or 0 when CIR_VALID is 0. Frames with a CIR take the slots in turn (0, 1, 2, 3, 0), from slot 0 after ``rst_est_n``.
    * - 15:10
      - 
      - 0
    * - 9:8
      - PASSES
-     - refinement passes run (0 to 3)
+     - refinement passes run (0 to 3), and in an ABORTED record the passes started before the abort
    * - 7
      - CIR_VALID
      - a CIR was written to SLOT
@@ -291,14 +291,14 @@ Each frame gives one record of four words. A word is transferred on a clk_est ed
 
 A record with CIR_VALID at 0 (SHORT, UNDERRUN, ABORTED or TIMEOUT) has words 1 to 3 at zero. CIR_VALID is 1 exactly when one of CONVERGED and LIMIT is set.
 
-``res_valid`` rises for word 0 only after the CIR has been written to CIR store B and the APB side has updated ``LAST_SLOT``, so a host that reads the CIR on ``res_irq`` always finds it complete.
+``res_valid`` rises for word 0 only after the CIR has been written to CIR store B and the APB side has updated ``LAST_SLOT``, so a host that reads the CIR on ``res_irq`` always finds it complete. With no reset, the record is presented within 2,200 × (PASSES + 1) clk_est cycles of the segment's last word.
 
 ``res_irq`` is a clk_est register. It is set in the cycle in which word 0 is first presented, and is cleared by a write of 1 to ``IRQ_CLEAR.CLEAR``. It is seen on the port only while ``CTRL.IRQ_EN`` is 1. If a record is presented in the same clk_est cycle in which a clear arrives, the interrupt stays set.
 
 APB port
 --------
 
-The port is APB3 (AMBA APB Protocol Specification, version 2.0, APB3 transfers with PREADY and PSLVERR). Register accesses take no wait state, and reads of the CIR window take one. ``apb_prdata`` comes from one register per bit, which takes the register word at a register read's setup phase and CIR store B's output at the end of a CIR read's wait state (release 2.1), and it is defined only while ``apb_pready`` is high. The block decodes each transfer in its setup phase, from ``apb_psel``, and answers in the access phase, so ``apb_penable`` is not used. Addresses are byte addresses, and bits 1:0 of ``apb_paddr`` are ignored.
+The port is APB3 (AMBA APB Protocol Specification, version 2.0, APB3 transfers with PREADY and PSLVERR). Register accesses and writes into the CIR window take no wait state, and reads of the CIR window take one. ``apb_prdata`` comes from one register per bit, which takes the register word at a register read's setup phase and CIR store B's output at the end of a CIR read's wait state, and it is defined only while ``apb_pready`` is high. The block decodes each transfer in its setup phase, from ``apb_psel``, and answers in the access phase, so ``apb_penable`` is not used. Addresses are byte addresses, and bits 1:0 of ``apb_paddr`` are ignored.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -329,7 +329,7 @@ The port is APB3 (AMBA APB Protocol Specification, version 2.0, APB3 transfers w
      - 1:0: SLOT (0), 8: VALID (0)
    * - 0x014
      - IRQ_CLEAR
-     - WO
+     - WO, reads as 0
      - 0: CLEAR
    * - 0x018
      - PARAMS
@@ -342,8 +342,10 @@ The port is APB3 (AMBA APB Protocol Specification, version 2.0, APB3 transfers w
 
 Fields not named read as 0, and writes to them are ignored. Other addresses read as 0, and writes to them are ignored without error.
 
-- BUSY is the frame-in-flight state, synchronized into pclk. It follows the clk_smp view of the frame, so after a frame that ends while clk_smp is stopped it stays 1 until clk_smp has run for 3 edges.
-- OVERRUN counts dropped segments, and aborted segments whose record was replaced at the limit of waiting starts (Resets), and stops at 255. Any write to STATUS sets it to 0. A drop that arrives in the same pclk cycle as the clearing write is counted after it, so OVERRUN reads 1.
+- BUSY is 1 while clk_smp has a frame in flight or clk_est holds a frame that ``rst_smp_n`` did not end, each synchronized into pclk. The clk_smp view clears only on clk_smp edges, so after a frame that ends while clk_smp is stopped BUSY stays 1 until clk_smp has run for 3 edges.
+- OVERRUN counts dropped segments, and aborted segments whose record was replaced at the limit of waiting starts (Resets), and stops at 255. Every drop is counted, up to one per clk_smp cycle (consecutive one-word segments included). The one exception is a segment dropped less than 4 pclk cycles before ``rst_smp_n`` is asserted (``rst_est_n`` for a start replaced in clk_est), which may go uncounted. Any write to STATUS sets OVERRUN to 0. A drop that reaches pclk in the cycle of the clearing write is counted after it, so a single such drop leaves OVERRUN at 1.
+- BUSY and OVERRUN show an event within 4 pclk cycles of the clk_smp or clk_est edge at which it happens.
+- A write to CTRL or IRQ_CLEAR acts on ``res_irq`` within 4 clk_est cycles of the pclk edge that ends its setup phase.
 - LAST_SLOT holds the slot of the newest complete CIR. VALID is 0 until a CIR has been completed since ``presetn``.
 - A CIR read returns tap k of slot s as written for the record that named slot s. Taps k of ``WINDOW_TAPS`` and above read as 0. A slot that has not been written since power-up reads undefined data.
 
@@ -366,7 +368,7 @@ Where requests meet
    * - APB write of CONFIG or THRESHOLD while EN is 1 or BUSY is 1
      - PSLVERR, the register keeps its value. A frame in flight always uses the copy taken at its start word, so an accepted write never changes a frame in flight.
    * - Clearing EN while a segment starts
-     - The segment is accepted if clk_smp still sees EN at 1 on its start word, and the frame completes. clk_smp sees a change of EN within 3 clk_smp cycles (24 ns), and the next APB transfer that can change CONFIG completes at least 2 pclk cycles (41.7 ns) after EN is written, so the copy is never taken while a configuration register changes.
+     - The segment is accepted if clk_smp still sees EN at 1 on its start word, and the frame completes with the CONFIG and THRESHOLD that were in place while EN was 1. clk_smp sees a change of EN within 3 clk_smp cycles (24 ns).
    * - A segment start while a frame is in flight
      - The segment is dropped whole and counted in OVERRUN, its polarity words are discarded, and the frame in flight is not disturbed.
    * - Back-pressure on results
@@ -387,16 +389,16 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
    * - Reset alone
      - Effect at the ports
    * - ``rst_smp_n``
-     - The segment in flight is ended. If its first sample FIFO entry has not yet reached clk_est, the segment leaves no trace: no record, no OVERRUN count, FRAME unchanged. Otherwise, if its frame has not yet started writing its CIR to CIR store B, the record is sent with ABORTED and no CIR, and if it has, the frame completes normally. The polarity FIFO and word count are cleared.
+     - The segment in flight is ended. If its first sample FIFO entry has not yet reached clk_est, the segment leaves no trace: no record, no OVERRUN count, FRAME unchanged. Otherwise the frame is held if the reset reaches clk_est after its CIR store B request, or after its record without a CIR has been decided. A held frame completes and its record keeps its own flags. Any other frame is sent as ABORTED with no CIR. The polarity FIFO and word count are cleared.
    * - ``rst_est_n``
      - The frame in flight is dropped with no record. ``sts_ready`` and ``res_valid`` are low during the reset, and a record that was being sent is lost. The polarity FIFO and word count are cleared. FRAME restarts at 0.
    * - ``presetn``
-     - The registers return to their reset values, so EN is 0 and no new segment is accepted. The frame in flight completes. If its CIR was being written to CIR store B and the release was not yet acknowledged, the whole CIR is written again once the reset has ended. LAST_SLOT.VALID is 0 until the next CIR completes.
+     - The registers return to their reset values, so EN is 0. EN reads 0 in clk_smp two clk_smp edges after the assertion, or three where the synchronizer resolves late. A start word that clk_smp accepts on those edges gives a frame with the CONFIG and THRESHOLD written before ``presetn``. The frame in flight completes. If its CIR was being written to CIR store B and the release was not yet acknowledged, the whole CIR is written again once the reset has ended. LAST_SLOT.VALID is 0 until the next CIR completes. A pending interrupt stays set in clk_est and shows again once IRQ_EN is set.
 
 The sample port sees start words from the third clk_smp edge after the release of ``rst_smp_n`` or ``rst_est_n``. After ``rst_smp_n``, EN as seen in clk_smp stays 0 up to the fourth edge, so a segment that starts on the third or fourth edge is ignored and its polarity words are discarded. A start word on the first or second edge is not seen at all, and the secure element must supply no words for it.
 
-After ``rst_smp_n`` alone, a frame that goes on to complete (its CIR store B write had started) is held by clk_est alone. A segment that starts while it is held is dropped there and counted in OVERRUN, and STATUS.BUSY stays 1 until its record has been taken.
+After ``rst_smp_n`` alone, clk_est holds a frame on its own if the reset reached clk_est after the frame's CIR store B request, or after its record without a CIR (SHORT, UNDERRUN or TIMEOUT) had been decided. The held frame completes, and its record keeps its own flags. STATUS.BUSY stays 1 until that record has been taken. A segment that starts while the frame is held is dropped whole and counted in OVERRUN, its polarity words are discarded, and it gives no record. Start words are accepted again as after any frame in flight (Sample port).
 
-Records are never lost to repeated resets (release 2.1). While a record waits on ``res_ready``, segments that start, each after its own ``rst_smp_n``, wait in order and each gives its own record: ABORTED for those that a reset ended, and a normal frame for the newest if no reset ended it. Two ``rst_smp_n`` pulses with no segment start between them give one ABORTED record. Up to four starts wait, the oldest and three behind it. A fifth start takes the place of the newest aborted one, whose record is then missing and counted in OVERRUN instead. The specification (Records across resets) gives the rule.
+Segment starts wait only behind an ABORTED record. While such a record waits on ``res_ready``, segments that start, each after its own ``rst_smp_n``, wait in order and each gives its own record. The record is ABORTED for a segment that a reset ended, and the newest, if no reset ended it, runs as a normal frame. Two ``rst_smp_n`` pulses with no segment start between them give one ABORTED record. Up to four starts wait, the oldest and three behind it. A fifth start takes the place of the newest aborted one, whose record is then missing and counted in OVERRUN instead. The specification (Records across resets) gives the rule.
 
 After a reset of any one domain, the next accepted segment is processed exactly as after a reset of all three.

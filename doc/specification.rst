@@ -88,7 +88,7 @@ A pulse arrives every two clk_smp cycles, and a full segment lasts 4,096 clk_smp
      - Design
    * - Refinement pass with threshold scan
      - 2,200 clk_est cycles
-     - 2,048 reads, 6 pipeline and flush, K scan, 8 for the detector and decision: 2,094 at K = 32, 2,110 at K = 48
+     - 2,048 reads, 8 pipeline and flush, K scan and 8 for the detector and decision, 2,064 + K in all (2,088 at K = 24, 2,096 at K = 32, 2,112 at K = 48)
    * - First-pass CIR written, counted from the cycle that carries the last sample
      - K + 16 clk_smp cycles
      - front end, alignment flush, accumulate, rounding and the writes take K + 6 (38 cycles at K = 32 in the first-pass latency bench)
@@ -137,7 +137,7 @@ Unit table
    * - segment control
      - ``fce_segment_control``
      - clk_smp
-     - segment decision, word count, short segments, frame handshake, configuration copy, overrun events
+     - segment decision, word count, short segments, frame handshake, configuration copy, drop count
    * - polarity reader
      - ``fce_polarity_reader``
      - clk_smp
@@ -193,7 +193,7 @@ Unit table
    * - sequencer
      - ``fce_sequencer``
      - clk_est
-     - frame and pass control, time-out, CIR store B write, record
+     - frame and pass control, time-out, CIR store B write, record, held frame, count of replaced starts
    * - result port
      - ``fce_result_port``
      - clk_est
@@ -383,7 +383,7 @@ The reset does not hold the clock gate latches and the SRAM arrays. A gate latch
    * - clk_smp
      - configuration copy gate (``u_config_gate``)
      - 14 latches
-     - GATE is ``accept_event``. Written again at every low phase.
+     - GATE is high while EN as seen in clk_smp and ``frame_busy`` are both 0, from flops cleared by ``smp_rst_n`` and ``smp_est_rst_n``. Written again at every low phase.
    * - clk_smp
      - sample FIFO entry gates (``u_sample_fifo``, 8 entries)
      - 562 latches
@@ -469,6 +469,10 @@ Clock domain crossings
      - clk_smp
      - frame done toggle
      - two-flop synchronizer
+   * - clk_est
+     - clk_smp
+     - held-frame level, from the edge at which ``rst_smp_n`` reaches a held frame to the edge that takes its record
+     - two-flop synchronizer
    * - clk_smp
      - clk_est
      - configuration copy (WIN_START, PASS_LIMIT, THR_SCALE)
@@ -476,15 +480,15 @@ Clock domain crossings
    * - pclk
      - clk_smp
      - EN, CONFIG, THRESHOLD
-     - EN through a synchronizer; CONFIG and THRESHOLD can change only while EN is 0, read at a start word
+     - EN passes a two-flop synchronizer. CONFIG and THRESHOLD are written only while EN is 0, and the clk_smp copy loads them only while the synchronized EN is 0 and no frame is in flight. The copy has therefore settled before EN reads 1 (a write ends at least one APB transfer before the write that sets EN), and it does not change while EN reads 1 or a frame is in flight, ``presetn`` included.
    * - clk_smp
      - pclk
-     - frame busy level, overrun toggle
-     - two-flop synchronizer
+     - frame busy level, count of dropped segments
+     - two-flop synchronizer, one per bit of the 3-bit Gray-coded count
    * - clk_est
      - pclk
-     - CIR store B request
-     - two-flop synchronizer, slot number held with it
+     - CIR store B request, level of a frame in hand that is not ABORTED, count of starts replaced at the limit of waiting starts
+     - two-flop synchronizer, one per bit of the 3-bit Gray-coded count, slot number held with the request
    * - pclk
      - clk_est
      - CIR store B acknowledge, IRQ_EN, interrupt clear toggle
@@ -493,6 +497,8 @@ Clock domain crossings
      - other domains
      - shared-state resets
      - reset synchronizer in the receiving domain
+
+pclk adds the difference between each synchronized count and its previous value to OVERRUN. A pclk cycle spans at most three clk_smp or clk_est edges, so a count moves by less than its range of eight between two pclk samples, and a drop in every clk_smp cycle is still counted.
 
 Gray-coded pointers and every other crossing are constrained with ``set_max_delay -ignore_clock_latency`` of at most 8.0 ns and a false hold path.
 
@@ -513,26 +519,26 @@ All state shared between two domains is reset by either domain's reset, synchron
      - Effect on the frame in flight
    * - ``rst_smp_n``
      - clk_smp domain; state shared with clk_est and pclk
-     - The segment ends. If its first entry has not yet reached clk_est, it leaves no trace (Records across resets). Otherwise the sequencer sees the shared reset and, unless it has started the CIR store B request, ends the frame with ABORTED.
+     - The segment ends. If its first entry has not yet reached clk_est, it leaves no trace (Records across resets). Otherwise the sequencer sees the shared reset and ends the frame with ABORTED, unless the frame's CIR store B request has started or its record without a CIR has been decided. Such a frame is held and completes (Records across resets).
    * - ``rst_est_n``
      - clk_est domain; state shared with clk_smp and pclk
      - The frame is dropped with no record. The clk_smp side sees its shared reset and ends the segment.
    * - ``presetn``
      - pclk domain; state shared with clk_smp and clk_est
-     - Registers return to their reset values. The frame completes. A CIR store B exchange that was cut is repeated.
+     - Registers return to their reset values, and the clk_smp configuration copy keeps the values written before the reset until EN reads 0 in clk_smp. The frame completes. A CIR store B exchange that was cut is repeated.
 
 Records across resets
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 states when a segment is owed a record and keeps every record owed. Release 2.0 could lose one ABORTED record when ``rst_smp_n`` came twice while a record waited on ``res_ready``, because a new segment start overwrote the waiting start that the second reset had aborted.
+A segment is owed a record from the clk_est cycle in which the store writer takes its first sample FIFO entry. A segment that ``rst_smp_n`` ends before that cycle, from its accepted start word until its first entry has crossed the sample FIFO, leaves no trace. It gives no record and no OVERRUN count, FRAME does not advance, and its polarity words are discarded with the polarity FIFO. STATUS.BUSY reads 0 once the reset has crossed into pclk, unless clk_est holds a frame that ``rst_smp_n`` did not end. The sequencer never sees the segment, because the reset clears both ends of the sample FIFO and the store writer.
 
-A segment is owed a record from the clk_est cycle in which the store writer takes its first sample FIFO entry, its first entry having then reached clk_est. A segment that ``rst_smp_n`` ends before that cycle, from its accepted start word until its first entry has crossed the sample FIFO, leaves no trace. It gives no record and no OVERRUN count, FRAME does not advance, STATUS.BUSY reads 0 once the reset has crossed into pclk, as after any ``rst_smp_n``, and its polarity words are discarded with the polarity FIFO. The sequencer never sees it, because the reset clears both ends of the sample FIFO and the store writer.
+From that cycle on, a segment gives exactly one record, in segment order, or, at the limit below, one OVERRUN count in its place. When ``rst_smp_n`` reaches the sequencer, the frame in hand is ended with ABORTED, unless its CIR store B request has started or its record without a CIR (SHORT, UNDERRUN or TIMEOUT) has already been decided. Such a frame is held. It completes, and its record keeps its own flags.
 
-From that cycle on, a segment gives exactly one record, in segment order, or, at the limit below, one OVERRUN count in its place. Its record has ABORTED set if ``rst_smp_n`` ended the segment before its frame started the CIR store B request.
+From the clk_est edge at which the reset reaches a held frame until the clk_est edge that takes its record, clk_est tells clk_smp so through a two-flop synchronizer, and clk_smp accepts no segment. A start word is dropped at the sample port, its polarity words are discarded and OVERRUN counts it, exactly as for a start while a frame is in flight, and it gives no record. Starts are accepted again from the fifth clk_smp edge after the edge that takes the held record. No new segment is therefore written while a held frame still needs its first-pass CIR, which a frame without a refinement pass copies from its CIR store A slot into CIR store B.
 
-Segment starts wait for the sequencer while a record waits on ``res_ready``. The oldest waiting start is the one the sequencer takes next, and up to three more wait behind it in a 2-bit count. Every waiting start but the newest was ended by ``rst_smp_n``, because clk_smp accepts a new segment only after a reset has made it forget the last one. The count therefore goes up by one for each segment start that arrives while a start waits, and never for a reset: two ``rst_smp_n`` pulses with no segment start between them end one segment and give one ABORTED record. Each waiting start leaves in turn, as an ABORTED record or, the newest if no reset ended it, as a normal frame.
+Segment starts wait for the sequencer only behind an ABORTED record that waits on ``res_ready``. The oldest waiting start is the one the sequencer takes next, and up to three more wait behind it in a 2-bit count. Every waiting start but the newest was ended by ``rst_smp_n``, because clk_smp accepts a new segment only after a reset has made it forget the last one. The count therefore goes up by one for each segment start that arrives while a start waits, and never for a reset. Two ``rst_smp_n`` pulses with no segment start between them end one segment and give one ABORTED record. Each waiting start leaves in turn, as an ABORTED record or, the newest if no reset ended it, as a normal frame.
 
-A segment start that arrives while three starts wait behind the oldest takes the place of the newest of them, which ``rst_smp_n`` has ended. The replaced start gets no record, and STATUS.OVERRUN counts it as a dropped segment. A record can therefore be missing only where OVERRUN counts it, and only from the fifth segment start that waits behind one record on ``res_ready``, each start after its own ``rst_smp_n``.
+A segment start that arrives while three starts wait behind the oldest takes the place of the newest of them, which ``rst_smp_n`` has ended. The replaced start gets no record, and clk_est counts it in STATUS.OVERRUN as a dropped segment. Apart from a segment that EN ignores and one that leaves no trace (above), a segment start therefore goes without a record only where OVERRUN counts it. That is a start dropped behind a frame in flight or a held frame, and a waiting start replaced by the fifth start behind one ABORTED record.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -556,11 +562,11 @@ clk_smp may be stopped before, during or after a reset, because the RF synthesiz
    * - ``rst_est_n``
      - The clk_smp side of the shared state clears at the assertion, so a segment or first-pass CIR write that the stop cut is dropped with no record. The clk_smp registers of its own domain (EN as seen in clk_smp, the configuration copy) keep their values. The STS port behaves as after ``rst_smp_n``.
    * - ``presetn``
-     - The registers return to their reset values and the frame in flight completes in clk_est. The clk_smp side of the state shared with pclk stays cleared until clk_smp runs, and EN as seen in clk_smp keeps its old value until then.
+     - The registers return to their reset values and the frame in flight completes in clk_est. The clk_smp side of the state shared with pclk stays cleared until clk_smp runs, and EN as seen in clk_smp and the configuration copy keep their old values until then.
 
 After clk_smp starts, at least 16 rising edges of clk_smp must pass before the edge that samples the first ``smp_sos``. The design needs 4 after ``rst_smp_n``, two to release the synchronizer and two to bring EN across, and 2 after ``rst_est_n`` alone. The words already in the polarity FIFO become visible to the clk_smp side on the fifth edge, before the first pulse of a segment that starts there needs them. The rule leaves 12 edges of margin, and a start word that comes earlier is undefined.
 
-Note that the clk_smp view of a frame clears only on clk_smp edges. After a frame that ends while clk_smp is stopped, STATUS.BUSY therefore stays 1, and writes to CONFIG and THRESHOLD return PSLVERR, until clk_smp has run for 3 edges and the level has crossed into pclk. After ``presetn`` with clk_smp stopped in such a frame, the host writes the configuration once clk_smp runs again and BUSY reads 0. After ``rst_smp_n`` or ``rst_est_n`` the view is cleared, so BUSY reads 0 while the clock is still stopped.
+Note that the clk_smp view of a frame clears only on clk_smp edges. After a frame that ends while clk_smp is stopped, STATUS.BUSY therefore stays 1, and writes to CONFIG and THRESHOLD return PSLVERR, until clk_smp has run for 3 edges and the level has crossed into pclk. After ``presetn`` with clk_smp stopped in such a frame, the host writes the configuration once clk_smp runs again and BUSY reads 0. After ``rst_smp_n`` or ``rst_est_n`` the view is cleared, so BUSY reads 0 while the clock is still stopped, unless clk_est holds a frame that ``rst_smp_n`` did not end.
 
 Floorplan
 ---------
