@@ -239,7 +239,78 @@ if {$mode eq "func" && $stage_in eq "5_3_route"} {
     return [expr {[dict exists $reduction $sink] ? [dict get $reduction $sink] : 0.0}]
   }
 
+  # EARLY BRANCHES
+  # Extraction can also put a small branch well ahead of the rest of its domain, where no padding can be
+  # removed to help. The highest tree buffer above the earliest sink whose sinks all lie within clock_lift_window
+  # of it takes one size smaller, down to clock_lift_smallest, while the next sink outside the branch is at least
+  # clock_lift_gain later. The extracted parasitics are read again after each resize, since replace_cell drops
+  # those of the nets on the cell.
+  proc lift_early {domain stage} {
+    set resized {}
+    for {set round 0} {$round < $::clock_lift_rounds} {incr round} {
+      set arrivals {}
+      set chains {}
+      set below {}
+      foreach iterm [domain_sinks $domain] {
+        set sink "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        dict set arrivals $sink [pin_arrival $sink]
+        set chain {}
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 64 && [set driver [driver_of $net]] ne ""} {incr depth} {
+          set inst [$driver getInst]
+          set master [[$inst getMaster] getName]
+          if {[regexp {^sg13g2_buf_\d+$} $master] && ![regexp {_pad\d+$} [$inst getName]]} {
+            lappend chain [$inst getName]
+            dict lappend below [$inst getName] $sink
+          }
+          set input [$inst findITerm [expr {[string match sg13g2_*lgcp* $master] ? "CLK" : "A"}]]
+          if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+          }
+          set net [$input getNet]
+        }
+        dict set chains $sink $chain
+      }
+      set order [lsort -real -increasing -stride 2 -index 1 $arrivals]
+      lassign $order first earliest
+      set choice ""
+      foreach name [dict get $chains $first] {
+        set latest_below [tcl::mathfunc::max {*}[lmap sink [dict get $below $name] {dict get $arrivals $sink}]]
+        if {$latest_below > $earliest + $::clock_lift_window} {
+          break
+        }
+        set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+        if {[lsearch -exact $::clock_lift_sizes $master] > [lsearch -exact $::clock_lift_sizes $::clock_lift_smallest]} {
+          set choice $name
+        }
+      }
+      if {$choice eq ""} {
+        break
+      }
+      set inside [dict create {*}[join [lmap sink [dict get $below $choice] {list $sink 1}]]]
+      set rest [tcl::mathfunc::min {*}[lmap {sink arrival} $order {
+        expr {[dict exists $inside $sink] ? 1e9 : $arrival}
+      }]]
+      if {$rest - $earliest < $::clock_lift_gain} {
+        break
+      }
+      set inst [[ord::get_db_block] findInst $choice]
+      set master [[$inst getMaster] getName]
+      set smaller [lindex $::clock_lift_sizes [expr {[lsearch -exact $::clock_lift_sizes $master] - 1}]]
+      replace_cell $choice $smaller
+      read_scaled_parasitics $stage
+      puts [format "clock lift %s: %s from %s to %s, %d sinks from %.3f ns, next sink outside at %.3f ns" $domain \
+        $choice $master $smaller [dict size $inside] $earliest $rest]
+      dict set resized $choice 1
+    }
+    return [dict keys $resized]
+  }
+
   foreach domain {clk_smp clk_est} {
+    foreach name [lift_early $domain $stage_in] {
+      set inst [$block findInst $name]
+      lappend trim_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
+    }
     set arrivals {}
     set pads {}
     set below {}

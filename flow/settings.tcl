@@ -203,6 +203,11 @@ set eco_electrical_rounds 3
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set clock_trim_skew 0.27           ;# ns: the trees' 0.19 ns at global route and the 0.08 ns that routing may add
+set clock_lift_window 0.10         ;# ns: an early branch's own spread
+set clock_lift_gain 0.02           ;# ns: least lead of an early branch over the rest worth a resize
+set clock_lift_rounds 8
+set clock_lift_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_lift_smallest sg13g2_buf_4
 set eco_drive_buffer sg13g2_buf_8   ;# beside a gate, flop or SRAM output that drives a long net
 set eco_load_buffer sg13g2_buf_4    ;# beside a load that a long net still reaches too slowly
 

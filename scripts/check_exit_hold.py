@@ -384,7 +384,12 @@ def main():
             fixed = {pin: 0, "scan_mode": level}
             value = evaluate(fixed, steps, ties, flop_pins)
             free_flops = [name for name in root_flops if value.get(instances[name][1]["RESET_B"]) != 0]
-            open_gates = [name for name in root_gates if value.get(instances[name][1]["GATE"]) != 0]
+            # A latch whose GATE is held at either level keeps it through a runt. One held at 1 passes the runt on,
+            # which only reaches the flops and SRAM ports judged above.
+            open_gates = [name for name in root_gates if value.get(instances[name][1]["GATE"]) not in (0, 1)]
+            passing_gates = [name for name in root_gates if value.get(instances[name][1]["GATE"]) == 1]
+            if passing_gates:
+                notes.add(f"gate latches held at 1: {len(passing_gates)}, first {passing_gates[0]}")
 
             open_ports = []
             for name, port in root_ports:
@@ -411,7 +416,7 @@ def main():
                                 f"({count} flops)")
             if open_gates:
                 failures.append(f"{root} scan_mode {level_name(level)}: {len(open_gates)} gate latch enables not "
-                                f"held at 0, first {open_gates[0]}")
+                                f"held, first {open_gates[0]}")
             for name in open_ports:
                 failures.append(f"{root} scan_mode {level_name(level)}: SRAM {name} MEN not held low")
         for note in sorted(notes):
