@@ -202,9 +202,9 @@ set antenna_margin_step 30         ;# added to the margin in each later antenna 
 set eco_electrical_rounds 3
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
-set clock_trim_skew 0.27           ;# ns: the trees' 0.19 ns at global route and the 0.08 ns that routing may add
+set clock_trim_skew 0.25           ;# ns: the trees' 0.19 ns at global route and 0.06 of the 0.08 ns that routing may add
 set clock_lift_window 0.10         ;# ns: an early branch's own spread
-set clock_lift_gain 0.02           ;# ns: least lead of an early branch over the rest worth a resize
+set clock_lift_gain 0.01           ;# ns: least lead of an early branch over the rest worth a resize
 set clock_lift_rounds 8
 set clock_lift_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_lift_smallest sg13g2_buf_4
