@@ -225,12 +225,14 @@ The other targets of the specification, all from c29 on commit 150b22e:
 
 ## Open
 
-- Control mutants: 18 of 20 in c39, c38 and c32, against 3.0's 19 of 20. Survivor 109 (`take = word_valid` in the front end) changes no port of the locked top bench. `make formal-take` proves it equivalent in the design, unbounded, with segment control, the polarity reader, the sequencer, the sample FIFO and the store writer in its cuts. The proof assumes that the sample FIFO is never written while full, which is not proved here, and that each reset is held for at least five clk_est edges. The front-end unit bench catches the mutant too (commit 09ecf46). The other survivors are 3.0's, with their causes in the 3.1 run record, Mutant survivors.
+- Control mutants: 18 of 20 in c42, c39, c38 and c32, against 3.0's 19 of 20. Survivor 109 (`take = word_valid` in the front end) changes no port of the locked top bench. `make formal-take` proves it equivalent in the design, unbounded, with segment control, the polarity reader, the sequencer, the sample FIFO and the store writer in its cuts. The proof assumes that the sample FIFO is never written while full, which is not proved here, and that each reset is held for at least five clk_est edges. The front-end unit bench catches the mutant too (commit 09ecf46). The other survivors are 3.0's, with their causes in the 3.1 run record, Mutant survivors.
 - The tree sizing takes the smallest size that meets 150 ps at the loads, and the late-branch rounds then grow the parents of each domain's latest leaf drivers; in c38 that left 110 `sg13g2_buf_16` at level 2 (c32: 65, 2.0: 9, 3.0: 120). The sizing session of 2.0 was not repeated.
 - `u_rst_smp`'s reset trunk drives its loads at 0.316 ns at the slow corner, above the 0.30 ns sizing aim; every other level of every tree meets it.
 - The detector's threshold product (56 registers, 139.7 uW estimated net) was left ungated because its slack figure includes a data path; its enable alone was not timed. The real-time correlator's gate (925 registers, 21% of the edges) is copied, not raised.
-- `make rtl-compare` needs the repository's history (commit 471e943), so it runs in `make signoff` and not in CI.
-- The post-route clock trim removes padding only. A late branch without padding above it cannot be trimmed, and no padding is added on the routed database.
+- `make rtl-compare` needs the repository's history (commit 471e943), so it runs in `make signoff` and not in CI. The same holds for `make check-reset-drop-before`, which was run on the mainline and is recorded in the 3.2 run record.
+- The reset and drop cases leave three things unjudged. The held-frame case reads OVERRUN after `presetn`'s release without judging it, since `presetn` clears OVERRUN and its crossing while the dropped start is counted. It places `rst_smp_n` from the reference frame's record time, and at WINDOW_TAPS 24 it holds for leads of 46 to 53 clk_est cycles (48 is used). In the sub-case with `presetn` before a start word both RTLs accepted the start, so the branch for an ignored start has not run.
+- The early-branch step of the first func ECO round only makes tree buffers smaller, down to `sg13g2_buf_4`, and only above the earliest sink. No padding is added on the routed database.
+- The post-route clock trim removes padding only. A late branch without padding above it cannot be trimmed.
 - `fce_reset_mux` is kept out of the mutant draw: the mutant drawn there changes no output, and the command's proof cuts kit cells out. The bypass's hazard freedom rests on the test-exit hold check alone, which passes on c38's and c32's final netlists and fails on c30's.
 - The sign-off crossings check needs a database, so it runs on the placed database before the tree stage and on the final one, not on the bare synthesized netlist.
 - Release 2.0 alone keeps its mutant score of 25 of 30 with the 2.0 bench.
@@ -249,12 +251,14 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's tests, the unit benches (the controllers' testbench with the root switches among them), `signoff run signoff/fornacite_ce.toml --only lock,design,bench`, the formal proofs for control mutant 109, the mutants and coverage, the flow through placement repair on the full design, the floorplan and scan target check, `signoff run --early` on the placed database. Other targets:
+It runs the model's tests, the unit benches (the controllers' testbench with the root switches among them), `signoff run signoff/fornacite_ce.toml --only lock,design,bench`, the formal proofs for control mutant 109, the reset and drop cases at the ports, the mutants and coverage, the flow through placement repair on the full design, the floorplan and scan target check, `signoff run --early` on the placed database. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make cases` | writes tests/cases/ from the reference model (generated files, committed) |
-| `make check` | model tests, unit benches, the bench at other window sizes, first-pass latency, the mutant 109 proofs |
+| `make check` | model tests, unit benches, the bench at other window sizes, first-pass latency, the mutant 109 proofs, the reset and drop cases |
+| `make check-reset-drop` | the block's own testbench (`tb/reset_drop_tb.sv`) at WINDOW_TAPS 24 and 48: `presetn` just after a start word, a held frame whose CIR store B exchange `presetn` cuts while a new segment follows `rst_smp_n`, and drops on consecutive clk_smp cycles, each against a reference frame; `make check-reset-drop-before` runs it on the RTL of 91b3beb (release 3.1.2) and passes only when every case fails there (needs the repository's history) |
+| `make check-exit-hold`, `make check-exit-hold-demo` | the final netlist with each reset pin held low and `scan_mode` at 0, 1 and falling: every flop's reset, every clock gate latch's enable held at one level and every SRAM port's enable held low; the demo ties the configuration gate's enable to `smp_valid` and passes only when the check fails |
 | `make placed` | synthesis, floorplan, scan swap, grid, placement, repair (build/flow/) |
 | `make gds` | the whole flow to the final database, netlist and GDS, with the four ECO rounds on the routed database (func, shift, capture, func) |
 | `make signoff` | `make gds`, then every sign-off check with `--record`, then the release run at the release bars (`--release`, once the recorded run has ended) beside the own checks: first-pass latency, unit benches with the controllers' hand-overs, scan shift with the entry sequence and four-state reset (clk_smp running and stopped) on the final netlist, skew and insertion, floorplan and utilization, views, SRAM paths, clock power by part, wire capacitance per layer, reset paths by mode at global route and on the final database, reset buffers by net, the reset tree picture, raised gate enables, the power split by unit and kind, and the lockstep comparison with 3.0's RTL |
@@ -274,6 +278,8 @@ It runs the model's tests, the unit benches (the controllers' testbench with the
 | `make wire-capacitance` | the extraction's wire capacitance per layer against the estimates', and the clock nets' estimate at global route against their extraction |
 | `make pictures` | pictures of the placed and final layouts, of the clock trees and of the reset trees |
 | `make feed-points` | writes the IR feed points of signoff/fornacite_ce.power.toml from the routed layout (generated, committed) |
+
+Two scripts stand outside the build and CI. `scripts/gating_candidates.sh` ranks clock gating candidates on the RTL of release 3.0 and runs in a checkout of commit 4d0a901 with `LAYOUT_BUILD` set to 3.0's build folder (run record "Release 3.1: register clock gating candidates"), and `scripts/cell_classes.py` compares two final netlists' cells by class (it ran on c31's and c32's for the 3.1 run record). The ECO trees of releases 1.1 and 2.1 live at their release commits (ba51626 and d91ea5b), and no later release uses an ECO or a metal change outside the flow's own ECO rounds.
 
 `make` rebuilds every result under build/ from the committed files, and redoes a stage when the content of its sources changes. build/ may be a link to a cache folder.
 
