@@ -117,6 +117,10 @@ The post-route trim aims from the earliest sink and can only remove padding abov
      - the same buffer on to ``sg13g2_buf_4``, earliest sink 2.282 ns (the next branch)
      - 0.25 ns, 45 buffers
      - 0.272 ns, +0.077 ns
+   * - c42
+     - the same as t41, ff469e2
+     - 0.25 ns, 45 buffers
+     - 0.272 ns, +0.077 ns (clk_est 0.235 ns, +0.021 ns)
 
 In the first trial the lift stopped at a 0.016 ns lead, and the sample FIFO storage kept padding that c40 had removed, since the trim's aim had moved with the earliest sink. Its final skew came out 0.010 ns above the aim, so the aim now leaves 0.02 ns of the 0.08 ns allowance for the later rounds (``clock_trim_skew`` 0.25 ns), and the lift goes on down to a 0.01 ns lead.
 
@@ -125,6 +129,51 @@ Test exit with the configuration gate
 
 ``make check-exit-hold`` failed on c40's netlist with ``1 gate latch enables not held at 0, first u_sample_domain.u_segment_control.u_config_gate.u_cell`` in all three ``scan_mode`` cases. The mended configuration gate opens while EN reads 0 in clk_smp and no frame is in flight, so it is held at 1 while ``rst_smp_n`` is low. A latch held at either level keeps it through a runt, and one held at 1 passes the runt only to flops and SRAM ports that the check already requires to be held, here the 26 copy registers under ``smp_rst_n``. The check now fails on an enable that is not held at one level and notes the gates held at 1. ``make check-exit-hold-demo`` ties the configuration gate's enable to ``smp_valid`` and passes only if the check fails, which it does on c40's netlist, and the check passes on c40's netlist itself.
 
+Release run c42
+---------------
+
+c42 ran ``make signoff`` on a clean checkout of ff469e2 and exited 0 after 142 minutes, with s42c ``SIGNOFF PASS`` (29 passed) and s42r ``SIGNOFF PASS`` (30 passed), and every own check passed, ``make clocks`` and ``make check-exit-hold`` among them. Its first func ECO round lifted the same buffer and trimmed from the same earliest sink (2.282 ns, aim 2.532 ns) as the second trial, and its final skews equal the trial's. The check lines are in runs/c42_signoff.txt.
+
+::
+
+    mode     domain    tree skew  tree ins  grt ins  grt skew  final skew   drift  result
+    func     clk_smp       0.183     2.208    2.258     0.195       0.272  +0.077  PASS
+    func     clk_est       0.191     2.351    2.409     0.214       0.235  +0.021  PASS
+    capture  clk_est       0.191     2.777    2.879     0.214       0.235  +0.021  PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3.1.2 (c39)
+     - 3.2 (c42)
+   * - Setup / hold, worst mode and corner
+     - +0.454 ns (capture) / +0.051 ns (fast)
+     - +0.207 ns (func and capture, ``u_store_writer.store_data[27]_reg`` to ``u_store_writer.u_energy.pulse_energy_reg[13]_reg``) / +0.045 ns (fast)
+   * - Skew at global route / final, drift
+     - 0.206 / 0.206, 0.231 / 0.256 ns, +0.025 / +0.050 ns
+     - 0.195 / 0.214, 0.272 / 0.235 ns, +0.077 / +0.021 ns
+   * - Insertion, tree stage / global route / final
+     - 2.754 / 2.838 / 2.631 ns
+     - 2.777 / 2.879 / 2.672 ns
+   * - ``apb_prdata`` clock-to-output, slow corner
+     - 1.732 to 1.917 ns
+     - 1.619 to 1.745 ns flat, 1.982 ns with sign-off's derates (``make views``)
+   * - Power / clock network, workload at typical
+     - 40.31 / 13.47 mW
+     - 40.18 / 13.25 mW
+   * - Placed cells, cell area, die
+     - 40,623, 654,568 um², 2,194.08 x 1,474.20 um
+     - 40,578, 653,895 um², 2,195.04 x 1,474.20 um
+   * - IR drop, clock slew
+     - 0.0783%, 137.60 ps
+     - 0.0819% (0.98 mV), 129.86 ps
+   * - Mutants, all / control
+     - 26 of 30 / 18 of 20
+     - 27 of 30 / 18 of 20
+
+The setup slack fell from +0.454 to +0.207 ns on a path inside the store writer, a unit that this release does not change. We did not trace why the new placement gives it less room. The synthesized area grew slightly, so the outline is 0.96 um wider and the keep-out moved 0.48 um east.
+
 Not checked or open
 -------------------
 
@@ -132,3 +181,6 @@ Not checked or open
 - The bench places ``rst_smp_n`` of the held-frame case from the reference frame's record time. At K = 24 the case holds for leads of 46 to 53 clk_est cycles (48 is used), so the margin is small if the bench's clock phases change.
 - In the sub-case with ``presetn`` before a start word both RTLs accepted the start, so the bench's branch for an ignored start has not run.
 - The frame done proof still assumes that the sample FIFO is never written while full, as in 3.1.2.
+- clk_smp's drift of +0.077 ns leaves 0.003 ns to the 0.08 ns allowance.
+- The store writer's setup path at +0.207 ns was not traced.
+- Control mutants stay at 18 of 20 against 3.0's 19 of 20 (signoff/pending).

@@ -414,3 +414,51 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 654,568
      - 40,623
      - release311.rst, c39_signoff.txt
+   * - c40
+     - 382f726, clean checkout beside the lock
+     - 24
+     - release 3.2 RTL (configuration copy, held frames, OVERRUN counts) built from synthesis, routed, four ECO rounds, GDS, full sign-off (s40c PASS), release run (s40r PASS), own checks: ``make clocks`` (clk_smp drift +0.106 ns) and ``make check-exit-hold`` failed, exit 2
+     - +0.211 func mode (sign-off)
+     - 0
+     - +0.043 fast
+     - 0
+     - 0 router markers, 0 antenna, DRC and LVS clean
+     - 653,808
+     - 40,565
+     - release32.rst
+   * - c41
+     - afec0ff, clean checkout beside the lock
+     - 24
+     - stopped before its ECO rounds once trial t41 had shown the drift of afec0ff's lift still over 0.08 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release32.rst
+   * - t41
+     - afec0ff, then ff469e2
+     - 24
+     - c40's routed database through the four ECO rounds and the final stage at THREADS=4, twice: clk_smp final skew 0.280 ns (drift +0.085 ns), then 0.272 ns (+0.077 ns)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release32.rst
+   * - c42 (3.2)
+     - ff469e2, clean checkout beside the lock
+     - 24
+     - release 3.2 built from synthesis, routed, four ECO rounds with the early-branch lift and the clock trim, GDS, full sign-off (s42c), release run (s42r), own checks, exit 0
+     - +0.207 func and capture mode (sign-off)
+     - 0
+     - +0.045 fast
+     - 0
+     - 0 router markers, 0 antenna, DRC and LVS clean
+     - 653,895
+     - 40,578
+     - release32.rst, c42_signoff.txt

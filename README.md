@@ -2,17 +2,17 @@
 
 Fornacite-CE is the clipping-aware STS channel estimator of the 802.15.4z secure-ranging chip. It takes the 499.2 MS/s ADC stream as four complex 4-bit samples per 124.8 MHz clock, correlates the frame's 2,048-pulse STS segment against the secure element's polarities in real time, stores the segment in eight SRAMs, and refines the channel impulse response in up to three passes that lower the weights of clipped samples behind sidelobe artifacts. The CIR and a result record go to the ranging processor and to an APB window. The block is one flat level, `fornacite_ce`, on IHP SG13G2 with ten SRAM macros, three functional clocks (clk_smp, clk_est, pclk), full scan through two on-chip clock controllers, and three modes (func, shift, capture).
 
-<img src="runs/layout_c39.png" alt="Final layout of release 3.1.2, run c39" width="480">
+<img src="runs/layout_c42.png" alt="Final layout of release 3.2, run c42" width="480">
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers and record in [doc/interface.rst](doc/interface.rst), what the chip must provide in [doc/integration.rst](doc/integration.rst), the plan's review in [doc/design_review.rst](doc/design_review.rst), and the run records in [runs/](runs/).
 
 ## Status
 
-Release 3.1.2 (commit 47890e4, run c39) is the signed-off design. `make signoff` on a clean checkout of that commit ended `SIGNOFF PASS` in the recorded run s39c and in the release run s39r, every own check passed, and it exited 0. Release 3.1.2 is release 3.1 with four changes to the flow and none to the RTL, the testbench or the limits: the APB root switch and pclk multiplexer stand at the median of the pclk sinks, a buffer takes a read data register's scan load outside the strip, each raised clock gate stands beside the buffer that it drives, and the first func ECO round removes skew padding that the extracted parasitics show to be too long. It takes 40.31 mW on the workload at typical (3.1: 40.85 mW) and meets the `apb_prdata` clock-to-output with its read-back tolerance and the skew drift that 3.1 missed. One target of the 3.1 issue stays missed and stands in signoff/pending: the control mutant score of 19 of 20. Release 3.1.1 (commit 9b44a2d, run c38), release 3.1 (commit 50cbdf7, run c32) and release 3.0 (commit 471e943, run c31) stay signed off and buildable from their commits. Only `SIGNOFF PASS` signs a design off.
+Release 3.2 (commit ff469e2, run c42) is the signed-off design. `make signoff` on a clean checkout of that commit ended `SIGNOFF PASS` in the recorded run s42c and in the release run s42r, every own check passed, and it exited 0. Release 3.2 mends three faults of 3.1.2's RTL: a `presetn` just after a start word could give the frame the reset configuration, a frame held through `rst_smp_n` could have its CIR store A slot rewritten by the next segment, and OVERRUN lost drops less than three clk_smp cycles apart. Segment control's configuration copy now follows CONFIG and THRESHOLD only while EN reads 0 and no frame is in flight, clk_est tells clk_smp of a held frame so that no segment is accepted behind it, and the drop events cross into pclk as Gray-coded counts. A testbench of the block's own shows each case failing on 3.1.2's RTL and passing on 3.2's, and the interface note, specification and crossing waivers give the rules and reasons that the RTL holds. The layout was built afresh, and the first func ECO round now makes an early clock branch later before the post-route trim. It takes 40.18 mW on the workload at typical (3.1.2: 40.31 mW). One target of the 3.1 issue stays missed and stands in signoff/pending: the control mutant score of 19 of 20 (18 of 20). Release 3.1.2 (commit 47890e4, run c39), release 3.1.1 (commit 9b44a2d, run c38), release 3.1 (commit 50cbdf7, run c32) and release 3.0 (commit 471e943, run c31) stay signed off and buildable from their commits. Only `SIGNOFF PASS` signs a design off.
 
 The block is one level, so its flat timing is its own. Sign-off times the whole flat layout, macros by their Liberty, and no partition view enters it.
 
-RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 changed it once, for the root switches (design review rows E1 to E6), and that is the RTL of 2.0. Release 2.1 changed it for the record and read-data faults (rows Q1 to Q5), first as a patch and now merged, release 3.0 for the hazard-free reset bypass (row R1), and release 3.1 added clock gates for power, the reason being the sign-off power report (rows S1 to S3). A later RTL change needs a reason from a report, a review or a failing test. The outline at 52% starting utilization is a locked goal since the freeze (at most 3,270,000 um²).
+RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 changed it once, for the root switches (design review rows E1 to E6), and that is the RTL of 2.0. Release 2.1 changed it for the record and read-data faults (rows Q1 to Q5), first as a patch and now merged, release 3.0 for the hazard-free reset bypass (row R1), release 3.1 added clock gates for power, the reason being the sign-off power report (rows S1 to S3), and release 3.2 mends three faults that failing cases at the ports showed (run record "Release 3.2: configuration copy, held frames and OVERRUN"). A later RTL change needs a reason from a report, a review or a failing test. The outline at 52% starting utilization is a locked goal since the freeze (at most 3,270,000 um²).
 
 ## Releases
 
@@ -26,12 +26,32 @@ RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 ch
 | 3.1 | the 3.0 RTL with 24 clock gates for power, implemented afresh with mended tree sizing, raised gates and the read data registers beside their pins, commit 50cbdf7 | `make signoff` in a checkout of 50cbdf7 (run c32) | s32c `SIGNOFF PASS` (29 passed); release run s32r `SIGNOFF PASS` (30 passed) | [runs/release31.rst](runs/release31.rst) |
 | 3.1.1 | the 3.1 RTL with the APB root at the pclk sinks, raised gates beside their buffers and the post-route clock trim, commit 9b44a2d | `make signoff` in a checkout of 9b44a2d (run c38) | s38c `SIGNOFF PASS` (29 passed); release run s38r `SIGNOFF PASS` (30 passed) | [runs/release311.rst](runs/release311.rst) |
 | 3.1.2 | 3.1.1 with the read data scan load behind a buffer, commit 47890e4 | `make signoff` in a checkout of 47890e4 (run c39) | s39c `SIGNOFF PASS` (29 passed); release run s39r `SIGNOFF PASS` (30 passed) | [runs/release311.rst](runs/release311.rst) |
+| 3.2 | the 3.1.2 flow on RTL mended at three reset and drop faults, with early clock branches lifted before the trim, implemented afresh, commit ff469e2 | `make signoff` in a checkout of ff469e2 (run c42) | s42c `SIGNOFF PASS` (29 passed); release run s42r `SIGNOFF PASS` (30 passed) | [runs/release32.rst](runs/release32.rst) |
 
 The release commits of 1.0 and 1.1 carry their own benches (1.0's enters test mode without the entry sequence), so beside the current lock their lock check fails, and only that check: their other results stand as recorded. Release 1.1's ECO tree (patches, ECO scripts, its constraints and its sign-off configuration) lives at its release commit only.
 
-Release 2.1's RTL and testbench are now the mainline's: `eco/rtl.patch` and `eco/tb.patch` were merged into `rtl/` and `tb/`, and the lock holds the 2.1 top testbench. The mainline configuration, `signoff/fornacite_ce.toml`, signs off a layout built afresh from the mainline RTL (release 3.1.2; release 3.1.1 from 9b44a2d, release 3.1 from 50cbdf7, release 3.0 from 471e943). Release 2.0 is rebuilt from 150b22e, and release 2.1 (2.0 and its ECO, with `eco/` and `signoff/fornacite_ce_eco2.toml`) from d91ea5b. Beside the current lock, the lock check of both fails, since they carry their own benches, and only that check.
+Release 2.1's RTL and testbench are now the mainline's: `eco/rtl.patch` and `eco/tb.patch` were merged into `rtl/` and `tb/`, and the lock holds the 2.1 top testbench. The mainline configuration, `signoff/fornacite_ce.toml`, signs off a layout built afresh from the mainline RTL (release 3.2; release 3.1.2 from 47890e4, release 3.1.1 from 9b44a2d, release 3.1 from 50cbdf7, release 3.0 from 471e943). Release 2.0 is rebuilt from 150b22e, and release 2.1 (2.0 and its ECO, with `eco/` and `signoff/fornacite_ce_eco2.toml`) from d91ea5b. Beside the current lock, the lock check of both fails, since they carry their own benches, and only that check.
 
 From 1.1 on, the chip keeps its clocks running through every change of `scan_mode` and applies the entry and exit sequences of the integration notes. Release 1.0 asked the chip to stop its clocks around each change.
+
+## Release 3.2
+
+Run c42 is `make signoff` on a clean checkout of commit ff469e2 placed beside the lock, with empty build and home folders and THREADS=8. It built the layout from synthesis to GDS, ran the sign-off command with `--record` (s42c), then the release run (s42r) beside the own checks, and exited 0 after 142 minutes (a `.ci/run` shared the machine for part of it). Release 3.2 mends three faults of 3.1.2's RTL at resets and drop bursts (segment control's configuration copy, which `presetn` could reach; a held frame's CIR store A slot, which a segment after `rst_smp_n` could rewrite; and OVERRUN, which lost drops less than three clk_smp cycles apart), and the first func ECO round makes an early clock branch later before the post-route trim. The run record is [runs/release32.rst](runs/release32.rst), with the check lines in [runs/c42_signoff.txt](runs/c42_signoff.txt). The figures below come from c42; the 3.1.2 column is c39's.
+
+| Target | Requirement | 3.2 (c42) | 3.1.2 (c39) | Run |
+|---|---|---|---|---|
+| Reset and drop cases at the ports | each passes on the mended RTL and fails on 3.1.2's | 6 of 6 pass (three cases at WINDOW_TAPS 24 and 48); all 6 fail on 91b3beb | | `make check-reset-drop`, `make check-reset-drop-before` |
+| Setup and hold, every mode and corner | no violation | +0.207 ns (func and capture, `u_store_writer.store_data[27]` to the energy sum) / +0.045 ns (fast) | +0.454 / +0.051 ns | s42c slack |
+| Skew per fast domain and mode, drift | at most 0.30 ns at the tree stage, 0.6 ns at every stage; drift at most 0.08 ns | 0.183 / 0.191 ns tree stage, 0.195 / 0.214 ns global route, 0.272 / 0.235 ns final; drift +0.077 / +0.021 ns | 0.206 / 0.206 ns global route, 0.231 / 0.256 ns final; drift +0.025 / +0.050 ns | c42 `make clocks` |
+| Insertion, worst mode | at most 2.80 / 2.92 / 3.0 ns | 2.777 / 2.879 / 2.672 ns | 2.754 / 2.838 / 2.631 ns | c42 `make clocks` |
+| `apb_prdata` clock-to-output, slow corner | at most 2.5 ns on every bit; the views' arcs within the read-back tolerance of each bit's earliest and latest | 1.619 to 1.745 ns; each bit's latest within 0.001 ns of its arc and earliest within 0.008 ns (0.003 ns fast) | 1.732 to 1.917 ns; earliest within 0.007 ns | c42 `make views` read-back |
+| Block power / clock network, workload at typical | at most 45.5 mW | 40.18 / 13.25 mW | 40.31 / 13.47 mW | s42c power |
+| Placed cells, IR drop, clock slew, die | reported; met | 40,578; 0.0819% (0.98 mV); 129.86 ps against 150 ps; 2,195.04 x 1,474.20 um | 40,623; 0.0783%; 137.60 ps; 2,194.08 x 1,474.20 um | s42c |
+| Mutants, coverage | at least 26 of 30 and 19 of 20; 90% | 27 of 30; **18 of 20 in control, missed** (survivors 92 and 109, as in 3.1.2); lines 100%, branches 99.76% | 26 of 30, 18 of 20 | s42c mutants, coverage |
+| RTL against 3.0 | every output port equal in every cycle of every bench run | 12 runs, 3,584,001 clock edges, 0 mismatches (the top bench reaches none of the three faults) | the same | c42 `make rtl-compare` |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` both runs, every own check, exit 0 | s42c `SIGNOFF PASS` (29 passed), s42r `SIGNOFF PASS` (30 passed), every own check passed, exit 0 | s39c `SIGNOFF PASS` (29 passed), s39r `SIGNOFF PASS` (30 passed), every own check passed, exit 0 | c42 |
+
+Commits after ff469e2 change documents, records, pictures, the pending list and the recorded figures only. `.ci/run` on a clean clone of 4841a81 with an empty HOME exited 0 in 41 minutes, beside run c42.
 
 ## Release 3.1.2
 
