@@ -32,15 +32,15 @@ set_max_delay -ignore_clock_latency 8.0 -from [get_cells {u_sample_domain.u_segm
 set_false_path -hold -from [get_cells {u_sample_domain.u_segment_control.frame_*}] -to [get_cells {u_sequencer.win_start* u_sequencer.pass_limit* u_sequencer.thr_scale*}]
 
 # CONFIGURATION, pclk to clk_smp
-# EN passes a synchronizer.
-set_max_delay -ignore_clock_latency 8.0 -to [get_pins {u_sample_domain.u_segment_control.u_enable_sync.stage1*/D}]
-set_false_path -hold -to [get_pins {u_sample_domain.u_segment_control.u_enable_sync.stage1*/D}]
+# EN and the configuration's ready level pass synchronizers.
+set_max_delay -ignore_clock_latency 8.0 -to [get_pins {u_sample_domain.u_segment_control.u_enable_sync.stage1*/D u_sample_domain.u_segment_control.u_ready_sync.stage1*/D}]
+set_false_path -hold -to [get_pins {u_sample_domain.u_segment_control.u_enable_sync.stage1*/D u_sample_domain.u_segment_control.u_ready_sync.stage1*/D}]
 
-# CONFIG and THRESHOLD can be written only while EN is 0 and no frame is busy, and the sample side loads its
-# copy only while the synchronized EN is 0 and no frame is in flight. The copy has settled before EN reads 1
-# and holds from then on, presetn included, since presetn clears EN with the registers.
-set_max_delay -ignore_clock_latency 8.0 -from [get_cells {u_apb_regs.win_start* u_apb_regs.pass_limit* u_apb_regs.thr_scale*}] -to [get_cells {u_sample_domain.u_segment_control.frame_*}]
-set_false_path -hold -from [get_cells {u_apb_regs.win_start* u_apb_regs.pass_limit* u_apb_regs.thr_scale*}] -to [get_cells {u_sample_domain.u_segment_control.frame_*}]
+# CONFIG and THRESHOLD change only in pclk cycles in which EN is 0, more than one APB transfer before EN is
+# set, or at presetn. The shadow takes them while the synchronized ready level is 1, and presetn clears that
+# level before a value sampled from the clearing registers can pass from the shadow into the frame's copy.
+set_max_delay -ignore_clock_latency 8.0 -from [get_cells {u_apb_regs.win_start* u_apb_regs.pass_limit* u_apb_regs.thr_scale*}] -to [get_cells {u_sample_domain.u_segment_control.shadow_*}]
+set_false_path -hold -from [get_cells {u_apb_regs.win_start* u_apb_regs.pass_limit* u_apb_regs.thr_scale*}] -to [get_cells {u_sample_domain.u_segment_control.shadow_*}]
 
 # STATUS, clk_smp to pclk
 # Frame busy level and the Gray-coded overrun count. The bound keeps the count's bits within one clk_smp period

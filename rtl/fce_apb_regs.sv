@@ -18,6 +18,7 @@ module fce_apb_regs #(
 
   // configuration
   output logic        enable,
+  output logic        config_ready,
   output logic        irq_enable,
   output logic        irq_clear_toggle,
   output logic [7:0]  win_start,
@@ -155,6 +156,17 @@ module fce_apb_regs #(
         end
         default: ;
       endcase
+    end
+  end
+
+  // CONFIGURATION READY
+  // Falls with the registers at presetn and rises on the first edge after the release. clk_smp loads its
+  // configuration copy only while it reads this level as 1.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_ready <= 1'b0;
+    end else begin
+      config_ready <= 1'b1;
     end
   end
 

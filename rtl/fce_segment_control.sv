@@ -10,6 +10,7 @@ module fce_segment_control (
   input  logic        smp_sos,
   input  logic        smp_eos,
   input  logic        cfg_enable,
+  input  logic        cfg_ready,          // pclk, 0 from presetn until just after its release
   input  logic [7:0]  cfg_win_start,
   input  logic [1:0]  cfg_pass_limit,
   input  logic [15:0] cfg_thr_scale,
@@ -42,6 +43,13 @@ module fce_segment_control (
 );
 
   logic        enable_synced;
+  logic        ready_synced;
+  logic        copy_open;        // the shadow has loaded since the configuration was last reset
+  logic        copy_current;
+  logic        enabled;
+  logic [7:0]  shadow_win_start;
+  logic [1:0]  shadow_pass_limit;
+  logic [15:0] shadow_thr_scale;
   logic        kept_synced;
   logic        done_synced;
   logic        done_seen;
@@ -74,6 +82,14 @@ module fce_segment_control (
     .q     (enable_synced)
   );
 
+  // presetn clears this synchronizer at once, before the registers that it clears have reached the copy.
+  fce_sync u_ready_sync (
+    .clk   (clk),
+    .rst_n (pclk_shared_rst_n),
+    .d     (cfg_ready),
+    .q     (ready_synced)
+  );
+
   fce_sync u_done_sync (
     .clk   (clk),
     .rst_n (shared_rst_n),
@@ -94,8 +110,9 @@ module fce_segment_control (
   // The decision is taken on the port inputs, so every event below leaves a register. A frame that clk_est
   // kept through rst_smp_n still needs its first-pass CIR, so no segment is accepted while it is held.
   assign start          = smp_valid & smp_sos;
-  assign start_accepted = start & enable_synced & ~frame_busy & ~kept_synced & writer_idle;
-  assign start_dropped  = start & enable_synced & ~(~frame_busy & ~kept_synced & writer_idle);
+  assign enabled        = enable_synced & copy_current;
+  assign start_accepted = start & enabled & ~frame_busy & ~kept_synced & writer_idle;
+  assign start_dropped  = start & enabled & ~(~frame_busy & ~kept_synced & writer_idle);
 
   // WORD COUNT
   assign open         = active & ~underrun;
@@ -183,12 +200,42 @@ module fce_segment_control (
   end
 
   // CONFIGURATION COPY
-  // The copy follows CONFIG and THRESHOLD only while EN reads 0 here and no frame is in flight. presetn clears
-  // those registers and EN together, so the copy has stopped loading before a start word can be accepted, and
-  // a start word in the cycles before EN reads 0 keeps the configuration that EN was set with.
+  // The shadow follows CONFIG and THRESHOLD on every edge, and the copy takes the shadow on every edge with no
+  // frame in flight, so a start word gets the values of one edge before it. presetn closes both at once
+  // through the reset of u_ready_sync, within the edge after the one at which the shadow may have sampled
+  // registers that it is clearing, so that value never reaches the copy. After the release the shadow loads
+  // one edge before the copy, and start words are taken again only once copy_open has crossed a second
+  // synchronizer, because its assertion does not follow the clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_win_start  <= 8'd0;
+      shadow_pass_limit <= 2'd0;
+      shadow_thr_scale  <= 16'd0;
+    end else if (ready_synced) begin
+      shadow_win_start  <= cfg_win_start;
+      shadow_pass_limit <= cfg_pass_limit;
+      shadow_thr_scale  <= cfg_thr_scale;
+    end
+  end
+
+  always_ff @(posedge clk or negedge pclk_shared_rst_n) begin
+    if (!pclk_shared_rst_n) begin
+      copy_open <= 1'b0;
+    end else begin
+      copy_open <= ready_synced;
+    end
+  end
+
+  fce_sync u_current_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (copy_open),
+    .q     (copy_current)
+  );
+
   fce_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (~enable_synced & ~frame_busy),
+    .enable      (copy_open & ~frame_busy),
     .test_enable (test_enable),
     .gated_clk   (config_clk)
   );
@@ -199,9 +246,9 @@ module fce_segment_control (
       frame_pass_limit <= 2'd0;
       frame_thr_scale  <= 16'd0;
     end else begin
-      frame_win_start  <= cfg_win_start;
-      frame_pass_limit <= cfg_pass_limit;
-      frame_thr_scale  <= cfg_thr_scale;
+      frame_win_start  <= shadow_win_start;
+      frame_pass_limit <= shadow_pass_limit;
+      frame_thr_scale  <= shadow_thr_scale;
     end
   end
 

@@ -70,6 +70,7 @@ module fornacite_ce #(
 
   // configuration and status
   logic        cfg_enable;
+  logic        cfg_ready;
   logic        irq_enable;
   logic        irq_clear_toggle;
   logic [7:0]  cfg_win_start;
@@ -335,6 +336,7 @@ module fornacite_ce #(
     .smp_sos           (smp_sos),
     .smp_eos           (smp_eos),
     .cfg_enable        (cfg_enable),
+    .cfg_ready         (cfg_ready),
     .cfg_win_start     (cfg_win_start),
     .cfg_pass_limit    (cfg_pass_limit),
     .cfg_thr_scale     (cfg_thr_scale),
@@ -738,6 +740,7 @@ module fornacite_ce #(
     .pready           (apb_pready),
     .pslverr          (apb_pslverr),
     .enable           (cfg_enable),
+    .config_ready     (cfg_ready),
     .irq_enable       (irq_enable),
     .irq_clear_toggle (irq_clear_toggle),
     .win_start        (cfg_win_start),

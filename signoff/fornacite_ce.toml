@@ -95,7 +95,7 @@ reason = "each reset pin enters every domain that it resets through a two-flop r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.cir_grant_reg", "u_apb_regs.enable_reg", "u_apb_regs.irq_clear_toggle_reg", "u_apb_regs.irq_enable_reg", "u_polarity_fifo.read_binary[4]_reg", "u_polarity_fifo.read_gray[*]_reg", "u_polarity_fifo.write_binary[4]_reg", "u_polarity_fifo.write_gray[*]_reg", "u_sample_domain.u_first_pass.first_pass_toggle_reg", "u_sample_domain.u_segment_control.frame_busy_reg", "u_sample_domain.u_segment_control.overrun_count[*]_reg", "u_sample_fifo.write_binary[3]_reg", "u_sample_fifo.write_gray[*]_reg", "u_sequencer.cir_b_request_reg", "u_sequencer.drop_count[*]_reg", "u_sequencer.frame_done_toggle_reg", "u_sequencer.frame_held_reg", "u_sequencer.frame_kept_reg"]
+from = ["u_apb_regs.cir_grant_reg", "u_apb_regs.config_ready_reg", "u_apb_regs.enable_reg", "u_apb_regs.irq_clear_toggle_reg", "u_apb_regs.irq_enable_reg", "u_polarity_fifo.read_binary[4]_reg", "u_polarity_fifo.read_gray[*]_reg", "u_polarity_fifo.write_binary[4]_reg", "u_polarity_fifo.write_gray[*]_reg", "u_sample_domain.u_first_pass.first_pass_toggle_reg", "u_sample_domain.u_segment_control.frame_busy_reg", "u_sample_domain.u_segment_control.overrun_count[*]_reg", "u_sample_fifo.write_binary[3]_reg", "u_sample_fifo.write_gray[*]_reg", "u_sequencer.cir_b_request_reg", "u_sequencer.drop_count[*]_reg", "u_sequencer.frame_done_toggle_reg", "u_sequencer.frame_held_reg", "u_sequencer.frame_kept_reg"]
 reason = "levels, toggles, Gray-coded event counts and Gray-coded FIFO pointers, each through a two-flop synchronizer; the pointers' top binary bit is the top Gray bit, which synthesis merges"
 
 [[crossing]]
@@ -111,8 +111,8 @@ reason = "polarity FIFO words, read by clk_smp only while the synchronized write
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.win_start[*]_reg", "u_apb_regs.thr_scale[*]_reg", "u_apb_regs.pass_limit[*]_reg"]
-to = ["u_sample_domain.u_segment_control.frame_win_start[*]_reg", "u_sample_domain.u_segment_control.frame_thr_scale[*]_reg", "u_sample_domain.u_segment_control.frame_pass_limit[*]_reg"]
-reason = "configuration, loaded by clk_smp only while the synchronized EN is 0 and no frame is in flight, and written only while EN is 0 (interface note, APB port), so the copy has settled before EN reads 1 and holds while it does; presetn clears EN with the registers, and the copy stops loading before any start word can be accepted after it"
+to = ["u_sample_domain.u_segment_control.shadow_win_start[*]_reg", "u_sample_domain.u_segment_control.shadow_thr_scale[*]_reg", "u_sample_domain.u_segment_control.shadow_pass_limit[*]_reg"]
+reason = "configuration, written only in pclk cycles in which EN is 0, at least one APB transfer before the write that sets EN (interface note, APB port), or cleared by presetn; the clk_smp shadow loads it while the synchronized ready level is 1, and presetn clears that level at once through its synchronizer's reset, one clk_smp edge before a value that the shadow sampled from the clearing registers could pass into the frame's copy"
 
 [[crossing]]
 scheme = "qualified"

@@ -67,6 +67,7 @@ module fce_sample_domain_tb #(
     .smp_sos           (smp_sos),
     .smp_eos           (smp_eos),
     .cfg_enable        (cfg_enable),
+    .cfg_ready         (rst_n),
     .cfg_win_start     (cfg_win_start),
     .cfg_pass_limit    (2'd3),
     .cfg_thr_scale     (16'h0100),

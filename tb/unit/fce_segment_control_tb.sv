@@ -14,6 +14,7 @@ module fce_segment_control_tb;
   logic        smp_sos = 1'b0;
   logic        smp_eos = 1'b0;
   logic        cfg_enable = 1'b0;
+  logic        cfg_ready = 1'b0;
   logic [7:0]  cfg_win_start = 8'd0;
   logic [1:0]  cfg_pass_limit = 2'd0;
   logic [15:0] cfg_thr_scale = 16'd0;
@@ -46,7 +47,15 @@ module fce_segment_control_tb;
 
   int errors = 0;
 
-  initial forever #(PERIOD / 2.0) clk = ~clk;
+  logic        clock_stopped = 1'b0;
+
+  // The clock stops low and starts with a whole high phase, as the synthesizer's output does.
+  initial forever begin
+    #(PERIOD / 2.0);
+    if (!clock_stopped || clk) begin
+      clk = ~clk;
+    end
+  end
 
   fce_segment_control u_dut (
     .clk               (clk),
@@ -59,6 +68,7 @@ module fce_segment_control_tb;
     .smp_sos           (smp_sos),
     .smp_eos           (smp_eos),
     .cfg_enable        (cfg_enable),
+    .cfg_ready         (cfg_ready),
     .cfg_win_start     (cfg_win_start),
     .cfg_pass_limit    (cfg_pass_limit),
     .cfg_thr_scale     (cfg_thr_scale),
@@ -319,7 +329,9 @@ module fce_segment_control_tb;
     rst_n             = 1'b1;
     shared_rst_n      = 1'b1;
     pclk_shared_rst_n = 1'b1;
-    idle(4);
+    idle(2);
+    cfg_ready = 1'b1;
+    idle(8);
     port_previous = smp_data;
 
     $display("disabled");
@@ -518,19 +530,72 @@ module fce_segment_control_tb;
     check("overruns", overruns, 2);
     finish_frame();
 
-    $display("EN cleared as a start word arrives");
-    cfg_win_start = 8'd99;
+    $display("presetn as a start word arrives");
     idle(4);
-    check("window start held", frame_win_start, 7);
+    check("window start copy", frame_win_start, 7);
     clear_monitor();
-    #1 cfg_enable    = 1'b0;
+    #1 pclk_shared_rst_n = 1'b0;
+    cfg_ready     = 1'b0;
+    cfg_enable    = 1'b0;
     cfg_win_start = 8'd0;
     port_word(1'b1, 1'b1);
     idle(4);
     check("clears", clears, 1);
     check("window start of the frame", frame_win_start, 7);
     finish_frame();
+    check("window start held in reset", frame_win_start, 7);
+    pclk_shared_rst_n = 1'b1;
+    idle(4);
+    check("window start held before the release crosses", frame_win_start, 7);
+    cfg_ready = 1'b1;
+    idle(6);
     check("window start follows", frame_win_start, 0);
+
+    $display("start words while the release crosses");
+    clear_monitor();
+    cfg_win_start = 8'd55;
+    #1 pclk_shared_rst_n = 1'b0;
+    cfg_ready     = 1'b0;
+    idle(2);
+    pclk_shared_rst_n = 1'b1;
+    cfg_ready  = 1'b1;
+    cfg_enable = 1'b1;
+    for (int edge_index = 0; edge_index < 12; edge_index++) begin
+      port_word(1'b1, 1'b1);
+      if (clears != 0) begin
+        break;
+      end
+    end
+    idle(4);
+    check("clears", clears, 1);
+    check("window start of the frame", frame_win_start, 55);
+    finish_frame();
+
+    $display("configuration written while the clock is stopped");
+    cfg_enable = 1'b0;
+    idle(4);
+    cfg_enable = 1'b1;
+    idle(4);
+    clock_stopped = 1'b1;
+    #(3 * PERIOD);
+    cfg_enable     = 1'b0;
+    #(PERIOD);
+    cfg_win_start  = 8'd231;
+    cfg_pass_limit = 2'd1;
+    cfg_thr_scale  = 16'h0092;
+    #(PERIOD);
+    cfg_enable     = 1'b1;
+    #(3 * PERIOD);
+    clock_stopped = 1'b0;
+    idle(17);
+    clear_monitor();
+    port_word(1'b1, 1'b1);
+    idle(4);
+    check("clears", clears, 1);
+    check("window start of the frame", frame_win_start, 231);
+    check("pass limit of the frame", frame_pass_limit, 1);
+    check("threshold of the frame", frame_thr_scale, 16'h0092);
+    finish_frame();
 
     $display("disabled again");
     cfg_enable = 1'b0;
