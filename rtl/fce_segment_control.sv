@@ -44,7 +44,9 @@ module fce_segment_control (
 
   logic        enable_synced;
   logic        ready_synced;
-  logic        copy_open;        // the shadow has loaded since the configuration was last reset
+  logic        own_reset_left;   // clk_smp left its own reset and the ready level has not crossed yet
+  logic        shadow_load;
+  logic        copy_open;
   logic        copy_current;
   logic        enabled;
   logic [7:0]  shadow_win_start;
@@ -202,16 +204,28 @@ module fce_segment_control (
   // CONFIGURATION COPY
   // The shadow follows CONFIG and THRESHOLD on every edge, and the copy takes the shadow on every edge with no
   // frame in flight, so a start word gets the values of one edge before it. presetn closes both at once
-  // through the reset of u_ready_sync, within the edge after the one at which the shadow may have sampled
-  // registers that it is clearing, so that value never reaches the copy. After the release the shadow loads
-  // one edge before the copy, and start words are taken again only once copy_open has crossed a second
-  // synchronizer, because its assertion does not follow the clock.
+  // through the reset of u_ready_sync and copy_open, within the edge after the one at which the shadow may
+  // have sampled registers that it is clearing, so that value never reaches the copy. After its release the
+  // shadow loads one edge before the copy, and start words are taken again only once copy_open has crossed a
+  // second synchronizer, because its assertion does not follow the clock. rst_smp_n alone changes no
+  // register, so own_reset_left opens both stages at once after it, and start words are taken from the fifth
+  // edge as before.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_reset_left <= 1'b1;
+    end else begin
+      own_reset_left <= own_reset_left & ~ready_synced;
+    end
+  end
+
+  assign shadow_load = ready_synced | own_reset_left;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_win_start  <= 8'd0;
       shadow_pass_limit <= 2'd0;
       shadow_thr_scale  <= 16'd0;
-    end else if (ready_synced) begin
+    end else if (shadow_load) begin
       shadow_win_start  <= cfg_win_start;
       shadow_pass_limit <= cfg_pass_limit;
       shadow_thr_scale  <= cfg_thr_scale;
@@ -222,14 +236,16 @@ module fce_segment_control (
     if (!pclk_shared_rst_n) begin
       copy_open <= 1'b0;
     end else begin
-      copy_open <= ready_synced;
+      copy_open <= shadow_load;
     end
   end
 
-  fce_sync u_current_sync (
+  fce_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_current_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (copy_open),
+    .d     (copy_open | own_reset_left),
     .q     (copy_current)
   );
 

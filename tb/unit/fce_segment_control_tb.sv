@@ -597,6 +597,27 @@ module fce_segment_control_tb;
     check("threshold of the frame", frame_thr_scale, 16'h0092);
     finish_frame();
 
+    $display("start word on the third edge after the own reset");
+    #1 rst_n = 1'b0;
+    pclk_shared_rst_n = 1'b0;
+    cfg_ready      = 1'b0;
+    cfg_win_start  = 8'd77;
+    cfg_pass_limit = 2'd3;
+    cfg_thr_scale  = 16'h0100;
+    idle(3);
+    #1 rst_n = 1'b1;
+    pclk_shared_rst_n = 1'b1;
+    cfg_ready = 1'b1;
+    clear_monitor();
+    idle(2);
+    port_word(1'b1, 1'b1);
+    idle(4);
+    check("clears", clears, 1);
+    check("window start of the frame", frame_win_start, 77);
+    check("pass limit of the frame", frame_pass_limit, 3);
+    check("threshold of the frame", frame_thr_scale, 16'h0100);
+    finish_frame();
+
     $display("disabled again");
     cfg_enable = 1'b0;
     idle(4);
