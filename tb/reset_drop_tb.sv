@@ -29,7 +29,8 @@ module reset_drop_tb;
   localparam int WORKLOAD_A = 0;
   localparam int CLEAN = 1;
   localparam int WORKLOAD_B = 2;
-  localparam int SOURCES = 3;
+  localparam int RANDOM1 = 3;
+  localparam int SOURCES = 4;
   localparam int RANDOM_DATA = -1;
 
   // DESIGN PORTS
@@ -95,15 +96,19 @@ module reset_drop_tb;
   realtime smp_last_edge = 0;
   realtime est_last_edge = 0;
   realtime pclk_last_edge = 0;
+  bit      smp_clock_on = 1'b1;
 
+  // clk_smp stops and starts only while low, as the RF synthesizer does, so no pulse is ever shortened.
   initial begin
     #(1.7);
     forever begin
       #(SMP_PERIOD / 2.0);
-      if (!clk_smp) begin
+      if (clk_smp) begin
+        clk_smp = 1'b0;
+      end else if (smp_clock_on) begin
         smp_last_edge = $realtime;
+        clk_smp = 1'b1;
       end
-      clk_smp = !clk_smp;
     end
   end
 
@@ -130,7 +135,7 @@ module reset_drop_tb;
   end
 
   // SOURCE DATA
-  string       source_name [SOURCES] = '{"workload_a", "clean", "workload_b"};
+  string       source_name [SOURCES] = '{"workload_a", "clean", "workload_b", "random1"};
   logic [31:0] source_samples [SOURCES][4096];
   logic [15:0] source_polarity [SOURCES][128];
   logic [31:0] source_config [SOURCES][3];
@@ -406,6 +411,8 @@ module reset_drop_tb;
   int               port_segment = -1;
   realtime          sos_edge [int];   // clk_smp edge that samples the start word
   realtime          eos_edge [int];   // clk_smp edge that samples the last word
+  int               sos_edge_number [int];
+  int               smp_edges = 0;    // rising edges of clk_smp so far
 
   initial begin
     segment_request_t request;
@@ -435,8 +442,10 @@ module reset_drop_tb;
   end
 
   always @(posedge clk_smp) begin
+    smp_edges++;
     if (smp_valid && smp_sos) begin
       sos_edge[port_segment] = $realtime;
+      sos_edge_number[port_segment] = smp_edges;
     end
     if (smp_valid && smp_eos) begin
       eos_edge[port_segment] = $realtime;
@@ -972,6 +981,234 @@ module reset_drop_tb;
     summary = text;
   endtask
 
+  // CONFIGURATION AT THE START WORD
+  function automatic string setting_text(logic [31:0] config_value, logic [31:0] threshold_value);
+    return $sformatf("WIN_START %0d, PASS_LIMIT %0d, THR_SCALE 0x%0h", config_value[7:0], config_value[9:8],
+                     threshold_value[15:0]);
+  endfunction
+
+  // Compares a frame with the reference of the configuration it must have used, printing each record field
+  // and tap that differs. The other reference only names the configuration that a wrong frame matches.
+  task automatic judge_frame(string label, frame_t frame, frame_t expected, string setting, frame_t other,
+                             string other_setting, output string text);
+    string fields;
+    int    differing = 0;
+
+    if (!frame.present) begin
+      fail($sformatf("%s: no record (expected that of %s)", label, setting));
+      text = $sformatf("%s no record", label);
+      return;
+    end
+    fields = field_differences(frame.words, expected.words, 1'b0);
+    check_last_slot(frame, fields);
+    $display("%s: record %s", label, record_text(frame.words));
+    if (fields != "none") begin
+      fail($sformatf("%s record: got %s, expected %s (%s), fields differing: %s", label, record_text(frame.words),
+                     record_text(expected.words), setting, fields));
+    end
+
+    for (int k = 0; k < window_taps; k++) begin
+      if (frame.taps[k] !== expected.taps[k]) begin
+        differing++;
+        if (differing <= 8) begin
+          $display("%s tap %0d: got %h, expected %h (%s)", label, k, frame.taps[k], expected.taps[k], setting);
+        end
+      end
+    end
+    if (differing > 8) begin
+      $display("%s: %0d more taps differ", label, differing - 8);
+    end
+    if (differing != 0) begin
+      fail($sformatf("%s: taps differing %0d of %0d against the frame of %s", label, differing, window_taps,
+                     setting));
+    end
+
+    text = $sformatf("%s taps differing %0d of %0d, record fields differing: %s", label, differing, window_taps,
+                     fields);
+    if ((fields != "none" || differing != 0) && field_differences(frame.words, other.words, 1'b0) == "none" &&
+        taps_differing(frame.taps, other.taps) == 0) begin
+      text = {text, $sformatf(" (the frame of %s)", other_setting)};
+    end
+  endtask
+
+  // CASE 4: PRESETN WHILE A FRAME IS IN FLIGHT
+  // presetn comes while A's words still arrive, and EN is set again before A ends. A keeps the configuration
+  // copied at its start word, and B, the next frame, must run with the reset values of CONFIG and THRESHOLD.
+  // Both carry the random1 segment, which gets one refinement pass with the reset values and none with A's
+  // configuration, so the two records differ in PASSES as well as in their taps.
+  localparam logic [31:0] FLIGHT_CONFIG = 32'h1AA;
+  localparam logic [31:0] FLIGHT_THRESHOLD = 32'h45AD;
+
+  task automatic presetn_in_frame_case();
+    frame_t      configured;
+    frame_t      reset_values;
+    frame_t      frame_a;
+    frame_t      frame_b;
+    realtime     latency;
+    realtime     release_time;
+    logic [31:0] data;
+    string       setting;
+    string       reset_setting;
+    string       text_a;
+    string       text_b;
+    string       flight = "";
+    int          segment;
+
+    setting = setting_text(FLIGHT_CONFIG, FLIGHT_THRESHOLD);
+    reset_setting = setting_text(RESET_CONFIG, RESET_THRESHOLD);
+
+    // references for A and B
+    configure(FLIGHT_CONFIG, FLIGHT_THRESHOLD, 32'h3);
+    full_frame(RANDOM1, configured, latency);
+    $display("reference, %s: record %s", setting, record_text(configured.words));
+    configure(RESET_CONFIG, RESET_THRESHOLD, 32'h3);
+    full_frame(RANDOM1, reset_values, latency);
+    $display("reference, %s: record %s", reset_setting, record_text(reset_values.words));
+    if (taps_differing(configured.taps, reset_values.taps) == 0) begin
+      setup_fail("the two configurations give equal taps, so the case cannot tell them apart");
+    end
+
+    // A, with presetn 4 us after its start word
+    configure(FLIGHT_CONFIG, FLIGHT_THRESHOLD, 32'h3);
+    segment = segment_count;
+    sts_push(segment, RANDOM1);
+    wait_polarity_lead(segment);
+    void'(queue_segments(RANDOM1, 4096));
+    wait_sos(segment);
+    place_at(sos_edge[segment] + 4000.0, "presetn");
+    presetn = 1'b0;
+    ctrl_shadow = '0;
+    settle_resets();
+    #(RESET_LENGTH);
+    presetn = 1'b1;
+    release_time = $realtime;
+    settle_resets();
+
+    // EN again while A is in flight
+    wait_until(release_time + 500.0);
+    apb_write(CTRL, 32'h3);
+    apb_read(CONFIG, data);
+    if (data != RESET_CONFIG) begin
+      fail($sformatf("CONFIG reads %h after presetn, expected %h", data, RESET_CONFIG));
+    end
+    apb_read(THRESHOLD, data);
+    if (data != RESET_THRESHOLD) begin
+      fail($sformatf("THRESHOLD reads %h after presetn, expected %h", data, RESET_THRESHOLD));
+    end
+    apb_read(STATUS, data);
+    if (eos_edge.exists(segment)) begin
+      setup_fail("A had ended before EN was set again");
+    end else if (!data[0]) begin
+      fail($sformatf("STATUS reads %h while A is in flight, BUSY expected 1", data));
+      flight = ", BUSY 0 during A";
+    end
+
+    wait_segments_served();
+    take_frame(frame_a, 300_000.0);
+    judge_frame("A", frame_a, configured, setting, reset_values, reset_setting, text_a);
+    wait_not_busy();
+
+    // B after A
+    full_frame(RANDOM1, frame_b, latency);
+    judge_frame("B", frame_b, reset_values, reset_setting, configured, setting, text_b);
+    summary = $sformatf("%s; %s%s", text_a, text_b, flight);
+  endtask
+
+  // CASE 5: A NEW CONFIGURATION WRITTEN WHILE CLK_SMP IS STOPPED
+  // The host changes the configuration between C and D while clk_smp is stopped, as it is after every frame.
+  // EN then reads 1 in clk_smp on both sides of the stop, and D must still run with the values that CONFIG and
+  // THRESHOLD hold at its start word. The random1 segment gets one refinement pass with D's configuration and
+  // none with C's.
+  localparam logic [31:0] BEFORE_STOP_CONFIG = 32'h0CF;
+  localparam logic [31:0] BEFORE_STOP_THRESHOLD = 32'hFFFF;
+  localparam logic [31:0] AFTER_STOP_CONFIG = 32'h1E7;
+  localparam logic [31:0] AFTER_STOP_THRESHOLD = 32'h0092;
+  localparam int          RESTART_EDGES = 24;   // the interface asks for 16
+  localparam realtime     STOP_LENGTH = 1000.0;  // on each side of the writes
+
+  task automatic stopped_reconfig_case();
+    frame_t      reference;
+    frame_t      frame_c;
+    frame_t      frame_d;
+    realtime     latency;
+    realtime     stop_time;
+    realtime     start_time;
+    logic [11:0] addresses [4] = '{CTRL, CONFIG, THRESHOLD, CTRL};
+    logic [31:0] values [4] = '{32'h2, AFTER_STOP_CONFIG, AFTER_STOP_THRESHOLD, 32'h3};
+    logic [31:0] data;
+    bit          error;
+    int          refused = 0;
+    int          first_edge;
+    int          edges = -1;
+    int          segment;
+    string       before_setting;
+    string       after_setting;
+    string       text_d;
+
+    before_setting = setting_text(BEFORE_STOP_CONFIG, BEFORE_STOP_THRESHOLD);
+    after_setting = setting_text(AFTER_STOP_CONFIG, AFTER_STOP_THRESHOLD);
+
+    // reference for D, then C
+    configure(AFTER_STOP_CONFIG, AFTER_STOP_THRESHOLD, 32'h3);
+    full_frame(RANDOM1, reference, latency);
+    $display("reference, %s: record %s", after_setting, record_text(reference.words));
+    configure(BEFORE_STOP_CONFIG, BEFORE_STOP_THRESHOLD, 32'h3);
+    full_frame(RANDOM1, frame_c, latency);
+    $display("C, %s: record %s", before_setting, record_text(frame_c.words));
+    if (taps_differing(reference.taps, frame_c.taps) == 0) begin
+      setup_fail("the two configurations give equal taps, so the case cannot tell them apart");
+    end
+    wait_not_busy();
+
+    // writes with clk_smp stopped
+    @(negedge clk_smp);
+    smp_clock_on = 1'b0;
+    stop_time = $realtime;
+    #(STOP_LENGTH);
+    foreach (addresses[i]) begin
+      apb_transfer(1'b1, addresses[i], values[i], data, error);
+      if (error) begin
+        fail($sformatf("write of %h to %h with clk_smp stopped gives PSLVERR", values[i], addresses[i]));
+        refused++;
+      end else if (addresses[i] == CTRL) begin
+        ctrl_shadow = values[i] & 32'h3;
+      end
+    end
+    apb_read(CONFIG, data);
+    if (data != AFTER_STOP_CONFIG) begin
+      fail($sformatf("CONFIG reads %h after its write, expected %h", data, AFTER_STOP_CONFIG));
+    end
+    apb_read(THRESHOLD, data);
+    if (data != AFTER_STOP_THRESHOLD) begin
+      fail($sformatf("THRESHOLD reads %h after its write, expected %h", data, AFTER_STOP_THRESHOLD));
+    end
+    #(STOP_LENGTH);
+    if (smp_last_edge > stop_time) begin
+      setup_fail("clk_smp did not stop");
+    end
+
+    // D once clk_smp has run for RESTART_EDGES edges
+    smp_clock_on = 1'b1;
+    start_time = $realtime;
+    first_edge = smp_edges + 1;
+    segment = segment_count;
+    sts_push(segment, RANDOM1);
+    repeat (RESTART_EDGES) @(posedge clk_smp);
+    wait_polarity_lead(segment);
+    void'(queue_segments(RANDOM1, 4096));
+    wait_segments_served();
+    if (sos_edge_number.exists(segment)) begin
+      edges = sos_edge_number[segment] - first_edge;
+    end
+    if (edges < 16) begin
+      setup_fail($sformatf("D's start word sampled after %0d clk_smp edges of the restart", edges));
+    end
+    take_frame(frame_d, 300_000.0);
+    judge_frame("D", frame_d, reference, after_setting, frame_c, before_setting, text_d);
+    summary = $sformatf("%s; clk_smp stopped for %0.2f us, %0d of 4 writes refused, D's start word after %0d edges",
+                        text_d, (start_time - stop_time) / 1000.0, refused, edges);
+  endtask
+
   // MAIN
   initial begin
     logic [31:0] data;
@@ -1008,6 +1245,8 @@ module reset_drop_tb;
         "presetn_after_start": presetn_after_start_case();
         "held_frame": held_frame_case();
         "drop_burst": drop_burst_case();
+        "presetn_in_frame": presetn_in_frame_case();
+        "stopped_reconfig": stopped_reconfig_case();
         default: setup_fail($sformatf("unknown case %s", case_name));
       endcase
     end

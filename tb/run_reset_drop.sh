@@ -24,7 +24,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 +define+FUNCTIO
 
 # Verilator adds its own lines, which start with a dash
 status=0
-for name in presetn_after_start held_frame drop_burst; do
+for name in presetn_after_start held_frame drop_burst presetn_in_frame stopped_reconfig; do
   log=$build/$name.log
   timeout 600 "$build/Vreset_drop_tb" +case=$name +cases="$root/tests/cases" +verilator+quiet > "$log" 2>&1 || true
   last=$(grep -v '^- ' "$log" | tail -n 1)
