@@ -383,7 +383,7 @@ The reset does not hold the clock gate latches and the SRAM arrays. A gate latch
    * - clk_smp
      - configuration copy gate (``u_config_gate``)
      - 14 latches
-     - GATE is high while EN as seen in clk_smp and ``frame_busy`` are both 0, from flops cleared by ``smp_rst_n`` and ``smp_est_rst_n``. Written again at every low phase.
+     - GATE is ``copy_open`` and not ``frame_busy``, from flops cleared by ``smp_pclk_rst_n`` and ``smp_est_rst_n``, so it is held at 0. Written again at every low phase.
    * - clk_smp
      - sample FIFO entry gates (``u_sample_fifo``, 8 entries)
      - 562 latches
@@ -480,7 +480,7 @@ Clock domain crossings
    * - pclk
      - clk_smp
      - EN, CONFIG, THRESHOLD
-     - EN passes a two-flop synchronizer. CONFIG and THRESHOLD are written only while EN is 0, and the clk_smp copy loads them only while the synchronized EN is 0 and no frame is in flight. The copy has therefore settled before EN reads 1 (a write ends at least one APB transfer before the write that sets EN), and it does not change while EN reads 1 or a frame is in flight, ``presetn`` included.
+     - EN and the configuration's ready level pass two-flop synchronizers. CONFIG and THRESHOLD change only while EN is 0, at least one APB transfer before the write that sets EN, or at ``presetn``. A clk_smp shadow takes them on every edge while the ready level reads 1, and the frame's copy takes the shadow on every edge with no frame in flight. ``presetn`` clears the ready level's synchronizer and the copy's load flag at once, in the clk_smp period in which the shadow may sample the clearing registers, so that sample never reaches the copy (Configuration copy).
    * - clk_smp
      - pclk
      - frame busy level, count of dropped segments
@@ -525,7 +525,23 @@ All state shared between two domains is reset by either domain's reset, synchron
      - The frame is dropped with no record. The clk_smp side sees its shared reset and ends the segment.
    * - ``presetn``
      - pclk domain; state shared with clk_smp and clk_est
-     - Registers return to their reset values, and the clk_smp configuration copy keeps the values written before the reset until EN reads 0 in clk_smp. The frame completes. A CIR store B exchange that was cut is repeated.
+     - Registers return to their reset values. The clk_smp configuration copy keeps the values written before the reset until the release has crossed into clk_smp, and follows the registers again before the next start word is accepted (Configuration copy). The frame completes. A CIR store B exchange that was cut is repeated.
+
+Configuration copy
+~~~~~~~~~~~~~~~~~~
+
+Each frame runs with the CONFIG and THRESHOLD values that the registers hold at its start word. clk_smp keeps them in two stages. A shadow (``shadow_win_start``, ``shadow_pass_limit``, ``shadow_thr_scale``) takes the registers on every clk_smp edge while ``ready_synced`` or ``own_reset_left`` is 1. The frame's copy behind ``u_config_gate`` takes the shadow on every edge while ``copy_open`` is 1 and no frame is in flight, and holds from the accepted start word until the frame ends. A start word therefore gets the values of the clk_smp edge before it. The registers cannot change on that edge, because they are written only while EN is 0 and BUSY is 0, at least one APB transfer before the write that sets EN, so any write has reached the copy before EN reads 1 in clk_smp. The copy follows every such write, also one made while clk_smp is stopped or while a frame is in flight, once clk_smp runs and no frame is in flight.
+
+The ready level starts at ``config_ready``, a pclk flop that ``presetn`` clears and that rises on the first pclk edge after the release. Its synchronizer ``u_ready_sync`` and the load flag ``copy_open`` are cleared by ``smp_pclk_rst_n``, which ``presetn`` asserts at once. ``presetn`` clears CONFIG and THRESHOLD at the same time, and the shadow can sample them while they change on the first clk_smp edge after the assertion. By the next edge the reset has cleared ``copy_open``, so that sample never reaches the copy. This needs the path from ``presetn`` to the copy's gate enable to be shorter than one clk_smp period plus the registers' own path from ``presetn`` to the shadow. Both are reset-tree paths of a few nanoseconds against 8.01 ns.
+
+- A frame in flight keeps its copy through ``presetn``, because the copy loads only with no frame in flight.
+- A start word on the two clk_smp edges after the assertion, or three where a synchronizer resolves late, can still be accepted, because EN and the copy's load flag reach the start decision through synchronizers. Its frame gets the values of the last clk_smp edge before the assertion, which are those written before ``presetn``.
+- From then until the release has crossed, start words are ignored, because EN reads 0 in clk_smp, and the copy holds.
+- After the release, the shadow loads on the edge after ``ready_synced`` rises and the copy one edge later. ``copy_open`` then passes the two-flop ``u_current_sync``, and the start decision takes EN as 1 only while ``copy_current`` is 1. EN can be set on the same pclk edge as ``config_ready`` at the earliest, so a start word is accepted from the sixth clk_smp edge after that edge, or the seventh where a synchronizer resolves late, and its frame gets the registers' values after the reset.
+
+``copy_open`` drives only the copy's gate enable and ``u_current_sync``, since its assertion does not follow the clock. If it falls close to the first clk_smp edge after the assertion, the gate can pass a runt there. The copy then takes a shadow value sampled before the assertion, which equals the value that it holds, so the runt changes nothing.
+
+``rst_smp_n`` alone changes no register. It clears ``u_ready_sync`` and ``copy_open`` with the rest of the clk_smp side, and sets ``own_reset_left``, which keeps the shadow and the copy loading from the first edge after the synchronizer's release until ``ready_synced`` has risen. ``u_current_sync`` leaves the reset at 1. The shadow loads on the third edge after the release of ``rst_smp_n`` and the copy on the fourth, when EN has crossed, so start words are taken from the fifth edge, as in Clocks during a reset.
 
 Records across resets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -562,9 +578,9 @@ clk_smp may be stopped before, during or after a reset, because the RF synthesiz
    * - ``rst_est_n``
      - The clk_smp side of the shared state clears at the assertion, so a segment or first-pass CIR write that the stop cut is dropped with no record. The clk_smp registers of its own domain (EN as seen in clk_smp, the configuration copy) keep their values. The STS port behaves as after ``rst_smp_n``.
    * - ``presetn``
-     - The registers return to their reset values and the frame in flight completes in clk_est. The clk_smp side of the state shared with pclk stays cleared until clk_smp runs, and EN as seen in clk_smp and the configuration copy keep their old values until then.
+     - The registers return to their reset values and the frame in flight completes in clk_est. The clk_smp side of the state shared with pclk, the configuration's ready level included, is cleared at the assertion and stays cleared until clk_smp runs. EN as seen in clk_smp and the configuration copy keep their old values until then, and the copy takes the registers' values again before a start word is accepted.
 
-After clk_smp starts, at least 16 rising edges of clk_smp must pass before the edge that samples the first ``smp_sos``. The design needs 4 after ``rst_smp_n``, two to release the synchronizer and two to bring EN across, and 2 after ``rst_est_n`` alone. The words already in the polarity FIFO become visible to the clk_smp side on the fifth edge, before the first pulse of a segment that starts there needs them. The rule leaves 12 edges of margin, and a start word that comes earlier is undefined.
+After clk_smp starts, at least 16 rising edges of clk_smp must pass before the edge that samples the first ``smp_sos``. The design needs 4 after ``rst_smp_n``, two to release the synchronizer and two to bring EN across, and 2 after ``rst_est_n`` alone. The configuration copy is loaded on the fourth edge (Configuration copy). The words already in the polarity FIFO become visible to the clk_smp side on the fifth edge, before the first pulse of a segment that starts there needs them. The rule leaves 12 edges of margin, and a start word that comes earlier is undefined.
 
 Note that the clk_smp view of a frame clears only on clk_smp edges. After a frame that ends while clk_smp is stopped, STATUS.BUSY therefore stays 1, and writes to CONFIG and THRESHOLD return PSLVERR, until clk_smp has run for 3 edges and the level has crossed into pclk. After ``presetn`` with clk_smp stopped in such a frame, the host writes the configuration once clk_smp runs again and BUSY reads 0. After ``rst_smp_n`` or ``rst_est_n`` the view is cleared, so BUSY reads 0 while the clock is still stopped, unless clk_est holds a frame that ``rst_smp_n`` did not end.
 
