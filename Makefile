@@ -37,7 +37,7 @@ early: placed
 # The whole sign-off: the layout is built to GDS, the command runs every check and records its figures in
 # runs/signoff.csv, then runs again at the release bars, once the recorded run has ended, while the project's own
 # checks run. Every part runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_OWN_CHECKS := check-first-pass unit check-scan-shift check-reset-x check-exit-hold clocks check-floorplan views sram-paths clock-power wire-capacitance reset-paths reset-buffers reset-picture raised-gates power-split rtl-compare
+SIGNOFF_OWN_CHECKS := check-first-pass unit check-scan-shift check-reset-x check-exit-hold clocks check-floorplan views sram-paths clock-power wire-capacitance reset-paths reset-buffers reset-picture raised-gates power-split copy-race rtl-compare
 
 signoff: gds
 	@status=0; \

@@ -256,6 +256,26 @@ $(REPORT_DIR)/reset_paths_final_%.log: $(call stamp,scripts/reset_report.tcl) $(
 	mv $@.part $@
 	@grep -h "reset paths, worst\|reset distribution\|RESET PATHS" $@
 
+# CONFIGURATION COPY RESET RACE
+# presetn must close the copy's gate within one clk_smp period of the first change that it makes at the shadow's
+# inputs. The demo shortens the period to 0.6 ns, where the check must fail.
+.PHONY: copy-race copy-race-demo
+copy-race: $(foreach corner,slow fast,$(REPORT_DIR)/copy_race_$(corner).log)
+
+$(REPORT_DIR)/copy_race_%.log: $(call stamp,scripts/copy_reset_race.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FINAL_ODB)
+	CHECK_DB=$(FINAL_ODB) RACE_CORNER=$* PARASITICS=final \
+	  $(OPENROAD) -exit -no_init scripts/copy_reset_race.tcl > $@.part 2>&1 || { tail -30 $@.part; exit 1; }
+	mv $@.part $@
+	@grep -h "copy reset race\|COPY RACE" $@
+
+copy-race-demo: $(call stamp,scripts/copy_reset_race.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FINAL_ODB)
+	if CHECK_DB=$(FINAL_ODB) RACE_CORNER=slow PARASITICS=final RACE_PERIOD=0.6 \
+	  $(OPENROAD) -exit -no_init scripts/copy_reset_race.tcl > $(FLOW_DIR)/logs/copy_race_demo.log 2>&1; then \
+	  echo "copy-race-demo: FAIL, the check passed at a 0.6 ns period"; exit 1; fi
+	@grep "copy reset race\|COPY RACE FAIL" $(FLOW_DIR)/logs/copy_race_demo.log
+	@grep -q "COPY RACE FAIL" $(FLOW_DIR)/logs/copy_race_demo.log || { tail -20 $(FLOW_DIR)/logs/copy_race_demo.log; exit 1; }
+	@echo "copy-race-demo: PASS, the check failed at a 0.6 ns period"
+
 # POWER SPLIT
 # The sign-off power check's instance table, split by unit and kind. It exists once make signoff's recorded run
 # has ended.
