@@ -38,7 +38,7 @@ set_false_path -hold -to [get_pins {u_sample_domain.u_segment_control.u_enable_s
 
 # CONFIG and THRESHOLD change only in pclk cycles in which EN is 0, more than one APB transfer before EN is
 # set, or at presetn. The shadow takes them while the synchronized ready level is 1, and presetn clears that
-# level before a value sampled from the clearing registers can pass from the shadow into the frame's copy.
+# level and the next frame's copy's load flag before a value sampled from the clearing registers can pass on.
 set_max_delay -ignore_clock_latency 8.0 -from [get_cells {u_apb_regs.win_start* u_apb_regs.pass_limit* u_apb_regs.thr_scale*}] -to [get_cells {u_sample_domain.u_segment_control.shadow_*}]
 set_false_path -hold -from [get_cells {u_apb_regs.win_start* u_apb_regs.pass_limit* u_apb_regs.thr_scale*}] -to [get_cells {u_sample_domain.u_segment_control.shadow_*}]
 

@@ -257,7 +257,7 @@ $(REPORT_DIR)/reset_paths_final_%.log: $(call stamp,scripts/reset_report.tcl) $(
 	@grep -h "reset paths, worst\|reset distribution\|RESET PATHS" $@
 
 # CONFIGURATION COPY RESET RACE
-# presetn must close the copy's gate within one clk_smp period of the first change that it makes at the shadow's
+# presetn must stop the next frame's copy within one clk_smp period of the first change that it makes at the shadow's
 # inputs. The demo shortens the period to 0.6 ns, where the check must fail.
 .PHONY: copy-race copy-race-demo
 copy-race: $(foreach corner,slow fast,$(REPORT_DIR)/copy_race_$(corner).log)

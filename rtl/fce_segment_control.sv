@@ -47,11 +47,16 @@ module fce_segment_control (
   logic        own_reset_left;   // clk_smp left its own reset and the ready level has not crossed yet
   logic        shadow_load;
   logic        copy_open;
+  logic        copy_open_held;   // copy_open has been 1 for a whole edge
   logic        copy_current;
+  logic        next_valid;       // the next frame's copy has loaded since the own reset
   logic        enabled;
   logic [7:0]  shadow_win_start;
   logic [1:0]  shadow_pass_limit;
   logic [15:0] shadow_thr_scale;
+  logic [7:0]  next_win_start;
+  logic [1:0]  next_pass_limit;
+  logic [15:0] next_thr_scale;
   logic        kept_synced;
   logic        done_synced;
   logic        done_seen;
@@ -113,7 +118,7 @@ module fce_segment_control (
   // kept through rst_smp_n still needs its first-pass CIR, so no segment is accepted while it is held.
   assign start          = smp_valid & smp_sos;
   assign enabled        = enable_synced & copy_current;
-  assign start_accepted = start & enabled & ~frame_busy & ~kept_synced & writer_idle;
+  assign start_accepted = start & enabled & next_valid & ~frame_busy & ~kept_synced & writer_idle;
   assign start_dropped  = start & enabled & ~(~frame_busy & ~kept_synced & writer_idle);
 
   // WORD COUNT
@@ -202,14 +207,16 @@ module fce_segment_control (
   end
 
   // CONFIGURATION COPY
-  // The shadow follows CONFIG and THRESHOLD on every edge, and the copy takes the shadow on every edge with no
-  // frame in flight, so a start word gets the values of one edge before it. presetn closes both at once
-  // through the reset of u_ready_sync and copy_open, within the edge after the one at which the shadow may
-  // have sampled registers that it is clearing, so that value never reaches the copy. After its release the
-  // shadow loads one edge before the copy, and start words are taken again only once copy_open has crossed a
-  // second synchronizer, because its assertion does not follow the clock. rst_smp_n alone changes no
-  // register, so own_reset_left opens both stages at once after it, and start words are taken from the fifth
-  // edge as before.
+  // Three stages. The shadow follows CONFIG and THRESHOLD, the next frame's copy follows the shadow on every
+  // edge, and the frame's copy behind u_config_gate takes the next frame's copy on every edge with no frame in
+  // flight, so a start word gets the values of two edges before it. presetn clears u_ready_sync and copy_open
+  // at once, within the edge after the one at which the shadow may have sampled registers that it is
+  // clearing, so that sample never reaches the next frame's copy. That copy loads on every edge while
+  // copy_open is 1, so when copy_open falls close to an edge its input equals its value and a late select
+  // changes nothing. copy_open reaches the start decision only through copy_open_held and u_current_sync,
+  // which pass it once it has stood for a whole edge, because its assertion does not follow the clock.
+  // rst_smp_n alone changes no register, so own_reset_left opens the shadow and the next frame's copy at once
+  // after it, and start words are taken from the fifth edge once next_valid shows a load since the reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       own_reset_left <= 1'b1;
@@ -234,9 +241,25 @@ module fce_segment_control (
 
   always_ff @(posedge clk or negedge pclk_shared_rst_n) begin
     if (!pclk_shared_rst_n) begin
-      copy_open <= 1'b0;
+      copy_open      <= 1'b0;
+      copy_open_held <= 1'b0;
     end else begin
-      copy_open <= shadow_load;
+      copy_open      <= shadow_load;
+      copy_open_held <= copy_open;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_win_start  <= 8'd0;
+      next_pass_limit <= 2'd0;
+      next_thr_scale  <= 16'd0;
+      next_valid      <= 1'b0;
+    end else if (copy_open) begin
+      next_win_start  <= shadow_win_start;
+      next_pass_limit <= shadow_pass_limit;
+      next_thr_scale  <= shadow_thr_scale;
+      next_valid      <= 1'b1;
     end
   end
 
@@ -245,13 +268,13 @@ module fce_segment_control (
   ) u_current_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (copy_open | own_reset_left),
+    .d     (copy_open_held | own_reset_left),
     .q     (copy_current)
   );
 
   fce_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (copy_open & ~frame_busy),
+    .enable      (~frame_busy),
     .test_enable (test_enable),
     .gated_clk   (config_clk)
   );
@@ -262,9 +285,9 @@ module fce_segment_control (
       frame_pass_limit <= 2'd0;
       frame_thr_scale  <= 16'd0;
     end else begin
-      frame_win_start  <= shadow_win_start;
-      frame_pass_limit <= shadow_pass_limit;
-      frame_thr_scale  <= shadow_thr_scale;
+      frame_win_start  <= next_win_start;
+      frame_pass_limit <= next_pass_limit;
+      frame_thr_scale  <= next_thr_scale;
     end
   end
 

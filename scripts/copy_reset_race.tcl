@@ -5,7 +5,7 @@ set database $::env(CHECK_DB)
 set corner $::env(RACE_CORNER)
 set parasitics $::env(PARASITICS)
 set period [expr {[info exists ::env(RACE_PERIOD)] ? $::env(RACE_PERIOD) : 8.012}]
-set allowance 0.5                      ;# ns for the gate latch's setup and the shadow's hold
+set allowance 0.5                      ;# ns for the setup of the next frame's copy and the shadow's hold
 
 if {![file exists $database]} {
   fail "no database at $database"
@@ -31,16 +31,16 @@ if {$parasitics eq "placement"} {
 }
 
 # PATHS FROM PRESETN
-# presetn clears the configuration registers and the copy's load flag through the registers' reset pins, so the
+# presetn clears the configuration registers and the copy's load flag through their reset pins, so the
 # reset arcs are followed here, in this session only. The ports' false hold path is lifted for the same reason.
 set sta_preset_clear_arcs_enabled 1
 unset_path_exceptions -hold -from [get_ports presetn]
 set control u_sample_domain.u_segment_control
-set gate_pin [get_pins -quiet $control.u_config_gate.u_cell/GATE]
+set next_pins [get_pins -quiet "$control.next_win_start*_reg/D $control.next_pass_limit*_reg/D $control.next_thr_scale*_reg/D"]
 set flag_pin [get_pins -quiet $control.copy_open_reg/Q]
 set shadow_pins [get_pins -quiet $control.shadow_*_reg/D]
-if {[llength $gate_pin] != 1 || [llength $flag_pin] != 1 || [llength $shadow_pins] != 26} {
-  fail "expected one gate pin, one load flag and 26 shadow inputs, found [llength $gate_pin], [llength $flag_pin] and [llength $shadow_pins]"
+if {[llength $next_pins] != 26 || [llength $flag_pin] != 1 || [llength $shadow_pins] != 26} {
+  fail "expected 26 inputs of the next frame's copy, one load flag and 26 shadow inputs, found [llength $next_pins], [llength $flag_pin] and [llength $shadow_pins]"
 }
 
 proc arrival {delay args} {
@@ -54,16 +54,16 @@ proc arrival {delay args} {
   return [list $value $text]
 }
 
-lassign [arrival max -through $flag_pin -to $gate_pin] close_arrival close_text
+lassign [arrival max -through $flag_pin -to $next_pins] close_arrival close_text
 lassign [arrival min -to $shadow_pins] data_arrival data_text
 puts $close_text
 puts $data_text
 
-# The shadow can first sample clearing registers at the edge after data_arrival, and the gate must be closed
-# one clk_smp period after that edge.
+# The shadow can first sample clearing registers at the edge after data_arrival, and the next frame's copy must
+# stop loading one clk_smp period after that edge.
 set lead [expr {$close_arrival - $data_arrival}]
 set margin [expr {$period - $allowance - $lead}]
-puts [format "copy reset race %s: gate closed %.3f ns after presetn, shadow input first changes %.3f ns after it, lead %.3f ns, margin %.3f ns against %.3f ns" \
+puts [format "copy reset race %s: next copy closed %.3f ns after presetn, shadow input first changes %.3f ns after it, lead %.3f ns, margin %.3f ns against %.3f ns" \
   $corner $close_arrival $data_arrival $lead $margin [expr {$period - $allowance}]]
 if {$margin < 0} {
   puts "COPY RACE FAIL"

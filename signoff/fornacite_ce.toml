@@ -112,7 +112,7 @@ reason = "polarity FIFO words, read by clk_smp only while the synchronized write
 scheme = "qualified"
 from = ["u_apb_regs.win_start[*]_reg", "u_apb_regs.thr_scale[*]_reg", "u_apb_regs.pass_limit[*]_reg"]
 to = ["u_sample_domain.u_segment_control.shadow_win_start[*]_reg", "u_sample_domain.u_segment_control.shadow_thr_scale[*]_reg", "u_sample_domain.u_segment_control.shadow_pass_limit[*]_reg"]
-reason = "configuration, written only in pclk cycles in which EN is 0, at least one APB transfer before the write that sets EN (interface note, APB port), or cleared by presetn; the clk_smp shadow loads it while the synchronized ready level is 1, and presetn clears that level at once through its synchronizer's reset, one clk_smp edge before a value that the shadow sampled from the clearing registers could pass into the frame's copy"
+reason = "configuration, written only in pclk cycles in which EN is 0, at least one APB transfer before the write that sets EN (interface note, APB port), or cleared by presetn; the clk_smp shadow loads it while the synchronized ready level is 1, or in the edges after clk_smp's own reset, which changes no register; presetn clears that level and the load flag of the next frame's copy at once through their reset, before a value that the shadow sampled from the clearing registers can pass into that copy, and the frame's copy takes only the next frame's copy"
 
 [[crossing]]
 scheme = "qualified"

@@ -618,6 +618,85 @@ module fce_segment_control_tb;
     check("threshold of the frame", frame_thr_scale, 16'h0100);
     finish_frame();
 
+    $display("second presetn as a frame ends");
+    cfg_enable     = 1'b1;
+    cfg_win_start  = 8'd201;
+    cfg_pass_limit = 2'd2;
+    cfg_thr_scale  = 16'h1234;
+    idle(12);
+    clear_monitor();
+    port_word(1'b1, 1'b1);
+    idle(4);
+    check("clears", clears, 1);
+    #1 pclk_shared_rst_n = 1'b0;
+    cfg_ready      = 1'b0;
+    cfg_enable     = 1'b0;
+    cfg_win_start  = 8'd0;
+    cfg_pass_limit = 2'd3;
+    cfg_thr_scale  = 16'h0100;
+    idle(20);
+    pclk_shared_rst_n = 1'b1;
+    idle(3);
+    cfg_ready = 1'b1;
+    idle(6);
+    cfg_enable = 1'b1;
+    idle(8);
+    check("busy", frame_busy, 1);
+    frame_done_toggle = ~frame_done_toggle;
+    wait (!frame_busy);
+    #1 pclk_shared_rst_n = 1'b0;
+    cfg_ready  = 1'b0;
+    cfg_enable = 1'b0;
+    clear_monitor();
+    port_word(1'b1, 1'b1);
+    idle(4);
+    check("clears", clears, 1);
+    check("window start of the frame", frame_win_start, 0);
+    check("pass limit of the frame", frame_pass_limit, 3);
+    check("threshold of the frame", frame_thr_scale, 16'h0100);
+    idle(20);
+    pclk_shared_rst_n = 1'b1;
+    idle(3);
+    cfg_ready = 1'b1;
+    finish_frame();
+
+    $display("presetn before the first load after the own reset");
+    cfg_enable = 1'b0;
+    idle(4);
+    cfg_win_start  = 8'd77;
+    cfg_pass_limit = 2'd1;
+    cfg_thr_scale  = 16'h0092;
+    cfg_enable = 1'b1;
+    idle(8);
+    #1 rst_n = 1'b0;
+    pclk_shared_rst_n = 1'b0;
+    idle(3);
+    #1 rst_n = 1'b1;
+    pclk_shared_rst_n = 1'b1;
+    clear_monitor();
+    idle(1);
+    #(PERIOD / 2.0) pclk_shared_rst_n = 1'b0;
+    cfg_ready      = 1'b0;
+    cfg_enable     = 1'b0;
+    cfg_win_start  = 8'd0;
+    cfg_pass_limit = 2'd3;
+    cfg_thr_scale  = 16'h0100;
+    idle(1);
+    port_word(1'b1, 1'b1);
+    idle(4);
+    if (clears != 0 && (frame_win_start != 77 || frame_pass_limit != 1 || frame_thr_scale != 16'h0092)) begin
+      $display("ERROR frame accepted after the own reset with %0d/%0d/0x%0h, not the values written before presetn",
+               frame_win_start, frame_pass_limit, frame_thr_scale);
+      errors++;
+    end
+    idle(20);
+    pclk_shared_rst_n = 1'b1;
+    idle(3);
+    cfg_ready = 1'b1;
+    if (clears != 0) begin
+      finish_frame();
+    end
+
     $display("disabled again");
     cfg_enable = 1'b0;
     idle(4);
