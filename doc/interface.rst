@@ -199,7 +199,7 @@ A segment is the words from one with ``smp_sos`` up to the first one with ``smp_
 
 At the start word the block decides, once, what to do with the segment:
 
-- ``CTRL.EN`` is 0 (as seen in clk_smp): the segment is ignored.
+- ``CTRL.EN`` is 0 (as seen in clk_smp), or the configuration copy has not yet loaded after a reset (Resets): the segment is ignored.
 - ``CTRL.EN`` is 1 and a frame is in flight, a held frame included (Resets): the segment is dropped whole and ``STATUS.OVERRUN`` counts it.
 - Otherwise the segment is accepted. It becomes the frame in flight, and ``CONFIG`` and ``THRESHOLD`` are copied for it.
 
@@ -393,7 +393,7 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
    * - ``rst_est_n``
      - The frame in flight is dropped with no record. ``sts_ready`` and ``res_valid`` are low during the reset, and a record that was being sent is lost. The polarity FIFO and word count are cleared. FRAME restarts at 0.
    * - ``presetn``
-     - The registers return to their reset values, so EN is 0. EN reads 0 in clk_smp two clk_smp edges after the assertion, or three where the synchronizer resolves late. A start word that clk_smp accepts on those edges gives a frame with the CONFIG and THRESHOLD written before ``presetn``. After the release, a start word is accepted from the sixth clk_smp edge after the first pclk edge at which EN can be set again, or the seventh, and every frame then gets the values that CONFIG and THRESHOLD hold at its start word, whether clk_smp ran through the reset or not. The frame in flight completes and keeps its own configuration. If its CIR was being written to CIR store B and the release was not yet acknowledged, the whole CIR is written again once the reset has ended. LAST_SLOT.VALID is 0 until the next CIR completes. A pending interrupt stays set in clk_est and shows again once IRQ_EN is set.
+     - The registers return to their reset values, so EN is 0. EN reads 0 in clk_smp two clk_smp edges after the assertion, or three where the synchronizer resolves late. A start word that clk_smp accepts on those edges gives a frame with the CONFIG and THRESHOLD written before ``presetn``. After the release, a start word is accepted from the seventh clk_smp edge after the first pclk edge at which EN can be set again, or the eighth, and every frame then gets the values that CONFIG and THRESHOLD hold at its start word, whether clk_smp ran through the reset or was stopped and started again as the integration notes require. The frame in flight completes and keeps its own configuration. If its CIR was being written to CIR store B and the release was not yet acknowledged, the whole CIR is written again once the reset has ended. LAST_SLOT.VALID is 0 until the next CIR completes. A pending interrupt stays set in clk_est and shows again once IRQ_EN is set.
 
 The sample port sees start words from the third clk_smp edge after the release of ``rst_smp_n`` or ``rst_est_n``. After ``rst_smp_n``, EN as seen in clk_smp stays 0 up to the fourth edge, so a segment that starts on the third or fourth edge is ignored and its polarity words are discarded. A start word on the first or second edge is not seen at all, and the secure element must supply no words for it.
 

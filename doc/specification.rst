@@ -383,7 +383,7 @@ The reset does not hold the clock gate latches and the SRAM arrays. A gate latch
    * - clk_smp
      - configuration copy gate (``u_config_gate``)
      - 14 latches
-     - GATE is ``copy_open`` and not ``frame_busy``, from flops cleared by ``smp_pclk_rst_n`` and ``smp_est_rst_n``, so it is held at 0. Written again at every low phase.
+     - GATE is not ``frame_busy``, from a flop cleared by ``smp_est_rst_n``, so it is held at 1. A runt passes only to the 26 copy registers, which ``smp_rst_n`` holds. Written again at every low phase.
    * - clk_smp
      - sample FIFO entry gates (``u_sample_fifo``, 8 entries)
      - 562 latches
@@ -480,7 +480,7 @@ Clock domain crossings
    * - pclk
      - clk_smp
      - EN, CONFIG, THRESHOLD
-     - EN and the configuration's ready level pass two-flop synchronizers. CONFIG and THRESHOLD change only while EN is 0, at least one APB transfer before the write that sets EN, or at ``presetn``. A clk_smp shadow takes them on every edge while the ready level reads 1, and the frame's copy takes the shadow on every edge with no frame in flight. ``presetn`` clears the ready level's synchronizer and the copy's load flag at once, in the clk_smp period in which the shadow may sample the clearing registers, so that sample never reaches the copy (Configuration copy).
+     - EN and the configuration's ready level pass two-flop synchronizers. CONFIG and THRESHOLD change only while EN is 0, at least one APB transfer before the write that sets EN, or at ``presetn``. A clk_smp shadow takes them on every edge while the ready level reads 1 or clk_smp has just left its own reset, the next frame's copy takes the shadow, and the frame's copy takes the next frame's copy on every edge with no frame in flight. ``presetn`` clears the ready level's synchronizer and the next frame's load flag at once, in the clk_smp period in which the shadow may sample the clearing registers, so that sample never passes the shadow (Configuration copy).
    * - clk_smp
      - pclk
      - frame busy level, count of dropped segments
@@ -530,18 +530,24 @@ All state shared between two domains is reset by either domain's reset, synchron
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
 
-Each frame runs with the CONFIG and THRESHOLD values that the registers hold at its start word. clk_smp keeps them in two stages. A shadow (``shadow_win_start``, ``shadow_pass_limit``, ``shadow_thr_scale``) takes the registers on every clk_smp edge while ``ready_synced`` or ``own_reset_left`` is 1. The frame's copy behind ``u_config_gate`` takes the shadow on every edge while ``copy_open`` is 1 and no frame is in flight, and holds from the accepted start word until the frame ends. A start word therefore gets the values of the clk_smp edge before it. The registers cannot change on that edge, because they are written only while EN is 0 and BUSY is 0, at least one APB transfer before the write that sets EN, so any write has reached the copy before EN reads 1 in clk_smp. The copy follows every such write, also one made while clk_smp is stopped or while a frame is in flight, once clk_smp runs and no frame is in flight.
+Each frame runs with the CONFIG and THRESHOLD values that the registers hold at its start word. clk_smp keeps them in three stages:
 
-The ready level starts at ``config_ready``, a pclk flop that ``presetn`` clears and that rises on the first pclk edge after the release. Its synchronizer ``u_ready_sync`` and the load flag ``copy_open`` are cleared by ``smp_pclk_rst_n``, which ``presetn`` asserts at once. ``presetn`` clears CONFIG and THRESHOLD at the same time, and the shadow can sample them while they change on the first clk_smp edge after the assertion. By the next edge the reset has cleared ``copy_open``, so that sample never reaches the copy. This needs the path from ``presetn`` to the copy's gate enable to be shorter than one clk_smp period plus the registers' own path from ``presetn`` to the shadow. Both are reset-tree paths of a few nanoseconds against 8.01 ns.
+- the shadow (``shadow_win_start``, ``shadow_pass_limit``, ``shadow_thr_scale``) takes the registers on every clk_smp edge while ``ready_synced`` or ``own_reset_left`` is 1;
+- the next frame's copy (``next_*``) takes the shadow on every edge while ``copy_open`` is 1;
+- the frame's copy behind ``u_config_gate`` takes the next frame's copy on every edge with no frame in flight, and holds from the accepted start word until the frame ends.
 
-- A frame in flight keeps its copy through ``presetn``, because the copy loads only with no frame in flight.
-- A start word on the two clk_smp edges after the assertion, or three where a synchronizer resolves late, can still be accepted, because EN and the copy's load flag reach the start decision through synchronizers. Its frame gets the values of the last clk_smp edge before the assertion, which are those written before ``presetn``.
-- From then until the release has crossed, start words are ignored, because EN reads 0 in clk_smp, and the copy holds.
-- After the release, the shadow loads on the edge after ``ready_synced`` rises and the copy one edge later. ``copy_open`` then passes the two-flop ``u_current_sync``, and the start decision takes EN as 1 only while ``copy_current`` is 1. EN can be set on the same pclk edge as ``config_ready`` at the earliest, so a start word is accepted from the sixth clk_smp edge after that edge, or the seventh where a synchronizer resolves late, and its frame gets the registers' values after the reset.
+A start word therefore gets the values of two clk_smp edges before it. The registers cannot change in those edges, because they are written only while EN is 0 and BUSY is 0, at least one APB transfer before the write that sets EN, so any write has reached the copy before EN reads 1 in clk_smp. The first two stages load whether or not a frame is in flight, so the copy follows every such write, also one made while clk_smp is stopped or while a frame is in flight, once clk_smp runs and the frame has ended.
 
-``copy_open`` drives only the copy's gate enable and ``u_current_sync``, since its assertion does not follow the clock. If it falls close to the first clk_smp edge after the assertion, the gate can pass a runt there. The copy then takes a shadow value sampled before the assertion, which equals the value that it holds, so the runt changes nothing.
+The ready level starts at ``config_ready``, a pclk flop that ``presetn`` clears and that rises on the first pclk edge after the release. Its synchronizer ``u_ready_sync`` and the load flags ``copy_open`` and ``copy_open_held`` are cleared by ``smp_pclk_rst_n``, which ``presetn`` asserts at once. ``presetn`` clears CONFIG and THRESHOLD at the same time, and the shadow can sample them while they change on the first clk_smp edge after the assertion. By the next edge the reset has cleared ``copy_open``, so that sample never reaches the next frame's copy. This needs the path from ``presetn`` through ``copy_open`` to the next frame's copy to be shorter than one clk_smp period plus the registers' own path from ``presetn`` to the shadow. ``make copy-race`` times both paths at each corner on the final database and fails with less than 0.5 ns to spare.
 
-``rst_smp_n`` alone changes no register. It clears ``u_ready_sync`` and ``copy_open`` with the rest of the clk_smp side, and sets ``own_reset_left``, which keeps the shadow and the copy loading from the first edge after the synchronizer's release until ``ready_synced`` has risen. ``u_current_sync`` leaves the reset at 1. The shadow loads on the third edge after the release of ``rst_smp_n`` and the copy on the fourth, when EN has crossed, so start words are taken from the fifth edge, as in Clocks during a reset.
+The next frame's copy loads on every edge while ``copy_open`` is 1, so when ``copy_open`` falls close to an edge the copy's input equals its value, and the late select changes nothing. The frame's copy has a gate of its own, enabled by ``frame_busy`` alone. A reset that clears ``frame_busy`` can pass a runt to it, and the copy then loads again on the next edge, before any start word can be accepted.
+
+- A frame in flight keeps its copy through ``presetn``, because the frame's copy loads only with no frame in flight.
+- A start word on the two clk_smp edges after the assertion, or three where a synchronizer resolves late, can still be accepted, because EN and ``copy_current`` reach the start decision through synchronizers. Its frame gets the values that the next frame's copy held at the assertion, those written before ``presetn``, even where a frame has just ended, since that copy was loading through the frame.
+- From then until the release has crossed, start words are ignored, because EN reads 0 in clk_smp, and the copies hold.
+- After the release, the shadow loads on the edge after ``ready_synced`` rises and the next frame's copy one edge later. ``copy_open_held`` rises one edge after ``copy_open`` and then passes the two-flop ``u_current_sync``, and the start decision takes EN as 1 only while ``copy_current`` is 1. ``copy_open`` reaches the start decision only in this way, because its assertion does not follow the clock, and ``copy_open_held`` is 1 only once ``copy_open`` has stood for a whole edge. EN can be set on the same pclk edge as ``config_ready`` at the earliest, so a start word is accepted from the seventh clk_smp edge after that edge, or the eighth where a synchronizer resolves late, and its frame gets the registers' values after the reset.
+
+``rst_smp_n`` alone changes no register. It clears the three stages, ``u_ready_sync`` and the load flags with the rest of the clk_smp side, and sets ``own_reset_left``, which keeps the shadow and the next frame's copy loading from the first edge after the synchronizer's release until ``ready_synced`` has risen. ``u_current_sync`` leaves the reset at 1, and ``next_valid`` shows that the next frame's copy has loaded since the reset. The shadow loads on the third edge after the release of ``rst_smp_n``, the next frame's copy on the fourth, and the frame's copy on the start word's own edge, so start words are taken from the fifth edge, as in Clocks during a reset. A ``presetn`` that comes before the fourth edge stops that load, and a start word is then ignored until the copy has loaded after the release.
 
 Records across resets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -580,7 +586,7 @@ clk_smp may be stopped before, during or after a reset, because the RF synthesiz
    * - ``presetn``
      - The registers return to their reset values and the frame in flight completes in clk_est. The clk_smp side of the state shared with pclk, the configuration's ready level included, is cleared at the assertion and stays cleared until clk_smp runs. EN as seen in clk_smp and the configuration copy keep their old values until then, and the copy takes the registers' values again before a start word is accepted.
 
-After clk_smp starts, at least 16 rising edges of clk_smp must pass before the edge that samples the first ``smp_sos``. The design needs 4 after ``rst_smp_n``, two to release the synchronizer and two to bring EN across, and 2 after ``rst_est_n`` alone. The configuration copy is loaded on the fourth edge (Configuration copy). The words already in the polarity FIFO become visible to the clk_smp side on the fifth edge, before the first pulse of a segment that starts there needs them. The rule leaves 12 edges of margin, and a start word that comes earlier is undefined.
+After clk_smp starts, at least 16 rising edges of clk_smp must pass before the edge that samples the first ``smp_sos``. The design needs 4 after ``rst_smp_n``, two to release the synchronizer and two to bring EN across, and 2 after ``rst_est_n`` alone. The configuration copy is loaded on the fourth edge after ``rst_smp_n`` (Configuration copy). After ``presetn`` with clk_smp stopped, start words are taken from the ninth edge, once the release and the ready level have crossed and the copy has loaded. The words already in the polarity FIFO become visible to the clk_smp side on the fifth edge, before the first pulse of a segment that starts there needs them. The rule leaves at least 7 edges of margin, and a start word that comes earlier is undefined.
 
 Note that the clk_smp view of a frame clears only on clk_smp edges. After a frame that ends while clk_smp is stopped, STATUS.BUSY therefore stays 1, and writes to CONFIG and THRESHOLD return PSLVERR, until clk_smp has run for 3 edges and the level has crossed into pclk. After ``presetn`` with clk_smp stopped in such a frame, the host writes the configuration once clk_smp runs again and BUSY reads 0. After ``rst_smp_n`` or ``rst_est_n`` the view is cleared, so BUSY reads 0 while the clock is still stopped, unless clk_est holds a frame that ``rst_smp_n`` did not end.
 
