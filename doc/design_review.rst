@@ -292,3 +292,33 @@ The plan's section on release 3.1 was reviewed once against the requirements and
      - medium
      - Insertion at most 2.80 ns at the tree stage, 2.92 ns at global route and 3.0 ns final; tree and padding buffers at most 10.8 mW; mutants at least 3.0's 26 of 30 and 19 of 20.
      - ``make clocks`` and ``make clock-power``, sign-off mutants. Run c32: insertion within all three aims (above); tree, port and padding buffers 9.50 mW at sign-off (7.600 and 1.896 mW, runs/power_split_c32.txt); mutants 26 of 30, and 18 of 20 in control, with the new survivor 109 caught by a front-end unit case and shown to change no port of the top bench; the 19 of 20 target is missed. Since commit 6ad70c2 ``make clocks`` also fails on the stage aims and on a drift over 0.08 ns (``make clocks-demo``). Run c38: every stage aim and the drift met; tree and padding buffers 9.01 mW; 18 of 20 in control, with 109 proved equivalent in the design by ``make formal-take`` under one unproved premise on the sample FIFO
+
+Release 3.3 configuration copy
+------------------------------
+
+The first mended form of the configuration copy (a shadow and one copy, commit 7475fe6) was reviewed against the interface note, the specification and its RTL, edge by edge and in zero-delay simulation of the segment control unit and the whole block. The rows are numbered C1 to C3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - CONFIG 0x1AA, THRESHOLD 0x45AD, EN set, frame A. ``presetn`` in A, EN set again, no CONFIG write. A second ``presetn`` 2.4 ns after the edge at which ``frame_busy`` falls, and a start word on the next edge: frame B runs with 170/1/0x45AD. The copy's gate was closed by ``frame_busy`` through A and by ``copy_open`` from the second ``presetn`` on, while EN and ``copy_current`` still read 1.
+     - high
+     - A next frame's copy follows the shadow on every edge while ``copy_open`` is 1, whether a frame is in flight or not, and the frame's copy takes it behind a gate enabled by ``frame_busy`` alone.
+     - unit bench case "second presetn as a frame ends", which fails on 7475fe6 (window start 201 for 0)
+   * - C2
+     - ``presetn`` between the third and the fourth clk_smp edge after ``rst_smp_n``, a start word on the fifth: accepted with the copy's reset value 0/0/0, since ``own_reset_left`` held ``copy_current`` at 1 and ``presetn`` stopped the copy's first load.
+     - high
+     - ``next_valid`` shows that the next frame's copy has loaded since the reset, and a start word is accepted only with it set. Such a start word is ignored.
+     - unit bench case "presetn before the first load after the own reset", which fails on 7475fe6 (accepted with 0/0/0x0)
+   * - C3
+     - ``presetn`` clears ``copy_open`` at the copy's first load after an earlier ``presetn``. The gate latch can pass a runt while the copy and the shadow differ, and ``u_current_sync`` can resolve the same falling edge as 1, so a start word two edges later takes a stale or corrupted copy.
+     - medium
+     - The async flag drives only a stage that loads on every edge while it is 1, so its input equals its value when it falls. ``copy_open`` reaches the start decision through ``copy_open_held``, which is 1 only once ``copy_open`` has stood for a whole edge, and ``presetn`` clears it with ``copy_open``.
+     - reading; the review's own case for it sets the synchronizer's first stage by hand, which the mended structure cannot reach
