@@ -6,28 +6,39 @@ Release 3.2 made segment control's configuration copy follow CONFIG and THRESHOL
 - ``presetn`` while a frame is in flight, with EN set again before that frame ends. The frame in flight held the gate closed through the reset, and EN read 1 again when it ended, so the next frame ran with the configuration from before the reset.
 - A new configuration written while clk_smp is stopped. clk_smp never sampled the period in which EN was 0, so the copy kept the old values.
 
-Release 3.3 mends the copy at that cause. The limits and the top testbench are unchanged. The layout was built afresh in run c43, a ``make signoff`` on a clean checkout of commit 7475fe6 beside the lock, with empty build and home folders and THREADS=8. We chose a full run over a functional ECO on 3.2's routed database. The change adds 33 flops, two synchronizers and a crossing, and it moves the copy's inputs, so an ECO would have placed and routed much of the sample domain's control again, while a full run costs about two and a half hours and leaves no ECO tree behind.
+Release 3.3 mends the copy at that cause. The limits and the top testbench are unchanged. The layout was built afresh in run c44, a ``make signoff`` on a clean checkout of commit c8bfc3a beside the lock, with empty build and home folders and THREADS=8. We chose a full run over a functional ECO on 3.2's routed database. The change adds 61 flops, two synchronizers and a crossing, and it moves the copy's inputs, so an ECO would have placed and routed much of the sample domain's control again, while a full run costs about two and a half hours and leaves no ECO tree behind. Run c43, of the first form of the fix, was stopped once the review below had found faults in it.
 
 Fix
 ---
 
-The copy now has two stages in clk_smp:
+The copy has three stages in clk_smp (specification, Configuration copy):
 
-- A shadow takes CONFIG and THRESHOLD on every clk_smp edge while the synchronized ready level ``ready_synced`` (or ``own_reset_left``, below) is 1. ``config_ready`` is a pclk flop that ``presetn`` clears and that rises on the first pclk edge after the release.
-- The frame's copy behind ``u_config_gate`` takes the shadow on every edge while ``copy_open`` is 1 and no frame is in flight. A start word therefore gets the values of the edge before it, and the copy follows every write, also one made with clk_smp stopped or while a frame is in flight, once clk_smp runs and no frame is in flight.
+- A shadow takes CONFIG and THRESHOLD on every clk_smp edge while the synchronized ready level ``ready_synced`` is 1. ``config_ready`` is a pclk flop that ``presetn`` clears and that rises on the first pclk edge after the release.
+- The next frame's copy takes the shadow on every edge while ``copy_open`` is 1, whether a frame is in flight or not.
+- The frame's copy behind ``u_config_gate`` takes the next frame's copy on every edge with no frame in flight, behind a gate that only ``frame_busy`` enables.
 
-``presetn`` clears ``u_ready_sync`` and ``copy_open`` at once through ``smp_pclk_rst_n``. The shadow can sample the clearing registers on the first clk_smp edge after the assertion, but by the next edge ``copy_open`` has closed the copy's gate, so that sample never reaches the copy, and a frame in flight keeps its copy. After the release the shadow loads one edge before the copy, and ``copy_open`` reaches the start decision only through a second synchronizer (``u_current_sync``), since its assertion does not follow the clock. A start word in the two or three edges after the assertion still gets the values written before ``presetn``, as in 3.2.
+``presetn`` clears ``u_ready_sync``, ``copy_open`` and ``copy_open_held`` at once through ``smp_pclk_rst_n``. The shadow can sample the clearing registers on the first clk_smp edge after the assertion, but by the next edge ``copy_open`` has stopped the next frame's copy, so that sample goes no further. That copy loads on every edge while ``copy_open`` is 1, so when ``copy_open`` falls near an edge its input equals its value. ``copy_open`` reaches the start decision only through ``copy_open_held`` and a second synchronizer (``u_current_sync``). ``rst_smp_n`` alone changes no register, so ``own_reset_left`` opens the shadow and the next frame's copy at once after it, and ``next_valid`` holds start words until the next frame's copy has loaded. Start words are taken from the fifth edge after ``rst_smp_n`` as before, which the top testbench's ``reset_smp`` run requires.
 
-The first form of the fix (commit 271307c) failed the top testbench's ``reset_smp`` run: its case "while the record waits" wants a start word on the fifth clk_smp edge after ``rst_smp_n`` dropped behind a waiting record, and with the ready level cleared by ``rst_smp_n`` too, start words were ignored up to the seventh edge.
+The form first tried had a shadow and one copy (commits 271307c and 7475fe6). 271307c failed the top testbench's ``reset_smp`` run, because its ready level, cleared by ``rst_smp_n`` too, ignored start words up to the seventh edge:
 
 ::
 
     ERROR at 612733.240 ns: read of 00c gives 00000001, expected 00000101 (mask 0000ff01)
     ERROR at 613629.102 ns: read of 00c gives 00000101, expected 00000201 (mask 0000ff01)
 
-``rst_smp_n`` alone changes no register, so ``own_reset_left``, set by the clk_smp side's own reset and cleared once ``ready_synced`` is 1, now keeps the shadow and the copy loading from the first edge after the synchronizer's release, and ``u_current_sync`` leaves that reset at 1. The copy is loaded on the fourth edge after the release and start words are taken from the fifth, as before (commit 7475fe6).
+7475fe6 passed every bench, but a review of it found three faults (design review rows C1 to C3). A second ``presetn`` just after a frame's end left the next frame with the configuration from before the first one, since the copy's gate had been closed by the frame and then by ``copy_open``. A ``presetn`` between the third and fourth edge after ``rst_smp_n`` gave the frame on the fifth edge the copy's reset value. A runt at the copy's first load could pass a stale copy. The three-stage form removes all three: the stage that ``presetn`` closes never stops while a frame is in flight, and the stage that a frame holds has a synchronous gate. The unit bench of segment control gains the first two cases, and both fail on 7475fe6:
 
-The sign-off crossing entry now names the shadow as the crossing's end, with the ready level's synchronizer as its qualifier, and the constraints bound the new synchronizer and the shadow's inputs. ``make copy-race`` (new) times the race that the fix relies on, with the reset arcs followed: ``presetn``'s path through ``copy_open`` to the gate's enable against its first change at the shadow's inputs, failing when the gate may close later than one clk_smp period less 0.5 ns after that change. ``make copy-race-demo`` shows it failing at a 0.6 ns period.
+::
+
+    second presetn as a frame ends
+    ERROR window start of the frame: 201, expected 0
+    ERROR pass limit of the frame: 2, expected 3
+    ERROR threshold of the frame: 4660, expected 256
+    presetn before the first load after the own reset
+    ERROR frame accepted after the own reset with 0/0/0x0, not the values written before presetn
+    UNIT FAIL fce_segment_control (4 errors)
+
+The sign-off crossing entry names the shadow as the crossing's end, with the ready level's synchronizer as its qualifier, and the constraints bound the new synchronizer and the shadow's inputs. ``make copy-race`` (new, in ``make signoff``) times the race that the fix relies on, with the reset arcs followed: ``presetn``'s path through ``copy_open`` to the next frame's copy against its first change at the shadow's inputs, failing when that copy may stop later than one clk_smp period less 0.5 ns after that change. ``make copy-race-demo`` shows it failing at a 0.6 ns period.
 
 Cases at the ports
 ------------------

@@ -249,7 +249,7 @@ The other targets of the specification, all from c29 on commit 150b22e:
 - The tree sizing takes the smallest size that meets 150 ps at the loads, and the late-branch rounds then grow the parents of each domain's latest leaf drivers; in c38 that left 110 `sg13g2_buf_16` at level 2 (c32: 65, 2.0: 9, 3.0: 120). The sizing session of 2.0 was not repeated.
 - `u_rst_smp`'s reset trunk drives its loads at 0.316 ns at the slow corner, above the 0.30 ns sizing aim; every other level of every tree meets it.
 - The detector's threshold product (56 registers, 139.7 uW estimated net) was left ungated because its slack figure includes a data path; its enable alone was not timed. The real-time correlator's gate (925 registers, 21% of the edges) is copied, not raised.
-- `make rtl-compare` needs the repository's history (commit 471e943), so it runs in `make signoff` and not in CI. The same holds for `make check-reset-drop-before`, which was run on the mainline and is recorded in the 3.2 run record.
+- `make rtl-compare` needs the repository's history (commit 471e943), so it runs in `make signoff` and not in CI. The same holds for `make check-reset-drop-before` and `make check-reset-drop-copy-before`, which were run on the mainline and are recorded in the 3.2 and 3.3 run records.
 - The reset and drop cases leave three things unjudged. The held-frame case reads OVERRUN after `presetn`'s release without judging it, since `presetn` clears OVERRUN and its crossing while the dropped start is counted. It places `rst_smp_n` from the reference frame's record time, and at WINDOW_TAPS 24 it holds for leads of 46 to 53 clk_est cycles (48 is used). In the sub-case with `presetn` before a start word both RTLs accepted the start, so the branch for an ignored start has not run.
 - The early-branch step of the first func ECO round only makes tree buffers smaller, down to `sg13g2_buf_4`, and only above the earliest sink. No padding is added on the routed database.
 - The post-route clock trim removes padding only. A late branch without padding above it cannot be trimmed.
@@ -277,11 +277,11 @@ It runs the model's tests, the unit benches (the controllers' testbench with the
 |---|---|
 | `make cases` | writes tests/cases/ from the reference model (generated files, committed) |
 | `make check` | model tests, unit benches, the bench at other window sizes, first-pass latency, the mutant 109 proofs, the reset and drop cases |
-| `make check-reset-drop` | the block's own testbench (`tb/reset_drop_tb.sv`) at WINDOW_TAPS 24 and 48: `presetn` just after a start word, a held frame whose CIR store B exchange `presetn` cuts while a new segment follows `rst_smp_n`, and drops on consecutive clk_smp cycles, each against a reference frame; `make check-reset-drop-before` runs it on the RTL of 91b3beb (release 3.1.2) and passes only when every case fails there (needs the repository's history) |
+| `make check-reset-drop` | the block's own testbench (`tb/reset_drop_tb.sv`) at WINDOW_TAPS 24 and 48: `presetn` just after a start word, a held frame whose CIR store B exchange `presetn` cuts while a new segment follows `rst_smp_n`, drops on consecutive clk_smp cycles, `presetn` while a frame is in flight with EN set again before it ends, and a configuration written while clk_smp is stopped, each against a reference frame; `make check-reset-drop-before` runs it on the RTL of 91b3beb (release 3.1.2) and passes only when the first three cases fail there, and `make check-reset-drop-copy-before` on the RTL of ff469e2 (release 3.2), passing only when the last two fail there (both need the repository's history) |
 | `make check-exit-hold`, `make check-exit-hold-demo` | the final netlist with each reset pin held low and `scan_mode` at 0, 1 and falling: every flop's reset, every clock gate latch's enable held at one level and every SRAM port's enable held low; the demo ties the configuration gate's enable to `smp_valid` and passes only when the check fails |
 | `make placed` | synthesis, floorplan, scan swap, grid, placement, repair (build/flow/) |
 | `make gds` | the whole flow to the final database, netlist and GDS, with the four ECO rounds on the routed database (func, shift, capture, func) |
-| `make signoff` | `make gds`, then every sign-off check with `--record`, then the release run at the release bars (`--release`, once the recorded run has ended) beside the own checks: first-pass latency, unit benches with the controllers' hand-overs, scan shift with the entry sequence and four-state reset (clk_smp running and stopped) on the final netlist, skew and insertion, floorplan and utilization, views, SRAM paths, clock power by part, wire capacitance per layer, reset paths by mode at global route and on the final database, reset buffers by net, the reset tree picture, raised gate enables, the power split by unit and kind, and the lockstep comparison with 3.0's RTL |
+| `make signoff` | `make gds`, then every sign-off check with `--record`, then the release run at the release bars (`--release`, once the recorded run has ended) beside the own checks: first-pass latency, unit benches with the controllers' hand-overs, scan shift with the entry sequence and four-state reset (clk_smp running and stopped) on the final netlist, skew and insertion, floorplan and utilization, views, SRAM paths, clock power by part, wire capacitance per layer, reset paths by mode at global route and on the final database, reset buffers by net, the reset tree picture, raised gate enables, the power split by unit and kind, the configuration copy's reset race, and the lockstep comparison with 3.0's RTL |
 | `make views` | hand-off views in build/views/: GDS, abstract LEF, final netlist, Liberty model and SPEF for the slow, typical and fast corners (each from its own session), SDC for each mode; then `make check-views` reads each back and compares the models' arcs with the flat timing |
 | `make reset-paths` | worst recovery and removal through each reset's distribution, one session a mode, at global route and on the final database, failing below +1.0 ns recovery or 0 ns removal |
 | `make reset-buffers`, `make reset-picture` | the final netlist's reset buffers by net and cell; a picture of the reset trees |
@@ -293,6 +293,7 @@ It runs the model's tests, the unit benches (the controllers' testbench with the
 | `make clocks` | skew and insertion per fast domain and mode at the tree stage, after global route and on the final database, failing on a tree-stage skew over 0.30 ns, an insertion over 2.80 ns at the tree stage or 2.92 ns at global route, or a drift over 0.08 ns from global route to final (a drift miss stands only while signoff/pending names skew-drift); `make clocks-demo` shows it failing on a report without a row and on one with every final skew 0.5 ns higher |
 | `make formal-take` | unbounded proofs (SymbiYosys) that control mutant 109 gives the front end's outputs in every cycle within segment control, and that the sequencer's frame done toggle keeps the relation that this assumes; `make formal-take-demo` runs them on four broken copies and passes only when each proof fails |
 | `make sram-paths` | each SRAM's worst read, write and hold path on the final database |
+| `make copy-race`, `make copy-race-demo` | at each corner in a session of its own, `presetn`'s latest path through `copy_open` to the next frame's configuration copy against its earliest change at the shadow's inputs, with the reset arcs followed, failing when that copy may stop later than one clk_smp period less 0.5 ns after the change; the demo passes only when the check fails at a 0.6 ns period |
 | `make gate-activity` | each clock gate's enabled share on the workload run, and the registers behind it |
 | `make clock-power` | clock network power by part: estimates at the tree stage, global route and final, and the sign-off figure from the power check's instance table |
 | `make wire-capacitance` | the extraction's wire capacitance per layer against the estimates', and the clock nets' estimate at global route against their extraction |
