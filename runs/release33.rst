@@ -62,3 +62,27 @@ Cases at the ports
         2.37 us, 0 of 4 writes refused, D's start word after 24 edges
 
 Both cases use the ``random1`` segment, which gets one refinement pass with the expected configuration and none with the stale one, so the records differ in PASSES as well as in their taps. With the configuration of the first case's frame A, no segment of the test cases gets a refinement pass, so the faulty frame B reads PASSES 0, not PASSES 1 as the fault's first report gave. It is caught all the same, as an exact match of A's configuration.
+
+Clock drift in c43
+------------------
+
+Run c43 built the first form of the fix (7475fe6). Its recorded sign-off ended ``SIGNOFF PASS`` (29 passed), but ``make clocks`` failed: clk_est's skew grew from 0.209 ns at global route to 0.309 ns on the final database, a drift of +0.100 ns against 0.08, and capture mode's clk_est insertion at the tree stage was 2.834 ns against 2.80 ns (c42: 2.777 ns). c43 was stopped there, once the review had found the faults above.
+
+::
+
+    mode     domain    tree skew  tree ins  grt ins  grt skew  final skew   drift  result
+    func     clk_smp       0.188     2.024    2.089     0.203       0.218  +0.015  PASS
+    func     clk_est       0.195     2.391    2.454     0.209       0.309  +0.100  FAIL drift over 0.08
+    capture  clk_est       0.195     2.834    2.910     0.209       0.309  +0.100  FAIL tree stage insertion over 2.80, drift over 0.08
+
+We dumped every clk_est sink's late arrival at the slow corner on c43's first func ECO round and final databases. Both read 0.309 ns, so the skew was set in the first round. Its lift made ``clk_est_tree_level2_20`` one size smaller, and the trim removed 63 padding buffers, twelve of them above polarity FIFO entry gates. The 28 sinks more than 0.25 ns after the earliest (``u_seg_ram1.rdata[60..63]``, 1.942 ns) were all polarity FIFO storage: entry 1, whose padding buffer the trim had kept, and entry 14, which has none. The trim judges each buffer on the arrivals before any removal, and the removed buffers' loads moved onto the nets above them, which made their other branches later.
+
+Both func rounds now trim, the last one again on the parasitics extracted after the other rounds (commit a5b6a4d). Trial t43 ran the last func round with that change on c43's capture-round database at THREADS=4. It removed three more padding buffers, entry 1's among them, and gave clk_est 0.286 ns on that round's output (drift +0.077 ns):
+
+::
+
+    clock trim clk_est: earliest 2.253 ns, aim 2.503 ns, 33 sinks later, 3 padding buffers removed
+    clock trim clk_est: removed u_polarity_fifo.g_entry\[1\].u_entry_gate.u_cell_pad346 (0.157 ns), 1 loads, 17 sinks below
+    func     clk_est  clk_est     2688     1.942     2.229   0.286     2.229  PASS
+
+Entry 14's branch stays the latest, with no padding above it to remove, so the margin to the 0.08 ns allowance is small in a layout like c43's.
