@@ -220,11 +220,9 @@ global_route -start_incremental
 # CLOCK TRIM
 # The skew padding was set on estimated wires. A branch whose extracted arrival lies more than clock_trim_skew
 # after the earliest sink of its domain loses the padding buffer nearest above it, where every sink below that
-# buffer stays at or after the earliest. Both func rounds trim. A removed buffer's loads slow the net that takes
-# them, which the first round, on the routed database, cannot see, so the last round trims again on the
-# parasitics extracted after the other rounds.
+# buffer stays at or after the earliest. Only the first func round trims, on the routed database.
 set trim_nets {}
-if {$mode eq "func"} {
+if {$mode eq "func" && $stage_in eq "5_3_route"} {
   proc pin_arrival {name} {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
