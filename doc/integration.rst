@@ -1,7 +1,7 @@
 Fornacite-CE integration notes
 ==============================
 
-Fornacite-CE is a hard block of one level, ``fornacite_ce``, with its own clock trees, scan chains and power grid. This note lists what the chip around it must provide and what the hand-off views can and cannot tell the chip's tools. Ports, registers and protocols are in the interface note. Release 3.2 (run c42, run record "Release 3.2: configuration copy, held frames and OVERRUN (runs c40 to c42)") is built afresh from RTL mended at three reset and drop faults. Its synthesized area is slightly larger than 3.1's, so its outline and keep-out below are c42's, and the clock-to-output figures below come from c42's view read-back. The other figures come from run c32 of release 3.1, its sign-off run s32c and the read-back of the hand-off views made from it (run record "Release 3.1: power recovery (trials t32 and t33, run c32)"), except where a figure names another run. The ports and registers are those of 3.0. The behaviour differs only where the interface note gives the rules for a frame held through ``rst_smp_n``, the configuration after ``presetn`` and OVERRUN on consecutive drops, and every output still matches 3.0's RTL cycle by cycle on the top testbench, which reaches none of those cases (``make rtl-compare``, c42).
+Fornacite-CE is a hard block of one level, ``fornacite_ce``, with its own clock trees, scan chains and power grid. This note lists what the chip around it must provide and what the hand-off views can and cannot tell the chip's tools. Ports, registers and protocols are in the interface note. Release 3.3 (run c44, run record "Release 3.3: configuration copy at the start word (runs c43 and c44)") is built afresh from RTL whose configuration copy was mended after release 3.2 (run c42). Its synthesized area is slightly larger than 3.2's, so its outline and keep-out below are c44's, and the clock-to-output figures below come from c44's view read-back. The other figures come from run c32 of release 3.1, its sign-off run s32c and the read-back of the hand-off views made from it (run record "Release 3.1: power recovery (trials t32 and t33, run c32)"), except where a figure names another run. The ports and registers are those of 3.0. The behaviour differs only where the interface note gives the rules for a frame held through ``rst_smp_n``, the configuration after ``presetn`` and with clk_smp stopped, and OVERRUN on consecutive drops, and every output still matches 3.0's RTL cycle by cycle on the top testbench, which reaches none of those cases (``make rtl-compare``, c44).
 
 Clocks
 ------
@@ -187,9 +187,9 @@ A pattern captures one domain, so paths between domains are never captured, and 
 Outline and keep-out
 --------------------
 
-The block is a rectangle of 2,195.04 x 1,474.20 um (3.236 mm², core 2,174.88 x 1,451.52 um) in c42 (release 3.2). The chip's process monitor goes in the keep-out that the block leaves for it, 150 x 150 um from x = 1,022.52 to 1,172.52 um and y = 11.34 to 161.34 um in block coordinates, centred on the south edge. The block has no cells within 20 um of it and no routing on Metal1 to Metal3 in it or its halo (1,002.52 to 1,192.52 by 11.34 to 181.34 um). The views check finds no device and nothing from Metal1 to Metal3 in it in the c42 GDS. Four TopMetal1 grid straps (two VDD, two VSS) cross it.
+The block is a rectangle of 2,198.88 x 1,477.98 um (3.250 mm², core 2,178.72 x 1,455.30 um) in c44 (release 3.3). The chip's process monitor goes in the keep-out that the block leaves for it, 150 x 150 um from x = 1,024.44 to 1,174.44 um and y = 11.34 to 161.34 um in block coordinates, centred on the south edge. The block has no cells within 20 um of it and no routing on Metal1 to Metal3 in it or its halo (1,004.44 to 1,194.44 by 11.34 to 181.34 um). The views check finds no device and nothing from Metal1 to Metal3 in it in the c44 GDS. Four TopMetal1 grid straps (two VDD, two VSS) cross it.
 
-The abstract LEF obstructs Metal1 to TopMetal1 over the outline above y = 10.71 um, except on Metal1 to Metal3 over the keep-out with its halo and the strip below it down to the south edge (1,002.52 to 1,192.52 by 0 to 181.34 um in c42). The chip can therefore place the monitor there and reach it from the south on those layers. Metal4 and above stay obstructed over the keep-out, because the grid's TopMetal1 straps cross it. The views check confirms the opening and that the layout holds nothing from Metal1 to Metal3 in the strip (run record "Hand-off views"). Abstracts written before this change, including the first one of release 1.0, obstructed the keep-out on every layer.
+The abstract LEF obstructs Metal1 to TopMetal1 over the outline above y = 10.71 um, except on Metal1 to Metal3 over the keep-out with its halo and the strip below it down to the south edge (1,004.44 to 1,194.44 by 0 to 181.34 um in c44). The chip can therefore place the monitor there and reach it from the south on those layers. Metal4 and above stay obstructed over the keep-out, because the grid's TopMetal1 straps cross it. The views check confirms the opening and that the layout holds nothing from Metal1 to Metal3 in the strip (run record "Hand-off views"). Abstracts written before this change, including the first one of release 1.0, obstructed the keep-out on every layer.
 
 Layers and pins
 ---------------
@@ -234,7 +234,7 @@ Timing views
 In the read-back on c32 (release 3.1's views) every clock-to-output, setup and hold arc of the models lies within 1 ps of the flat timing of the same ports (final netlist, the kit's Liberty, the corner's SPEF, the func constraints), against a tolerance of 20 ps. Each ``apb_prdata`` bit comes from one register, which takes CIR store B's output at the end of a CIR read's wait state. Since release 3.1 those 32 registers sit in a strip beside their pins on the east edge, and since 3.1.1 pclk's root switch and multiplexer stand near them, so their clock-to-output is at most 1.745 ns at the slow corner in c42 (1.982 ns with sign-off's derates; 1.917 ns in c39), against an output budget of 9.4 ns before the pclk edge (3.186 ns in 3.1, whose shift-mode repair put delay cells on the bits; 4.017 ns in 3.0; 2.377 ns in 2.1). The STS and result ports give at most 2.65 and 3.00 ns. What the models leave out:
 
 - On-chip variation. The models carry no derate. Sign-off's 5% on the flat layout adds up to 0.388 ns to a setup requirement, 0.186 ns to a hold requirement and 0.159 ns to a clock-to-output at the slow corner (0.140, 0.078 and 0.066 ns at the fast corner; c32 read-back). A derate that the chip applies to the model's delay arcs covers the clock-to-output, but the setup and hold arcs are checks and take no derate, so the chip must add those margins itself.
-- Early clock-to-output. A model has one arc per output, the late one, which the chip's timer also uses for hold. Every output has one register source, so each port's earliest output differs from its model arc by that register's rise and fall and its wire only. In the c42 read-back every ``apb_prdata`` bit's earliest output lies within 0.008 ns of its model arc at the slow corner (0.003 ns fast). Over the 32 bits the arcs run from 1.619 to 1.745 ns at the slow corner, 1.008 to 1.081 ns typical and 0.667 to 0.709 ns fast. In c38 bit 31's earliest output came 0.038 ns before its arc, since its register also drove a scan input outside the strip, and in c32 the arcs ran from 2.708 to 3.186 ns at the slow corner with every bit's gap between 0.021 and 0.039 ns. The result ports' largest gap is 0.055 ns (c32). A chip hold check on these outputs should allow those gaps. In 3.0 the largest ``apb_prdata`` gap was 0.221 ns, in 2.1 each bit's earliest output lay within 1 ps of its arc, and in 2.0 the earliest came 2.90 ns before the model's arc, from a second register source.
+- Early clock-to-output. A model has one arc per output, the late one, which the chip's timer also uses for hold. Every output has one register source, so each port's earliest output differs from its model arc by that register's rise and fall and its wire only. In the c44 read-back every ``apb_prdata`` bit's earliest output lies within 0.036 ns of its model arc at the slow corner (0.009 ns fast). Over the 32 bits the arcs run from 1.571 to 2.266 ns at the slow corner, 0.982 to 1.406 ns typical and 0.653 to 0.929 ns fast. In c42 they ran from 1.619 to 1.745 ns at the slow corner, with every earliest output within 0.008 ns. In c38 bit 31's earliest output came 0.038 ns before its arc, since its register also drove a scan input outside the strip, and in c32 the arcs ran from 2.708 to 3.186 ns at the slow corner with every bit's gap between 0.021 and 0.039 ns. The result ports' largest gap is 0.055 ns (c32). A chip hold check on these outputs should allow those gaps. In 3.0 the largest ``apb_prdata`` gap was 0.221 ns, in 2.1 each bit's earliest output lay within 1 ps of its arc, and in 2.0 the earliest came 2.90 ns before the model's arc, from a second register source.
 - Input slew and mode. Setup and hold arcs are single values at an ideal input edge, and the models are written under the func constraints alone. Shift and capture timing at the ports comes from the mode SDCs and the block's own sign-off.
 - Test and reset ports. ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` are constant in func mode and have no arcs. The resets and ``scan_cap_*`` have arcs, but inside the block they are bounded as asynchronous inputs (8 ns maximum delay), and their arcs were not compared with the flat timing.
 - SRAM models. No output comes from an SRAM, so every clock-to-output rests on the kit's cell Liberty and our extraction. ``apb_psel``, ``apb_pwrite`` and ``apb_paddr[11:9]`` reach the read enables of CIR store B, so part of their setup and hold rests on the kit's SRAM Liberty, as do the block's SRAM read slack (at least +0.746 ns, c32 ``make sram-paths``) and its s32c hold slack of +0.049 ns (fast corner). The kit's fast SRAM Liberty is characterised at -55 C, against -40 C for the cells.

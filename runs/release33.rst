@@ -1,5 +1,5 @@
-Release 3.3: configuration copy at the start word (run c43)
-===========================================================
+Release 3.3: configuration copy at the start word (runs c43 and c44)
+====================================================================
 
 Release 3.2 made segment control's configuration copy follow CONFIG and THRESHOLD only while EN read 0 in clk_smp and no frame was in flight. That kept ``presetn`` away from a copy that a start word takes, but a change made wholly while that gate was closed never reached the copy. Two cases at the ports, both legal by the interface note and the integration notes, showed it at WINDOW_TAPS 24 and 48:
 
@@ -86,3 +86,94 @@ Both func rounds now trim, the last one again on the parasitics extracted after 
     func     clk_est  clk_est     2688     1.942     2.229   0.286     2.229  PASS
 
 Entry 14's branch stays the latest, with no padding above it to remove, so the margin to the 0.08 ns allowance is small in a layout like c43's.
+
+Checks on the mended RTL
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - Top testbench
+     - 12 runs and the lock passed (18 of 18 items)
+     - ``make bench`` on c8bfc3a's RTL; s44c bench
+   * - Coverage
+     - lines 100%, branches 99.77%
+     - s44c coverage
+   * - Mutants
+     - 27 of 30, 18 of 20 in control (survivors 92 and 109, as in 3.2)
+     - s44c mutants
+   * - Unit benches
+     - every unit passes; segment control gains presetn at a start word, start words while the release crosses, a configuration written with the clock stopped, a start word on the third edge after the own reset, a second presetn as a frame ends and presetn before the first load after the own reset
+     - ``make unit``, and in c44's own checks
+   * - Reset and drop cases
+     - 10 of 10 pass at WINDOW_TAPS 24 and 48 on c8bfc3a's RTL; the two new cases fail on ff469e2 (4 of 4), the three of 3.2 on 91b3beb (6 of 6)
+     - ``make check-reset-drop``, ``make check-reset-drop-copy-before``, ``make check-reset-drop-before``
+   * - Frame done proof
+     - flush, miter, cover, toggle and toggle_cover pass
+     - ``make formal-take``
+   * - Crossings
+     - 14 of 14 items, on the placed and the final database
+     - c44 placed-database check, s44c crossings
+   * - Test exit
+     - every flop and SRAM port held, the configuration gate's latch held at 1
+     - c44 ``make check-exit-hold``
+   * - Reset race of the copy
+     - slow: the next frame's copy stops 3.638 ns after ``presetn``, its first change at the shadow comes at 2.432 ns, margin 6.306 ns; fast: 1.429 and 0.917 ns, margin 7.000 ns
+     - c44 ``make copy-race``; ``make copy-race-demo`` on c44's database failed the check at a 0.6 ns period (margin -1.106 ns), as it must
+   * - Test exit demo
+     - the check fails with the configuration gate's enable tied to ``smp_valid``, as it must
+     - ``make check-exit-hold-demo`` on c44's final netlist
+
+Release run c44
+---------------
+
+c44 ran ``make signoff`` on a clean checkout of c8bfc3a. Its recorded run s44c ended ``SIGNOFF PASS`` (29 passed). For part of its run, build c45 of commit a5b6a4d (the last-round trim above) shared the machine; c45 was stopped once c44's ``make clocks`` had passed, and the trim change was taken back, so that the mainline builds the released layout. The check lines are in runs/c44_signoff.txt.
+
+::
+
+    mode     domain    tree skew  tree ins  grt ins  grt skew  final skew   drift  result
+    func     clk_smp       0.192     2.085    2.131     0.191       0.265  +0.074  PASS
+    func     clk_est       0.191     2.347    2.409     0.200       0.220  +0.020  PASS
+    capture  clk_est       0.191     2.790    2.884     0.200       0.220  +0.020  PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3.2 (c42)
+     - 3.3 (c44)
+   * - Setup / hold, worst mode and corner
+     - +0.207 ns / +0.045 ns (fast)
+     - +0.289 ns (func and capture, ``u_store_writer.store_data[15]_reg`` to ``u_store_writer.u_energy.pulse_energy_reg[11]_reg``) / +0.042 ns (shift, fast)
+   * - Skew at global route / final, drift
+     - 0.195 / 0.214, 0.272 / 0.235 ns, +0.077 / +0.021 ns
+     - 0.191 / 0.200, 0.265 / 0.220 ns, +0.074 / +0.020 ns
+   * - ``apb_prdata`` clock-to-output, slow corner
+     - 1.619 to 1.745 ns
+     - 1.571 to 2.266 ns
+   * - Power / clock network, workload at typical
+     - 40.18 / 13.25 mW
+     - 40.58 / 13.34 mW
+   * - Placed cells, cell area, die
+     - 40,578, 653,895 um², 2,195.04 x 1,474.20 um
+     - 40,787, 661,723 um², 2,198.88 x 1,477.98 um
+   * - IR drop, clock slew
+     - 0.0819%, 129.86 ps
+     - 0.0779% (0.93 mV), 137.23 ps
+   * - Mutants, all / control
+     - 27 of 30 / 18 of 20
+     - 27 of 30 / 18 of 20
+
+Not checked or open
+-------------------
+
+- ``own_reset_left`` opens the next frame's copy for the first load after ``rst_smp_n`` without the protection of a running copy. A ``presetn`` whose clear of ``copy_open`` lands in the select's setup window at that load, the fourth clk_smp edge after the release of ``rst_smp_n``, can leave the next frame's copy part loaded while ``next_valid`` resolves to 1. That window is one flop's setup and hold time wide and was not simulated.
+- The review's third case, a runt at the copy's first load after an earlier ``presetn``, was worked by reading only. The mended structure takes ``copy_open`` to the start decision through ``copy_open_held``, which ``presetn`` clears, so the review's forced synchronizer value has no path to arise; no gate-level simulation of it was run.
+- BUSY reads 0 in the first two pclk cycles after ``presetn``'s release while a frame is in flight, so a CONFIG write there is accepted without PSLVERR. The behaviour predates this release and the interface note does not state it.
+- The ``apb_prdata`` clock-to-output spread grew from 0.126 ns in c42 to 0.695 ns in c44 (latest bit 6), within the 2.5 ns budget. It was not traced.
+- The ``rst_smp_n`` edge counts in the interface note give no "or one later" for a reset synchronizer that resolves late.
+- clk_smp's drift of +0.074 ns leaves 0.006 ns to the 0.08 ns allowance. The last-round trim of trial t43 would add margin but has not been built to GDS.
+- Control mutants stay at 18 of 20 against 3.0's 19 of 20 (signoff/pending).

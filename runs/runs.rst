@@ -462,3 +462,51 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 653,895
      - 40,578
      - release32.rst, c42_signoff.txt
+   * - c43
+     - 7475fe6, clean checkout beside the lock
+     - 24
+     - first form of the 3.3 configuration copy built from synthesis, routed, four ECO rounds, GDS, full sign-off (s43c PASS); own check ``make clocks`` failed (clk_est drift +0.100 ns, capture tree-stage insertion 2.834 ns); stopped in its release run once a review had found faults in that RTL
+     - +0.304 (sign-off)
+     - 0
+     - +0.053
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 659,714
+     - 40,877
+     - release33.rst
+   * - t43
+     - a5b6a4d
+     - 24
+     - c43's capture-round database through a last func ECO round that trims again, at THREADS=4: clk_est skew 0.309 to 0.286 ns (drift +0.077 ns); not built further
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release33.rst
+   * - c44 (3.3)
+     - c8bfc3a, clean checkout beside the lock
+     - 24
+     - release 3.3 built from synthesis, routed, four ECO rounds, GDS, full sign-off (s44c), release run (s44r), own checks, exit 0 after 118 min
+     - +0.289 func and capture mode (sign-off)
+     - 0
+     - +0.042 fast
+     - 0
+     - 0 router markers, 0 antenna, DRC and LVS clean
+     - 661,723
+     - 40,787
+     - release33.rst, c44_signoff.txt
+   * - c45
+     - a5b6a4d, clean checkout beside the lock, THREADS=7
+     - 24
+     - stopped in its sign-off once c44's ``make clocks`` had passed; its last func round trimmed 6 clk_smp and no clk_est padding buffers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release33.rst

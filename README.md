@@ -2,17 +2,17 @@
 
 Fornacite-CE is the clipping-aware STS channel estimator of the 802.15.4z secure-ranging chip. It takes the 499.2 MS/s ADC stream as four complex 4-bit samples per 124.8 MHz clock, correlates the frame's 2,048-pulse STS segment against the secure element's polarities in real time, stores the segment in eight SRAMs, and refines the channel impulse response in up to three passes that lower the weights of clipped samples behind sidelobe artifacts. The CIR and a result record go to the ranging processor and to an APB window. The block is one flat level, `fornacite_ce`, on IHP SG13G2 with ten SRAM macros, three functional clocks (clk_smp, clk_est, pclk), full scan through two on-chip clock controllers, and three modes (func, shift, capture).
 
-<img src="runs/layout_c42.png" alt="Final layout of release 3.2, run c42" width="480">
+<img src="runs/layout_c44.png" alt="Final layout of release 3.3, run c44" width="480">
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers and record in [doc/interface.rst](doc/interface.rst), what the chip must provide in [doc/integration.rst](doc/integration.rst), the plan's review in [doc/design_review.rst](doc/design_review.rst), and the run records in [runs/](runs/).
 
 ## Status
 
-Release 3.2 (commit ff469e2, run c42) is the signed-off design. `make signoff` on a clean checkout of that commit ended `SIGNOFF PASS` in the recorded run s42c and in the release run s42r, every own check passed, and it exited 0. Release 3.2 mends three faults of 3.1.2's RTL: a `presetn` just after a start word could give the frame the reset configuration, a frame held through `rst_smp_n` could have its CIR store A slot rewritten by the next segment, and OVERRUN lost drops less than three clk_smp cycles apart. Segment control's configuration copy now follows CONFIG and THRESHOLD only while EN reads 0 and no frame is in flight, clk_est tells clk_smp of a held frame so that no segment is accepted behind it, and the drop events cross into pclk as Gray-coded counts. A testbench of the block's own shows each case failing on 3.1.2's RTL and passing on 3.2's, and the interface note, specification and crossing waivers give the rules and reasons that the RTL holds. The layout was built afresh, and the first func ECO round now makes an early clock branch later before the post-route trim. It takes 40.18 mW on the workload at typical (3.1.2: 40.31 mW). One target of the 3.1 issue stays missed and stands in signoff/pending: the control mutant score of 19 of 20 (18 of 20). Release 3.1.2 (commit 47890e4, run c39), release 3.1.1 (commit 9b44a2d, run c38), release 3.1 (commit 50cbdf7, run c32) and release 3.0 (commit 471e943, run c31) stay signed off and buildable from their commits. Only `SIGNOFF PASS` signs a design off.
+Release 3.3 (commit c8bfc3a, run c44) is the signed-off design. `make signoff` on a clean checkout of that commit ended `SIGNOFF PASS` in the recorded run s44c and in the release run s44r, every own check passed, and it exited 0. Release 3.3 mends 3.2's configuration copy, which missed a change of CONFIG and THRESHOLD made wholly while its gate was closed: after a `presetn` while a frame was in flight, and after a configuration written with clk_smp stopped, the next frame ran with the old values. The copy now has three stages in clk_smp: a shadow that follows the registers, a next frame's copy that follows the shadow on every edge, which `presetn` stops at once, and the frame's copy, which takes the next frame's copy on every edge with no frame in flight. Each accepted start word gets the values that the registers hold at it, and no copy is taken from registers that `presetn` is clearing. Two cases of the block's own testbench fail on 3.2's RTL and pass on 3.3's, and the interface note, specification, crossing waiver and constraints give the rules that the RTL holds. The layout was built afresh. It takes 40.58 mW on the workload at typical (3.2: 40.18 mW). One target of the 3.1 issue stays missed and stands in signoff/pending: the control mutant score of 19 of 20 (18 of 20). Release 3.2 (commit ff469e2, run c42), release 3.1.2 (commit 47890e4, run c39), release 3.1.1 (commit 9b44a2d, run c38), release 3.1 (commit 50cbdf7, run c32) and release 3.0 (commit 471e943, run c31) stay signed off and buildable from their commits. Only `SIGNOFF PASS` signs a design off.
 
 The block is one level, so its flat timing is its own. Sign-off times the whole flat layout, macros by their Liberty, and no partition view enters it.
 
-RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 changed it once, for the root switches (design review rows E1 to E6), and that is the RTL of 2.0. Release 2.1 changed it for the record and read-data faults (rows Q1 to Q5), first as a patch and now merged, release 3.0 for the hazard-free reset bypass (row R1), release 3.1 added clock gates for power, the reason being the sign-off power report (rows S1 to S3), and release 3.2 mends three faults that failing cases at the ports showed (run record "Release 3.2: configuration copy, held frames and OVERRUN"). A later RTL change needs a reason from a report, a review or a failing test. The outline at 52% starting utilization is a locked goal since the freeze (at most 3,270,000 um²).
+RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 changed it once, for the root switches (design review rows E1 to E6), and that is the RTL of 2.0. Release 2.1 changed it for the record and read-data faults (rows Q1 to Q5), first as a patch and now merged, release 3.0 for the hazard-free reset bypass (row R1), release 3.1 added clock gates for power, the reason being the sign-off power report (rows S1 to S3), release 3.2 mends three faults that failing cases at the ports showed (run record "Release 3.2: configuration copy, held frames and OVERRUN"), and release 3.3 mends 3.2's configuration copy after two more such cases (run record "Release 3.3: configuration copy at the start word (runs c43 and c44)"). A later RTL change needs a reason from a report, a review or a failing test. The outline at 52% starting utilization is a locked goal since the freeze (at most 3,270,000 um²).
 
 ## Releases
 
@@ -27,12 +27,33 @@ RTL freeze: the RTL of commit 6bd80f4 was frozen for release 1.0. Release 1.1 ch
 | 3.1.1 | the 3.1 RTL with the APB root at the pclk sinks, raised gates beside their buffers and the post-route clock trim, commit 9b44a2d | `make signoff` in a checkout of 9b44a2d (run c38) | s38c `SIGNOFF PASS` (29 passed); release run s38r `SIGNOFF PASS` (30 passed) | [runs/release311.rst](runs/release311.rst) |
 | 3.1.2 | 3.1.1 with the read data scan load behind a buffer, commit 47890e4 | `make signoff` in a checkout of 47890e4 (run c39) | s39c `SIGNOFF PASS` (29 passed); release run s39r `SIGNOFF PASS` (30 passed) | [runs/release311.rst](runs/release311.rst) |
 | 3.2 | the 3.1.2 flow on RTL mended at three reset and drop faults, with early clock branches lifted before the trim, implemented afresh, commit ff469e2 | `make signoff` in a checkout of ff469e2 (run c42) | s42c `SIGNOFF PASS` (29 passed); release run s42r `SIGNOFF PASS` (30 passed) | [runs/release32.rst](runs/release32.rst) |
+| 3.3 | the 3.2 flow on RTL with the three-stage configuration copy, implemented afresh, commit c8bfc3a | `make signoff` in a checkout of c8bfc3a (run c44) | s44c `SIGNOFF PASS` (29 passed); release run s44r `SIGNOFF PASS` (30 passed) | [runs/release33.rst](runs/release33.rst) |
 
 The release commits of 1.0 and 1.1 carry their own benches (1.0's enters test mode without the entry sequence), so beside the current lock their lock check fails, and only that check: their other results stand as recorded. Release 1.1's ECO tree (patches, ECO scripts, its constraints and its sign-off configuration) lives at its release commit only.
 
-Release 2.1's RTL and testbench are now the mainline's: `eco/rtl.patch` and `eco/tb.patch` were merged into `rtl/` and `tb/`, and the lock holds the 2.1 top testbench. The mainline configuration, `signoff/fornacite_ce.toml`, signs off a layout built afresh from the mainline RTL (release 3.2; release 3.1.2 from 47890e4, release 3.1.1 from 9b44a2d, release 3.1 from 50cbdf7, release 3.0 from 471e943). Release 2.0 is rebuilt from 150b22e, and release 2.1 (2.0 and its ECO, with `eco/` and `signoff/fornacite_ce_eco2.toml`) from d91ea5b. Beside the current lock, the lock check of both fails, since they carry their own benches, and only that check.
+Release 2.1's RTL and testbench are now the mainline's: `eco/rtl.patch` and `eco/tb.patch` were merged into `rtl/` and `tb/`, and the lock holds the 2.1 top testbench. The mainline configuration, `signoff/fornacite_ce.toml`, signs off a layout built afresh from the mainline RTL (release 3.3; release 3.2 from ff469e2, release 3.1.2 from 47890e4, release 3.1.1 from 9b44a2d, release 3.1 from 50cbdf7, release 3.0 from 471e943). Release 2.0 is rebuilt from 150b22e, and release 2.1 (2.0 and its ECO, with `eco/` and `signoff/fornacite_ce_eco2.toml`) from d91ea5b. Beside the current lock, the lock check of both fails, since they carry their own benches, and only that check.
 
 From 1.1 on, the chip keeps its clocks running through every change of `scan_mode` and applies the entry and exit sequences of the integration notes. Release 1.0 asked the chip to stop its clocks around each change.
+
+## Release 3.3
+
+Run c44 is `make signoff` on a clean checkout of commit c8bfc3a placed beside the lock, with empty build and home folders and THREADS=8. It built the layout from synthesis to GDS, ran the sign-off command with `--record` (s44c), then the release run (s44r) beside the own checks, and exited 0 after 118 minutes (builds c43 and c45 shared the machine for part of it). Release 3.3 mends 3.2's configuration copy (specification, Configuration copy). The run record is [runs/release33.rst](runs/release33.rst), with the check lines in [runs/c44_signoff.txt](runs/c44_signoff.txt). The figures below come from c44; the 3.2 column is c42's.
+
+| Target | Requirement | 3.3 (c44) | 3.2 (c42) | Run |
+|---|---|---|---|---|
+| Configuration cases at the ports | each passes on the mended RTL and fails on 3.2's | 4 of 4 pass (two cases at WINDOW_TAPS 24 and 48), all 4 fail on ff469e2; 3.2's 6 still pass and still fail on 91b3beb | | `make check-reset-drop`, `make check-reset-drop-copy-before`, `make check-reset-drop-before` |
+| Configuration copy reset race | the next frame's copy stops within one clk_smp period less 0.5 ns of `presetn`'s first change at the shadow | margin 6.306 ns slow, 7.000 ns fast (lead 1.206 / 0.512 ns) | | c44 `make copy-race` |
+| Setup and hold, every mode and corner | no violation | +0.289 ns (func and capture, `u_store_writer.store_data[15]` to the energy sum) / +0.042 ns (shift, fast) | +0.207 / +0.045 ns | s44c slack |
+| Skew per fast domain and mode, drift | at most 0.30 ns at the tree stage, 0.6 ns at every stage; drift at most 0.08 ns | 0.192 / 0.191 ns tree stage, 0.191 / 0.200 ns global route, 0.265 / 0.220 ns final; drift +0.074 / +0.020 ns | 0.195 / 0.214 ns global route, 0.272 / 0.235 ns final; drift +0.077 / +0.021 ns | c44 `make clocks` |
+| Insertion, worst mode | at most 2.80 / 2.92 / 3.0 ns | 2.790 / 2.884 / 2.662 ns | 2.777 / 2.879 / 2.672 ns | c44 `make clocks`, s44c |
+| `apb_prdata` clock-to-output, slow corner | at most 2.5 ns on every bit; the views' arcs within the read-back tolerance | 1.571 to 2.266 ns; each bit's latest within 0.001 ns of its arc and earliest within 0.036 ns (0.009 ns fast) | 1.619 to 1.745 ns; earliest within 0.008 ns | c44 `make views` read-back |
+| Block power / clock network, workload at typical | at most 45.5 mW | 40.58 / 13.34 mW | 40.18 / 13.25 mW | s44c power |
+| Placed cells, IR drop, clock slew, die | reported; met | 40,787; 0.0779% (0.93 mV); 137.23 ps against 150 ps; 2,198.88 x 1,477.98 um | 40,578; 0.0819%; 129.86 ps; 2,195.04 x 1,474.20 um | s44c |
+| Mutants, coverage | at least 26 of 30 and 19 of 20; 90% | 27 of 30; **18 of 20 in control, missed** (survivors 92 and 109, as in 3.2); lines 100%, branches 99.77% | 27 of 30, 18 of 20 | s44c mutants, coverage |
+| RTL against 3.0 | every output port equal in every cycle of every bench run | 12 runs, 3,584,001 clock edges, 0 mismatches (the top bench reaches none of the configuration cases) | 12 runs, 3,584,001 clock edges, 0 mismatches | c44 `make rtl-compare` |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` both runs, every own check, exit 0 | s44c `SIGNOFF PASS` (29 passed), s44r `SIGNOFF PASS` (30 passed), every own check passed, exit 0 | the same for s42c and s42r | c44 |
+
+Commits after c8bfc3a change documents, records, pictures and the recorded figures only, and one flow change that trial t43 tried was taken back (run record, Clock drift in c43). CIRESULT
 
 ## Release 3.2
 
@@ -251,6 +272,9 @@ The other targets of the specification, all from c29 on commit 150b22e:
 - The detector's threshold product (56 registers, 139.7 uW estimated net) was left ungated because its slack figure includes a data path; its enable alone was not timed. The real-time correlator's gate (925 registers, 21% of the edges) is copied, not raised.
 - `make rtl-compare` needs the repository's history (commit 471e943), so it runs in `make signoff` and not in CI. The same holds for `make check-reset-drop-before` and `make check-reset-drop-copy-before`, which were run on the mainline and are recorded in the 3.2 and 3.3 run records.
 - The reset and drop cases leave three things unjudged. The held-frame case reads OVERRUN after `presetn`'s release without judging it, since `presetn` clears OVERRUN and its crossing while the dropped start is counted. It places `rst_smp_n` from the reference frame's record time, and at WINDOW_TAPS 24 it holds for leads of 46 to 53 clk_est cycles (48 is used). In the sub-case with `presetn` before a start word both RTLs accepted the start, so the branch for an ignored start has not run.
+- The configuration copy's first load after `rst_smp_n` runs without the protection of a running copy: a `presetn` whose clear lands in the setup window of that load, on the fourth clk_smp edge after the release, can leave the next frame's copy part loaded. The window is one flop's setup and hold time and was not simulated. A runt at the copy's first load after an earlier `presetn` was worked by reading only (3.3 run record, Not checked or open).
+- BUSY reads 0 in the first two pclk cycles after `presetn`'s release while a frame is in flight, so a CONFIG write there is accepted without PSLVERR. This predates 3.3, and the interface note does not state it.
+- `apb_prdata`'s clock-to-output spread grew from 0.126 ns (c42) to 0.695 ns (c44), within its 2.5 ns budget, and was not traced. clk_smp's drift of +0.074 ns in c44 leaves 0.006 ns; a second trim in the last func round (trial t43) would add margin but has not been built to GDS.
 - The early-branch step of the first func ECO round only makes tree buffers smaller, down to `sg13g2_buf_4`, and only above the earliest sink. No padding is added on the routed database.
 - The post-route clock trim removes padding only. A late branch without padding above it cannot be trimmed.
 - `fce_reset_mux` is kept out of the mutant draw: the mutant drawn there changes no output, and the command's proof cuts kit cells out. The bypass's hazard freedom rests on the test-exit hold check alone, which passes on c38's and c32's final netlists and fails on c30's.
