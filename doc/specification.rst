@@ -584,7 +584,7 @@ clk_smp may be stopped before, during or after a reset, because the RF synthesiz
    * - ``rst_est_n``
      - The clk_smp side of the shared state clears at the assertion, so a segment or first-pass CIR write that the stop cut is dropped with no record. The clk_smp registers of its own domain (EN as seen in clk_smp, the configuration copy) keep their values. The STS port behaves as after ``rst_smp_n``.
    * - ``presetn``
-     - The registers return to their reset values and the frame in flight completes in clk_est. The clk_smp side of the state shared with pclk, the configuration's ready level included, is cleared at the assertion and stays cleared until clk_smp runs. EN as seen in clk_smp and the configuration copy keep their old values until then, and the copy takes the registers' values again before a start word is accepted.
+     - The registers return to their reset values and the frame in flight completes in clk_est. The clk_smp side of the state shared with pclk, the configuration's ready level included, is cleared at the assertion and stays cleared until clk_smp runs. EN as seen in clk_smp and the configuration copy keep their old values until then. The copy takes the registers' values again by the eighth edge after the clock starts, inside the 16 edges that must pass before the first start word.
 
 After clk_smp starts, at least 16 rising edges of clk_smp must pass before the edge that samples the first ``smp_sos``. The design needs 4 after ``rst_smp_n``, two to release the synchronizer and two to bring EN across, and 2 after ``rst_est_n`` alone. The configuration copy is loaded on the fourth edge after ``rst_smp_n`` (Configuration copy). After ``presetn`` with clk_smp stopped, start words are taken from the ninth edge, once the release and the ready level have crossed and the copy has loaded. The words already in the polarity FIFO become visible to the clk_smp side on the fifth edge, before the first pulse of a segment that starts there needs them. The rule leaves at least 7 edges of margin, and a start word that comes earlier is undefined.
 
