@@ -342,7 +342,7 @@ The port is APB3 (AMBA APB Protocol Specification, version 2.0, APB3 transfers w
 
 Fields not named read as 0, and writes to them are ignored. Other addresses read as 0, and writes to them are ignored without error.
 
-- BUSY is 1 while clk_smp has a frame in flight or clk_est holds a frame that ``rst_smp_n`` did not end, each synchronized into pclk. The clk_smp view clears only on clk_smp edges, so after a frame that ends while clk_smp is stopped BUSY stays 1 until clk_smp has run for 3 edges.
+- BUSY is 1 while clk_smp has a frame in flight or clk_est holds a frame that ``rst_smp_n`` did not end, each synchronized into pclk. The clk_smp view clears only on clk_smp edges, so after a frame that ends while clk_smp is stopped BUSY stays 1 until clk_smp has run for 3 edges. After ``presetn``, BUSY passes its synchronizers again from the release: in a transfer whose setup phase ends on one of the first two pclk edges at which the port answers (the third and fourth after the release, or the fourth and fifth where the reset synchronizer resolves late), BUSY reads 0 even while a frame is in flight, and a write to CONFIG or THRESHOLD is taken without PSLVERR. That frame keeps its own configuration, and the written values apply from the next accepted start word (specification, Configuration copy). From the next edge BUSY shows the frame again.
 - OVERRUN counts dropped segments, and aborted segments whose record was replaced at the limit of waiting starts (Resets), and stops at 255. Every drop is counted, up to one per clk_smp cycle (consecutive one-word segments included). The one exception is a segment dropped less than 4 pclk cycles before ``rst_smp_n`` is asserted (``rst_est_n`` for a start replaced in clk_est), which may go uncounted. Any write to STATUS sets OVERRUN to 0. A drop that reaches pclk in the cycle of the clearing write is counted after it, so a single such drop leaves OVERRUN at 1.
 - BUSY and OVERRUN show an event within 4 pclk cycles of the clk_smp or clk_est edge at which it happens.
 - A write to CTRL or IRQ_CLEAR acts on ``res_irq`` within 4 clk_est cycles of the pclk edge that ends its setup phase.

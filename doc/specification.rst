@@ -43,9 +43,9 @@ Correlation
 
    A_I(k) = Σ σ(p) · m(w'(n)) · I(n),   A_Q(k) likewise with Q(n),
 
-summed over the pulses p = 0 to 2,047 for which n = W + 8p + k lies inside the segment (n ≤ N-1). The accumulators are 18-bit signed and cannot overflow, because |A| ≤ 2,048 × 4 × 8 = 65,536. Both correlators compute exactly this sum, so pass 0 and a refinement pass with all reductions at 0 give equal taps.
+summed over the pulses p = 0 to 2,047 for which n = W + 8p + k lies inside the segment (n ≤ N-1). The accumulators are 18-bit signed and cannot overflow, because the magnitude of A is at most 2,048 × 4 × 8 = 65,536. Both correlators compute exactly this sum, so pass 0 and a refinement pass with all reductions at 0 give equal taps.
 
-A tap is stored as t = (A + 2) >>> 2, an arithmetic shift, which rounds halves up. The result always fits 16 bits (|t| ≤ 16,384), so no saturation is needed. Stored words carry tI in bits 31:16 and tQ in bits 15:0.
+A tap is stored as t = (A + 2) >>> 2, an arithmetic shift, which rounds halves up. The result always fits 16 bits (the magnitude of t is at most 16,384), so no saturation is needed. Stored words carry tI in bits 31:16 and tQ in bits 15:0.
 
 Energy, threshold and flags
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -60,7 +60,7 @@ The outlier detector reads the stored taps of the pass, and computes P(k) = tI(k
 
 - The strongest tap k* is the lowest k with the largest P(k).
 - Tap k is over the threshold when P(k) > T. FIRST is the lowest such k.
-- Tap k is a hit when it is over the threshold and |k - k*| > 1.
+- Tap k is a hit when it is over the threshold and k differs from k* by more than 1.
 - A hit that has not been a hit in an earlier pass of the frame is new. The frame keeps the set of taps that have been hits.
 - Each new hit at tap k raises r((W + k) mod 8) by one, saturating at 3. Several new hits at one position add up before the saturation.
 
@@ -480,7 +480,7 @@ Clock domain crossings
    * - pclk
      - clk_smp
      - EN, CONFIG, THRESHOLD
-     - EN and the configuration's ready level pass two-flop synchronizers. CONFIG and THRESHOLD change only while EN is 0, at least one APB transfer before the write that sets EN, or at ``presetn``. A clk_smp shadow takes them on every edge while the ready level reads 1 or clk_smp has just left its own reset, the next frame's copy takes the shadow, and the frame's copy takes the next frame's copy on every edge with no frame in flight. ``presetn`` clears the ready level's synchronizer and the next frame's load flag at once, in the clk_smp period in which the shadow may sample the clearing registers, so that sample never passes the shadow (Configuration copy).
+     - EN and the configuration's ready level pass two-flop synchronizers. CONFIG and THRESHOLD change only while EN is 0, at least one APB transfer before the write that sets EN, or at ``presetn``, and while a frame is in flight only in a transfer on the first two pclk edges at which the port answers after ``presetn`` (Configuration copy). A clk_smp shadow takes them on every edge while the ready level reads 1 or clk_smp has just left its own reset, the next frame's copy takes the shadow, and the frame's copy takes the next frame's copy on every edge with no frame in flight. ``presetn`` clears the ready level's synchronizer and the next frame's load flag at once, in the clk_smp period in which the shadow may sample the clearing registers, so that sample never passes the shadow (Configuration copy).
    * - clk_smp
      - pclk
      - frame busy level, count of dropped segments
@@ -536,7 +536,7 @@ Each frame runs with the CONFIG and THRESHOLD values that the registers hold at 
 - the next frame's copy (``next_*``) takes the shadow on every edge while ``copy_open`` is 1;
 - the frame's copy behind ``u_config_gate`` takes the next frame's copy on every edge with no frame in flight, and holds from the accepted start word until the frame ends.
 
-A start word therefore gets the values of two clk_smp edges before it. The registers cannot change in those edges, because they are written only while EN is 0 and BUSY is 0, at least one APB transfer before the write that sets EN, so any write has reached the copy before EN reads 1 in clk_smp. The first two stages load whether or not a frame is in flight, so the copy follows every such write, also one made while clk_smp is stopped or while a frame is in flight, once clk_smp runs and the frame has ended.
+A start word therefore gets the values of two clk_smp edges before it. The registers cannot change in those edges, because they are written only while EN is 0 and STATUS.BUSY reads 0, at least one APB transfer before the write that sets EN, so any write has reached the copy before EN reads 1 in clk_smp. BUSY reads 0 with a frame in flight only in a transfer whose setup phase ends on one of the first two pclk edges at which the port answers after ``presetn``, while its synchronizers refill (interface note, APB port). The first two stages load whether or not a frame is in flight, so the copy follows every such write, also one made in such a transfer or while clk_smp is stopped, once clk_smp runs and the frame has ended. The frame in flight keeps its own copy.
 
 The ready level starts at ``config_ready``, a pclk flop that ``presetn`` clears and that rises on the first pclk edge after the release. Its synchronizer ``u_ready_sync`` and the load flags ``copy_open`` and ``copy_open_held`` are cleared by ``smp_pclk_rst_n``, which ``presetn`` asserts at once. ``presetn`` clears CONFIG and THRESHOLD at the same time, and the shadow can sample them while they change on the first clk_smp edge after the assertion. By the next edge the reset has cleared ``copy_open``, so that sample never reaches the next frame's copy. This needs the path from ``presetn`` through ``copy_open`` to the next frame's copy to be shorter than one clk_smp period plus the registers' own path from ``presetn`` to the shadow. ``make copy-race`` times both paths at each corner on the final database and fails with less than 0.5 ns to spare.
 

@@ -1,5 +1,5 @@
 Release 3.1: power recovery (trials t32 and t33, run c32)
-========================================================
+=========================================================
 
 Release 3.1 is release 3.0 with 24 new clock gates in the RTL, implemented afresh from synthesis with mended tree sizing, raised gates, the ``apb_prdata`` registers beside their pins and reset branch levels split by span. The function, the top testbench and every limit are unchanged. Three builds made the figures below:
 

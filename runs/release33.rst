@@ -172,7 +172,7 @@ Not checked or open
 
 - ``own_reset_left`` opens the next frame's copy for the first load after ``rst_smp_n`` without the protection of a running copy. A ``presetn`` whose clear of ``copy_open`` lands in the select's setup window at that load, the fourth clk_smp edge after the release of ``rst_smp_n``, can leave the next frame's copy part loaded while ``next_valid`` resolves to 1. That window is one flop's setup and hold time wide and was not simulated.
 - The review's third case, a runt at the copy's first load after an earlier ``presetn``, was worked by reading only. The mended structure takes ``copy_open`` to the start decision through ``copy_open_held``, which ``presetn`` clears, so the review's forced synchronizer value has no path to arise; no gate-level simulation of it was run.
-- BUSY reads 0 in the first two pclk cycles after ``presetn``'s release while a frame is in flight, so a CONFIG write there is accepted without PSLVERR. The behaviour predates this release and the interface note does not state it.
+- BUSY reads 0 in the first two pclk cycles after ``presetn``'s release while a frame is in flight, so a CONFIG write there is accepted without PSLVERR. The behaviour predates this release. The interface note did not state it at release; it now does (APB port), as do the specification's Configuration copy section and pclk to clk_smp crossing row, with the RTL unchanged. The edge counts there were read from the RTL (``u_busy_sync`` and ``u_held_sync`` leave reset with the registers) and were not simulated here.
 - The ``apb_prdata`` clock-to-output spread grew from 0.126 ns in c42 to 0.695 ns in c44 (latest bit 6), within the 2.5 ns budget. It was not traced.
 - The ``rst_smp_n`` edge counts in the interface note give no "or one later" for a reset synchronizer that resolves late.
 - clk_smp's drift of +0.074 ns leaves 0.006 ns to the 0.08 ns allowance. The last-round trim of trial t43 would add margin but has not been built to GDS.

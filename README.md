@@ -273,7 +273,6 @@ The other targets of the specification, all from c29 on commit 150b22e:
 - `make rtl-compare` needs the repository's history (commit 471e943), so it runs in `make signoff` and not in CI. The same holds for `make check-reset-drop-before` and `make check-reset-drop-copy-before`, which were run on the mainline and are recorded in the 3.2 and 3.3 run records.
 - The reset and drop cases leave three things unjudged. The held-frame case reads OVERRUN after `presetn`'s release without judging it, since `presetn` clears OVERRUN and its crossing while the dropped start is counted. It places `rst_smp_n` from the reference frame's record time, and at WINDOW_TAPS 24 it holds for leads of 46 to 53 clk_est cycles (48 is used). In the sub-case with `presetn` before a start word both RTLs accepted the start, so the branch for an ignored start has not run.
 - The configuration copy's first load after `rst_smp_n` runs without the protection of a running copy: a `presetn` whose clear lands in the setup window of that load, on the fourth clk_smp edge after the release, can leave the next frame's copy part loaded. The window is one flop's setup and hold time and was not simulated. A runt at the copy's first load after an earlier `presetn` was worked by reading only (3.3 run record, Not checked or open).
-- BUSY reads 0 in the first two pclk cycles after `presetn`'s release while a frame is in flight, so a CONFIG write there is accepted without PSLVERR. This predates 3.3, and the interface note does not state it.
 - `apb_prdata`'s clock-to-output spread grew from 0.126 ns (c42) to 0.695 ns (c44), within its 2.5 ns budget, and was not traced. clk_smp's drift of +0.074 ns in c44 leaves 0.006 ns; a second trim in the last func round (trial t43) would add margin but has not been built to GDS.
 - The early-branch step of the first func ECO round only makes tree buffers smaller, down to `sg13g2_buf_4`, and only above the earliest sink. No padding is added on the routed database.
 - The post-route clock trim removes padding only. A late branch without padding above it cannot be trimmed.
