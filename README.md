@@ -53,7 +53,7 @@ Run c44 is `make signoff` on a clean checkout of commit c8bfc3a placed beside th
 | RTL against 3.0 | every output port equal in every cycle of every bench run | 12 runs, 3,584,001 clock edges, 0 mismatches (the top bench reaches none of the configuration cases) | 12 runs, 3,584,001 clock edges, 0 mismatches | c44 `make rtl-compare` |
 | `make signoff` from a clean checkout | `SIGNOFF PASS` both runs, every own check, exit 0 | s44c `SIGNOFF PASS` (29 passed), s44r `SIGNOFF PASS` (30 passed), every own check passed, exit 0 | the same for s42c and s42r | c44 |
 
-Commits after c8bfc3a change documents, records, pictures and the recorded figures only, and one flow change that trial t43 tried was taken back (run record, Clock drift in c43). `.ci/run` on a clean clone of 346993f with an empty HOME exited 0 in 25 minutes, after run c44, with all ten reset and configuration cases passing.
+Commits after c8bfc3a change documents, records, pictures and the recorded figures only, and one flow change that trial t43 tried was taken back (run record, Clock drift in c43). `.ci/run` on a clean clone of 2d8c2ee with an empty HOME exited 0 in 27 minutes, after run c44, with all ten reset and configuration cases passing.
 
 ## Release 3.2
 
