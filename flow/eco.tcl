@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 # ECO ON THE ROUTED DATABASE
 # The placement and global-route estimates miss the detours that routed nets take round the SRAMs, so the last
@@ -406,6 +407,8 @@ if {$mode eq "func"} {
   }
 }
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization -verbose
+# New cells on SRAM nets get antenna diodes beside their pins, as at global route.
+place_macro_diodes $stage_out $macro_diode_reach
 
 # LEGALISATION
 # Cells that the repair did not touch are locked, so that only new and resized cells move.

@@ -158,7 +158,7 @@ $(FLOW_DIR)/4_5_func.odb: $(call stamp,flow/modes.tcl) $(FLOW_COMMON) $(FLOW_SDC
 # ROUTING
 # The congestion picture is drawn without a display.
 $(FLOW_DIR)/5_1_grt.odb: export QT_QPA_PLATFORM := offscreen
-$(FLOW_DIR)/5_1_grt.odb: $(call stamp,flow/grt.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_5_func.odb
+$(FLOW_DIR)/5_1_grt.odb: $(call stamp,flow/grt.tcl flow/diodes.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/4_5_func.odb
 	$(call flow_stage,grt)
 
 # Detailed routing starts only once the trees pass skew and insertion on the global routes.
@@ -171,16 +171,16 @@ $(FLOW_DIR)/5_3_route.odb: $(call stamp,flow/route.tcl) $(FLOW_COMMON) $(FLOW_DI
 # ECO ON THE ROUTED DATABASE
 # One round under the functional constraints, one under the shift constraints, one under the capture
 # constraints, and a last functional round.
-$(FLOW_DIR)/5_4_eco_func.odb: $(call stamp,flow/eco.tcl) $(call stamp,flow/extract.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_3_route.odb
+$(FLOW_DIR)/5_4_eco_func.odb: $(call stamp,flow/eco.tcl flow/diodes.tcl) $(call stamp,flow/extract.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_3_route.odb
 	$(call flow_eco,func,5_3_route,5_4_eco_func)
 
-$(FLOW_DIR)/5_5_eco_shift.odb: $(call stamp,flow/eco.tcl) $(call stamp,flow/extract.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_4_eco_func.odb
+$(FLOW_DIR)/5_5_eco_shift.odb: $(call stamp,flow/eco.tcl flow/diodes.tcl) $(call stamp,flow/extract.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_4_eco_func.odb
 	$(call flow_eco,shift,5_4_eco_func,5_5_eco_shift)
 
-$(FLOW_DIR)/5_6_eco_capture.odb: $(call stamp,flow/eco.tcl) $(call stamp,flow/extract.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_5_eco_shift.odb
+$(FLOW_DIR)/5_6_eco_capture.odb: $(call stamp,flow/eco.tcl flow/diodes.tcl) $(call stamp,flow/extract.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_5_eco_shift.odb
 	$(call flow_eco,capture,5_5_eco_shift,5_6_eco_capture)
 
-$(FLOW_DIR)/5_7_eco_last.odb: $(call stamp,flow/eco.tcl) $(call stamp,flow/extract.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_6_eco_capture.odb
+$(FLOW_DIR)/5_7_eco_last.odb: $(call stamp,flow/eco.tcl flow/diodes.tcl) $(call stamp,flow/extract.tcl) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/5_6_eco_capture.odb
 	$(call flow_eco,func,5_6_eco_capture,5_7_eco_last)
 
 # FINAL DATABASE, NETLIST AND GDS
@@ -454,6 +454,49 @@ VIEWS_CHECKED_DB ?= $(FINAL_ODB)
 VIEWS_CHECKED_DEF ?= $(FINAL_DEF)
 check-views:
 	bash scripts/check_views.sh $(VIEWS_CHECKED) $(VIEWS_CHECKED_DB) $(VIEWS_CHECKED_DEF)
+
+# ANTENNAS AT THE SRAMS
+# sram-diodes: every SRAM input and every gate that an SRAM output drives has a diode beside it in the final
+# database. antenna-gds: the kit's antenna rules on the final GDS, SRAMs included, with each diffusion counted
+# from the layer that joins it (scripts/antenna_gds.sh); over half an hour. Each demo passes only when its
+# check fails on a bad input: the placed database, which has no diodes yet, and a GDS drawn with one gate
+# whose input carries a ratio of about 249.
+ANTENNA_THREADS ?= 4
+ANTENNA_DIR := build/antenna
+.PHONY: sram-diodes sram-diodes-demo antenna-gds antenna-gds-demo
+sram-diodes: $(REPORT_DIR)/sram_diodes.log
+
+$(REPORT_DIR)/sram_diodes.log: $(call stamp,scripts/check_macro_diodes.tcl flow/diodes.tcl) $(FLOW_COMMON) $(FINAL_ODB)
+	CHECK_DB=$(FINAL_ODB) $(OPENROAD) -exit -no_init scripts/check_macro_diodes.tcl > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+	@grep -h "sram diodes:\|SRAM DIODES" $@
+
+sram-diodes-demo: $(call stamp,scripts/check_macro_diodes.tcl flow/diodes.tcl) $(FLOW_COMMON) $(PLACED_ODB)
+	if CHECK_DB=$(PLACED_ODB) $(OPENROAD) -exit -no_init scripts/check_macro_diodes.tcl > $(FLOW_DIR)/logs/sram_diodes_demo.log 2>&1; then \
+	  echo "the SRAM diode check passed on the placed database"; exit 1; fi
+	@grep -q "^FAIL: .* SRAM pins without" $(FLOW_DIR)/logs/sram_diodes_demo.log || \
+	  { tail -20 $(FLOW_DIR)/logs/sram_diodes_demo.log; echo "the SRAM diode check stopped without judging the pins"; exit 1; }
+	@grep -h "sram diodes:\|^FAIL" $(FLOW_DIR)/logs/sram_diodes_demo.log
+
+antenna-gds: $(ANTENNA_DIR)/final.pass
+
+# The report and log stay in ANTENNA_DIR whatever the result; the pass mark only when the check passed.
+$(ANTENNA_DIR)/final.pass: scripts/antenna_gds.sh $(call stamp,scripts/antenna_report.py) $(FINAL_GDS) $(FINAL_DEF)
+	@mkdir -p $(ANTENNA_DIR)
+	rm -f $@
+	bash scripts/antenna_gds.sh $(FINAL_GDS) fornacite_ce $(ANTENNA_DIR)/final $(ANTENNA_THREADS) $(FINAL_DEF) \
+	  > $(ANTENNA_DIR)/final.log 2>&1 || { tail -45 $(ANTENNA_DIR)/final.log; exit 1; }
+	@tail -3 $(ANTENNA_DIR)/final.log
+	touch $@
+
+antenna-gds-demo: scripts/antenna_gds.sh $(call stamp,scripts/antenna_report.py scripts/antenna_demo_gds.py)
+	@mkdir -p $(ANTENNA_DIR)/demo
+	$(KLAYOUT) -zz -rd cell_gds=$(call flow_setting,cell_gds) -rd out=$(ANTENNA_DIR)/demo/demo.gds -r scripts/antenna_demo_gds.py
+	if bash scripts/antenna_gds.sh $(ANTENNA_DIR)/demo/demo.gds antenna_demo $(ANTENNA_DIR)/demo 2 > $(ANTENNA_DIR)/demo.log 2>&1; then \
+	  echo "the GDS antenna check passed on the demo GDS"; exit 1; fi
+	@grep -q "^FAIL 2[0-9][0-9]\.[0-9] on Metal1" $(ANTENNA_DIR)/demo.log || { tail -20 $(ANTENNA_DIR)/demo.log; \
+	  echo "the GDS antenna check stopped without judging the gate"; exit 1; }
+	@grep -h "^FAIL\|^antenna on\|ANTENNA" $(ANTENNA_DIR)/demo.log
 
 # SRAM PATHS
 # The worst read, write and hold path of each SRAM on the final database.

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 load_stage 4_5_func
 
 set ::clock_tree_built 1
@@ -6,6 +7,12 @@ read_constraints $func_sdc
 read_wire_rc
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_dont_use $dont_use_cells
+
+# ANTENNA DIODES AT THE SRAMS
+# Before the first route, so that the router joins each diode to its pin.
+place_macro_diodes grt $macro_diode_near
+detailed_placement
+connect_supplies
 
 # GLOBAL ROUTE
 # Metal2 carries the macro pins and most cell pins, so it keeps the largest share of its tracks free for the
@@ -38,6 +45,8 @@ repair_sram_hold $hold_margin -global_routing
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 utl::teeFileAppendBegin $route_report
 global_route -start_incremental
+# The repairs put new cells on SRAM nets: their pins get diodes too.
+place_macro_diodes grt_repair $macro_diode_reach
 detailed_placement
 global_route -end_incremental -verbose
 utl::teeFileEnd
