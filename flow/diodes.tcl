@@ -69,8 +69,9 @@ proc nearest_macro_diode {iterm} {
 
 # FREE SITES
 # A map of the rows, one character a site: 1 where a cell, a placement blockage or no row lies, 0 where a site
-# is free. Cells that a repair has just put down count where they stand.
-proc free_site_map {} {
+# is free. Cells that a repair has just put down count where they stand. With movable 0, only the cells that a
+# diode may not push aside count: antenna diodes, cells not merely PLACED, and the clock network's cells.
+proc free_site_map {movable} {
   set block [ord::get_db_block]
   set rows {}
   set site_width 0
@@ -105,6 +106,10 @@ proc free_site_map {} {
     if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} {
       continue
     }
+    if {!$movable && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne $::antenna_diode
+        && ![drives_clock $inst]} {
+      continue
+    }
     lappend boxes [$inst getBBox]
   }
   foreach blockage [$block getBlockages] {
@@ -124,6 +129,22 @@ proc free_site_map {} {
     }
   }
   return [list $map $orients $origin $site_width $height]
+}
+
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc mark_sites {sites_name row_y first need} {
+  upvar 1 $sites_name sites
+  set map [lindex $sites 0]
+  dict set map $row_y [string replace [dict get $map $row_y] $first [expr {$first + $need - 1}] [string repeat 1 $need]]
+  lset sites 0 $map
 }
 
 # The free place for a diode nearest a point, within the reach, as {x y orient distance}, or an empty list.
@@ -159,8 +180,12 @@ proc nearest_free_place {sites x y width reach} {
 # Each pin without a diode on its net within keep um gets one on the free site nearest it, at most
 # macro_diode_reach away. The first placement keeps macro_diode_near, so that pins of one net share a diode only
 # when it lies that near; a later one keeps macro_diode_reach, so that only pins that a repair has moved to a new
-# net get a new diode. A pin for which no free site lies within the reach gets its diode beside the pin, left
-# to the next legalisation, and is counted.
+# net get a new diode. Where no site within the reach is free, the diode takes the nearest site that only
+# movable cells hold and is LOCKED there, so that the next legalisation moves those cells aside; the caller
+# releases it after that legalisation (release_macro_diodes). A pin for which neither lies within the reach
+# gets its diode beside the pin, left to the next legalisation, and is counted.
+set ::macro_diode_forced {}
+
 proc place_macro_diodes {stage keep} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -173,10 +198,12 @@ proc place_macro_diodes {stage keep} {
   set near [expr {round($keep * $dbu)}]
   set reach [expr {round($::macro_diode_reach * $dbu)}]
   set core [$block getCoreArea]
-  set sites [free_site_map]
+  set sites [free_site_map 1]
+  set hard_sites ""
   set index 0
   set added 0
   set kept 0
+  set forced 0
   set crowded 0
   foreach iterm [macro_diode_targets] {
     set nearest [nearest_macro_diode $iterm]
@@ -190,14 +217,27 @@ proc place_macro_diodes {stage keep} {
     }
     set diode [odb::dbInst_create $block $master macro_diode_$index]
     set place [nearest_free_place $sites $x $y $width $reach]
+    set status PLACED
+    if {$place eq ""} {
+      if {$hard_sites eq ""} {
+        set hard_sites [free_site_map 0]
+      }
+      set place [nearest_free_place $hard_sites $x $y $width $reach]
+      set status LOCKED
+    }
     if {$place ne ""} {
       lassign $place left row_y orient distance first need
       $diode setOrient $orient
       $diode setLocation $left $row_y
-      $diode setPlacementStatus PLACED
-      set map [lindex $sites 0]
-      dict set map $row_y [string replace [dict get $map $row_y] $first [expr {$first + $need - 1}] [string repeat 1 $need]]
-      lset sites 0 $map
+      $diode setPlacementStatus $status
+      mark_sites sites $row_y $first $need
+      if {$hard_sites ne ""} {
+        mark_sites hard_sites $row_y $first $need
+      }
+      if {$status eq "LOCKED"} {
+        lappend ::macro_diode_forced [$diode getName]
+        incr forced
+      }
     } else {
       set inst [$iterm getInst]
       set x [expr {$x - $width / 2}]
@@ -221,6 +261,33 @@ proc place_macro_diodes {stage keep} {
     [$diode findITerm A] connect [$iterm getNet]
     incr added
   }
-  puts "macro diodes $stage: $added added ($crowded with no free site within $::macro_diode_reach um, left to legalisation), $kept pins with a diode within $keep um"
+  puts "macro diodes $stage: $added added ($forced on sites that movable cells held, $crowded with no site within $::macro_diode_reach um, left to legalisation), $kept pins with a diode within $keep um"
   return $added
+}
+
+# Cells that the locked diodes overlap, which the next legalisation must be free to move.
+proc macro_diode_overlaps {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach name $::macro_diode_forced {
+    set box [[$block findInst $name] getBBox]
+    foreach inst [$block getInsts] {
+      if {[$inst getName] eq $name || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set other [$inst getBBox]
+      if {[$other xMin] < [$box xMax] && [$other xMax] > [$box xMin] && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  return $names
+}
+
+proc release_macro_diodes {} {
+  set block [ord::get_db_block]
+  foreach name $::macro_diode_forced {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+  set ::macro_diode_forced {}
 }

@@ -411,11 +411,19 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_u
 place_macro_diodes $stage_out $macro_diode_reach
 
 # LEGALISATION
-# Cells that the repair did not touch are locked, so that only new and resized cells move.
+# Cells that the repair did not touch are locked, so that only new and resized cells move, and the cells under
+# a diode that took a site of movable cells.
 set changed {}
 set locked {}
+set pushed {}
+foreach name [macro_diode_overlaps] {
+  dict set pushed $name 1
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[dict exists $pushed $name]} {
+    continue
+  }
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -429,6 +437,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+release_macro_diodes
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {

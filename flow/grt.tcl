@@ -12,6 +12,7 @@ set_dont_use $dont_use_cells
 # Before the first route, so that the router joins each diode to its pin.
 place_macro_diodes grt $macro_diode_near
 detailed_placement
+release_macro_diodes
 connect_supplies
 
 # GLOBAL ROUTE
@@ -48,6 +49,7 @@ global_route -start_incremental
 # The repairs put new cells on SRAM nets: their pins get diodes too.
 place_macro_diodes grt_repair $macro_diode_reach
 detailed_placement
+release_macro_diodes
 global_route -end_incremental -verbose
 utl::teeFileEnd
 check_placement -verbose -report_file_name [file join $report_dir grt_placement.rpt]
