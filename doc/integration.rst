@@ -1,7 +1,7 @@
 Fornacite-CE integration notes
 ==============================
 
-Fornacite-CE is a hard block of one level, ``fornacite_ce``, with its own clock trees, scan chains and power grid. This note lists what the chip around it must provide and what the hand-off views can and cannot tell the chip's tools. Ports, registers and protocols are in the interface note. Release 3.3 (run c44, run record "Release 3.3: configuration copy at the start word (runs c43 and c44)") is built afresh from RTL whose configuration copy was mended after release 3.2 (run c42). Its synthesized area is slightly larger than 3.2's, so its outline and keep-out below are c44's, and the clock-to-output figures below come from c44's view read-back. The other figures come from run c32 of release 3.1, its sign-off run s32c and the read-back of the hand-off views made from it (run record "Release 3.1: power recovery (trials t32 and t33, run c32)"), except where a figure names another run. The ports and registers are those of 3.0. The behaviour differs only where the interface note gives the rules for a frame held through ``rst_smp_n``, the configuration after ``presetn`` and with clk_smp stopped, and OVERRUN on consecutive drops, and every output still matches 3.0's RTL cycle by cycle on the top testbench, which reaches none of those cases (``make rtl-compare``, c44).
+Fornacite-CE is a hard block of one level, ``fornacite_ce``, with its own clock trees, scan chains and power grid. This note lists what the chip around it must provide and what the hand-off views can and cannot tell the chip's tools. Ports, registers and protocols are in the interface note. Release 3.3 (run c44, run record "Release 3.3: configuration copy at the start word (runs c43 and c44)") is built afresh from RTL whose configuration copy was mended after release 3.2 (run c42). Its synthesized area is slightly larger than 3.2's, so its outline and keep-out below are c44's, and the clock-to-output figures below come from c44's view read-back. Release 3.4 (run c51, run record "Release 3.4: antenna diodes at the SRAMs (runs c48, c50 and c51)") keeps 3.3's RTL and adds antenna diodes at the SRAMs (Antennas, below). Its views check reads the same outline, keep-out and pins as c44's, and its APB outputs' clock-to-output runs from 1.568 ns (earliest) to 2.274 ns (latest) at the slow corner; the other figures named c44 below were not taken again from c51. The other figures come from run c32 of release 3.1, its sign-off run s32c and the read-back of the hand-off views made from it (run record "Release 3.1: power recovery (trials t32 and t33, run c32)"), except where a figure names another run. The ports and registers are those of 3.0. The behaviour differs only where the interface note gives the rules for a frame held through ``rst_smp_n``, the configuration after ``presetn`` and with clk_smp stopped, and OVERRUN on consecutive drops, and every output still matches 3.0's RTL cycle by cycle on the top testbench, which reaches none of those cases (``make rtl-compare``, c44).
 
 Clocks
 ------
@@ -198,6 +198,11 @@ Layers and pins
 - The grid uses Metal1 rails, Metal5 straps over the SRAMs only and TopMetal1 straps. TopMetal2 belongs to the chip, and the block draws nothing on it.
 - Signal pins sit on the die edge, 0.72 um deep and 0.20 um wide: 37 on the west edge and 118 on the east edge on Metal3, 41 on the north edge on Metal2. The south edge has none.
 - The supply pins are the TopMetal1 straps: 29 of VDD and 29 of VSS, 2.2 um wide, running the height of the core and alternating every 37.8 um (75.6 um between straps of one net).
+
+Antennas
+--------
+
+Every SRAM input pin, and every gate that an SRAM output drives, has an ``sg13g2_antennanp`` diode on its net within 30 um (2,726 diodes in c51, release 3.4). The sign-off command's antenna check passed release 3.3's layout, which fails this rule on two SRAM nets, so the block's own GDS check (``make antenna-gds``) applies the kit's antenna rules to the GDS with the SRAMs' metal and gates, counting each diffusion only from the layer that joins it. On c51's GDS no gate exceeds a metal ratio of 220, and one standard-cell gate, an input of ``u_rst_est.u_bypass.u_gate``, stands at 201.7 against the limit of 200. The check covers the block's GDS alone. A chip route that reaches an input pin adds its metal to the gates behind it, and the abstract LEF gives the pins no antenna data (no ANTENNAGATEAREA or ANTENNADIFFAREA in c51's ``fornacite_ce.lef``), so the chip's router cannot judge those nets from the abstract: check them on the merged GDS, or give each such net a diode beside the pin.
 
 Power feed and IR drop
 ----------------------

@@ -510,3 +510,39 @@ One row per run that reached a stage and decided something. Timing is at the slo
      - 
      - 
      - release33.rst
+   * - c48
+     - ca13326 (documents after c8bfc3a), fresh build folder, THREADS=8
+     - 24
+     - release 3.3's layout rebuilt to GDS (``make gds``, 55 min); the GDS antenna check (``scripts/antenna_gds.sh``) fails on two SRAM gates at 231.1 and 230.0, and ``scripts/check_macro_diodes.tcl`` finds 3,045 of 3,080 SRAM pins without a diode within 30 um
+     - +0.893 / +0.289 (final stage report)
+     - 0
+     - not read
+     - 0
+     - 0 router markers; GDS antenna check failed
+     - not read
+     - not read
+     - release34.rst, antenna_c48.rpt
+   * - c50
+     - 0670a38, clean checkout beside the lock
+     - 24
+     - first form of the SRAM diodes; stopped after global route with 18 SRAM pins without a diode within 30 um
+     - +0.230 / +0.019 (global route, after repair)
+     - 0
+     - not read
+     - 0
+     - not run
+     - not read
+     - not read
+     - release34.rst
+   * - c51 (3.4)
+     - 29a7537, clean checkout beside the lock
+     - 24
+     - release 3.4 built from synthesis, routed, four ECO rounds, GDS, full sign-off (s51c) with the GDS antenna check beside it, release run (s51r), own checks, exit 0 after 105 min
+     - +0.435 capture mode, +0.467 func mode (sign-off)
+     - 0
+     - +0.035 fast
+     - 0
+     - 0 router markers, DRC and LVS clean; GDS antenna check passed, one gate standing at 201.7
+     - 676,631
+     - 43,488
+     - release34.rst, c51_signoff.txt, antenna_c51.rpt

@@ -1,18 +1,18 @@
 name,figure,value
 fornacite_ce,bench_pass_cycles,2088
-fornacite_ce,cell_area_um2,661723
+fornacite_ce,cell_area_um2,676631
 fornacite_ce,core_area_um2,3.17069e+06
 fornacite_ce,die_area_um2,3.2499e+06
 fornacite_ce,excepted_endpoints,10998
 fornacite_ce,exceptions,43
-fornacite_ce,hold_slack_ns,0.042297
+fornacite_ce,hold_slack_ns,0.035341
 fornacite_ce,max_delays_ns,8
 fornacite_ce,period_ns,8.0128
-fornacite_ce,power_mw,40.5755
-fornacite_ce,setup_slack_ns,0.288781
+fornacite_ce,power_mw,40.6814
+fornacite_ce,setup_slack_ns,0.434804
 fornacite_ce,synth_cells,31581
 fornacite_ce,timed_endpoints,51055
-fornacite_ce,wire_length_um,2.66974e+06
+fornacite_ce,wire_length_um,2.69175e+06
 fornacite_ce_eco1,bench_pass_cycles,2088
 fornacite_ce_eco1,cell_area_um2,695440
 fornacite_ce_eco1,core_area_um2,3.18733e+06
