@@ -55,7 +55,7 @@ Run c51 is `make signoff` on a clean checkout of commit 29a7537 placed beside th
 | RTL against 3.0 | every output port equal in every cycle of every bench run | 12 runs, 0 mismatches | 12 runs, 0 mismatches | c51 `make rtl-compare` |
 | `make signoff` from a clean checkout | `SIGNOFF PASS` both runs, every own check, exit 0 | s51c `SIGNOFF PASS` (29 passed), s51r `SIGNOFF PASS` (30 passed), every own check passed, exit 0 | the same for s44c and s44r | c51 |
 
-Run c50, of the first form of the diode placement (commit 0670a38), was stopped at global route with 18 SRAM pins left without a diode within 30 um (run record, Fix). `.ci/run` on a clean clone of 29a7537 with an empty HOME (run ci52) exited 0 in 25 minutes, with both antenna demos failing their checks as they must.
+Run c50, of the first form of the diode placement (commit 0670a38), was stopped at global route with 18 SRAM pins left without a diode within 30 um (run record, Fix). `.ci/run` on a clean clone of 29a7537 with an empty HOME (run ci52) exited 0 in 25 minutes, with both antenna demos failing their checks as they must, and on a clean clone of 952dca1 (run ci53) in 22 minutes.
 
 ## Release 3.3
 
